@@ -1,0 +1,43 @@
+{
+  "top": "motion_search",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_collar.sv",
+    "rtl/ref_tile_ram.sv",
+    "rtl/grad_ram.sv",
+    "rtl/source_ram.sv",
+    "rtl/rate_ram.sv",
+    "rtl/bist_controller.sv",
+    "rtl/packet_decoder.sv",
+    "rtl/tile_loader.sv",
+    "rtl/source_loader.sv",
+    "rtl/tile_fetch.sv",
+    "rtl/gradient_lane.sv",
+    "rtl/correlation_accumulator.sv",
+    "rtl/flow_solver.sv",
+    "rtl/refine_lane.sv",
+    "rtl/distortion_accumulator.sv",
+    "rtl/rate_lookup.sv",
+    "rtl/cost_select.sv",
+    "rtl/pass_sequencer.sv",
+    "rtl/motion_search.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "motion_search_tb",
+    "files": ["tb/motion_search_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 10,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/motion_search_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "pair_interval", "claimed": 64},
+  "lineage": {"kind": "own", "documents": ["ITU-T H.266, Versatile Video Coding, clause 8.5.6.5"]}
+}

@@ -1,0 +1,252 @@
+.. =====================================================================
+.. interface.rst   Ports, packets and buffer rules of motion_search
+.. =====================================================================
+
+=========================================
+Motion search unit: interface description
+=========================================
+
+1. Overview
+===========
+
+``motion_search`` scores full-pel vector pairs for one 16x16 block at a time
+and returns the cheapest pair of each block. The host loads a reference tile
+pair on the ``ref_`` port, the source block with its weights on the ``src_``
+port, and sends a block header and its pairs on the ``cand_`` port. One result
+packet per block leaves on the ``res_`` port. Configuration and memory BIST
+use the ``cand_`` port as well, and the BIST status returns on ``res_``.
+
+All data ports are valid/ready. A transfer happens on a rising edge of ``clk``
+where valid and ready are both high. A sender must hold valid and its data
+stable until the transfer. Ready may change in any cycle and never depends on
+valid or data in the same cycle.
+
+2. Ports
+========
+
+The ports of the block are listed below. Widths are in bits.
+
+=================  =====  =====  ==========  ==============================================
+Port               Dir    Width  Edge        Description
+=================  =====  =====  ==========  ==============================================
+``clk``            in     1      southwest   clock, 1.0 GHz (200 MHz in scan shift)
+``rst_n``          in     1      southwest   synchronous reset, active low
+``test_mode``      in     1      southwest   scan test, macros disabled and bypassed
+``scan_en``        in     1      southwest   scan shift enable, clock gate test enable
+``scan_in``        in     16     southwest   scan chain inputs, one per chain
+``scan_out``       out    16     southwest   scan chain outputs, one per chain
+``ref_valid``      in     1      north       reference word valid
+``ref_ready``      out    1      north       reference word accepted
+``ref_data``       in     128    north       12 samples of 10 bits in bits 119:0
+``ref_word``       in     9      north       word index in the window, 0 to 395
+``ref_side``       in     1      north       0 for reference 0, 1 for reference 1
+``ref_last``       in     1      north       last word of the tile pair
+``src_valid``      in     1      west        source beat valid
+``src_ready``      out    1      west        source beat accepted
+``src_data``       in     64     west        4 pixels of {weight[5:0], sample[9:0]}
+``src_last``       in     1      west        last beat of the block
+``cand_valid``     in     1      west        packet valid
+``cand_ready``     out    1      west        packet accepted
+``cand_data``      in     64     west        packet, section 4
+``res_valid``      out    1      east        result packet valid
+``res_ready``      in     1      east        result packet accepted
+``res_data``       out    64     east        result packet, section 5
+=================  =====  =====  ==========  ==============================================
+
+3. Reset
+========
+
+``rst_n`` is sampled on the rising edge of ``clk``. There is one clock domain,
+so the reset acts on the whole block at once. While ``rst_n`` is low, and at
+the first edge where it is sampled high, ``ref_ready``, ``src_ready``,
+``cand_ready`` and ``res_valid`` are low. A transfer offered at the second
+edge after the reset ends is handled normally.
+
+A reset in the middle of traffic discards everything in flight. The effect on
+the state of the block is given below.
+
+=============================  ============================================
+State                          After reset
+=============================  ============================================
+tile buffers                   both empty, the next tile pair goes to buffer 0
+source queue                   empty, the next block goes to ``u_source0``
+open block, pending pair       none, the next ``cand_`` packet is decoded afresh
+passes and results             idle, no result packet is sent for a lost block
+lambda                         0
+rate tables                    contents kept, but undefined after power-up
+BIST status                    ``done`` = 0, ``running`` = 0, all pass flags 0
+=============================  ============================================
+
+4. Candidate packets
+====================
+
+Bits 63:60 of ``cand_data`` give the packet type. Other type codes are
+accepted and discarded. Unused bits are ignored.
+
+===========  =========  ==============================================================
+Type         Code       Fields
+===========  =========  ==============================================================
+HEADER       ``4'h1``   tag [59:44], pairs minus one [43:40], predictors [27:0]
+PAIR         ``4'h2``   vectors [27:0]
+LAMBDA       ``4'h3``   lambda [15:0], unsigned
+RATE         ``4'h4``   table [40], address [37:32], entry [27:0]
+BIST         ``4'h5``   operation [0]: 0 starts the test, 1 requests the status
+===========  =========  ==============================================================
+
+The predictors of a header and the vectors of a pair share one layout of four
+7-bit two's complement components.
+
+==========  =============================
+Bits        Component
+==========  =============================
+27:21       reference 0, horizontal (x0)
+20:14       reference 0, vertical (y0)
+13:7        reference 1, horizontal (x1)
+6:0         reference 1, vertical (y1)
+==========  =============================
+
+4.1 Blocks and pairs
+--------------------
+
+A header opens a block of 1 to 16 pairs, and exactly that many PAIR packets
+must follow. Pairs are numbered from 0 in the order they arrive. A header that
+arrives while a block is still open, and a PAIR packet with no open block, are
+accepted and discarded. LAMBDA, RATE and BIST status packets may be sent
+between the pairs of a block.
+
+Block k, counted from reset, uses the k-th tile pair loaded on ``ref_`` and
+the k-th source block loaded on ``src_``. A pair is taken from the port only
+when its block's tile pair and source block are complete. The first pair of a
+block is taken only when a result slot is free for the block (two slots), so a
+stalled ``res_`` port holds ``cand_`` and never a pass. ``cand_ready`` is low
+in the cycle after a PAIR packet is accepted.
+
+4.2 Lambda and rate tables
+--------------------------
+
+Lambda and the rate-table entries that a pair uses are the values in force
+when the pair is accepted. A LAMBDA or RATE packet accepted after a pair never
+changes that pair's cost, and every pair accepted after it sees the new value.
+
+A rate-table entry holds the horizontal rate in bits 13:0 and the vertical
+rate in bits 27:14, both unsigned. Table r serves reference r and is addressed
+by the magnitude of one component of the vector difference.
+
+4.3 BIST packets
+----------------
+
+A status request is accepted at any time and queues one status packet.
+
+A start request waits at the port until the block is idle: no open block,
+no pair pending or in either pass, no configuration write in progress, and no
+tile pair or source block partly written. While the start request waits,
+``ref_ready`` and ``src_ready`` are low, except that a tile pair or source
+block already begun may be completed. The request is taken only if the
+loaders are still idle one cycle after those readies were lowered, so a first
+tile word or source beat can never be accepted on the same edge as the start.
+From the start until two cycles after the test ends, ``ref_ready`` and
+``src_ready`` stay low and ``cand_ready`` is high only for BIST packets. A
+start request during a test is accepted and discarded.
+
+The test writes zeros into every macro as its last step, so it empties both
+tile buffers and the source queue, and leaves the rate tables at zero. The host
+must load them again. A block result already waiting on ``res_`` is kept.
+
+5. Result packets
+=================
+
+Bits 63:60 of ``res_data`` give the packet type.
+
+===========  =========  ==============================================================
+Type         Code       Fields
+===========  =========  ==============================================================
+RESULT       ``4'h8``   tag [59:44], best pair [43:40], pairs minus one [39:36],
+                        out-of-range flag [32], cost [27:0]
+STATUS       ``4'h9``   done [59], running [58], pass flags [47:32], cycles [23:0]
+===========  =========  ==============================================================
+
+Unused bits are 0. Block results leave in block order. A status packet waits
+until no block result is waiting, and then goes next.
+
+The best pair is the one with the lowest cost. Of pairs with equal cost the
+earliest wins. The out-of-range flag is 1 if any pair of the block was out of
+range (section 6.3).
+
+In a status packet, ``done`` is 1 once a test has finished since reset and
+``running`` is 1 while a test runs. Pass flag i is 1 if macro i passed the
+last finished test (table below). ``cycles`` is the length of the last
+finished test in clock cycles, from the start request's acceptance to the end
+of the last operation.
+
+=======  ============================  =======  ============================
+Flag     Macro                         Flag     Macro
+=======  ============================  =======  ============================
+0        ``u_ref0_tile0_even``         8        ``u_grad0``
+1        ``u_ref0_tile0_odd``          9        ``u_grad1``
+2        ``u_ref0_tile1_even``         10       ``u_source0``
+3        ``u_ref0_tile1_odd``          11       ``u_source1``
+4        ``u_ref1_tile0_even``         12       ``u_source2``
+5        ``u_ref1_tile0_odd``          13       ``u_source3``
+6        ``u_ref1_tile1_even``         14       ``u_rate0``
+7        ``u_ref1_tile1_odd``          15       ``u_rate1``
+=======  ============================  =======  ============================
+
+6. Buffers
+==========
+
+6.1 Reference tiles
+-------------------
+
+Each reference has a window of 72 columns by 66 rows of 10-bit samples,
+stored as 396 words of 12 samples. Word ``row * 6 + n`` holds columns
+``12 * n`` to ``12 * n + 11`` of that row, sample i of the word in bits
+``10 * i + 9`` to ``10 * i``. Even words go to the even bank and odd words to
+the odd bank, at address ``row * 3 + n / 2``.
+
+There are two tile buffers per reference. A tile pair (both references) is
+written into one buffer index, in any word order, and becomes complete with
+the word that carries ``ref_last``. The loader then moves to the other index.
+A buffer is released after the last pass-1 read of the last pair of its
+block. ``ref_ready`` is low while the buffer to be written is still in use.
+Word indices above 395 are accepted and discarded.
+
+6.2 Source blocks
+-----------------
+
+A source block is 64 beats in raster order. Beat b holds row ``b / 4``,
+columns ``4 * (b % 4)`` to ``4 * (b % 4) + 3``, pixel i in bits ``16 * i + 15``
+to ``16 * i``, with the weight in the upper 6 bits and the sample in the lower
+10. The beat with ``src_last`` completes the block, and must be the 64th. The
+source queue holds four blocks in ``u_source0`` to ``u_source3``, used in
+turn. ``src_ready`` is low while the next buffer is still in use by pass 2.
+
+6.3 Vector ranges
+-----------------
+
+The block is anchored at column 28 and row 25 of each window. A pair is in
+range when every horizontal component lies in -27 to +27 and every vertical
+one in -24 to +24, so that its 18x18 footprint lies inside both windows. A
+pair out of range is not fetched. It takes its place in the passes like any
+other pair and is scored at the largest cost, ``28'hFFFFFFF``. Predictors may
+take any value.
+
+7. Requests that meet
+=====================
+
+The outcome where two requests meet on one buffer or resource is given
+below.
+
+==========================================  ===========================================================
+Case                                        Outcome
+==========================================  ===========================================================
+tile word for a buffer in use by the fetch  not accepted until the buffer is released
+source beat for a buffer in use by pass 2   not accepted until the buffer is released
+RATE write and a rate read of an earlier    the read comes first, the pair sees the old entry
+pair
+LAMBDA write and a pair in flight           the pair keeps the lambda of its acceptance
+pass 1 of pair n+1 and pass 2 of pair n     run together in the two gradient buffers
+BIST start and a first tile word or beat    the word or beat waits, the start is taken first
+BIST start and an open block                the start waits until the block's result is produced
+status request and a waiting block result   the block result is sent first
+two status requests                         two status packets, each with the state when sent
+==========================================  ===========================================================

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# motion_search.toml   Sign-off configuration, motion search unit
+# ----------------------------------------------------------------------
+
+include = "signoff/motion_search.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/motion_search/synth/motion_search.v"
+def   = "build/motion_search/final/motion_search.def"
+gds   = "build/motion_search/final/motion_search.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/sram/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
