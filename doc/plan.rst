@@ -114,3 +114,170 @@ which fits in 16 bits. With the pair's 16-bit lambda,
 
 which is below 2^25. A pair out of range costs ``28'hFFFFFFF`` instead.
 The argmin keeps the lowest cost of the block, and the earliest pair on a tie.
+
+3. Throughput and pipeline
+==========================
+
+3.1 Rate
+--------
+
+4K120 luma is 3840 x 2160 x 120 = 995.3 million samples a second, or 3.888
+million 16x16 blocks. Each of the four units takes a quarter, 972,000 blocks a
+second, which leaves 1,028.8 cycles a block at 1.0 GHz. Sixteen pairs at one
+pair per 64 cycles take 1,024 cycles, so the unit keeps pace with 0.5% to
+spare.
+
+3.2 Passes
+----------
+
+Pass 1 walks the block in two 8-pixel-wide strips from row -1 to row 16, so
+each reference is read 36 times a pair. One read returns the two words that
+hold a 10-sample segment (8 pixels and one border sample on each side), one
+from each bank. The fetch keeps a queue of at least six segments per
+reference, and the lanes take four pixels a cycle from the three rows around
+the current one. The fetch has 28 idle read slots a pair, so it stays ahead of
+the lanes, and pass 1 takes exactly 64 cycles.
+
+Each pass-1 cycle writes one 256-bit word of the gradient buffer, four pixels
+of ``{P0, P1, gx0, gy0, gx1, gy1}``. Pass 2 reads that buffer and one source
+word each cycle in the same strip order, so the source address is mapped from
+the strip order (beat k of strip s, row y and group g reads source word
+``4 * y + 2 * s + g``). Pass 1 of pair n+1 and pass 2 of pair n run at the
+same time in the two gradient buffers, which alternate by pair.
+
+Subblocks finish in pass 1 two every eight cycles, in the order (0,0), (1,0),
+(0,1), (1,1) and so on down the first strip, then down the second. Pass 2
+first uses subblock (i, j) about 58 cycles after pass 1 finished it, so one
+pipelined solver with a latency of 40 cycles or less serves both strips.
+
+3.3 Latency
+-----------
+
+The latency from the cycle a pair is accepted on ``cand_`` to the cycle its
+cost enters the argmin is budgeted below, at four lanes.
+
+==============================================================  ======
+Step                                                            Cycles
+==============================================================  ======
+wait in the pending-pair register                               16
+pass 1, 64 words, with fetch, gradient, product and write       72
+pass 2, 64 words, with read, refine, SAD and accumulate         72
+cost and argmin                                                 4
+total, against the cap of 168                                   164
+==============================================================  ======
+
+The pending-pair register opens only in the last 16 cycles of the running
+pass 1. A pair is accepted only when its block's tile pair and source block
+are complete, and the first pair of a block only when a result slot is free,
+so once started a pair never stalls.
+
+3.4 Lanes
+---------
+
+``LANES`` sets the number of pixels handled a cycle. Four is the planned
+value, and 2 and 8 are accepted. The macro words carry exactly four pixels,
+so at two lanes the buffers are written every other cycle and a pair takes
+128 cycles, and at eight lanes only four lanes can be fed, the fetch still
+needs 36 reads a pair and the interval stays at 64 cycles. The rule of one
+pair per 256/LANES cycles therefore holds at two and four lanes and not at
+eight. This is a limit of the macro set.
+
+4. Memories
+===========
+
+All macros sit behind wrappers that contain the BIST collar and the scan
+bypass. The instance names below are used by the floorplan scripts.
+
+=========================================  ===================  ==============  =====================================
+Instances                                  Macro                Size (um)       Use
+=========================================  ===================  ==============  =====================================
+``u_ref{0,1}_tile{0,1}_{even,odd}`` (8)    ``fakeram_256x128``  16.72 x 84.0    windows, 198 of 256 words a bank
+``u_grad0``, ``u_grad1``                   ``fakeram7_64x256``  33.25 x 46.8    one pair's pass-1 data, 64 words
+``u_source0`` to ``u_source3``             ``fakeram7_128x64``  16.72 x 21.6    one block's source, 64 of 128 words
+``u_rate0``, ``u_rate1``                   ``fakeram7_64x28``   14.63 x 6.0     rate table of each reference
+=========================================  ===================  ==============  =====================================
+
+Every macro has an access time of 218 ps and setup and hold times of 50 ps,
+with a typical view only. Sign-off derates it by 10%, and every figure that
+depends on it is an estimate. The project writes the simulation model of
+each macro.
+
+The read of a reference bank, its even/odd and tile select and the capture
+into a register take one cycle. The read data arrives 240 ps after the clock
+with derate, which leaves about 650 ps for one AND-OR select level, the
+capture setup, the 30 ps uncertainty and the 40 ps margin that every macro
+path keeps. On the write side, the collar mux is the only logic in front of a
+macro input, so a path into a macro has the 55 ps derated setup, the 40 ps
+margin and the hold buffers to carry.
+
+5. Test
+=======
+
+5.1 Memory BIST
+---------------
+
+Each wrapper contains a collar that puts a 2:1 mux, selected by the
+registered ``bist_active``, on the macro's address, write data, write enable
+and chip enable, and compares the read data with the expected March C- value
+into a sticky fail flag. One ``bist_controller`` runs March C- on all 16
+macros in parallel over one 256-step address sequence, and a collar ignores
+steps past its macro's depth. March C- takes 10 operations a word, so the
+test lasts 2,560 cycles plus a few cycles of start and drain, against the
+limit of 40,000. The pass flags, the done bit and the cycle count return in a
+status packet.
+
+A start request is taken only when the block is idle, as the interface
+description gives, and March C- leaves every macro at zero. The test
+therefore invalidates both tile buffers, the source queue and the rate
+tables.
+
+5.2 Scan
+--------
+
+In test mode each wrapper disables its macro and returns its write data
+folded with address, write enable and chip enable (XOR) in place of the read
+data. The logic on both sides of every macro is then controllable and
+observable by scan. Every collar's comparator sees the fold through a mux of
+its own, while the functional read path of the reference banks has the bypass
+merged into the even/odd and tile select, so it gains no gate level.
+
+Scan uses 16 chains of the kit's scan flops, swapped in after the floorplan
+and stitched by placed location after the first global placement, with
+lengths within 2% of each other. No scan flop of the kit has an asynchronous
+reset, so every register uses the synchronous ``rst_n``. Clock gates use the
+kit's ICG cell with ``scan_en`` on its test enable.
+
+6. Clocking and modes
+=====================
+
+There is one clock, ``clk``, with no asynchronous domain. The three sign-off
+modes are set by case analysis, one SDC file each.
+
+========  ========  ============================================  =============================================
+Mode      Period    Held by case analysis                         Timed paths
+========  ========  ============================================  =============================================
+func      1.000 ns  ``test_mode`` = 0, ``scan_en`` = 0,           functional paths
+                    ``bist_active`` = 0
+bist      1.000 ns  ``test_mode`` = 0, ``scan_en`` = 0            functional, controller and collar paths, and
+                                                                  the ``bist_active`` select to every collar
+shift     5.000 ns  ``test_mode`` = 1                             shift and capture paths
+========  ========  ============================================  =============================================
+
+``bist_active`` is 0 in functional operation and changes only under the
+start rule of section 5.1, which is the reason for its case analysis in
+``func``. Its fan-out to the collar selects is timed at 1.0 GHz in ``bist``.
+
+The constraints use 30 ps of setup and 8 ps of hold uncertainty, and 5% OCV
+derates on cells and nets (10% on the macros). Input delays are 500 ps on
+``ref_`` and 400 ps on ``src_`` and ``cand_``, and the output delay is 450 ps
+on ``res_``, in all three modes. The ready outputs get their interface's
+budget. Port budgets count from the mean clock arrival at the registers.
+Every input, the clock included, is driven by a ``BUFx2_ASAP7_75t_R``, and
+every output drives 10 fF.
+
+The clock enters at the southwest corner and must reach the reference banks
+on the north edge and the result logic on the east edge with at most 350 ps
+of insertion delay and 80 ps of skew at SS. A trunk of large clock buffers
+on M6 and M7 carries the clock from the pin toward the centre of the die, and
+the tree is built from there with a clock wire model on M5. The macros'
+clock pins hang on the register tree.

@@ -1,0 +1,156 @@
+.. =====================================================================
+.. design_review.rst   Review findings of the plan and their cover
+.. =====================================================================
+
+==============================
+Motion search unit: plan review
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below gives the failing case, its severity, the fix
+now in the specification (or the reason for none) and the test or run that
+covers it. Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - DR-1
+     - Pass 2 read the gradient buffer in raster order while pass 1 wrote two
+       8-wide strips. Subblocks (0,2) and (0,3) finish at cycles 46 and 47
+       and are needed at 74 and 75, so a 40-cycle solver stalls pass 2 by
+       about 15 cycles (interval 79, latency 179).
+     - high
+     - Pass 2 reads in pass 1's strip order, the source address is mapped to
+       it, and the solver is budgeted at 40 cycles or less.
+     - ``workload``: ``FIGURE pair_interval`` is 64, and an RTL assertion in
+       ``pass_sequencer`` that every offset is valid when pass 2 first uses
+       it.
+   * - DR-2
+     - With a three-row window only, the three new rows at every strip and
+       pair start arrive one a cycle, so the lanes idle 2 cycles a strip
+       start (68 cycles a pair).
+     - high
+     - A row queue of at least six segments per reference, filled in the
+       fetch's 28 idle read slots a pair.
+     - ``workload``: ``FIGURE pair_interval`` is 64, and an RTL assertion in
+       ``tile_fetch`` that a pair's window stream has no gap.
+   * - DR-3
+     - A reference bank (84 um) over a 14 um strip over a gradient buffer
+       (46.8 um) is a 144.8 um column, taller than the 139 um core that 53%
+       gives.
+     - high
+     - Each gradient buffer abuts the pinless lower edges of its group's two
+       middle banks (130.8 um column). The outline is sized from the
+       synthesized area.
+     - Floorplan at 53% and 2:1 from the first netlist, the placement check
+       and the CI floorplan check.
+   * - DR-4
+     - A BIST start while a tile pair streams lets the loader write through
+       the ``bist_active`` select a cycle later, and March C- leaves zeros in
+       a tile that is later marked complete.
+     - high
+     - A start is taken only with both passes, both loaders and all
+       configuration writes idle and nothing partly written. Readies stay low
+       until two cycles after the test, which invalidates all buffers. The
+       ``bist`` mode leaves ``bist_active`` free, so its fan-out is timed at
+       1 GHz.
+     - ``bist_race`` (start at tile word 300, then reload and check), an RTL
+       assertion in ``sram_collar`` that no functional access falls in the
+       two cycles after ``bist_active`` changes, and the ``bist`` mode timing
+       report.
+   * - DR-5
+     - A pair with vector difference (3, -5) needs two words of one
+       single-port rate table in one cycle, and a difference of 64 or more
+       wraps a 6-bit index.
+     - medium
+     - Two reads of each table in the two cycles after a pair is accepted,
+       ``cand_ready`` low in the cycle after a pair, and the index saturated
+       at 63.
+     - ``ranges``: differences (3, -5) and (-64, 0), each followed at once by
+       a rate-table write, against the model.
+   * - DR-6
+     - A lambda write for block k+1, accepted while the last pairs of block k
+       are in flight, changes their costs, and a shared header register gives
+       block k's result block k+1's tag.
+     - medium
+     - Lambda, block tag, last-pair flag and rates are latched with each pair
+       at acceptance and travel with it.
+     - ``workload``: a lambda change between two 16-pair blocks, costs of the
+       last pairs checked against the model.
+   * - DR-7
+     - With ``res_ready`` low for 3,000 cycles, block results fill the output
+       and the next block's costs have nowhere to go while its pairs are in
+       the passes.
+     - medium
+     - The first pair of a block is accepted only when a result slot is free
+       for it. Passes never stall.
+     - ``backpressure``: ``res_ready`` low for about 3,000 cycles over 1-pair
+       and 16-pair blocks, every result and the largest latency checked.
+   * - DR-8
+     - A 7-bit component reaches -64 to +63, but an 18x18 footprint fits the
+       window only from -27 to +27 and -24 to +24. Vector (+40, 0) reads the
+       next row's words with no error.
+     - medium
+     - Legal ranges are stated in the interface. A pair outside them is not
+       fetched, scores the largest cost and is flagged in the result.
+     - ``ranges``: components at -64, -28, -27, 27, 28 and 63 with
+       predictors at the opposite limits, against the model.
+   * - DR-9
+     - Port budgets bound only ``func`` and ``bist``, so a ``shift`` SDC with
+       no port delays would pass.
+     - medium
+     - The budgets bind in all three modes.
+     - The sign-off run's sdc items for every port in every mode.
+   * - DR-10
+     - A ceiling of 100,000 cells lets a netlist of 150,000 pass against a
+       planned 50,000.
+     - high
+     - Not changed. The ceiling bounds runaway growth at twice the estimate,
+       because synthesis settings alone move the count by half. The planned
+       size is compared with the first synthesis and corrected here if it is
+       off.
+     - The first synthesis's cell count by unit, in the run records.
+   * - DR-11
+     - Insertion delay (350 ps) and skew (80 ps) have no goal in the limits,
+       so a 420 ps tree would pass.
+     - medium
+     - Not changed in the limits. The sign-off command counts registers
+       only, so the project's clock script measures every sink, macros
+       included, and lists a miss as open.
+     - The clock script on every routed layout.
+   * - DR-12
+     - At eight lanes the fetch needs 36 reads and the buffer words carry
+       four pixels, so the interval is 64 cycles, not 256/8.
+     - low
+     - Not changed. Four lanes is the planned value, and the specification
+       states the limit of the macro set.
+     - Bench runs at two and eight lanes that print the interval
+       (``make lanes``).
+   * - DR-13
+     - In a scan capture the eight reference collars compare the output of a
+       disabled macro, because their bypass is merged into the bank select
+       after the comparator's tap. The comparators and sticky flags load
+       unknowns and about 1,000 XOR gates go untested.
+     - high
+     - Every collar's comparator takes the fold through a mux of its own.
+       The functional read path keeps the merged select.
+     - A four-state wrapper simulation in test mode in which every fail flag
+       stays known (``make scan-collar``).
+   * - DR-14
+     - A BIST start and word 0 of a new tile (or a source block's first beat)
+       can complete on the same edge. The tile is later marked complete
+       without word 0.
+     - high
+     - While a start request waits, ``ref_ready`` and ``src_ready`` are
+       lowered first, and the start is taken only if the loaders are still
+       idle a cycle later.
+     - ``bist_race``: start, word 0 and the first beat offered on one edge.

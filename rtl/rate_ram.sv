@@ -1,0 +1,69 @@
+// =====================================================================
+// rate_ram.sv      Rate table, 64x28, with collar
+// =====================================================================
+
+module rate_ram (
+  input  logic         clk,
+  input  logic         test_mode,
+
+  input  logic         bist_active,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_check,
+  input  logic         bist_expect,
+  input  logic         bist_clear,
+  output logic         bist_fail,
+
+  input  logic         func_ce,
+  input  logic         func_we,
+  input  logic [5:0]   func_addr,
+  input  logic [27:0]  func_wdata,
+  output logic [27:0]  read_data
+);
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
+  logic [27:0]  macro_wdata;
+  logic [27:0]  macro_rdata;
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  sram_collar #(
+    .DATA_WIDTH (28),
+    .ADDR_WIDTH (6)
+  ) u_collar (
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (bist_fail),
+    .func_ce       (func_ce),
+    .func_we       (func_we),
+    .func_addr     (func_addr),
+    .func_wdata    (func_wdata),
+    .macro_ce      (macro_ce),
+    .macro_we      (macro_we),
+    .macro_addr    (macro_addr),
+    .macro_wdata   (macro_wdata),
+    .macro_rdata   (macro_rdata),
+    .fold_data     (),
+    .observed_data (read_data)
+  );
+
+endmodule
