@@ -175,8 +175,8 @@ range (section 6.3).
 In a status packet, ``done`` is 1 once a test has finished since reset and
 ``running`` is 1 while a test runs. Pass flag i is 1 if macro i passed the
 last finished test (table below). ``cycles`` is the length of the last
-finished test in clock cycles, from the start request's acceptance to the end
-of the last operation.
+finished test in clock cycles, from the edge that accepts the start request
+to the edge where ``done`` and the pass flags are updated.
 
 =======  ============================  =======  ============================
 Flag     Macro                         Flag     Macro
