@@ -58,8 +58,10 @@ Port               Dir    Width  Edge        Description
 
 ``rst_n`` is sampled on the rising edge of ``clk``. There is one clock domain,
 so the reset acts on the whole block at once. While ``rst_n`` is low, and at
-the first edge where it is sampled high, ``ref_ready``, ``src_ready``,
-``cand_ready`` and ``res_valid`` are low. A transfer offered at the second
+the first edge where it is sampled high, ``ref_ready``, ``src_ready`` and
+``cand_ready`` are low, so no port accepts a transfer while the logic behind
+it is in reset. ``res_valid`` is low from the first edge that samples
+``rst_n`` low until after the reset ends. A transfer offered at the second
 edge after the reset ends is handled normally.
 
 A reset in the middle of traffic discards everything in flight. The effect on
@@ -135,7 +137,8 @@ by the magnitude of one component of the vector difference.
 4.3 BIST packets
 ----------------
 
-A status request is accepted at any time and queues one status packet.
+A status request is accepted at any time and queues one status packet. Up
+to 254 requests can wait, and a further one waits at the port.
 
 A start request waits at the port until the block is idle: no open block,
 no pair pending or in either pass, no configuration write in progress, and no
@@ -146,7 +149,10 @@ loaders are still idle one cycle after those readies were lowered, so a first
 tile word or source beat can never be accepted on the same edge as the start.
 From the start until two cycles after the test ends, ``ref_ready`` and
 ``src_ready`` stay low and ``cand_ready`` is high only for BIST packets. A
-start request during a test is accepted and discarded.
+start request during a test is accepted and discarded, and so is a start
+request that arrives while a block is open, because the block's remaining
+pairs could never pass it on the port. The host sends a start after a
+block's last pair.
 
 The test writes zeros into every macro as its last step, so it empties both
 tile buffers and the source queue, and leaves the rate tables at zero. The host
@@ -246,7 +252,8 @@ pair
 LAMBDA write and a pair in flight           the pair keeps the lambda of its acceptance
 pass 1 of pair n+1 and pass 2 of pair n     run together in the two gradient buffers
 BIST start and a first tile word or beat    the word or beat waits, the start is taken first
-BIST start and an open block                the start waits until the block's result is produced
+BIST start and an open block                the start is accepted and discarded
+BIST start and pairs still in the passes    the start waits until the passes are empty
 status request and a waiting block result   the block result is sent first
 two status requests                         two status packets, each with the state when sent
 ==========================================  ===========================================================
