@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------
+# tools.mk   Commands of synthesis, layout, simulation and equivalence
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Thread counts
+# ----------------------------------------------------------------------
+
+SYNTH_THREADS := 8
+PNR_THREADS   := 4
+SIM_THREADS   := 4
+EQUIV_THREADS := 4
+EQUIV_BUDGET  := 1800
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# $(call synth_run,OUT_DIR): netlist TOP.v, libraries.txt, stages/ and reports
+synth_run = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS)
+
+# ----------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------
+
+PNR_EXE     := $(shell command -v laypnr)
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# $(call pnr_run,SCRIPT,LOG): a layout script in batch, from the root
+pnr_run = $(PNR_EXE) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2) $(1)
+
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+# $(call sim_run,TOP,FILES,PLUSARGS): compiles and runs in four states
+sim_run = poppy sim --threads $(SIM_THREADS) --top $(1) $(2) $(3)
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# $(call equiv_run,NETLIST,SYNTH_DIR,OUT_DIR): exit 0 only when proved
+equiv_run = tools/equiv.sh $(1) $(2) $(3) $(EQUIV_THREADS) $(EQUIV_BUDGET)
