@@ -37,7 +37,7 @@
   "model": "model/motion_search_model.py",
   "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64", "fakeram7_64x28"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/bist.sdc", "constraints/shift.sdc"]},
   "goal": {"figure": "pair_interval", "claimed": 64},
   "lineage": {"kind": "own", "documents": ["ITU-T H.266, Versatile Video Coding, clause 8.5.6.5"]}
 }

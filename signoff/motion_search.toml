@@ -27,6 +27,41 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Reset and test ports
+# ----------------------------------------------------------------------
+
+# The specification budgets the data interfaces only. The reset comes from
+# the SoC's reset synchronizer beside the southwest corner and also closes
+# the readies, so it keeps most of the cycle for that path.
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.2]
+
+# Test pins come from registers of the SoC's test controller near the
+# corner and get 40% of each mode's period, as the west interfaces do.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["func", "bist"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 

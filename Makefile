@@ -1,0 +1,172 @@
+# ----------------------------------------------------------------------
+# Makefile   Build, checks and hand-off of the motion search unit
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+FLOW_HOME     ?= /opt/orfs/flow
+export FLOW_HOME
+
+TOP           := $(shell jq -r .top design.json)
+BUILD         := build/$(TOP)
+SIGNOFF       := signoff/$(TOP).toml
+SIGNOFF_CORES ?= 4
+
+RTL_FILES     := $(shell jq -r '.files[]' design.json)
+SDC_FILES     := $(wildcard constraints/*.sdc)
+
+# ----------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------
+
+# $(call record_inputs,FILES,WORDS) in the recipe of a .sha target that
+# depends on FORCE. The file is rewritten only when the contents of the
+# inputs or the words change, so stages behind it follow content, not
+# dates.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_DIR    := $(BUILD)/synth
+SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS := design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call record_inputs,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_THREADS))
+
+$(SYNTH_NET): $(SYNTH_DIR)/inputs.sha
+	$(call synth_run,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/summary.txt
+
+.PHONY: synth
+synth: $(SYNTH_NET)
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------
+
+BENCH_DIR    := $(BUILD)/bench
+BENCH_TOP    := $(shell jq -r .bench.top design.json)
+BENCH_FILES  := $(shell jq -r '.bench.files[]' design.json)
+BENCH_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
+
+# Packages first, then the macro and cell models, the RTL and the bench.
+MODEL_FILES  := $(wildcard tb/sram/*_pkg.sv) \
+                $(filter-out %_pkg.sv,$(wildcard tb/sram/*.sv)) \
+                $(wildcard tb/cells/*.sv)
+BENCH_SOURCES := $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES)
+BENCH_INPUTS  := design.json $(BENCH_SOURCES)
+
+$(BENCH_DIR)/inputs.sha: FORCE
+	$(call record_inputs,$(BENCH_INPUTS),$(shell verilator --version))
+
+$(BENCH_DIR)/obj/bench: $(BENCH_DIR)/inputs.sha
+	rm -rf $(BENCH_DIR)/obj
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD --top-module $(BENCH_TOP) -o bench \
+	    --Mdir $(BENCH_DIR)/obj -j 4 \
+	    $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	    || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+# Each plusargs entry of design.json runs in both simulators. A run
+# passes as in sign-off: it exits with 0, no line says BENCH FAIL, and
+# its last line other than figures and the simulator's own report is
+# BENCH PASS.
+bench_verdict = last=$$(grep -vE '^(FIGURE |SIGNOFF |- |\s*$$)' $$log | tail -n 1); \
+    if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%(Error|Fatal)' $$log; then \
+        echo "bench $$name, $(1): pass"; \
+    else \
+        echo "bench $$name, $(1): FAIL, see $$log"; tail -n 5 $$log; exit 1; \
+    fi
+
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/bench
+	@jq -r '.bench.plusargs[]' design.json | while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	    log=$(BENCH_DIR)/verilator.$$name.log; \
+	    $(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && status=0 || status=$$?; \
+	    $(call bench_verdict,Verilator); \
+	    log=$(BENCH_DIR)/simulator.$$name.log; \
+	    $(call sim_run,$(BENCH_TOP),$(BENCH_SOURCES),$$args +period_ns=$(BENCH_PERIOD)) > $$log 2>&1 && status=0 || status=$$?; \
+	    $(call bench_verdict,simulator); \
+	done
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+# The placed netlist of the flow, with its scan chains stitched, against
+# the RTL. The synthesized netlist has a target of its own.
+EQUIV_DIR := $(BUILD)/equiv
+
+.PHONY: equiv equiv-synth
+equiv: $(PLACE_NETLIST) $(SYNTH_NET)
+	$(call equiv_run,$(PLACE_NETLIST),$(SYNTH_DIR),$(EQUIV_DIR)/place)
+
+equiv-synth: $(SYNTH_NET)
+	$(call equiv_run,$(SYNTH_NET),$(SYNTH_DIR),$(EQUIV_DIR)/synth)
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: early signoff
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --early $(PLACE_DEF)
+
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF)
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+.PHONY: ci ci-function
+ci-function:
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/ci/function
+
+ci: ci-function
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) layout-check
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+.PHONY: views
+views:
+	@echo "views: no script writes the hand-off views from the routed database yet" >&2
+	@exit 1
+
+# ----------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD) build/signoff

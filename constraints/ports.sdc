@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# ports.sdc   Port budgets by interface for every mode
+# ----------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the registers, so this
+# file is read after the clock, the case analysis and the loads.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------
+# Reference port, north edge
+# ----------------------------------------------------------------------
+
+set ref_inputs  [get_ports -filter "direction == input" ref_*]
+set ref_outputs [get_ports -filter "direction == output" ref_*]
+
+set_input_delay  {*}$outside -max 500 $ref_inputs
+set_input_delay  {*}$outside -min   0 $ref_inputs
+set_output_delay {*}$outside -max 500 $ref_outputs
+set_output_delay {*}$outside -min   0 $ref_outputs
+
+# ----------------------------------------------------------------------
+# Source and candidate ports, west edge
+# ----------------------------------------------------------------------
+
+set west_inputs  [get_ports -filter "direction == input" {src_* cand_*}]
+set west_outputs [get_ports -filter "direction == output" {src_* cand_*}]
+
+set_input_delay  {*}$outside -max 400 $west_inputs
+set_input_delay  {*}$outside -min   0 $west_inputs
+set_output_delay {*}$outside -max 400 $west_outputs
+set_output_delay {*}$outside -min   0 $west_outputs
+
+# ----------------------------------------------------------------------
+# Result port, east edge
+# ----------------------------------------------------------------------
+
+set res_inputs  [get_ports -filter "direction == input" res_*]
+set res_outputs [get_ports -filter "direction == output" res_*]
+
+set_input_delay  {*}$outside -max 450 $res_inputs
+set_input_delay  {*}$outside -min   0 $res_inputs
+set_output_delay {*}$outside -max 450 $res_outputs
+set_output_delay {*}$outside -min   0 $res_outputs
+
+# ----------------------------------------------------------------------
+# Reset and test ports, southwest corner
+# ----------------------------------------------------------------------
+
+# The synchronous reset comes from a register of the SoC's reset
+# synchronizer. It gets only 250 ps outside because it also closes the
+# readies through one gate, and that path crosses the die from the
+# southwest corner within what the ready's own 500 ps budget leaves.
+set_input_delay  {*}$outside -max 250 [get_ports rst_n]
+set_input_delay  {*}$outside -min   0 [get_ports rst_n]
+
+# The tester or the SoC's test controller drives these from registers
+# near the corner. They get 40% of the period, the share of the source
+# and candidate ports, which in shift leaves 3 ns for the scan enable's
+# tree to every scan flop and clock gate.
+set test_budget [expr {0.4 * $clock_period}]
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+
+set_input_delay  {*}$outside -max $test_budget $test_inputs
+set_input_delay  {*}$outside -min 0            $test_inputs
+set_output_delay {*}$outside -max $test_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0            [get_ports scan_out*]

@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------
+# shift.sdc   Scan shift and capture mode, motion search unit
+# ----------------------------------------------------------------------
+
+set clock_period 5000
+source constraints/clock.sdc
+
+# ----------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------
+
+# Scan test holds every macro disabled with its bypass on, so the logic
+# on both sides is shifted and captured through the bypass. scan_en is
+# left free to time both shift and capture paths.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/ports.sdc

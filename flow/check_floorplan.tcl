@@ -1,0 +1,435 @@
+# ======================================================================
+# check_floorplan.tcl   Floorplan and scan targets on the placed design
+# ======================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set faults {}
+
+proc um {value} {
+  return [format %.2f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+proc fault {text} {
+  lappend ::faults $text
+}
+
+set spec_utilization 53.0
+set spec_chains      16
+set spec_balance     0.02
+set corner_reach     [expr {30 * $dbu}]
+set flush            [expr {$dbu / 10}]
+set min_gap          [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+
+# ----------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------
+
+# Starting utilization counts the synthesized cells and the macros.
+set netlist [open $::env(SYNTH_NETLIST_FILES)]
+set text [read $netlist]
+close $netlist
+set synth_area 0.0
+foreach {match master} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+)\s+\S+\s*\($} $text] {
+  set lib_master [[ord::get_db] findMaster $master]
+  if {$lib_master ne "NULL"} {
+    set synth_area [expr {$synth_area + [$lib_master getWidth] * double([$lib_master getHeight])}]
+  }
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {100.0 * $synth_area / $core_area}]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_SPACER}} {
+    set placed_area [expr {$placed_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+puts [format "utilization: starting %.1f%% (setting %s), placed %.1f%%, core %s x %s um" \
+  $utilization $::env(CORE_UTILIZATION) [expr {100.0 * $placed_area / $core_area}] [um [$core dx]] [um [$core dy]]]
+if {abs($utilization - $spec_utilization) > 0.5} {
+  fault "starting utilization [format %.1f $utilization]% is not $spec_utilization%"
+}
+set aspect [expr {[$core dx] / double([$core dy])}]
+if {abs($aspect - 2.0) > 0.02} {
+  fault "core is [um [$core dx]] x [um [$core dy]] um, not 2:1 east-west"
+}
+
+# ----------------------------------------------------------------------
+# Macros: roles, orientation and spacing
+# ----------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {u_ref([01])_tile([01])_(even|odd)\M} $name -> ref tile bank]} {
+    set role ref$ref.$tile.$bank
+  } elseif {[regexp {u_(grad|source|rate)([0-9])\M} $name -> kind index]} {
+    set role $kind$index
+  } else {
+    fault "macro $name has no role"
+    continue
+  }
+  dict set macros $role $inst
+}
+if {[dict size $macros] != 16} {
+  fault "[dict size $macros] macros found by role, not 16"
+}
+
+# All macro pins are on the left edge of the LEF view.
+proc pin_side {inst} {
+  switch [$inst getOrient] {
+    R0 - MX { return west }
+    MY - R180 { return east }
+    default { return turned }
+  }
+}
+
+proc box_of {role} {
+  set box [[dict get $::macros $role] getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc expect_side {role side} {
+  if {![dict exists $::macros $role]} {
+    return
+  }
+  set actual [pin_side [dict get $::macros $role]]
+  if {$actual ne $side} {
+    fault "$role pins face $actual, not $side"
+  }
+}
+
+# Reference banks face their partner across the pin channel, and the two
+# middle banks of a reference abut.
+foreach ref {0 1} {
+  foreach tile {0 1} {
+    expect_side ref$ref.$tile.even east
+    expect_side ref$ref.$tile.odd west
+    if {[dict exists $macros ref$ref.$tile.even] && [dict exists $macros ref$ref.$tile.odd]} {
+      set channel [expr {[lindex [box_of ref$ref.$tile.odd] 0] - [lindex [box_of ref$ref.$tile.even] 2]}]
+      if {abs($channel - $min_gap) > $flush} {
+        fault "reference $ref tile $tile channel is [um $channel] um"
+      }
+    }
+  }
+  if {[dict exists $macros ref$ref.0.odd] && [dict exists $macros ref$ref.1.even]} {
+    if {abs([lindex [box_of ref$ref.1.even] 0] - [lindex [box_of ref$ref.0.odd] 2]) > $flush} {
+      fault "middle banks of reference $ref do not abut"
+    }
+  }
+}
+
+# Each gradient buffer stands under its reference's middle banks, pins
+# toward the other buffer.
+foreach ref {0 1} side {east west} {
+  expect_side grad$ref $side
+  if {[dict exists $macros grad$ref] && [dict exists $macros ref$ref.0.odd]} {
+    lassign [box_of grad$ref] x0 y0 x1 y1
+    lassign [box_of ref$ref.0.odd] bank_x0 bank_y0
+    lassign [box_of ref$ref.1.even] - - bank_x1
+    if {abs($y1 - $bank_y0) > $flush || $x0 < $bank_x0 - $flush || $x1 > $bank_x1 + $flush} {
+      fault "grad$ref is not abutted under the middle banks of reference $ref"
+    }
+  }
+}
+
+# Source columns stand back to back, rate tables face into the core.
+expect_side source0 west
+expect_side source1 west
+expect_side source2 east
+expect_side source3 east
+expect_side rate0 east
+expect_side rate1 east
+
+# Macros abut, stand flush, or leave room for tapped rows beside them.
+# Rows are cut only beside a macro, so the rule holds along x.
+set roles [dict keys $macros]
+foreach first $roles {
+  lassign [box_of $first] ax0 ay0 ax1 ay1
+  foreach {edge gap} [list west [expr {$ax0 - [$core xMin]}] east [expr {[$core xMax] - $ax1}]] {
+    if {$gap < 0 || ($gap > $flush && $gap < $min_gap)} {
+      fault "$first is [um $gap] um from the $edge core edge"
+    }
+  }
+  if {$ay0 < [$core yMin] || $ay1 > [$core yMax]} {
+    fault "$first lies outside the core"
+  }
+  foreach second $roles {
+    if {$first eq $second} {
+      continue
+    }
+    lassign [box_of $second] bx0 by0 bx1 by1
+    if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+      fault "$first overlaps $second"
+    } elseif {$ay0 < $by1 && $by0 < $ay1 && $bx0 >= $ax1} {
+      set gap [expr {$bx0 - $ax1}]
+      if {$gap > $flush && $gap < $min_gap} {
+        fault "$first and $second stand [um $gap] um apart"
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------
+
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set keepouts {}
+dict for {role inst} $macros {
+  set halo [$inst getHalo]
+  if {$halo eq "NULL" || [$halo xMin] < $halo_x || [$halo yMin] < $halo_y ||
+      [$halo xMax] < $halo_x || [$halo yMax] < $halo_y} {
+    fault "$role has no halo of $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um"
+  }
+  lassign [box_of $role] x0 y0 x1 y1
+  lappend keepouts [list $role [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
+
+  set mouth 0
+  set pin_x [expr {[pin_side $inst] eq "east" ? $x1 : $x0}]
+  foreach box $blockages {
+    lassign $box bx0 by0 bx1 by1
+    if {($bx0 == $pin_x || $bx1 == $pin_x) && $by0 < $y1 && $y0 < $by1} {
+      set mouth 1
+    }
+  }
+  if {!$mouth} {
+    fault "$role has no soft blockage before its pin edge"
+  }
+}
+
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout role kx0 ky0 kx1 ky1
+    if {[$box xMin] < $kx1 && $kx0 < [$box xMax] && [$box yMin] < $ky1 && $ky0 < [$box yMax]} {
+      incr intruders
+      if {$intruders <= 5} {
+        fault "cell [$inst getName] lies in the halo of $role"
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------
+
+set die [$block getDieArea]
+set ref_gap_x0 [lindex [box_of ref0.1.odd] 2]
+set ref_gap_x1 [lindex [box_of ref1.0.even] 0]
+
+proc port_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set layer [[$box getTechLayer] getName]
+      if {[$box xMin] <= [$die xMin]} { return [list west $x $y $layer] }
+      if {[$box xMax] >= [$die xMax]} { return [list east $x $y $layer] }
+      if {[$box yMin] <= [$die yMin]} { return [list south $x $y $layer] }
+      if {[$box yMax] >= [$die yMax]} { return [list north $x $y $layer] }
+      return [list inside $x $y $layer]
+    }
+  }
+  return [list none 0 0 none]
+}
+
+set top_layer [[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lassign [port_edge $bterm] edge x y layer
+  set level [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel]
+  if {$layer eq "none" || $level > [$top_layer getRoutingLevel]} {
+    fault "port $name is on $layer, above $::env(MAX_ROUTING_LAYER)"
+  }
+  switch -regexp -- $name {
+    {^ref_} {
+      if {$edge ne "north" || $x < $ref_gap_x0 || $x > $ref_gap_x1} {
+        fault "port $name is on the $edge edge at x [um $x], not north between the reference groups"
+      }
+    }
+    {^(src|cand)_} {
+      if {$edge ne "west"} {
+        fault "port $name is on the $edge edge, not west"
+      }
+    }
+    {^res_} {
+      if {$edge ne "east"} {
+        fault "port $name is on the $edge edge, not east"
+      }
+    }
+    {^(clk|rst_n|test_mode|scan_en|scan_in|scan_out)} {
+      if {$edge ni {west south} || $x - [$die xMin] > $corner_reach || $y - [$die yMin] > $corner_reach} {
+        fault "port $name is at ([um $x], [um $y]), not at the southwest corner"
+      }
+    }
+    default {
+      fault "port $name has no edge in the floorplan"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
+  fault "signals may route up to $::env(MAX_ROUTING_LAYER), not M7"
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if {[[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
+      fault "net [$net getName] has wires on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+foreach net {VDD VSS} {
+  set layers {}
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  if {[lsort -unique $layers] ne {M8 M9}} {
+    fault "supply $net has pins on [lsort -unique $layers], not M8 and M9"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# Follows a chain through the buffers and inverters that repair added.
+proc next_stage {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[next_stage [$output getNet]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^scan_out\[} [$bterm getName]]} {
+      lappend found [list port $bterm]
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    incr scan_flops
+  }
+}
+
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < $spec_chains} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    fault "chain $chain has no scan_in port"
+    continue
+  }
+  set stages [next_stage [$scan_in getNet]]
+  set length 0
+  set end ""
+  while {[llength $stages] == 1 && [lindex $stages 0 0] eq "flop"} {
+    set flop [lindex $stages 0 1]
+    incr length
+    if {$length > $scan_flops} {
+      break
+    }
+    set stages [next_stage [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $stages] != 1 || [lindex $stages 0 0] ne "port"} {
+    fault "chain $chain breaks after $length flops"
+    continue
+  }
+  set end [[lindex $stages 0 1] getName]
+  if {$end ne "scan_out\[$chain\]"} {
+    fault "chain $chain ends at $end"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+
+if {[llength $lengths] == $spec_chains} {
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  puts "scan: $spec_chains chains of $shortest to $longest flops, $chained of $scan_flops scan flops"
+  if {$longest - $shortest > $spec_balance * $longest} {
+    fault "chains of $shortest to $longest flops differ by more than [expr {100 * $spec_balance}]%"
+  }
+  if {$chained != $scan_flops} {
+    fault "[expr {$scan_flops - $chained}] scan flops are on no chain"
+  }
+}
+
+foreach inst [$block getInsts] {
+  set se [$inst findITerm SE]
+  if {$se ne "NULL" && [$se getNet] eq "NULL"} {
+    fault "scan flop [$inst getName] has no scan enable"
+    break
+  }
+}
+
+# ----------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------
+
+foreach text $faults {
+  puts "check_floorplan: FAULT $text"
+}
+if {$faults ne ""} {
+  error "check_floorplan: [llength $faults] faults"
+}
+puts "check_floorplan: passed"
