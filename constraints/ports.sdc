@@ -48,10 +48,10 @@ set_output_delay {*}$outside -min   0 $res_outputs
 # ----------------------------------------------------------------------
 
 # The synchronous reset comes from a register of the SoC's reset
-# synchronizer. It gets only 250 ps outside because it also closes the
+# synchronizer. It gets only 200 ps outside because it also closes the
 # readies through one gate, and that path crosses the die from the
 # southwest corner within what the ready's own 500 ps budget leaves.
-set_input_delay  {*}$outside -max 250 [get_ports rst_n]
+set_input_delay  {*}$outside -max 200 [get_ports rst_n]
 set_input_delay  {*}$outside -min   0 [get_ports rst_n]
 
 # The tester or the SoC's test controller drives these from registers
