@@ -281,3 +281,106 @@ of insertion delay and 80 ps of skew at SS. A trunk of large clock buffers
 on M6 and M7 carries the clock from the pin toward the centre of the die, and
 the tree is built from there with a clock wire model on M5. The macros'
 clock pins hang on the register tree.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a 2:1 rectangle with the long side east-west. Starting
+utilization counts the synthesized cells and the macros' outlines over the
+core. The first full netlist has 4,969.5 um2 of cells and the macros have
+15,968 um2, so 53% gives a core of 280.85 x 140.13 um (run r02), inside a die
+of 284.9 x 144.5 um. The core height must hold the tallest macro column, a
+reference bank (84.0 um) over a gradient buffer (46.8 um), which is 130.8 um.
+
+7.2 Macro placement
+-------------------
+
+The macros are placed by a script from the data flow, which runs from the
+north and west edges to the east edge. A hand-scripted placement was chosen
+over an automatic one because the block has only 16 macros in four roles and
+the data flow fixes their neighbours. The published comparison of human and
+automatic macro placement found that a human placement reached smaller
+wirelength with similar timing and power (MacroPlacement, "Circuit Training
+Baseline Result on MemPool Group", Question 13: How does human macro
+placement perform?).
+
+The regions of the floorplan are listed below.
+
+===========================  ==============================================================
+Region                       Contents
+===========================  ==============================================================
+north band, 84 um            reference 1's banks flush with the east edge, reference 0's
+                             36 um to the west, ``ref_`` pins and ``tile_loader`` in the gap
+below each reference group   ``u_grad0`` and ``u_grad1`` abutted under the two middle banks,
+                             pins facing the lanes between them
+middle                       tile fetch capture and alignment at the foot of the channels,
+                             gradient lanes, correlation sums and solver between the buffers
+southwest                    ``u_source0`` to ``u_source3`` in two columns beside the ``src_``
+                             pins, ``u_rate0`` and ``u_rate1`` beside the ``cand_`` pins
+south, centre to east        refinement lanes, distortion sum, cost and argmin at the
+                             ``res_`` pins
+southwest corner             ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+                             ``scan_out``, and the root of the clock trunk
+===========================  ==============================================================
+
+Each reference is two facing pairs (the even and odd bank of one tile
+buffer) with their pins toward a 14 um channel, and the pairs abut on their
+pinless edges, so a reference group is 94.9 um wide. All macro pins are on M4
+on one edge, so each macro is turned to face its logic. Macros abut, stand
+flush with the core edge, or keep at least 14 um from each other and from the
+edge in the row direction, because narrower rows get no taps. Every macro has
+a 2 um halo and a soft blockage at the mouth of its pin channel.
+
+7.3 Power grid
+--------------
+
+The grid has M1 rails, M5 and M6 straps, M5 straps over every macro to its M4
+supply pins, M7 straps, and M8 and M9 straps that are the block's supply pins
+for the SoC. Signals route on M1 to M7. Static IR drop must stay within 3% of
+0.63 V (18.9 mV) per rail. The macros draw 3.0 mW for each 256x128 and
+64x256 macro, 1.5 mW for each 128x64 and 0.5 mW for each 64x28, which is
+37 mW in all.
+
+8. Sizes and budgets
+====================
+
+The first synthesis gave 32,931 cells, against the plan's 38,200 before the
+tree, repair and hold buffers (run r01). The solver is one fully pipelined
+copy and the lane products map to full-adder arrays, which put both far
+under their budgets. The tile fetch is over its budget because its capture
+select takes eight 128-bit sources. Four lanes are needed for the pair
+interval, so the planned size is corrected to about 33,000 cells after
+synthesis and about 45,000 after the scan swap, the tree and the repairs.
+
+The timing budgets are summarised below.
+
+==============================================  ========  =================================
+Item                                            Value     Derivation
+==============================================  ========  =================================
+clock period                                    1000 ps   4K120 luma, rounded up
+setup and hold uncertainty                      30, 8 ps  specification
+macro read with 10% derate                      240 ps    218 ps access
+macro setup with 10% derate                     55 ps     50 ps setup
+setup margin on every macro path                40 ps     specification
+clock insertion delay at SS                     350 ps    specification, all sinks
+clock skew at SS                                80 ps     specification, all sinks
+reset input budget                              200 ps    the reset also closes the readies
+test pins input and output budget               40%       as the west interfaces
+==============================================  ========  =================================
+
+9. Verification and sign-off
+============================
+
+The reference model (``model/``) is written from this specification, and
+the self-checking top-level testbench (``tb/``) compares the block's result
+and status packets with the model's, through vectors that the generator in
+``tests/cases/`` writes. Its sustained workload of 16-pair blocks prints the
+pair interval and the largest latency, and its BIST run prints the test
+length. The sign-off command judges the single level ``motion_search`` in
+the three modes at the SS and FF corners. The project's own checks cover the
+scan shift through all 16 chains, the four-state reset check, the floorplan
+and scan targets, and the targets that the command does not measure
+(insertion delay and skew over every sink, SLVT share and macro path margin).
