@@ -40,6 +40,10 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 # $(call sim_run,TOP,FILES,PLUSARGS): compiles and runs in four states
 sim_run = poppy sim --threads $(SIM_THREADS) --top $(1) $(2) $(3)
 
+# $(call sim_gate_run,TOP,FILES,PLUSARGS): a gate netlist with the kit's
+# cell models, in four states, with their timing checks and paths off
+sim_gate_run = poppy sim --threads $(SIM_THREADS) -nospecify --top $(1) $(2) $(3)
+
 # ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
