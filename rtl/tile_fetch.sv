@@ -224,15 +224,32 @@ module tile_fetch #(
   logic [1:0][11:0][9:0] capture_low;
   logic [1:0][8:0][9:0]  capture_high;
 
+  // Scan can load any value into the select flops, so the macro select is
+  // also closed by test_mode itself. The disabled macros return unknowns,
+  // which would otherwise reach the capture registers in a scan capture.
+  logic [1:0][1:0][1:0][1:0] macro_select;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      for (int word = 0; word < 2; word++) begin
+        for (int tile = 0; tile < 2; tile++) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            macro_select[r][word][tile][bank] = capture_select[r][word][tile][bank][0] & ~test_mode;
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       low_next[r]  = '0;
       high_next[r] = '0;
       for (int tile = 0; tile < 2; tile++) begin
         for (int bank = 0; bank < 2; bank++) begin
-          low_next[r]  = low_next[r] | ({120{capture_select[r][0][tile][bank][0]}} & read_data[r][tile][bank][119:0]);
+          low_next[r]  = low_next[r] | ({120{macro_select[r][0][tile][bank]}} & read_data[r][tile][bank][119:0]);
           low_next[r]  = low_next[r] | ({120{capture_select[r][0][tile][bank][1]}} & bypass_data[r][tile][bank][119:0]);
-          high_next[r] = high_next[r] | ({90{capture_select[r][1][tile][bank][0]}} & read_data[r][tile][bank][89:0]);
+          high_next[r] = high_next[r] | ({90{macro_select[r][1][tile][bank]}} & read_data[r][tile][bank][89:0]);
           high_next[r] = high_next[r] | ({90{capture_select[r][1][tile][bank][1]}} & bypass_data[r][tile][bank][89:0]);
         end
       end

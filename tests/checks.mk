@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------
+# checks.mk   Scan, reset, collar, lane and gate-level BIST checks
+# ----------------------------------------------------------------------
+
+# The checks read the names that the Makefile and flow/flow.mk set, so
+# this file is included after both.
+ifeq ($(PLACE_NETLIST),)
+$(error tests/checks.mk must be included after flow/flow.mk)
+endif
+ifeq ($(BENCH_TOP),)
+$(error tests/checks.mk must be included after the testbench settings)
+endif
+
+CHECK_DIR := $(BUILD)/checks
+
+# ----------------------------------------------------------------------
+# Models
+# ----------------------------------------------------------------------
+
+# RTL runs take the project's clock gate and buffer models. Netlists take
+# the kit's cell models where they lie, which hold the clock gate too, and
+# the LVT and SLVT cells as wrappers of the RVT ones, since the kit ships
+# models for RVT only.
+KIT_CELL_DIR  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS     := $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)) $(KIT_CELL_DIR)/empty.v
+CELL_FLAVOURS := $(CHECK_DIR)/cells/flavours.v
+
+SRAM_MODELS   := $(wildcard tb/sram/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard tb/sram/*.sv))
+RTL_MODELS    := $(SRAM_MODELS) $(wildcard tb/cells/*.sv)
+GATE_MODELS   := $(KIT_CELLS) $(CELL_FLAVOURS) $(SRAM_MODELS)
+
+$(CELL_FLAVOURS): tests/cell_flavours.py $(KIT_CELLS)
+	@mkdir -p $(@D)
+	python3 tests/cell_flavours.py $@ $(KIT_CELLS)
+
+# $(call check_verdict,NAME,LOG,PASS_LINE): after a run that set $$status
+check_verdict = \
+    if [ $$status = 0 ] && grep -q '^$(3)' $(2) && ! grep -qE 'FAIL' $(2); then \
+        echo "$(1): pass"; \
+    else \
+        echo "$(1): FAIL, see $(2)"; exit 1; \
+    fi
+
+.PHONY: checks scan-shift reset-x scan-collar lanes gatesim-bist
+checks: scan-collar reset-x lanes gatesim-bist scan-shift
+
+# ----------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------
+
+# The chains are traced in the netlist for their length and inversion,
+# then loaded, captured once with scan_en low and unloaded.
+SCAN_NETLIST ?= $(PLACE_NETLIST)
+SCAN_DIR     := $(CHECK_DIR)/scan_shift
+
+scan-shift: $(SCAN_NETLIST) $(CELL_FLAVOURS)
+	@mkdir -p $(SCAN_DIR)
+	python3 tests/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/scan_chain_pkg.sv $(KIT_CELLS) \
+	    --list $(SCAN_DIR)/chains.txt
+	$(call sim_gate_run,scan_shift_tb,$(GATE_MODELS) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chain_pkg.sv \
+	    tests/scan_shift_tb.sv) > $(SCAN_DIR)/shift.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(chain|load|shift|capture|SCAN)' $(SCAN_DIR)/shift.log | head -n 60 || true; \
+	if grep -q '^unknown after capture' $(SCAN_DIR)/shift.log; then \
+	    echo "registers unknown after the capture (bits by register):"; \
+	    awk 'NR == FNR { flop[$$1 " " $$2] = $$3; next } \
+	         /^unknown after capture/ { print flop[$$5 " " $$7] }' \
+	        $(SCAN_DIR)/chains.txt $(SCAN_DIR)/shift.log \
+	    | sed -E 's/\[[0-9]+\]//g' | sort | uniq -c | sort -rn | head -n 20 || true; \
+	fi; \
+	$(call check_verdict,scan-shift,$(SCAN_DIR)/shift.log,SCAN PASS)
+
+# ----------------------------------------------------------------------
+# Control outputs known after reset
+# ----------------------------------------------------------------------
+
+# RTL by default, a netlist when RESET_X_NETLIST names one
+RESET_X_NETLIST ?=
+RESET_X_FILES   ?= $(RTL_FILES)
+RESET_X_DIR     := $(CHECK_DIR)/reset_x
+
+ifeq ($(RESET_X_NETLIST),)
+reset_x_run = $(call sim_run,reset_x_tb,$(RTL_MODELS) $(RESET_X_FILES) tests/reset_x_tb.sv)
+reset-x:
+else
+reset_x_run = $(call sim_gate_run,reset_x_tb,$(GATE_MODELS) $(RESET_X_NETLIST) tests/reset_x_tb.sv)
+reset-x: $(RESET_X_NETLIST) $(CELL_FLAVOURS)
+endif
+	@mkdir -p $(RESET_X_DIR)
+	$(reset_x_run) > $(RESET_X_DIR)/reset_x.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(reset|after reset|RESET)' $(RESET_X_DIR)/reset_x.log | head -n 24 || true; \
+	$(call check_verdict,reset-x,$(RESET_X_DIR)/reset_x.log,RESET X PASS)
+
+# ----------------------------------------------------------------------
+# Collar comparators in test mode
+# ----------------------------------------------------------------------
+
+COLLAR_FILES ?= $(filter %/sram_collar.sv %/ref_tile_ram.sv %/grad_ram.sv %/source_ram.sv %/rate_ram.sv, \
+                         $(RTL_FILES))
+COLLAR_DIR   := $(CHECK_DIR)/scan_collar
+
+scan-collar:
+	@mkdir -p $(COLLAR_DIR)
+	$(call sim_run,scan_collar_tb,$(SRAM_MODELS) $(COLLAR_FILES) tests/scan_collar_tb.sv) \
+	    > $(COLLAR_DIR)/collar.log 2>&1 && status=0 || status=$$?; \
+	grep -vE 'warning' $(COLLAR_DIR)/collar.log | head -n 30 || true; \
+	$(call check_verdict,scan-collar,$(COLLAR_DIR)/collar.log,SCAN COLLAR PASS)
+
+# ----------------------------------------------------------------------
+# Workload at other lane counts
+# ----------------------------------------------------------------------
+
+# The testbench may not override the design's parameters, so each run
+# takes a copy of the top with another default for LANES.
+LANES_VALUES ?= 2 8
+LANES_FILES  ?= $(RTL_FILES)
+LANES_DIR    := $(CHECK_DIR)/lanes
+
+lanes:
+	@verdict=0; \
+	for lanes in $(LANES_VALUES); do \
+	    dir=$(LANES_DIR)/$$lanes; \
+	    mkdir -p $$dir; \
+	    sed -E "s/^(\s*parameter\s+int\s+LANES\s*=\s*)[0-9]+/\1$$lanes/" rtl/motion_search.sv > $$dir/motion_search.sv; \
+	    if ! grep -qE "^\s*parameter\s+int\s+LANES\s*=\s*$$lanes\b" $$dir/motion_search.sv \
+	       || [ $$(diff rtl/motion_search.sv $$dir/motion_search.sv | grep -c '^>') -gt 1 ]; then \
+	        echo "lanes $$lanes: FAIL, the default of LANES was not found in rtl/motion_search.sv"; \
+	        verdict=1; continue; \
+	    fi; \
+	    $(call sim_run,$(BENCH_TOP),$(RTL_MODELS) $(patsubst rtl/motion_search.sv,$$dir/motion_search.sv,$(LANES_FILES)) \
+	        $(BENCH_FILES),+test=workload +period_ns=$(BENCH_PERIOD)) > $$dir/workload.log 2>&1 \
+	        && status=0 || status=$$?; \
+	    python3 tests/lanes_report.py $$lanes $$dir/workload.log $$status || verdict=1; \
+	done; \
+	if [ $$verdict = 0 ]; then echo "lanes: pass"; else echo "lanes: FAIL, see $(LANES_DIR)"; exit 1; fi
+
+# ----------------------------------------------------------------------
+# BIST on the synthesized netlist
+# ----------------------------------------------------------------------
+
+BIST_NETLIST ?= $(SYNTH_NET)
+BIST_DIR     := $(CHECK_DIR)/gatesim_bist
+
+gatesim-bist: $(BIST_NETLIST) $(CELL_FLAVOURS)
+	@mkdir -p $(BIST_DIR)
+	$(call sim_gate_run,$(BENCH_TOP),$(GATE_MODELS) $(BIST_NETLIST) $(BENCH_FILES) tests/bist_status_monitor.sv, \
+	    +test=bist +period_ns=$(BENCH_PERIOD)) > $(BIST_DIR)/bist.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(status packet|FIGURE|bist:|BENCH|cycle)' $(BIST_DIR)/bist.log | head -n 30 || true; \
+	$(call check_verdict,gatesim-bist,$(BIST_DIR)/bist.log,BENCH PASS)
