@@ -23,21 +23,65 @@
     "rtl/motion_search.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "motion_search_tb",
-    "files": ["tb/motion_search_tb.sv"],
+    "files": [
+      "tb/sram/sram_fault_pkg.sv",
+      "tb/motion_search_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=blocks",
+      "+test=ranges",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=bist_race"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/motion_search_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/bist.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "pair_interval", "claimed": 64},
-  "lineage": {"kind": "own", "documents": ["ITU-T H.266, Versatile Video Coding, clause 8.5.6.5"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/bist.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "pair_interval",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T H.266, Versatile Video Coding, clause 8.5.6.5"
+    ]
+  }
 }

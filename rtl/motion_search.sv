@@ -566,6 +566,7 @@ module motion_search #(
 
   ref_tile_ram u_ref0_tile0_even (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -586,6 +587,7 @@ module motion_search #(
 
   ref_tile_ram u_ref0_tile0_odd (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -606,6 +608,7 @@ module motion_search #(
 
   ref_tile_ram u_ref0_tile1_even (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -626,6 +629,7 @@ module motion_search #(
 
   ref_tile_ram u_ref0_tile1_odd (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -646,6 +650,7 @@ module motion_search #(
 
   ref_tile_ram u_ref1_tile0_even (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -666,6 +671,7 @@ module motion_search #(
 
   ref_tile_ram u_ref1_tile0_odd (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -686,6 +692,7 @@ module motion_search #(
 
   ref_tile_ram u_ref1_tile1_even (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -706,6 +713,7 @@ module motion_search #(
 
   ref_tile_ram u_ref1_tile1_odd (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -730,6 +738,7 @@ module motion_search #(
 
   grad_ram u_grad0 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -749,6 +758,7 @@ module motion_search #(
 
   grad_ram u_grad1 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -781,6 +791,7 @@ module motion_search #(
 
   source_ram u_source0 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -800,6 +811,7 @@ module motion_search #(
 
   source_ram u_source1 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -819,6 +831,7 @@ module motion_search #(
 
   source_ram u_source2 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -838,6 +851,7 @@ module motion_search #(
 
   source_ram u_source3 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -861,6 +875,7 @@ module motion_search #(
 
   rate_ram u_rate0 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -880,6 +895,7 @@ module motion_search #(
 
   rate_ram u_rate1 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),

@@ -4,6 +4,7 @@
 
 module ref_tile_ram (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         test_mode,
 
   input  logic         bist_active,
@@ -45,6 +46,7 @@ module ref_tile_ram (
     .ADDR_WIDTH (8)
   ) u_collar (
     .clk           (clk),
+    .rst_n         (rst_n),
     .test_mode     (test_mode),
     .bist_active   (bist_active),
     .bist_ce       (bist_ce),

@@ -7,6 +7,7 @@ module sram_collar #(
   parameter int ADDR_WIDTH = 8
 ) (
   input  logic                  clk,
+  input  logic                  rst_n,
   input  logic                  test_mode,
 
   input  logic                  bist_active,
@@ -115,8 +116,8 @@ module sram_collar #(
   // No functional access may meet the select in the two cycles after it
   // changes, because the select fans out to every macro input.
   quiet_after_select : assert property (
-    @(posedge clk) disable iff (test_mode)
-    (($past(bist_active, 1) != bist_active) || ($past(bist_active, 2) != $past(bist_active, 1))) |-> !func_ce
+    @(posedge clk) disable iff (test_mode || !rst_n)
+    ($past(rst_n, 2) && (($past(bist_active, 1) != bist_active) || ($past(bist_active, 2) != $past(bist_active, 1)))) |-> !func_ce
   );
 
 endmodule

@@ -93,25 +93,25 @@ module collar_case #(
 
   if (KIND == 0) begin : g_wrapper
     ref_tile_ram u_wrapper (
-      .clk, .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
+      .clk, .rst_n(1'b1), .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
       .bist_expect, .bist_clear, .bist_fail, .func_ce, .func_we, .func_addr, .func_wdata,
       .read_data, .bypass_data);
     assign observed = bypass_data;
   end else if (KIND == 1) begin : g_wrapper
     grad_ram u_wrapper (
-      .clk, .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
+      .clk, .rst_n(1'b1), .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
       .bist_expect, .bist_clear, .bist_fail, .func_ce, .func_we, .func_addr, .func_wdata,
       .read_data);
     assign observed = read_data;
   end else if (KIND == 2) begin : g_wrapper
     source_ram u_wrapper (
-      .clk, .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
+      .clk, .rst_n(1'b1), .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
       .bist_expect, .bist_clear, .bist_fail, .func_ce, .func_we, .func_addr, .func_wdata,
       .read_data);
     assign observed = read_data;
   end else begin : g_wrapper
     rate_ram u_wrapper (
-      .clk, .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
+      .clk, .rst_n(1'b1), .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
       .bist_expect, .bist_clear, .bist_fail, .func_ce, .func_we, .func_addr, .func_wdata,
       .read_data);
     assign observed = read_data;

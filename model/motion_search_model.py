@@ -1,0 +1,445 @@
+# ======================================================================
+# motion_search_model.py   Transaction model of the motion search unit
+# ======================================================================
+
+from collections import deque
+
+import numpy as np
+
+# ----------------------------------------------------------------------
+# Sizes and codes
+# ----------------------------------------------------------------------
+
+WINDOW_ROWS    = 66
+WINDOW_COLUMNS = 72
+WORDS          = 396
+WORD_SAMPLES   = 12
+ANCHOR_ROW     = 25
+ANCHOR_COLUMN  = 28
+RANGE_X        = 27
+RANGE_Y        = 24
+MAX_COST       = 0xFFFFFFF
+SOURCE_BEATS   = 64
+RATE_ENTRIES   = 64
+MACROS         = 16
+
+HEADER = 0x1
+PAIR   = 0x2
+LAMBDA = 0x3
+RATE   = 0x4
+BIST   = 0x5
+RESULT = 0x8
+STATUS = 0x9
+
+BIST_START  = 0
+BIST_STATUS = 1
+
+# ----------------------------------------------------------------------
+# Field helpers
+# ----------------------------------------------------------------------
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def unpack_vectors(field):
+    return tuple(signed(field >> shift, 7) for shift in (21, 14, 7, 0))
+
+
+def pack_vectors(x0, y0, x1, y1):
+    field = 0
+    for component in (x0, y0, x1, y1):
+        field = (field << 7) | (component & 0x7F)
+    return field
+
+
+def floor_log2(value):
+    return value.bit_length() - 1
+
+
+def clip3(low, high, value):
+    return low if value < low else high if value > high else value
+
+
+def in_range(vectors, limit_x=RANGE_X, limit_y=RANGE_Y):
+    x0, y0, x1, y1 = vectors
+    return all(abs(x) <= limit_x for x in (x0, x1)) and all(abs(y) <= limit_y for y in (y0, y1))
+
+# ----------------------------------------------------------------------
+# Packets
+# ----------------------------------------------------------------------
+
+
+def header_packet(tag, pairs, predictors):
+    return (HEADER << 60) | (tag << 44) | ((pairs - 1) << 40) | pack_vectors(*predictors)
+
+
+def pair_packet(vectors):
+    return (PAIR << 60) | pack_vectors(*vectors)
+
+
+def lambda_packet(value):
+    return (LAMBDA << 60) | value
+
+
+def rate_packet(table, address, entry):
+    return (RATE << 60) | (table << 40) | (address << 32) | entry
+
+
+def bist_packet(operation):
+    return (BIST << 60) | operation
+
+
+def result_packet(tag, best, pairs, out_of_range, cost):
+    return (RESULT << 60) | (tag << 44) | (best << 40) | ((pairs - 1) << 36) | (int(out_of_range) << 32) | cost
+
+
+def status_packet(done, running, passed, cycles):
+    return (STATUS << 60) | (int(done) << 59) | (int(running) << 58) | (passed << 32) | cycles
+
+# ----------------------------------------------------------------------
+# Tile and source packing
+# ----------------------------------------------------------------------
+
+
+def window_word(window, word):
+    row, column = divmod(word, 6)
+    data = 0
+    for i in range(WORD_SAMPLES):
+        data |= int(window[row][12 * column + i]) << (10 * i)
+    return data
+
+
+def unpack_window_word(data):
+    return [(data >> (10 * i)) & 0x3FF for i in range(WORD_SAMPLES)]
+
+
+def source_beat(samples, weights, beat):
+    row, quarter = divmod(beat, 4)
+    data = 0
+    for i in range(4):
+        column = 4 * quarter + i
+        data |= ((int(weights[row][column]) << 10) | int(samples[row][column])) << (16 * i)
+    return data
+
+# ----------------------------------------------------------------------
+# Pass 1: predictions, gradients, sums, solve
+# ----------------------------------------------------------------------
+
+
+def predictions(windows, vectors, wrap=False):
+    """18x18 footprint of each reference, index [y + 1][x + 1]."""
+    x0, y0, x1, y1 = vectors
+    result = []
+    for window, (x, y) in zip(windows, ((x0, y0), (x1, y1))):
+        rows = np.arange(ANCHOR_ROW + y - 1, ANCHOR_ROW + y + 17)
+        columns = np.arange(ANCHOR_COLUMN + x - 1, ANCHOR_COLUMN + x + 17)
+        if wrap:
+            rows %= WINDOW_ROWS
+            columns %= WINDOW_COLUMNS
+        result.append(np.asarray(window, dtype=np.int64)[np.ix_(rows, columns)])
+    return result
+
+
+def gradients(footprint):
+    center = footprint[1:17, 1:17]
+    gx = footprint[1:17, 2:18] - footprint[1:17, 0:16]
+    gy = footprint[2:18, 1:17] - footprint[0:16, 1:17]
+    return center, gx, gy
+
+
+def subblock_sum(term):
+    """Sums of a 16x16 term per subblock, index [j][i]."""
+    return term.reshape(4, 4, 4, 4).sum(axis=(1, 3))
+
+
+def solve(s_uu, s_vv, s_uv, s_uw, s_vw):
+    s_uu, s_vv, s_uv, s_uw, s_vw = (int(s) for s in (s_uu, s_vv, s_uv, s_uw, s_vw))
+    vx = clip3(-31, 31, (s_uw << 5) >> floor_log2(s_uu)) if s_uu > 0 else 0
+    vy = clip3(-31, 31, ((s_vw << 5) - ((vx * s_uv) >> 1)) >> floor_log2(s_vv)) if s_vv > 0 else 0
+    return vx, vy
+
+
+def pair_terms(windows, vectors, wrap=False):
+    p0_full, p1_full = predictions(windows, vectors, wrap)
+    p0, gx0, gy0 = gradients(p0_full)
+    p1, gx1, gy1 = gradients(p1_full)
+    u = (gx0 + gx1) >> 1
+    v = (gy0 + gy1) >> 1
+    w = p1 - p0
+    sums = [subblock_sum(term) for term in (u * u, v * v, u * v, u * w, v * w)]
+    offsets = np.zeros((4, 4, 2), dtype=np.int64)
+    for j in range(4):
+        for i in range(4):
+            offsets[j, i] = solve(*(s[j, i] for s in sums))
+    return dict(p0=p0, p1=p1, gx0=gx0, gy0=gy0, gx1=gx1, gy1=gy1, sums=sums, offsets=offsets)
+
+# ----------------------------------------------------------------------
+# Pass 2: refinement and distortion
+# ----------------------------------------------------------------------
+
+
+def refine(terms):
+    vx = np.repeat(np.repeat(terms["offsets"][:, :, 0], 4, axis=0), 4, axis=1)
+    vy = np.repeat(np.repeat(terms["offsets"][:, :, 1], 4, axis=0), 4, axis=1)
+    b = vx * (terms["gx0"] - terms["gx1"]) + vy * (terms["gy0"] - terms["gy1"])
+    return np.clip((((terms["p0"] + terms["p1"]) << 5) + b + 32) >> 6, 0, 1023)
+
+
+def pair_sad(windows, source_samples, source_weights, vectors, wrap=False):
+    refined = refine(pair_terms(windows, vectors, wrap))
+    samples = np.asarray(source_samples, dtype=np.int64)
+    weights = np.asarray(source_weights, dtype=np.int64)
+    return int((weights * np.abs(refined - samples)).sum())
+
+# ----------------------------------------------------------------------
+# Rate and cost
+# ----------------------------------------------------------------------
+
+
+def rate_index(difference, wrap=False):
+    return (abs(difference) & 63) if wrap else min(abs(difference), 63)
+
+
+def pair_rate(tables, vectors, predictors, wrap=False):
+    total = 0
+    for reference in range(2):
+        x, y = vectors[2 * reference], vectors[2 * reference + 1]
+        px, py = predictors[2 * reference], predictors[2 * reference + 1]
+        horizontal = tables[reference][rate_index(x - px, wrap)]
+        vertical = tables[reference][rate_index(y - py, wrap)]
+        if horizontal is None or vertical is None:
+            raise ValueError("rate table entry read before it was written")
+        total += (horizontal & 0x3FFF) + ((vertical >> 14) & 0x3FFF)
+    return total
+
+
+def pair_cost(sad, lambda_value, rate):
+    return sad + ((lambda_value * rate) >> 8)
+
+# ----------------------------------------------------------------------
+# Whole unit
+# ----------------------------------------------------------------------
+
+
+class MotionSearch:
+    """Transaction model: ports in, result and status packets out.
+
+    Costs are in packet order on the candidate port, which is the order
+    of acceptance. ``variants`` names deliberate deviations, used only to
+    show that a stimulus tells the right behaviour from a wrong one.
+    """
+
+    VARIANTS = {
+        "lambda_leak",       # last three pairs of a block take the next lambda
+        "rate_early",        # a RATE right after a PAIR reaches that pair
+        "rate_wrap",         # rate index wraps at 64 instead of saturating
+        "header_override",   # a header inside an open block restarts it
+        "orphan_pair",       # a pair without a block joins the next block
+        "range_narrow",      # limits one smaller than specified
+        "range_wide",        # limits one larger, window addresses wrap
+        "tie_latest",        # the latest pair wins a tie
+        "bist_keeps_buffers",
+        "bist_keeps_rates",
+        "reset_keeps_lambda",
+        "reset_clears_rates",
+    }
+
+    def __init__(self, variants=()):
+        unknown = set(variants) - self.VARIANTS
+        if unknown:
+            raise ValueError(f"unknown variants {sorted(unknown)}")
+        self.variants = set(variants)
+        self.rate_tables = [[None] * RATE_ENTRIES for _ in range(2)]
+        self.faults = set()
+        self.results = []
+        self.statuses = []
+        self.block_log = []
+        self.reset()
+
+    # ------------------------------------------------------------------
+    # Reset
+    # ------------------------------------------------------------------
+
+    def reset(self):
+        self.tiles = deque()
+        self.tile_words = [dict(), dict()]
+        self.sources = deque()
+        self.source_beats = []
+        self.block = None
+        self.orphans = []
+        self.recent_pairs = []
+        self.pairs_since_close = 2
+        self.bist_done = False
+        self.pass_flags = 0
+        if "reset_keeps_lambda" not in self.variants or not hasattr(self, "lambda_value"):
+            self.lambda_value = 0
+        if "reset_clears_rates" in self.variants:
+            self.rate_tables = [[0] * RATE_ENTRIES for _ in range(2)]
+
+    # ------------------------------------------------------------------
+    # Reference and source ports
+    # ------------------------------------------------------------------
+
+    def ref_word(self, side, word, data, last):
+        if word < WORDS:
+            self.tile_words[side][word] = data
+        if last:
+            windows = []
+            for side_words in self.tile_words:
+                window = np.zeros((WINDOW_ROWS, WINDOW_COLUMNS), dtype=np.int64)
+                for index, value in side_words.items():
+                    row, column = divmod(index, 6)
+                    window[row, 12 * column:12 * column + 12] = unpack_window_word(value)
+                windows.append(window)
+            self.tiles.append(windows)
+            self.tile_words = [dict(), dict()]
+
+    def load_tile(self, windows):
+        for side in range(2):
+            for word in range(WORDS):
+                self.ref_word(side, word, window_word(windows[side], word), side == 1 and word == WORDS - 1)
+
+    def src_beat(self, data, last):
+        self.source_beats.append(data)
+        if last:
+            samples = np.zeros((16, 16), dtype=np.int64)
+            weights = np.zeros((16, 16), dtype=np.int64)
+            for beat, value in enumerate(self.source_beats):
+                row, quarter = divmod(beat, 4)
+                for i in range(4):
+                    pixel = (value >> (16 * i)) & 0xFFFF
+                    samples[row, 4 * quarter + i] = pixel & 0x3FF
+                    weights[row, 4 * quarter + i] = pixel >> 10
+            self.sources.append((samples, weights))
+            self.source_beats = []
+
+    def load_source(self, samples, weights):
+        for beat in range(SOURCE_BEATS):
+            self.src_beat(source_beat(samples, weights, beat), beat == SOURCE_BEATS - 1)
+
+    # ------------------------------------------------------------------
+    # Candidate port
+    # ------------------------------------------------------------------
+
+    def cand(self, packet):
+        kind = packet >> 60
+        previous_pair = self.recent_pairs[-1] if self.recent_pairs else None
+        self.recent_pairs = []
+        if kind == HEADER:
+            self._header(packet)
+        elif kind == PAIR:
+            self._pair(packet)
+        elif kind == LAMBDA:
+            self.lambda_value = packet & 0xFFFF
+            self._leak_lambda()
+        elif kind == RATE:
+            table = (packet >> 40) & 1
+            address = (packet >> 32) & 0x3F
+            entry = packet & 0xFFFFFFF
+            self.rate_tables[table][address] = entry
+            if "rate_early" in self.variants and previous_pair is not None and previous_pair["legal"]:
+                previous_pair["rate"] = self._rate(previous_pair["vectors"], previous_pair["predictors"])
+                self._refresh(previous_pair["block"])
+        elif kind == BIST:
+            if packet & 1 == BIST_START:
+                self._bist()
+            else:
+                self.statuses.append(self.status())
+
+    def status(self, cycles=0):
+        return status_packet(self.bist_done, False, self.pass_flags, cycles)
+
+    def _header(self, packet):
+        if self.block is not None and "header_override" not in self.variants:
+            return
+        self.block = dict(tag=(packet >> 44) & 0xFFFF, count=((packet >> 40) & 0xF) + 1,
+                          predictors=unpack_vectors(packet & 0xFFFFFFF), pairs=[])
+        orphans, self.orphans = self.orphans, []
+        for orphan in orphans:
+            self._pair(orphan)
+
+    def _pair(self, packet):
+        if self.block is None:
+            if "orphan_pair" in self.variants:
+                self.orphans.append(packet)
+            return
+        vectors = unpack_vectors(packet & 0xFFFFFFF)
+        if "range_narrow" in self.variants:
+            legal = in_range(vectors, RANGE_X - 1, RANGE_Y - 1)
+        elif "range_wide" in self.variants:
+            legal = in_range(vectors, RANGE_X + 1, RANGE_Y + 1)
+        else:
+            legal = in_range(vectors)
+        pair = dict(vectors=vectors, predictors=self.block["predictors"], legal=legal,
+                    lambda_value=self.lambda_value, rate=None, block=self.block)
+        self.pairs_since_close += 1
+        pair["rate"] = self._rate(vectors, self.block["predictors"]) if legal else 0
+        self.block["pairs"].append(pair)
+        self.recent_pairs = [pair]
+        if len(self.block["pairs"]) == self.block["count"]:
+            self._close()
+
+    def _rate(self, vectors, predictors):
+        return pair_rate(self.rate_tables, vectors, predictors, "rate_wrap" in self.variants)
+
+    def _leak_lambda(self):
+        if "lambda_leak" not in self.variants or not self.block_log or self.pairs_since_close >= 2:
+            return
+        last = self.block_log[-1]
+        for pair in last["pairs"][-3 + self.pairs_since_close:]:
+            pair["lambda_value"] = self.lambda_value
+        self._refresh(last)
+
+    def _refresh(self, block):
+        if "index" in block:
+            self.results[block["index"]] = self._result(block)
+
+    def _close(self):
+        block = self.block
+        self.block = None
+        if not self.tiles or not self.sources:
+            raise ValueError("block closed before its tile pair and source block were loaded")
+        block["windows"] = self.tiles.popleft()
+        block["source"] = self.sources.popleft()
+        block["index"] = len(self.results)
+        self.block_log.append(block)
+        self.pairs_since_close = 0
+        self.results.append(self._result(block))
+
+    def _result(self, block):
+        wrap = "range_wide" in self.variants
+        costs = []
+        for pair in block["pairs"]:
+            if not pair["legal"]:
+                pair["sad"] = None
+                costs.append(MAX_COST)
+                continue
+            pair["sad"] = pair_sad(block["windows"], block["source"][0], block["source"][1], pair["vectors"], wrap)
+            costs.append(pair_cost(pair["sad"], pair["lambda_value"], pair["rate"]))
+        block["costs"] = costs
+        best = 0
+        for index, cost in enumerate(costs):
+            if cost < costs[best] or (cost == costs[best] and "tie_latest" in self.variants):
+                best = index
+        out_of_range = any(not pair["legal"] for pair in block["pairs"])
+        return result_packet(block["tag"], best, block["count"], out_of_range, costs[best])
+
+    # ------------------------------------------------------------------
+    # Memory test
+    # ------------------------------------------------------------------
+
+    def _bist(self):
+        if self.block is not None:
+            raise ValueError("BIST start with an open block waits for its result; send it after the block")
+        if "bist_keeps_buffers" not in self.variants:
+            self.tiles.clear()
+            self.sources.clear()
+        self.tile_words = [dict(), dict()]
+        self.source_beats = []
+        if "bist_keeps_rates" not in self.variants:
+            self.rate_tables = [[0] * RATE_ENTRIES for _ in range(2)]
+        self.bist_done = True
+        self.pass_flags = ((1 << MACROS) - 1) & ~sum(1 << macro for macro in self.faults)

@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+# ======================================================================
+# test_model.py   Hand-computed checks of the reference model
+# ======================================================================
+
+import pathlib
+import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "model"))
+
+import motion_search_model as model  # noqa: E402
+
+# ----------------------------------------------------------------------
+# Flow solve
+# ----------------------------------------------------------------------
+
+
+def test_solve_hand_cases():
+    assert model.solve(1024, 0, 0, 100, 0) == (3, 0)
+    assert model.solve(1024, 0, 0, -100, 0) == (-4, 0)
+    assert model.solve(0, 16, -7, 55, 10) == (0, 20)
+    assert model.solve(1024, 16, -7, 100, 10) == (3, 20)
+    assert model.solve(1, 1, 0, 5000, -5000) == (31, -31)
+    assert model.solve((1 << 23) + 5, 0, 0, -1, 0) == (-1, 0)
+    assert model.solve(0, 0, 123, 456, 789) == (0, 0)
+
+# ----------------------------------------------------------------------
+# Rate index and cost
+# ----------------------------------------------------------------------
+
+
+def test_rate_and_cost():
+    assert [model.rate_index(d) for d in (-3, 63, 64, -64, 127, -127)] == [3, 63, 63, 63, 63, 63]
+    assert model.rate_index(64, wrap=True) == 0
+    tables = [[0] * 64, [0] * 64]
+    tables[0][3] = (111 << 14) | 22
+    tables[0][5] = (33 << 14) | 444
+    tables[1][0] = (5 << 14) | 6
+    assert model.pair_rate(tables, (3, -5, 0, 0), (0, 0, 0, 0)) == 66
+    assert model.pair_cost(1000, 1000, 66) == 1257
+    assert model.pair_cost(0, 0xFFFF, 0xFFFF) == 0xFFFE0001 >> 8
+
+# ----------------------------------------------------------------------
+# Whole pairs on constructed windows
+# ----------------------------------------------------------------------
+
+
+def ramp_windows(slope0, offset0, slope1, offset1):
+    columns = np.arange(model.WINDOW_COLUMNS)
+    return [np.tile(slope * columns + offset, (model.WINDOW_ROWS, 1))
+            for slope, offset in ((slope0, offset0), (slope1, offset1))]
+
+
+def test_flat_window():
+    windows = [np.full((66, 72), 512), np.full((66, 72), 512)]
+    samples = np.full((16, 16), 500)
+    weights = np.full((16, 16), 63)
+    assert model.pair_sad(windows, samples, weights, (5, -3, -27, 24)) == 256 * 63 * 12
+
+
+def test_equal_slopes_give_plain_average():
+    # u = 8, w = 40: vx clips to 31, b = 0 and R = P0 + 20
+    windows = ramp_windows(4, 100, 4, 140)
+    terms = model.pair_terms(windows, (0, 0, 0, 0))
+    assert int(terms["sums"][0][0, 0]) == 1024
+    assert int(terms["sums"][3][0, 0]) == 5120
+    assert tuple(terms["offsets"][0, 0]) == (31, 0)
+    refined = model.refine(terms)
+    assert refined[0, 0] == 4 * 28 + 120
+    samples = refined.copy()
+    weights = np.ones((16, 16), dtype=np.int64)
+    samples[7, 9] += 3
+    weights[7, 9] = 5
+    assert model.pair_sad(windows, samples, weights, (0, 0, 0, 0)) == 15
+
+
+def test_refinement_term():
+    # gx0 = 8, gx1 = 4: b = 31 * 4 and R = (192 c + 9756) >> 6
+    windows = ramp_windows(4, 0, 2, 300)
+    terms = model.pair_terms(windows, (0, 0, 0, 0))
+    assert int(terms["sums"][0][0, 0]) == 576
+    assert int(terms["sums"][3][0, 0]) == 24 * 964
+    refined = model.refine(terms)
+    assert refined[0, 0] == 236 and refined[0, 15] == 281
+    weights = np.zeros((16, 16), dtype=np.int64)
+    weights[0, 0] = weights[0, 15] = 1
+    assert model.pair_sad(windows, np.zeros((16, 16)), weights, (0, 0, 0, 0)) == 517
+
+
+def test_clipping_of_refined_average():
+    windows = ramp_windows(0, 0, 0, 0)
+    windows[0][25, 28] = 1023
+    refined = model.refine(model.pair_terms(windows, (0, 0, 0, 0)))
+    assert refined.min() >= 0 and refined.max() <= 1023
+
+# ----------------------------------------------------------------------
+# Scalar restatement of the arithmetic against the vector form
+# ----------------------------------------------------------------------
+
+
+def scalar_sad(windows, samples, weights, vectors):
+    x0, y0, x1, y1 = vectors
+
+    def p(r, x, y):
+        vx, vy = (x0, y0) if r == 0 else (x1, y1)
+        return int(windows[r][25 + vy + y][28 + vx + x])
+
+    pixel = {}
+    sums = {}
+    for y in range(16):
+        for x in range(16):
+            gx = [p(r, x + 1, y) - p(r, x - 1, y) for r in (0, 1)]
+            gy = [p(r, x, y + 1) - p(r, x, y - 1) for r in (0, 1)]
+            u = (gx[0] + gx[1]) >> 1
+            v = (gy[0] + gy[1]) >> 1
+            w = p(1, x, y) - p(0, x, y)
+            pixel[x, y] = (p(0, x, y), p(1, x, y), gx, gy)
+            s = sums.setdefault((x // 4, y // 4), [0] * 5)
+            for k, term in enumerate((u * u, v * v, u * v, u * w, v * w)):
+                s[k] += term
+    sad = 0
+    for (x, y), (p0, p1, gx, gy) in pixel.items():
+        s_uu, s_vv, s_uv, s_uw, s_vw = sums[x // 4, y // 4]
+        vx = max(-31, min(31, (s_uw << 5) >> (s_uu.bit_length() - 1))) if s_uu > 0 else 0
+        vy = max(-31, min(31, ((s_vw << 5) - ((vx * s_uv) >> 1)) >> (s_vv.bit_length() - 1))) if s_vv > 0 else 0
+        b = vx * (gx[0] - gx[1]) + vy * (gy[0] - gy[1])
+        refined = max(0, min(1023, (((p0 + p1) << 5) + b + 32) >> 6))
+        sad += int(weights[y][x]) * abs(refined - int(samples[y][x]))
+    return sad
+
+
+def test_scalar_agreement():
+    generator = random.Random(7)
+    for trial in range(4):
+        base = np.array([[generator.randrange(1024) for _ in range(72)] for _ in range(66)])
+        windows = [base, np.roll(base, (1, -2), axis=(0, 1)) // (1 + trial)]
+        samples = np.array([[generator.randrange(1024) for _ in range(16)] for _ in range(16)])
+        weights = np.array([[generator.randrange(64) for _ in range(16)] for _ in range(16)])
+        vectors = tuple(generator.randint(-20, 20) for _ in range(4))
+        assert model.pair_sad(windows, samples, weights, vectors) == scalar_sad(windows, samples, weights, vectors)
+
+# ----------------------------------------------------------------------
+# Packets and blocks
+# ----------------------------------------------------------------------
+
+
+def test_result_packet_layout():
+    assert model.result_packet(0xBEEF, 2, 3, True, 0x123) == 0x8BEEF22100000123
+    assert model.status_packet(True, False, 0xFFFF, 2600) == 0x9800FFFF00000A28
+
+
+def test_block_rules():
+    unit = model.MotionSearch()
+    for table in range(2):
+        for address in range(64):
+            unit.cand(model.rate_packet(table, address, (address << 14) | address))
+    windows = [np.full((66, 72), 512), np.full((66, 72), 512)]
+    unit.load_tile(windows)
+    unit.load_source(np.full((16, 16), 510), np.full((16, 16), 1))
+    unit.cand(model.pair_packet((0, 0, 0, 0)))
+    unit.cand(model.header_packet(0x1234, 3, (-64, 63, 0, 0)))
+    unit.cand(model.pair_packet((28, 0, 0, 0)))
+    unit.cand(0xE000000000000000)
+    unit.cand(model.header_packet(0x4321, 1, (0, 0, 0, 0)))
+    unit.cand(model.lambda_packet(256))
+    unit.cand(model.pair_packet((1, 1, 0, 0)))
+    unit.cand(model.pair_packet((0, 0, 0, 0)))
+    # pair 1: rate 63 + 62 + 0 + 0 at lambda 256, SAD 2 * 256
+    # pair 2: rate 63 + 63 at the same lambda
+    assert unit.results == [model.result_packet(0x1234, 1, 3, True, 512 + 125)]
+
+
+if __name__ == "__main__":
+    checks = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for check in checks:
+        try:
+            check()
+        except AssertionError as error:
+            failed += 1
+            print(f"{check.__name__}: failed {error}")
+    print(f"{len(checks) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
