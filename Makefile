@@ -146,7 +146,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 
 .PHONY: ci ci-function
 ci-function:
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/function
 
 ci: ci-function
 	$(MAKE) place
