@@ -139,6 +139,7 @@ early: $(PLACE_DEF)
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES)
 	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF)
+	$(MAKE) layout-targets
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -146,7 +147,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 
 .PHONY: ci ci-function
 ci-function:
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 ci: ci-function
 	$(MAKE) place
@@ -159,9 +160,7 @@ ci: ci-function
 # ----------------------------------------------------------------------
 
 .PHONY: views
-views:
-	@echo "views: no script writes the hand-off views from the routed database yet" >&2
-	@exit 1
+views: $(VIEWS)
 
 # ----------------------------------------------------------------------
 # Cleaning
