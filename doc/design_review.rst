@@ -133,8 +133,8 @@ covers it. Bench runs are named by their ``+test`` value.
      - low
      - Not changed. Four lanes is the planned value, and the specification
        states the limit of the macro set.
-     - Bench runs at two and eight lanes that print the interval
-       (``make lanes``).
+     - Bench runs at two and eight lanes that check and print the
+       interval, 128 and 64 cycles (``make lanes``).
    * - DR-13
      - In a scan capture the eight reference collars compare the output of a
        disabled macro, because their bypass is merged into the bank select

@@ -137,8 +137,9 @@ by the magnitude of one component of the vector difference.
 4.3 BIST packets
 ----------------
 
-A status request is accepted at any time and queues one status packet. Up
-to 254 requests can wait, and a further one waits at the port.
+A status request is accepted at any time and queues one status packet.
+While ``res_`` is stalled, 256 requests are taken (one status packet on the
+port and 255 waiting), and a further one waits at the ``cand_`` port.
 
 A start request waits at the port until the block is idle: no open block,
 no pair pending or in either pass, no configuration write in progress, and no

@@ -181,11 +181,16 @@ def pair_terms(windows, vectors, wrap=False):
 # ----------------------------------------------------------------------
 
 
-def refine(terms):
+def refined_sum(terms):
+    """Refined two-sided average before the clip."""
     vx = np.repeat(np.repeat(terms["offsets"][:, :, 0], 4, axis=0), 4, axis=1)
     vy = np.repeat(np.repeat(terms["offsets"][:, :, 1], 4, axis=0), 4, axis=1)
     b = vx * (terms["gx0"] - terms["gx1"]) + vy * (terms["gy0"] - terms["gy1"])
-    return np.clip((((terms["p0"] + terms["p1"]) << 5) + b + 32) >> 6, 0, 1023)
+    return (((terms["p0"] + terms["p1"]) << 5) + b + 32) >> 6
+
+
+def refine(terms):
+    return np.clip(refined_sum(terms), 0, 1023)
 
 
 def pair_sad(windows, source_samples, source_weights, vectors, wrap=False):

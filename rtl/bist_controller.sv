@@ -31,7 +31,7 @@ module bist_controller (
   localparam logic [2:0] DRAIN        = 3'd6;
   localparam logic [7:0] DRAIN_LAST   = 8'd2;
 
-  // The test length is fixed at 2,563 cycles, so 12 counter bits hold it.
+  // The test length is fixed at 2,564 cycles, so 12 counter bits hold it.
   localparam int COUNT_WIDTH = 12;
 
   // ---------------------------------------------------------------------
@@ -165,9 +165,11 @@ module bist_controller (
 
   logic [COUNT_WIDTH-1:0] count;
 
+  // The start packet is accepted one edge before the start reaches this
+  // controller, so the count begins at 2 to run from the accepting edge.
   always_ff @(posedge sequence_clk) begin
     if (launch) begin
-      count <= COUNT_WIDTH'(1);
+      count <= COUNT_WIDTH'(2);
     end else begin
       count <= count + COUNT_WIDTH'(1);
     end

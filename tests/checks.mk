@@ -110,7 +110,8 @@ scan-collar:
 # ----------------------------------------------------------------------
 
 # The testbench may not override the design's parameters, so each run
-# takes a copy of the top with another default for LANES.
+# takes a copy of the top with another default for LANES, and +lanes sets
+# the interval and latency that the testbench holds it to.
 LANES_VALUES ?= 2 8
 LANES_FILES  ?= $(RTL_FILES)
 LANES_DIR    := $(CHECK_DIR)/lanes
@@ -127,7 +128,7 @@ lanes:
 	        verdict=1; continue; \
 	    fi; \
 	    $(call sim_run,$(BENCH_TOP),$(RTL_MODELS) $(patsubst rtl/motion_search.sv,$$dir/motion_search.sv,$(LANES_FILES)) \
-	        $(BENCH_FILES),+test=workload +period_ns=$(BENCH_PERIOD)) > $$dir/workload.log 2>&1 \
+	        $(BENCH_FILES),+test=workload +lanes=$$lanes +period_ns=$(BENCH_PERIOD)) > $$dir/workload.log 2>&1 \
 	        && status=0 || status=$$?; \
 	    python3 tests/lanes_report.py $$lanes $$dir/workload.log $$status || verdict=1; \
 	done; \

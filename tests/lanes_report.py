@@ -7,14 +7,6 @@ import re
 import sys
 from pathlib import Path
 
-# The testbench holds the interval to 64 and the latency to 168, the
-# figures for four lanes. At another lane count those two failures are
-# expected, and any other one is a fault.
-FOUR_LANE_LIMITS = (
-    re.compile(r"sustained pairs every \d+ cycles"),
-    re.compile(r"result \d+ took \d+ cycles after its last pair"),
-)
-
 
 def specified_interval(lanes):
     # The macro words carry four pixels, so eight lanes run as four.
@@ -30,17 +22,15 @@ def main():
 
     figures = dict(re.findall(r"^FIGURE (\w+) (\d+)$", text, re.M))
     failures = re.findall(r"^cycle \d+: (.*)$", text, re.M)
-    limited = specified_interval(lanes) != 64
-    expected = [message for message in failures
-                if limited and any(limit.search(message) for limit in FOUR_LANE_LIMITS)]
-    faults = [message for message in failures if message not in expected]
-    passed = status == 0 and re.search(r"^BENCH PASS$", text, re.M) and "BENCH FAIL" not in text
+    lines = [line for line in text.splitlines() if not re.match(r"(FIGURE |SIGNOFF |- |\s*$)", line)]
+    passed = status == 0 and "BENCH FAIL" not in text and lines[-1:] == ["BENCH PASS"]
 
     interval = figures.get("pair_interval")
     latency = figures.get("pair_latency_max")
     specified = specified_interval(lanes)
+    cap = "no cap" if lanes < 4 else "cap 168"
     print(f"lanes {lanes}: pair interval {interval} cycles (specified {specified}), "
-          f"largest latency {latency} cycles")
+          f"largest latency {latency} cycles ({cap})")
 
     verdict = True
     if interval is None:
@@ -49,13 +39,10 @@ def main():
     elif int(interval) != specified:
         print(f"lanes {lanes}: FAIL, interval {interval} against the specified {specified}")
         verdict = False
-    if faults:
-        print(f"lanes {lanes}: FAIL, {len(faults)} testbench failures, the first: {faults[0]}")
+    if failures:
+        print(f"lanes {lanes}: FAIL, {len(failures)} testbench failures, the first: {failures[0]}")
         verdict = False
-    elif expected:
-        print(f"lanes {lanes}: the testbench fails only on its four-lane interval and latency limits "
-              f"({len(expected)} messages)")
-    elif not passed:
+    if not passed:
         print(f"lanes {lanes}: FAIL, the testbench ended with status {status} and no BENCH PASS")
         verdict = False
     sys.exit(0 if verdict else 1)
