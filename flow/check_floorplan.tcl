@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "utilization: starting %.1f%% (setting %s), placed %.1f%%, core %s x %s um" \
   $utilization $::env(CORE_UTILIZATION) [expr {100.0 * $placed_area / $core_area}] [um [$core dx]] [um [$core dy]]]
+puts [format "FIGURE starting_utilization_pct %.1f" $utilization]
 if {abs($utilization - $spec_utilization) > 0.5} {
   fault "starting utilization [format %.1f $utilization]% is not $spec_utilization%"
 }
@@ -312,7 +313,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
     if {[[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
       fault "net [$net getName] has wires on [[$shape getTechLayer] getName]"
       break

@@ -56,12 +56,15 @@ export FOOTPRINT_TCL        = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS       = $(FLOW_DIR)/pins.tcl
 
-# Macro halos, pin channels and the gap between the reference groups
-# under the reference pins. Rows narrower than a channel get no taps.
+# Macro halos, pin channels, the gap between the reference groups under
+# the reference pins and the gap between macros stacked in a column. Rows
+# narrower than a channel get no taps; the stack gap lies inside the
+# halos and cuts no row.
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export MACRO_CHANNEL        = 14
 export MACRO_GROUP_GAP      = 36
+export MACRO_STACK_GAP      = 2.16
 
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
@@ -79,16 +82,56 @@ export SCAN_CHAINS          = 16
 # Clock tree
 # ----------------------------------------------------------------------
 
+# A trunk of large buffers runs from the clock pin at the southwest
+# corner to the centre of the sinks, one buffer every 120 um, and the
+# tree grows from its end. SLVT buffers took 60 ps off the insertion
+# delay against LVT, which missed the 350 ps target.
+export PRE_CTS_TCL          = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER   = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_SPAN     = 120
+export CLOCK_TREE_BUFFERS   = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELLS     = ICGx*
+export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_SL
+export PORT_BUFFER          = BUFx2_ASAP7_75t_L
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list "$(CLOCK_TREE_BUFFERS)"
+
 # Timing is repaired in the hook, once the constraints are read again
-# with the built tree.
+# with the built tree. Hold lost up to 11 ps from the global to the
+# detailed route, so repair keeps 20 ps in hand.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
-export SETUP_SLACK_MARGIN   = 0
-export HOLD_SLACK_MARGIN    = 10
+export LAYOUT_EXTRA_SDC     = $(FLOW_DIR)/layout.sdc
+export SHIFT_SDC_FILE       = $(filter %/shift.sdc,$(MODE_SDC_FILES))
+export SETUP_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN    = 20
 
 # ----------------------------------------------------------------------
-# Routing and finishing
+# Global route
 # ----------------------------------------------------------------------
 
-export MIN_CLK_ROUTING_LAYER = M4
+# Repair keeps a tenth of the slew and load limits in hand, which the
+# extraction at sign-off took up to 3% over the routed estimate.
+export SLEW_MARGIN          = 10
+export CAP_MARGIN           = 10
+
+# Clock nets above the leaves, the trunk among them, route on M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_checks.tcl
+
+# Detailed routing starts only from a global route within this setup
+# slack, in ps, at the slow corner.
+export ROUTE_SETUP_FLOOR    = -25
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+export POST_FILLCELL_TCL    = $(FLOW_DIR)/route_checks.tcl
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+
 export GDS_ALLOW_EMPTY      = fakeram.*
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -157,19 +157,23 @@ foreach ref {0 1} orient {MY R0} {
 
 # Two columns back to back on the south edge, one channel in from the west
 # edge: the west column faces the source pins, the east column the lanes.
+# Macros stacked in a column keep a small gap, because the lowest read
+# pin of the upper one lies 48 nm above its edge, closer to the lower
+# one's obstruction than M4 spacing allows.
+set stack_gap [snap [to_dbu $::env(MACRO_STACK_GAP)] 0 $track_pitch up]
 set source_x [snap [expr {$core_x0 + $channel}] $core_x0 $site_width up]
 set source_y [snap $core_y0 0 $track_pitch up]
 foreach index {0 1 2 3} {
   set column [expr {$index / 2}]
   set row    [expr {$index % 2}]
   set x [expr {$source_x + $column * $source_w}]
-  set y [expr {$source_y + $row * $source_h}]
+  set y [expr {$source_y + $row * ($source_h + $stack_gap)}]
   lappend placements [dict get $sources $index] $x $y [lindex {R0 MY} $column]
 }
 
-set rate_y [snap [expr {$source_y + 2 * $source_h + $channel}] 0 $track_pitch up]
+set rate_y [snap [expr {$source_y + 2 * $source_h + $stack_gap + $channel}] 0 $track_pitch up]
 foreach index {0 1} {
-  lappend placements [dict get $rates $index] $core_x0 [expr {$rate_y + $index * $rate_h}] MY
+  lappend placements [dict get $rates $index] $core_x0 [expr {$rate_y + $index * ($rate_h + $stack_gap)}] MY
 }
 
 foreach {inst x y orient} $placements {

@@ -10,7 +10,10 @@ LAYOUT_DESIGN   := motion_search
 LAYOUT_BUILD    ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST  ?= $(LAYOUT_BUILD)/synth/$(LAYOUT_DESIGN).v
 LAYOUT_THREADS  := 4
+ROUTE_THREADS   := 8
+ROUTE_STAGES    := grt route final
 LAYOUT_VIEWER   ?= openroad
+LAYOUT_STREAMER ?= klayout
 
 LAYOUT_SDC_DIR  ?= constraints
 LAYOUT_SDCS     := $(wildcard $(LAYOUT_SDC_DIR)/*.sdc)
@@ -36,7 +39,7 @@ layout_dir = $(abspath $(LAYOUT_BUILD))/$(1)
 layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   OPENROAD_EXE=$(PNR_EXE) \
-  NUM_CORES=$(LAYOUT_THREADS) \
+  NUM_CORES=$(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
@@ -62,7 +65,7 @@ define layout_stamp
 $(LAYOUT_BUILD)/$(1)/inputs.sha256: layout-always $(2)
 	@mkdir -p $$(@D)
 	@{ cat $(2); $$(call config_sections,$(3)); \
-	   echo '$(PNR_EXE) $(PNR_VERSION) $(LAYOUT_THREADS) $(LAYOUT_DONT_USE) $(LAYOUT_ARGS)'; } \
+	   echo '$(PNR_EXE) $(PNR_VERSION) $(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) $(LAYOUT_DONT_USE) $(LAYOUT_ARGS)'; } \
 	 | sha256sum | cut -c1-64 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; echo "$(1): inputs unchanged"; else mv $$@.new $$@; fi
 endef
@@ -113,37 +116,100 @@ $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def: $(LAYOUT_BUILD)/place/inputs.sha256
 	cp $(@D)/3_place.def $@
 
 # ----------------------------------------------------------------------
-# Clock tree, routing and finishing
+# Clock tree
 # ----------------------------------------------------------------------
 
-cts_inputs := $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def $(LAYOUT_SDCS) flow/post_cts.tcl
+cts_inputs := $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def $(LAYOUT_SDCS) \
+  $(addprefix flow/,clock_trunk.tcl post_cts.tcl layout.sdc layer_rc.tcl timing_summary.tcl)
 
 $(eval $(call layout_stamp,cts,$(cts_inputs),Design|Corners and parasitics|Clock tree))
 
 $(LAYOUT_BUILD)/cts/4_cts.odb: $(LAYOUT_BUILD)/cts/inputs.sha256
-	rm -f $@
+	rm -f $@ $(@D)/reports/timing_summary.txt
 	cp $(LAYOUT_BUILD)/place/3_place.odb $(LAYOUT_BUILD)/place/3_place.sdc $(@D)/
 	$(call layout_make,cts) do-cts
 
-route_inputs := $(LAYOUT_BUILD)/cts/4_cts.odb
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
 
-$(eval $(call layout_stamp,route,$(route_inputs),Design|Corners and parasitics|Routing and finishing))
+# The router fails on a gcell edge short of tracks, and the stage on
+# setup worse than ROUTE_SETUP_FLOOR, so that no detailed route starts
+# from a layout that cannot close.
+grt_inputs := $(LAYOUT_BUILD)/cts/4_cts.odb $(addprefix flow/,global_route_setup.tcl global_route_checks.tcl timing_summary.tcl)
+
+$(eval $(call layout_stamp,grt,$(grt_inputs),Design|Corners and parasitics|Global route))
+
+$(LAYOUT_BUILD)/grt/5_1_grt.odb: $(LAYOUT_BUILD)/grt/inputs.sha256
+	rm -f $@ $(@D)/reports/timing_summary.txt
+	cp $(LAYOUT_BUILD)/cts/4_cts.odb $(LAYOUT_BUILD)/cts/4_cts.sdc $(@D)/
+	$(call layout_make,grt) do-5_1_grt
+
+# ----------------------------------------------------------------------
+# Detailed route, antennas and filler cells
+# ----------------------------------------------------------------------
+
+route_inputs := $(LAYOUT_BUILD)/grt/5_1_grt.odb flow/route_checks.tcl
+
+$(eval $(call layout_stamp,route,$(route_inputs),Design|Corners and parasitics|Detailed route))
 
 $(LAYOUT_BUILD)/route/5_route.odb: $(LAYOUT_BUILD)/route/inputs.sha256
 	rm -f $@
-	cp $(LAYOUT_BUILD)/cts/4_cts.odb $(LAYOUT_BUILD)/cts/4_cts.sdc $(@D)/
-	$(call layout_make,route) do-route
+	cp $(LAYOUT_BUILD)/grt/5_1_grt.odb $(LAYOUT_BUILD)/grt/5_1_grt.sdc $(LAYOUT_BUILD)/grt/route.guide $(@D)/
+	$(call layout_make,route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final_inputs := $(LAYOUT_BUILD)/route/5_route.odb
+# ----------------------------------------------------------------------
+# Final database, DEF, GDS and picture
+# ----------------------------------------------------------------------
 
-$(eval $(call layout_stamp,final,$(final_inputs),Design|Corners and parasitics|Routing and finishing))
+# The DEF is written ahead of the extraction, which drops the router's
+# patches. The GDS is merged in the stage's own folder, where the layer
+# file finds its LEFs, and its pin shapes are copied onto the metal.
+final_inputs := $(LAYOUT_BUILD)/route/5_route.odb $(addprefix flow/,final_report.tcl timing_summary.tcl gds_pins.py picture.tcl)
+
+$(eval $(call layout_stamp,final,$(final_inputs),Design|Corners and parasitics|Finishing))
 
 $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).def: $(LAYOUT_BUILD)/final/inputs.sha256
-	rm -f $@
+	rm -f $@ $(@D)/$(LAYOUT_DESIGN).gds $(@D)/reports/timing_summary.txt
 	cp $(LAYOUT_BUILD)/route/5_route.odb $(LAYOUT_BUILD)/route/5_route.sdc $(@D)/
 	$(call layout_make,final) do-finish do-gds
-	cp $(@D)/6_final.gds $(@D)/$(LAYOUT_DESIGN).gds
+	$(LAYOUT_STREAMER) -b -r flow/gds_pins.py -rd input=$(@D)/6_final.gds -rd output=$(@D)/$(LAYOUT_DESIGN).gds \
+	  -rd tech=$(@D)/objects/klayout.lyt > $(@D)/logs/6_pins.log
+	QT_QPA_PLATFORM=offscreen $(call layout_make,final) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=6_picture OPENROAD_EXE=$(LAYOUT_VIEWER) \
+	  PICTURE_DEF=$(@D)/6_final.def PICTURE_FILE=$(abspath $(LAYOUT_BUILD))/$(LAYOUT_DESIGN)_final.png
+	cp $(@D)/6_final.v $(@D)/$(LAYOUT_DESIGN).v
+	cp $(@D)/6_final.spef $(@D)/$(LAYOUT_DESIGN).spef
 	cp $(@D)/6_final.def $@
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# GDS, abstract, netlist, Liberty and SPEF of each corner, and the SDC of
+# each mode as read, with its sourced files resolved. The kit's rules give
+# one set of extraction values, so both corners' SPEF are one extraction.
+VIEWS_DIR    := $(LAYOUT_BUILD)/views
+VIEW_CORNERS := slow fast
+VIEWS        := $(addprefix $(VIEWS_DIR)/$(LAYOUT_DESIGN),.gds .lef .v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(LAYOUT_MODES),_$(mode).sdc))
+
+$(VIEWS_DIR)/$(LAYOUT_DESIGN).lef: $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).def flow/views.tcl
+	mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call layout_make,final) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(@D)) VIEW_DATABASE=$(call layout_dir,final)/6_final.odb \
+	    VIEW_SPEF=$(call layout_dir,final)/6_final.spef VIEW_SDC=$(abspath $(LAYOUT_SDC_DIR))/func.sdc || exit 1; \
+	done
+	for mode in $(LAYOUT_MODES); do \
+	  $(call layout_make,final) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$mode \
+	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEWS_DIR=$(abspath $(@D)) VIEW_DATABASE=$(call layout_dir,final)/6_final.odb \
+	    VIEW_SDC=$(abspath $(LAYOUT_SDC_DIR))/$$mode.sdc || exit 1; \
+	done
+	cp $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).gds $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).v $(@D)/
+
+$(filter-out %.lef,$(VIEWS)): $(VIEWS_DIR)/$(LAYOUT_DESIGN).lef
 
 # ----------------------------------------------------------------------
 # Targets
@@ -154,11 +220,12 @@ PLACE_NETLIST := $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).v
 FINAL_DEF     := $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).def
 FINAL_GDS     := $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).gds
 
-.PHONY: floorplan place cts route final layout-check
+.PHONY: floorplan place cts grt route final layout-check layout-targets
 
 floorplan: $(LAYOUT_BUILD)/floorplan/2_floorplan.odb
 place:     $(PLACE_DEF)
 cts:       $(LAYOUT_BUILD)/cts/4_cts.odb
+grt:       $(LAYOUT_BUILD)/grt/5_1_grt.odb
 route:     $(LAYOUT_BUILD)/route/5_route.odb
 final:     $(FINAL_DEF)
 
@@ -171,3 +238,14 @@ CHECK_DEF ?= $(PLACE_DEF)
 layout-check: $(CHECK_DEF)
 	$(call layout_make,check) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(abspath $(CHECK_DEF))
+
+# Clock, SLVT and macro margin targets held against the final layout and
+# its extraction
+TARGETS_DEF  ?= $(FINAL_DEF)
+TARGETS_SPEF ?= $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).spef
+TARGETS_SDC  ?= $(LAYOUT_SDC_DIR)/func.sdc
+
+layout-targets: $(TARGETS_DEF)
+	$(call layout_make,check) run RUN_SCRIPT=$(abspath flow/check_targets.tcl) \
+	  RUN_LOG_NAME_STEM=check_targets CHECK_DEF=$(abspath $(TARGETS_DEF)) \
+	  CHECK_SPEF=$(if $(TARGETS_SPEF),$(abspath $(TARGETS_SPEF))) CHECK_SDC=$(abspath $(TARGETS_SDC))

@@ -1,5 +1,5 @@
 # ======================================================================
-# picture.tcl   Layout picture of the placed design
+# picture.tcl   Layout picture of a placed or routed design
 # ======================================================================
 
 read_lef $::env(TECH_LEF)

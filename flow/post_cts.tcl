@@ -1,12 +1,226 @@
 # ======================================================================
-# post_cts.tcl   Constraints again on the built tree, then repair
+# post_cts.tcl   Macro clock pins, constraints on the tree, repair
 # ======================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Register tree leaves
+# ----------------------------------------------------------------------
+
+# Walks the tree from the root through buffers and inverters, never
+# through a clock gate, and keeps each driver whose net reaches a
+# register clock pin.
+proc tree_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$output getNet]]
+        }
+      }
+    } elseif {![$inst isBlock] && [[$inst getMaster] isSequential] && ![string match $::env(CLOCK_GATE_CELLS) $master]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------
 
 # The constraints switch to propagated clocks and tree latencies once
 # this is set, so the repair sees the port budgets as sign-off does.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-
+read_sdc $::env(LAYOUT_EXTRA_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+
+# ----------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------
+
+# Each macro clock pin gets a buffer of its own beside the pin. It is fed
+# from the net, among those above the nearest register leaf, that brings
+# the pin closest to the registers' median arrival at the slow corner.
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc pin_net {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal] == $output && [$iterm getSigType] ni {POWER GROUND}} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+set root_net [$block findNet $::clock_root_net]
+set leaves [lsort -unique [tree_leaves $root_net]]
+if {$leaves eq ""} {
+  error "post_cts: no register leaf under [$root_net getName]"
+}
+
+set register_arrivals {}
+foreach leaf $leaves {
+  foreach iterm [[pin_net $leaf 1] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && [$master isSequential] && ![string match $::env(CLOCK_GATE_CELLS) [$master getName]]} {
+      lappend register_arrivals [arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+puts [format "post_cts: register arrivals %.1f to %.1f ps, median %.1f" \
+  [lindex $register_arrivals 0] [lindex $register_arrivals end] $target]
+
+set offset [expr {3 * $dbu}]
+set macro_buffer [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
+foreach pin $::macro_clock_pins {
+  lassign $pin inst_name mterm_name
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $mterm_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [inst_centre $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+
+  set name [string map {. _} $inst_name]_clock
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  set box [$macro getBBox]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {[$box xMin] - $offset - [$macro_buffer getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $offset}]
+  }
+  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$macro_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
+
+  # Up the tree from the leaf's own input, one level at a time
+  set choice ""
+  set feed [pin_net $nearest 0]
+  while {$feed ne "NULL"} {
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set value [arrival $inst_name/$mterm_name]
+    if {$choice eq "" || abs($value - $target) < abs([lindex $choice 1] - $target)} {
+      set choice [list $feed $value]
+    }
+    [$buffer findITerm A] disconnect
+    if {[$feed getName] eq [$root_net getName]} {
+      break
+    }
+    set driver ""
+    foreach term [$feed getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set feed [pin_net $driver 0]
+  }
+  [$buffer findITerm A] connect [lindex $choice 0]
+  puts [format "post_cts: %s/%s from %s, %.1f ps against %.1f" $inst_name $mterm_name \
+    [[lindex $choice 0] getName] [lindex $choice 1] $target]
+}
 detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every switching port keeps a buffer of its own between it and the
+# logic. Placement's repair can rebuild one away (ref_valid met an
+# inverter and a gate), so a missing one is put back, and the port side
+# of each is held so that later repairs keep it.
+proc port_buffered {net output} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] == $output} {
+      lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  return [expr {[llength $cells] == 1 && [regexp {^BUF} [lindex $cells 0]]}]
+}
+
+set port_buffer $::env(PORT_BUFFER)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  if {[llength [$net getITerms]] > 0 && ![port_buffered $net $output]} {
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+    puts "post_cts: buffer put back at port [$bterm getName]"
+  }
+  set_dont_touch [get_nets [[$bterm getNet] getName]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+repair_timing_helper
+
+# Paths through the macro bypass are timed only with test_mode at 1, so
+# their hold is repaired under the shift constraints, and the mode's
+# constraints are read again after.
+unset_case_analysis [get_ports test_mode]
+read_sdc $::env(SHIFT_SDC_FILE)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+read_sdc $::env(FLOW_SDC_FILE)
+read_sdc $::env(LAYOUT_EXTRA_SDC)
+
+detailed_placement
+estimate_parasitics -placement
+source [file join [file dirname [info script]] timing_summary.tcl]
+timing_summary cts

@@ -1,0 +1,136 @@
+# ======================================================================
+# clock_trunk.tcl   Clock trunk from the corner pin to the root
+# ======================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+
+# Tree buffers are sized against M5 wires, where the tree's levels run.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder would put the 16 macros on a tree of their own and
+# clock them well before the registers, which costs hold buffers on every
+# macro input. They are hung on the register tree once it is built.
+set ::macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] isBlock]} {
+    lappend ::macro_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+if {[llength $::macro_clock_pins] != 16} {
+  error "clock_trunk: [llength $::macro_clock_pins] macro clock pins on clk, not 16"
+}
+
+# ----------------------------------------------------------------------
+# Trunk route
+# ----------------------------------------------------------------------
+
+# The trunk ends at the centre of the sinks, macro clock pins included.
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach iterm [$clock_net getITerms] {
+  lassign [iterm_centre $iterm] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  incr sinks
+}
+foreach pin $::macro_clock_pins {
+  lassign $pin inst_name mterm_name
+  lassign [iterm_centre [[$block findInst $inst_name] findITerm $mterm_name]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  incr sinks
+}
+
+set core [$block getCoreArea]
+set root_x [expr {round($sum_x / $sinks)}]
+set root_y [expr {round($sum_y / $sinks)}]
+
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set start_x [expr {max([$pin_box xMax], [$core xMin]) + 2 * $dbu}]
+set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+# One buffer at the pin, then one at least every CLOCK_TRUNK_SPAN along
+# the way to the root, on M6 and M7.
+set span      [expr {$::env(CLOCK_TRUNK_SPAN) * $dbu}]
+set distance  [expr {abs($root_x - $start_x) + abs($root_y - $start_y)}]
+set stages    [expr {max(2, int(ceil(double($distance) / $span)) + 1)}]
+set trunk_buffer [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
+if {$trunk_buffer eq "NULL"} {
+  error "clock_trunk: no cell $::env(CLOCK_TRUNK_BUFFER)"
+}
+
+# ----------------------------------------------------------------------
+# Trunk buffers
+# ----------------------------------------------------------------------
+
+set sinks_of_clock {}
+foreach iterm [$clock_net getITerms] {
+  lappend sinks_of_clock $iterm
+}
+
+set input_net $clock_net
+set trunk_insts {}
+set trunk_nets {}
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set share [expr {double($stage) / ($stages - 1)}]
+  set x [expr {round($start_x + $share * ($root_x - $start_x))}]
+  set y [expr {round($start_y + $share * ($root_y - $start_y))}]
+
+  set inst [odb::dbInst_create $block $trunk_buffer clock_trunk_$stage]
+  set output_net [odb::dbNet_create $block clock_trunk_$stage]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  $inst setLocation [expr {$x - [$trunk_buffer getWidth] / 2}] [expr {$y - [$trunk_buffer getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend trunk_insts $inst
+  lappend trunk_nets $output_net
+  set input_net $output_net
+}
+set root_net $input_net
+set ::clock_root_net [$root_net getName]
+
+foreach iterm $sinks_of_clock {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+global_connect
+
+# Legal sites for the trunk, then it stays where it is and as it is. The
+# tree builder then starts from the clock port, keeps the trunk and
+# grows the tree below its root. Given the root and the gated nets as a
+# list instead, it balanced no gated branch against the rest (290 ps of
+# skew).
+detailed_placement
+foreach inst $trunk_insts {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach net [lrange $trunk_nets 0 end-1] {
+  set_dont_touch [get_nets [$net getName]]
+}
+
+puts [format "clock_trunk: %d buffers from (%.1f, %.1f) to the root at (%.1f, %.1f) um, %d sinks" \
+  $stages [expr {$start_x / double($dbu)}] [expr {$start_y / double($dbu)}] \
+  [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] $sinks]
