@@ -136,10 +136,16 @@ equiv-synth: $(SYNTH_NET)
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --early $(PLACE_DEF)
 
+# Every check runs even after a failure, so one run lists all misses.
+FINAL_NETLIST := $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).v
+
 signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES)
-	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF)
-	$(MAKE) layout-targets
+	status=0; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) layout-targets || status=1; \
+	$(MAKE) checks SCAN_NETLIST=$(FINAL_NETLIST) RESET_X_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Continuous integration

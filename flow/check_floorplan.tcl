@@ -344,7 +344,8 @@ foreach net {VDD VSS} {
 # Scan chains
 # ----------------------------------------------------------------------
 
-# Follows a chain through the buffers and inverters that repair added.
+# Follows a chain through the buffers and inverters that repair added,
+# and through the scan_en gate in front of each scan output.
 proc next_stage {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -355,7 +356,8 @@ proc next_stage {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+              || [string match scan_out_gate_* [$inst getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[next_stage [$output getNet]]

@@ -136,6 +136,13 @@ proc output_net {iterm name} {
   return $net
 }
 
+set db                   [ord::get_db]
+set scan_out_gate_master AND2x2_ASAP7_75t_R
+set scan_enable          [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  error "scan_stitch: scan_en drives nothing"
+}
+
 dict for {chain members} $chain_members {
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -174,7 +181,17 @@ dict for {chain members} $chain_members {
       odb::dbNet_destroy $old_net
     }
   }
-  $scan_out connect $net
+  # The chain ends on data registers that have no reset, so the output is
+  # gated by scan_en to keep it known and quiet in functional operation.
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate_master] scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  $scan_out connect $gated
 
   puts "scan_stitch: chain $chain has [llength $members] flops"
 }
+
+# Supplies of the scan output gates
+global_connect

@@ -160,6 +160,21 @@ def drivers_of(netlist, outputs):
     return drivers
 
 
+def reaches_port(netlist, drivers, net, port):
+    inversions = 0
+    while net is not None and net not in netlist.inputs:
+        if net not in drivers:
+            return False
+        name, cell, _ = drivers[net]
+        base = base_name(cell)
+        if re.match(r"INV", base):
+            inversions += 1
+        elif not re.match(r"(BUF|HB)", base):
+            return False
+        net = netlist.resolve(netlist.instances[name][1].get("A"))
+    return net == port and inversions % 2 == 0
+
+
 def trace(netlist, drivers, chain):
     net = netlist.resolve(f"scan_out[{chain}]")
     flops = []
@@ -185,6 +200,13 @@ def trace(netlist, drivers, chain):
         elif re.match(r"(INV|CKINV)", base):
             inversions += 1
             net = netlist.resolve(netlist.instances[name][1].get("A"))
+        elif base.startswith("AND2"):
+            pins = netlist.instances[name][1]
+            inputs = [netlist.resolve(pins.get(port)) for port in ("A", "B")]
+            enables = [net_in for net_in in inputs if reaches_port(netlist, drivers, net_in, "scan_en")]
+            if len(enables) != 1:
+                return flops, inversions, None, f"{cell} {name} is not a scan_en gate"
+            net = inputs[1 - inputs.index(enables[0])]
         elif base.startswith("SDFH") and pin == "QN":
             flops.append(name)
             inversions += 1
