@@ -15,6 +15,7 @@ TOP           := $(shell jq -r .top design.json)
 BUILD         := build/$(TOP)
 SIGNOFF       := signoff/$(TOP).toml
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 
 RTL_FILES     := $(shell jq -r '.files[]' design.json)
 SDC_FILES     := $(wildcard constraints/*.sdc)
@@ -141,7 +142,7 @@ FINAL_NETLIST := $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).v
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) layout-targets || status=1; \
 	$(MAKE) checks SCAN_NETLIST=$(FINAL_NETLIST) RESET_X_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) || status=1; \

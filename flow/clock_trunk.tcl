@@ -98,7 +98,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   set y [expr {round($start_y + $share * ($root_y - $start_y))}]
 
   set inst [odb::dbInst_create $block $trunk_buffer clock_trunk_$stage]
-  set output_net [odb::dbNet_create $block clock_trunk_$stage]
+  set output_net [odb::dbNet_create $block clock_trunk_net_$stage]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net

@@ -119,7 +119,7 @@ foreach pin $::macro_clock_pins {
 
   set name [string map {. _} $inst_name]_clock
   set buffer [odb::dbInst_create $block $macro_buffer $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net

@@ -82,6 +82,15 @@ name  = "fakeram7_64x28"
 model = ["tb/sram/fakeram7_64x28.sv"]
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cand_data[28]", "cand_data[29]", "cand_data[30]", "cand_data[31]", "cand_data[38]", "cand_data[39]"]
+reason = "no candidate packet format uses these bits, so the decoder ignores them"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
