@@ -22,6 +22,8 @@ r02    62b3114  placement    -45.4     -250.9    20.8    0.100     n/a    5793.6
 r03    0b091f5  clock tree   0.0       0.0       10.0    n/a       n/a    n/a        r03_clock_tree.rst
 r04    0b091f5  route        32.0      0.0       2.6     0         5, 0   n/a        r04_first_route.rst
 r05    308e7a2  final        32.8      0.0       5.6     0         0      6250.7     r05_first_gds.rst
+r06    5b9615c  sign-off     19.5      0.0       2.4     0         0      6292.0     r06_first_signoff.rst
+r07    3cdd5f8  sign-off     19.5      0.0       2.4     0         0      6292.0     r07_signoff_pass.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -29,3 +31,5 @@ overflow. Routing runs give the global router's overflow there instead,
 as gcell edges short of tracks. From r03 on, slacks are the flow's own
 with the built tree, over both corners, in the flow's constraints. r04
 counts the router's markers before and after the stacked macro gap.
+r06 and r07 give the sign-off command's slacks on the extracted layout:
+setup at SS and hold at FF, worst over the three modes.
