@@ -2,9 +2,9 @@
 .. design_review.rst   Review findings of the plan and their cover
 .. =====================================================================
 
-==============================
+===============================
 Motion search unit: plan review
-==============================
+===============================
 
 1. Findings
 ===========
@@ -109,7 +109,8 @@ covers it. Bench runs are named by their ``+test`` value.
        no port delays would pass.
      - medium
      - The budgets bind in all three modes.
-     - The sign-off run's sdc items for every port in every mode.
+     - The sign-off run's sdc items for every port in every mode (29 of 29
+       in run r07).
    * - DR-10
      - A ceiling of 100,000 cells lets a netlist of 150,000 pass against a
        planned 50,000.
@@ -126,7 +127,8 @@ covers it. Bench runs are named by their ``+test`` value.
      - Not changed in the limits. The sign-off command counts registers
        only, so the project's clock script measures every sink, macros
        included, and lists a miss as open.
-     - The clock script on every routed layout.
+     - The clock script (``make layout-targets``) on every routed layout:
+       294.2 ps and 44.0 ps over every sink in run r07.
    * - DR-12
      - At eight lanes the fetch needs 36 reads and the buffer words carry
        four pixels, so the interval is 64 cycles, not 256/8.

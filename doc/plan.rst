@@ -384,3 +384,23 @@ the three modes at the SS and FF corners. The project's own checks cover the
 scan shift through all 16 chains, the four-state reset check, the floorplan
 and scan targets, and the targets that the command does not measure
 (insertion delay and skew over every sink, SLVT share and macro path margin).
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit 308e7a2, after the first whole sign-off runs
+called for no change to it (runs r06 and r07). The frozen design has the
+sizes below.
+
+==================================  ===========================
+Item                                Value
+==================================  ===========================
+cells after synthesis               32,730
+cells placed and routed             42,153
+die                                 285.142 x 144.571 um
+core                                281.07 x 140.40 um
+starting utilization                53.1%
+==================================  ===========================
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test.

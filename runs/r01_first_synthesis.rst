@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst   First synthesis of the full design
 .. =====================================================================
 
-==============================
+===============================
 r01: first synthesis, full size
-==============================
+===============================
 
 1. Result
 =========

@@ -2,9 +2,9 @@
 .. r02_first_placement.rst   First placement on the designed floorplan
 .. =====================================================================
 
-===================================
+========================================
 r02: first placement of the full netlist
-===================================
+========================================
 
 1. Floorplan
 ============

@@ -2,9 +2,9 @@
 .. r03_clock_tree.rst   Clock trunk, gated branches and macro clock pins
 .. =====================================================================
 
-==============================================
+===============================================
 r03: clock trunk, gated branches and macro pins
-==============================================
+===============================================
 
 1. Tree
 =======

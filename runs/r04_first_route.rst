@@ -2,9 +2,9 @@
 .. r04_first_route.rst   First detailed route and the stacked macros
 .. =====================================================================
 
-=====================================
+======================================
 r04: first detailed route of the block
-=====================================
+======================================
 
 1. Result
 =========
