@@ -94,7 +94,7 @@ Check                     What passes                                 Bad input 
 ``make gatesim-bist``     flags read back by packet on a netlist      one open read-data bit
 ``make layout-check``     utilization, keep-outs, pin sides, macro    a moved and a turned macro, a pin off its edge
                           orientation, chains, routing layers
-``make layout-targets``  insertion delay and skew over every sink,   the placed DEF (no tree), every RVT cell made
+``make layout-targets``   insertion delay and skew over every sink,   the placed DEF (no tree), every RVT cell made
                           SLVT share, macro setup margins             SLVT, an older layout with 1.2 ps of margin
 ========================  ==========================================  ==============================================
 
