@@ -22,16 +22,16 @@ the M5 clock wire model, on the r02 netlist.
 
 The three trials of the tree are compared below.
 
-=====================================  ===========  ======  ===========  ==========
+=====================================  ===========  ======  ============  ==========
 Tree                                   Insertion    Skew    Hold buffers  Hold WNS
-=====================================  ===========  ======  ===========  ==========
-trunk every 80 um, root and gated      554 ps       291 ps  8,962 (cap)  -132 ps
+=====================================  ===========  ======  ============  ==========
+trunk every 80 um, root and gated      554 ps       291 ps  8,962 (cap)   -132 ps
 nets given as a list, LVT
 built from the port, trunk kept, LVT,  381 ps       64 ps   1,893         10 ps
 80 um
 built from the port, trunk kept,       304 ps       34 ps   1,426         10 ps
 SLVT, 120 um
-=====================================  ===========  ======  ===========  ==========
+=====================================  ===========  ======  ============  ==========
 
 With the root and the gated nets given as a list, each net got a tree of
 its own and no gated branch was balanced against the rest. The report of
