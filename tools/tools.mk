@@ -31,6 +31,11 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 # $(call pnr_run,SCRIPT,LOG): a layout script in batch, from the root
 pnr_run = $(PNR_EXE) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2) $(1)
 
+# Options of the hold repair in the ECO. Without -hold_missed_only,
+# laypnr also pads every end that meets hold narrowly (RSZ-9495), which
+# put some 4,000 buffers into the routed block for 55 ends.
+ECO_HOLD_OPTIONS := -hold_missed_only
+
 # ----------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------
