@@ -138,7 +138,7 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --early $(PLACE_DEF)
 
 # Every check runs even after a failure, so one run lists all misses.
-FINAL_NETLIST := $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).v
+FINAL_NETLIST := $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).v
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \

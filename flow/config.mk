@@ -135,3 +135,12 @@ export POST_FILLCELL_TCL    = $(FLOW_DIR)/route_checks.tcl
 
 export GDS_ALLOW_EMPTY      = fakeram.*
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# ----------------------------------------------------------------------
+# Hold ECO
+# ----------------------------------------------------------------------
+
+# Sign-off's extraction gives the vias their resistance and read hold at
+# FF about 4 ps worse than the flow's on the same end. Repair to 20 ps
+# leaves 10 at sign-off, the margin that flat timing at the SoC takes.
+export ECO_HOLD_MARGIN      = 20

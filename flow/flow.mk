@@ -11,7 +11,7 @@ LAYOUT_BUILD    ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST  ?= $(LAYOUT_BUILD)/synth/$(LAYOUT_DESIGN).v
 LAYOUT_THREADS  := 4
 ROUTE_THREADS   := 8
-ROUTE_STAGES    := grt route final
+ROUTE_STAGES    := grt route final eco
 LAYOUT_VIEWER   ?= openroad
 LAYOUT_STREAMER ?= klayout
 
@@ -183,6 +183,35 @@ $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).def: $(LAYOUT_BUILD)/final/inputs.sha256
 	cp $(@D)/6_final.def $@
 
 # ----------------------------------------------------------------------
+# Hold ECO on the routed database
+# ----------------------------------------------------------------------
+
+# Hold buffers go into the final database with every other cell locked,
+# and only their nets are routed again. The stock report then writes the
+# database, DEF and netlist ahead of the extraction, and the GDS is merged
+# as in the final stage.
+eco_inputs := $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).def $(LAYOUT_SDCS) tools/tools.mk \
+  $(addprefix flow/,eco.tcl layer_rc.tcl global_route_setup.tcl route_checks.tcl \
+  final_report.tcl timing_summary.tcl gds_pins.py)
+
+$(eval $(call layout_stamp,eco,$(eco_inputs),Design|Corners and parasitics|Clock tree|Global route|Finishing|Hold ECO))
+
+$(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).def: $(LAYOUT_BUILD)/eco/inputs.sha256
+	rm -f $@ $(@D)/$(LAYOUT_DESIGN).gds $(@D)/6_1_fill.odb $(@D)/reports/timing_summary.txt
+	$(call layout_make,eco) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_DATABASE=$(call layout_dir,final)/6_final.odb ECO_SPEF=$(call layout_dir,final)/6_final.spef \
+	  ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)'
+	test -f $(@D)/6_1_fill.odb
+	cp $(LAYOUT_BUILD)/final/6_final.sdc $(@D)/6_1_fill.sdc
+	cp $(LAYOUT_BUILD)/final/6_final.sdc $(@D)/6_final.sdc
+	$(call layout_make,eco) do-6_report do-gds
+	$(LAYOUT_STREAMER) -b -r flow/gds_pins.py -rd input=$(@D)/6_final.gds -rd output=$(@D)/$(LAYOUT_DESIGN).gds \
+	  -rd tech=$(@D)/objects/klayout.lyt > $(@D)/logs/6_pins.log
+	cp $(@D)/6_final.v $(@D)/$(LAYOUT_DESIGN).v
+	cp $(@D)/6_final.spef $(@D)/$(LAYOUT_DESIGN).spef
+	cp $(@D)/6_final.def $@
+
+# ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
@@ -195,19 +224,19 @@ VIEWS        := $(addprefix $(VIEWS_DIR)/$(LAYOUT_DESIGN),.gds .lef .v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(LAYOUT_MODES),_$(mode).sdc))
 
-$(VIEWS_DIR)/$(LAYOUT_DESIGN).lef: $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).def flow/views.tcl
+$(VIEWS_DIR)/$(LAYOUT_DESIGN).lef: $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).def flow/views.tcl
 	mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do \
-	  $(call layout_make,final) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(@D)) VIEW_DATABASE=$(call layout_dir,final)/6_final.odb \
-	    VIEW_SPEF=$(call layout_dir,final)/6_final.spef VIEW_SDC=$(abspath $(LAYOUT_SDC_DIR))/func.sdc || exit 1; \
+	  $(call layout_make,eco) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(@D)) VIEW_DATABASE=$(call layout_dir,eco)/6_final.odb \
+	    VIEW_SPEF=$(call layout_dir,eco)/6_final.spef VIEW_SDC=$(abspath $(LAYOUT_SDC_DIR))/func.sdc || exit 1; \
 	done
 	for mode in $(LAYOUT_MODES); do \
-	  $(call layout_make,final) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$mode \
-	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEWS_DIR=$(abspath $(@D)) VIEW_DATABASE=$(call layout_dir,final)/6_final.odb \
+	  $(call layout_make,eco) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$mode \
+	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEWS_DIR=$(abspath $(@D)) VIEW_DATABASE=$(call layout_dir,eco)/6_final.odb \
 	    VIEW_SDC=$(abspath $(LAYOUT_SDC_DIR))/$$mode.sdc || exit 1; \
 	done
-	cp $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).gds $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).v $(@D)/
+	cp $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).gds $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).v $(@D)/
 
 $(filter-out %.lef,$(VIEWS)): $(VIEWS_DIR)/$(LAYOUT_DESIGN).lef
 
@@ -217,17 +246,18 @@ $(filter-out %.lef,$(VIEWS)): $(VIEWS_DIR)/$(LAYOUT_DESIGN).lef
 
 PLACE_DEF     := $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def
 PLACE_NETLIST := $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).v
-FINAL_DEF     := $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).def
-FINAL_GDS     := $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).gds
+FINAL_DEF     := $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).def
+FINAL_GDS     := $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).gds
 
-.PHONY: floorplan place cts grt route final layout-check layout-targets
+.PHONY: floorplan place cts grt route final eco layout-check layout-targets
 
 floorplan: $(LAYOUT_BUILD)/floorplan/2_floorplan.odb
 place:     $(PLACE_DEF)
 cts:       $(LAYOUT_BUILD)/cts/4_cts.odb
 grt:       $(LAYOUT_BUILD)/grt/5_1_grt.odb
 route:     $(LAYOUT_BUILD)/route/5_route.odb
-final:     $(FINAL_DEF)
+final:     $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).def
+eco:       $(FINAL_DEF)
 
 $(PLACE_NETLIST): $(PLACE_DEF)
 $(FINAL_GDS): $(FINAL_DEF)
@@ -242,7 +272,7 @@ layout-check: $(CHECK_DEF)
 # Clock, SLVT and macro margin targets held against the final layout and
 # its extraction
 TARGETS_DEF  ?= $(FINAL_DEF)
-TARGETS_SPEF ?= $(LAYOUT_BUILD)/final/$(LAYOUT_DESIGN).spef
+TARGETS_SPEF ?= $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).spef
 TARGETS_SDC  ?= $(LAYOUT_SDC_DIR)/func.sdc
 
 layout-targets: $(TARGETS_DEF)

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/motion_search/synth/motion_search.v"
-def   = "build/motion_search/final/motion_search.def"
-gds   = "build/motion_search/final/motion_search.gds"
+def   = "build/motion_search/eco/motion_search.def"
+gds   = "build/motion_search/eco/motion_search.gds"
 
 # ----------------------------------------------------------------------
 # Modes
