@@ -12,7 +12,7 @@ Motion search unit: integration notes
 ``motion_search`` is delivered as one hardened block, placed four times in
 the encoder SoC without change. The die is 285.142 x 144.571 um with the
 long side east-west. It has one clock, one synchronous reset and no
-asynchronous input. Figures in these notes come from the sign-off run r07.
+asynchronous input. Figures in these notes come from the sign-off run r09.
 Every figure that involves the SRAM macros rests on their typical-only
 abstract views with a 10% derate, and is an estimate.
 

@@ -396,7 +396,7 @@ sizes below.
 Item                                Value
 ==================================  ===========================
 cells after synthesis               32,730
-cells placed and routed             42,153
+cells placed and routed             42,213 (run r09)
 die                                 285.142 x 144.571 um
 core                                281.07 x 140.40 um
 starting utilization                53.1%

@@ -21,7 +21,7 @@ them apart.
 
 The runs are listed below. Each runs in Verilator and in the simulator,
 and on the synthesized and routed netlists from three random starts and
-from all ones (sign-off's gate simulation, run r07).
+from all ones (sign-off's gate simulation, runs r07 and r09).
 
 ================  ==================================================================
 Run               What it checks

@@ -24,7 +24,8 @@ r04    0b091f5  route        32.0      0.0       2.6     0         5, 0   n/a   
 r05    308e7a2  final        32.8      0.0       5.6     0         0      6250.7     r05_first_gds.rst
 r06    5b9615c  sign-off     19.5      0.0       2.4     0         0      6292.0     r06_first_signoff.rst
 r07    3cdd5f8  sign-off     19.5      0.0       2.4     0         0      6292.0     r07_signoff_pass.rst
-r08    0dd49ef  hold ECO     19.5      0.0       18.8    0         0      6296.4     r08_hold_eco.rst
+r08    509f290  hold ECO     19.5      0.0       18.8    0         0      6296.4     r08_hold_eco.rst
+r09    509f290  sign-off     19.5      0.0       18.8    0         0      6296.4     r09_signoff_eco.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -32,6 +33,6 @@ overflow. Routing runs give the global router's overflow there instead,
 as gcell edges short of tracks. From r03 on, slacks are the flow's own
 with the built tree, over both corners, in the flow's constraints. r04
 counts the router's markers before and after the stacked macro gap.
-r06 to r08 give the sign-off command's slacks on the extracted layout:
+r06 to r09 give the sign-off command's slacks on the extracted layout:
 setup at SS and hold at FF, worst over the three modes. r08 ran on
-commit 0dd49ef with the ECO stage added to the working tree.
+the working tree that was then committed as 509f290.
