@@ -106,6 +106,11 @@ set setup_uncertainty 30
 set hold_uncertainty  8
 set port_driver       BUFx2_ASAP7_75t_R
 set port_load         10
+set ocv_derate        0.05
+
+# A model may time a port at most this much better than the flat
+# netlist, in ps.
+set model_tolerance   1.0
 
 # The models are written from the constraints of one mode each, and
 # serve the modes listed.
@@ -116,6 +121,71 @@ proc model_file {model corner} {
     return ${::design}_$corner.lib
   }
   return ${::design}_${model}_$corner.lib
+}
+
+# ----------------------------------------------------------------------
+# SoC side of the ports
+# ----------------------------------------------------------------------
+
+# The flat netlist and each model are timed against the same SoC side:
+# the specification's driver on every input and the clock, its load on
+# every output, and the SoC's registers on a virtual clock that reaches
+# them when the clock reaches the reference register of the views' SDC.
+proc soc_side {period early late} {
+  set_driving_cell -lib_cell $::port_driver -pin Y [all_inputs]
+  set_load $::port_load [all_outputs]
+  create_clock -name soc -period $period
+  set_clock_latency -min $early [get_clocks soc]
+  set_clock_latency -max $late [get_clocks soc]
+  set_clock_uncertainty -setup $::setup_uncertainty [all_clocks]
+  set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ne "clk"} {
+      set_input_delay -clock soc -max [budget $name $period] $port
+      set_input_delay -clock soc -min 0 $port
+    }
+  }
+  foreach port [all_outputs] {
+    set_output_delay -clock soc -max [budget [get_full_name $port] $period] $port
+    set_output_delay -clock soc -min 0 $port
+  }
+}
+
+# Setup and hold slack of every port but the clock, INF where untimed
+proc port_slacks {} {
+  set slacks {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ne "clk"} {
+      dict set slacks $name [list [get_property $port slack_max] [get_property $port slack_min]]
+    }
+  }
+  return $slacks
+}
+
+# Period, reference arrival and ports of the block step's record
+proc block_record {corner mode} {
+  set path $::results/block_${corner}_$mode.txt
+  if {![file exists $path]} {
+    error "check_views: FAIL no record of the block step at $corner in $mode"
+  }
+  set record [open $path]
+  set found [dict create ports {}]
+  while {[gets $record line] >= 0} {
+    switch -- [lindex $line 0] {
+      period { dict set found period [lindex $line 1] }
+      origin { dict set found origin [lrange $line 1 2] }
+      port   { dict set found ports [lindex $line 1] [lrange $line 2 3] }
+    }
+  }
+  close $record
+  foreach key {period origin} {
+    if {![dict exists $found $key]} {
+      error "check_views: FAIL record of the block step at $corner in $mode has no $key"
+    }
+  }
+  return $found
 }
 
 # ----------------------------------------------------------------------
@@ -271,8 +341,7 @@ if {$step eq "abstract"} {
 # the model step.
 set corner $::env(VIEW_CORNER)
 
-if {$step eq "block"} {
-  set mode $::env(VIEW_MODE)
+proc read_block {corner} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(ADDITIONAL_LEFS) {
@@ -281,12 +350,17 @@ if {$step eq "block"} {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
   }
-  read_verilog [view $design.v]
-  link_design $design
+  read_verilog [view $::design.v]
+  link_design $::design
+  read_spef [view ${::design}_$corner.spef]
+}
+
+if {$step eq "block"} {
+  set mode $::env(VIEW_MODE)
+  read_block $corner
 
   # Every net with a load must be in the SPEF. Open outputs and nets
   # without a load (unused carry outputs of adders) are not extracted.
-  read_spef [view ${design}_$corner.spef]
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set missing 0
   foreach line [split $text \n] {
@@ -365,22 +439,69 @@ if {$step eq "block"} {
 }
 
 # ----------------------------------------------------------------------
+# Flat netlist against the SoC side
+# ----------------------------------------------------------------------
+
+# The netlist and SPEF are timed with the views' SDC of the mode, its
+# port delays, drivers and loads left out, against the SoC side that the
+# model step uses. The slack of every port is recorded for the model
+# step to compare.
+if {$step eq "flat"} {
+  set mode $::env(VIEW_MODE)
+  set block [block_record $corner $mode]
+  read_block $corner
+
+  set sdc [view ${design}_$mode.sdc]
+  set file [open $sdc]
+  set constraints [split [read $file] \n]
+  close $file
+  set inside $results/flat_${corner}_$mode.sdc
+  set file [open $inside w]
+  foreach line $constraints {
+    if {![regexp {^\s*(set_input_delay|set_output_delay|set_driving_cell|set_load)\s} $line]} {
+      puts $file $line
+    }
+  }
+  close $file
+  set ::clock_tree_built 1
+  read_sdc $inside
+  soc_side [dict get $block period] {*}[dict get $block origin]
+
+  set record [open $results/flat_${corner}_$mode.txt w]
+  dict for {name slacks} [port_slacks] {
+    puts $record [list slack $name {*}$slacks]
+    set sides {}
+    if {[lindex $slacks 0] ne "INF"} { lappend sides setup }
+    if {[lindex $slacks 1] ne "INF"} { lappend sides hold }
+    if {![dict exists $block ports $name]} {
+      fault "port that the block step did not record" $name
+    } elseif {$sides ne [lindex [dict get $block ports $name] 1]} {
+      fault "timed otherwise against the SoC side than by the views' SDC" $name
+    }
+  }
+  close $record
+  puts [format "flat %s %s: SoC registers at %.1f to %.1f ps" $corner $mode {*}[dict get $block origin]]
+  verdict
+  exit
+}
+
+# ----------------------------------------------------------------------
 # Timing model of one corner
 # ----------------------------------------------------------------------
 
 # The model is instantiated in a host netlist and timed against the
-# SoC's side of every port: a BUFx2 drives each input and the clock,
-# each output drives 10 fF, and the SoC's registers are a virtual clock.
+# SoC side, then its slacks are compared with the flat netlist's.
 #
 # The model's arcs are referred to its clk pin, so they contain the
 # block's clock insertion delay. The port budgets count from the clock
 # arrival at the block's registers, taken at the reference register of
 # the constraints (late for launch, early for capture, as sign-off takes
-# it). The SoC's registers on the block's ports must see the clock that
-# much after the block's clk pin, so the virtual clock carries it as its
-# latency. The block's clock is propagated: with an ideal clock the timer
-# takes the model's clock tree path off the clk pin's arrival, as if the
-# SoC's tree ended at the block's registers.
+# it). That arrival was timed with the driver on clk, as the host has
+# it, so the SoC's virtual clock takes it as its latency unchanged;
+# adding the arrival at the model's clk pin would count the driver twice.
+# The block's clock is propagated: with an ideal clock the timer takes
+# the model's clock tree path off the clk pin's arrival, as if the SoC's
+# tree ended at the block's registers.
 if {$step eq "model"} {
   set model $::env(VIEW_MODEL)
   read_lef $::env(TECH_LEF)
@@ -421,14 +542,7 @@ if {$step eq "model"} {
     dict set directions [get_name $pin] [get_property $pin direction]
   }
   set first [lindex [dict get $model_modes $model] 0]
-  set record [open $results/block_${corner}_$first.txt]
-  set netlist {}
-  while {[gets $record line] >= 0} {
-    if {[lindex $line 0] eq "port"} {
-      dict set netlist [lindex $line 1] [lindex $line 2]
-    }
-  }
-  close $record
+  set netlist [dict map {name sides} [dict get [block_record $corner $first] ports] { lindex $sides 0 }]
   dict for {name direction} $netlist {
     if {![dict exists $directions $name]} {
       fault "port of the netlist missing from $lib_file" $name
@@ -471,18 +585,21 @@ if {$step eq "model"} {
   read_verilog $host_file
   link_design host
 
+  # The SoC's own cells take the OCV derates that the block's take in
+  # flat timing. The model's arcs carry the block's, so its instance
+  # takes none.
+  set_timing_derate -early [expr {1 - $ocv_derate}]
+  set_timing_derate -late  [expr {1 + $ocv_derate}]
+  set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+  set_timing_derate -cell_delay -late  1.0 [get_cells u_block]
+
   set untimed [dict keys $netlist]
+  set optimism {}
+  set pessimism {}
   foreach mode [dict get $model_modes $model] {
-    set record [open $results/block_${corner}_$mode.txt]
-    set timed {}
-    while {[gets $record line] >= 0} {
-      switch -- [lindex $line 0] {
-        period { set period [lindex $line 1] }
-        origin { lassign [lrange $line 1 2] early late }
-        port   { dict set timed [lindex $line 1] [lindex $line 3] }
-      }
-    }
-    close $record
+    set block [block_record $corner $mode]
+    set period [dict get $block period]
+    set timed [dict map {name sides} [dict get $block ports] { lindex $sides 1 }]
 
     # Every port that the flat views time in this mode needs its arcs.
     # Ports held by case analysis and inputs that nothing reads need none.
@@ -506,42 +623,22 @@ if {$step eq "model"} {
       }
     }
 
-    # SoC side of every port
     create_clock -name clk -period $period [get_ports clk]
     set_propagated_clock [get_clocks clk]
-    set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
-    set_load $port_load [all_outputs]
-    with_output_to_variable text [list report_arrival [get_pins u_block/clk]]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock_early clock_late]} {
-      error "check_views: FAIL no clock arrival at the model's clk pin"
+    soc_side $period {*}[dict get $block origin]
+    set slacks [port_slacks]
+    set record [open $results/model_${model}_${corner}_$mode.txt w]
+    dict for {name pair} $slacks {
+      puts $record [list slack $name {*}$pair]
     }
-    create_clock -name soc -period $period
-    set_clock_latency -min [expr {$early + $clock_early}] [get_clocks soc]
-    set_clock_latency -max [expr {$late + $clock_late}] [get_clocks soc]
-    set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
-    set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
-    foreach port [all_inputs] {
-      set name [get_full_name $port]
-      if {$name ne "clk"} {
-        set_input_delay -clock soc -max [budget $name $period] $port
-        set_input_delay -clock soc -min 0 $port
-      }
-    }
-    foreach port [all_outputs] {
-      set_output_delay -clock soc -max [budget [get_full_name $port] $period] $port
-      set_output_delay -clock soc -min 0 $port
-    }
+    close $record
 
+    # Budgets
     set worst {}
     set misses {}
-    foreach port [get_ports *] {
-      set name [get_full_name $port]
-      if {$name eq "clk"} {
-        continue
-      }
+    dict for {name pair} $slacks {
       regsub {\[\d+\]$} $name {} group
-      foreach side {setup hold} property {slack_max slack_min} {
-        set slack [get_property $port $property]
+      foreach side {setup hold} slack $pair {
         if {$slack eq "INF"} {
           continue
         }
@@ -558,13 +655,68 @@ if {$step eq "model"} {
       fault [format "%s, %s: %d ports miss their budget, worst %.1f ps at %s: %s" $mode $side \
         [llength $missed] $slack $name [ports_text [lmap item $missed { lindex $item 1 }]]]
     }
-    puts [format "model %s, %s: period %.0f ps, SoC registers %.1f to %.1f ps after the clk pin" \
-      $lib_file $mode $period [expr {$early + $clock_early}] [expr {$late + $clock_late}]]
+    puts [format "model %s, %s: period %.0f ps, SoC registers at %.1f to %.1f ps" \
+      $lib_file $mode $period {*}[dict get $block origin]]
     foreach key [lsort [dict keys $worst]] {
       lassign [dict get $worst $key] slack name
       puts [format "  %-24s %-6s slack %8.1f ps  %s" {*}$key $slack $name]
     }
+
+    # Against the flat netlist. A port that the flat netlist times and
+    # the model does not counts as optimistic without bound.
+    set path $results/flat_${corner}_$mode.txt
+    if {![file exists $path]} {
+      error "check_views: FAIL no record of the flat step at $corner in $mode"
+    }
+    set record [open $path]
+    set flat {}
+    while {[gets $record line] >= 0} {
+      if {[lindex $line 0] ne "slack" || [llength $line] != 4} {
+        error "check_views: FAIL unreadable line in flat_${corner}_$mode.txt: $line"
+      }
+      dict set flat [lindex $line 1] [lrange $line 2 3]
+    }
+    close $record
+    set over {}
+    dict for {name pair} $flat {
+      if {![dict exists $slacks $name]} {
+        fault "port of the flat netlist missing from the host" $name
+        continue
+      }
+      foreach side {setup hold} flat_slack $pair model_slack [dict get $slacks $name] {
+        if {$flat_slack eq "INF"} {
+          continue
+        }
+        if {$model_slack eq "INF"} {
+          fault "$mode, $side: timed flat, not by $lib_file" $name
+          continue
+        }
+        set gap [expr {$model_slack - $flat_slack}]
+        set item [list $gap $name $mode $side]
+        if {$optimism eq "" || $gap > [lindex $optimism 0]} {
+          set optimism $item
+        }
+        if {$pessimism eq "" || $gap < [lindex $pessimism 0]} {
+          set pessimism $item
+        }
+        if {$gap > $model_tolerance} {
+          dict lappend over $side [list $gap $name]
+        }
+      }
+    }
+    dict for {side ports} $over {
+      lassign [lindex [lsort -real -decreasing -index 0 $ports] 0] gap name
+      fault [format "%s, %s: %d ports optimistic against the flat netlist by over %.0f ps, worst %.1f ps at %s: %s" \
+        $mode $side [llength $ports] $model_tolerance $gap $name [ports_text [lmap item $ports { lindex $item 1 }]]]
+    }
   }
+  if {$optimism eq ""} {
+    error "check_views: FAIL no port timed both flat and by $lib_file"
+  }
+  lassign $optimism gap name mode side
+  puts [format "compare %s: largest optimism %+.1f ps at %s (%s, %s)" $lib_file $gap $name $mode $side]
+  lassign $pessimism gap name mode side
+  puts [format "compare %s: largest pessimism %.1f ps at %s (%s, %s)" $lib_file [expr {-$gap}] $name $mode $side]
   puts "model $lib_file: ports no mode of the model times: [ports_text $untimed]"
   verdict
   exit

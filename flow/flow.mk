@@ -232,15 +232,18 @@ VIEWS        := $(addprefix $(VIEWS_DIR)/$(LAYOUT_DESIGN),.gds .lef .v .stil \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _shift_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(LAYOUT_MODES),_$(mode).sdc))
 
-view_run = $(call layout_make,eco) run RUN_SCRIPT=$(abspath flow/views.tcl) \
-  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_DATABASE=$(call layout_dir,eco)/6_final.odb
+# The views come from the ECO stage's folder but only time, so they take
+# the layout's thread count, not the router's.
+view_run = $(call layout_make,eco) NUM_CORES=$(LAYOUT_THREADS) run RUN_SCRIPT=$(abspath flow/views.tcl) \
+  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_DATABASE=$(call layout_dir,eco)/6_final.odb \
+  VIEW_SPEF=$(call layout_dir,eco)/6_final.spef
 
 $(VIEWS_DIR)/$(LAYOUT_DESIGN).lef: $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).def flow/views.tcl flow/scan_description.py
 	mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do \
 	  for model in func shift; do \
 	    $(view_run) RUN_LOG_NAME_STEM=7_views_$${model}_$$corner VIEW_CORNER=$$corner VIEW_MODEL=$$model \
-	      VIEW_SPEF=$(call layout_dir,eco)/6_final.spef VIEW_SDC=$(abspath $(LAYOUT_SDC_DIR))/$$model.sdc || exit 1; \
+	      VIEW_SDC=$(abspath $(LAYOUT_SDC_DIR))/$$model.sdc || exit 1; \
 	  done; \
 	done
 	for mode in $(LAYOUT_MODES); do \
@@ -254,7 +257,8 @@ $(filter-out %.lef,$(VIEWS)): $(VIEWS_DIR)/$(LAYOUT_DESIGN).lef
 
 # The views are read back in fresh sessions: the abstract against the
 # die and the netlist, the netlist, SPEF and SDC of every corner and
-# mode timed flat, each timing model against the port budgets, and the
+# mode timed flat, alone and against the SoC side of the ports, each
+# timing model against the port budgets and the flat slacks, and the
 # GDS against the abstract's pins. Every step runs even after a failure.
 VIEWS_CHECK_DIR := $(LAYOUT_BUILD)/views_check
 
@@ -271,6 +275,7 @@ views-check: $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  for mode in $(LAYOUT_MODES); do \
 	    $(call views_check_run,block,block_$${corner}_$$mode) VIEW_CORNER=$$corner VIEW_MODE=$$mode || status=1; \
+	    $(call views_check_run,flat,flat_$${corner}_$$mode) VIEW_CORNER=$$corner VIEW_MODE=$$mode || status=1; \
 	  done; \
 	  for model in func shift; do \
 	    $(call views_check_run,model,model_$${model}_$$corner) VIEW_CORNER=$$corner VIEW_MODEL=$$model || status=1; \
