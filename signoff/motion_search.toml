@@ -113,3 +113,83 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+
+# Each own check of make signoff, and the pair cost monitor, fails on one
+# planted fault. The faults edit built files or sources and start no
+# layout stage, but make hashes every stage's inputs on the way to the
+# final DEF, so the copies need those stages' outputs.
+[[fault]]
+name    = "turned_macro"
+build   = "bash tests/faults/turn_macro.sh"
+command = "make layout-check CHECK_DEF=build/motion_search/eco/motion_search.def"
+says    = "ref0.0.even pins face west, not east"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def"]
+
+[[fault]]
+name    = "slvt_everywhere"
+build   = "bash tests/faults/slvt_everywhere.sh"
+command = "make layout-targets"
+says    = "MISS slvt_share_pct"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def",
+           "build/motion_search/eco/motion_search.spef"]
+
+[[fault]]
+name    = "dropped_inversion"
+build   = "bash tests/faults/drop_inversion.sh"
+command = "make scan-shift SCAN_NETLIST=build/motion_search/eco/motion_search.v SCAN_STIL=build/motion_search/views/motion_search.stil"
+says    = "cells FAIL"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def",
+           "build/motion_search/eco/motion_search.v"]
+
+[[fault]]
+name    = "res_valid_unreset"
+build   = "python3 tests/faults/res_valid_unreset.py"
+command = "make reset-x RESET_X_NETLIST=build/motion_search/eco/motion_search.v"
+says    = "res_valid x"
+release = true
+needs   = ["build/motion_search/eco/motion_search.v"]
+
+[[fault]]
+name    = "collar_raw_compare"
+patch   = "tests/faults/collar_raw_compare.patch"
+command = "make scan-collar"
+says    = "comparator unknown"
+release = true
+
+[[fault]]
+name    = "lanes_beat_count"
+patch   = "tests/faults/beats_from_lanes.patch"
+command = "make lanes"
+says    = "lanes 8: FAIL"
+release = true
+
+[[fault]]
+name    = "open_read_bit"
+build   = "python3 tests/faults/open_read_bit.py"
+command = "make gatesim-bist BIST_NETLIST=build/motion_search/eco/motion_search.v"
+says    = "BIST pass flags fXff"
+release = true
+needs   = ["build/motion_search/eco/motion_search.v"]
+
+[[fault]]
+name    = "pair_cost_off"
+build   = "python3 tests/faults/pair_cost_off.py"
+command = "make bench-pairs"
+says    = "pair cost: tag 1000 pair 3 of 16"
+release = true

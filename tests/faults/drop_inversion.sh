@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# ======================================================================
+# drop_inversion.sh   One inversion mark of chain 9 dropped in the STIL
+# ======================================================================
+
+set -euo pipefail
+
+stil=build/motion_search/views/motion_search.stil
+
+# ScanInversion is flipped with the mark, so the description stays
+# consistent in itself and only the simulation can tell it is wrong.
+awk '
+  /ScanChain "chain9"/ { chain = 1 }
+  chain && /ScanInversion 1;/ { sub(/ScanInversion 1;/, "ScanInversion 0;"); flipped = 1 }
+  chain && flipped && /^[[:space:]]*! "/ { sub(/! /, "  "); chain = 0; dropped = 1 }
+  { print }
+  END { exit !dropped }
+' $stil > $stil.new
+mv $stil.new $stil
