@@ -62,6 +62,18 @@ modes    = ["shift"]
 input_ns = [0.0, 2.0]
 
 # ----------------------------------------------------------------------
+# Share of the static drop
+# ----------------------------------------------------------------------
+
+# The SoC grid's drop from its supply to the block's M9 pins adds to the
+# block's own, and the two share the specification's 3%. The block keeps
+# to 2.0% per rail (12.6 mV), which leaves the SoC grid 1.0% (6.3 mV) to
+# feed four copies.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
