@@ -397,7 +397,7 @@ proc next_stage {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -451,6 +451,118 @@ foreach inst [$block getInsts] {
     fault "scan flop [$inst getName] has no scan enable"
     break
   }
+}
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Every planned cluster stands complete at its place, its inputs on its
+# own tie cell and its outputs open, and every register has a cluster
+# within reach.
+source [file join [file dirname [info script]] spare_plan.tcl]
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set spare_reach   [expr {30.0 * $dbu}]
+set spare_spread  [expr {10 * $dbu}]
+lassign $::env(SPARE_TIE) tie_cell tie_port
+
+set clusters {}
+set spare_count 0
+set logic_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
+      || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr logic_count
+  if {[regexp {^spare_(\d+)_(\d+)_(\w+)$} [$inst getName] -> column row member]} {
+    dict lappend clusters "$column $row" $inst
+    if {$member ne "tie"} {
+      incr spare_count
+    }
+  }
+}
+
+set planned [spare_places $block]
+set centres {}
+foreach place $planned {
+  lassign $place column row x y
+  if {![dict exists $clusters "$column $row"]} {
+    fault "spare cluster $column,$row is missing from ([um $x], [um $y])"
+    continue
+  }
+  set members [dict get $clusters "$column $row"]
+  dict unset clusters "$column $row"
+  lappend centres [list $x $y]
+
+  set expected [dict create $tie_cell 1]
+  foreach {cell count} $::spare_contents {
+    dict incr expected $cell $count
+  }
+  set found {}
+  set low ""
+  foreach inst $members {
+    dict incr found [[$inst getMaster] getName]
+    lassign [inst_centre $inst] cx cy
+    if {abs($cx - $x) + abs($cy - $y) > $spare_spread} {
+      fault "spare [$inst getName] stands [um [expr {abs($cx - $x) + abs($cy - $y)}]] um from its cluster's place"
+    }
+    if {[[$inst getMaster] getName] eq $tie_cell} {
+      set low [[$inst findITerm $tie_port] getNet]
+    }
+  }
+  if {[lsort -stride 2 $found] ne [lsort -stride 2 $expected]} {
+    fault "spare cluster $column,$row holds [lsort -stride 2 $found]"
+  }
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal] && ($low eq "" || $low eq "NULL" || [$iterm getNet] ne $low)} {
+        fault "spare [$inst getName] pin [[$iterm getMTerm] getName] is not on its cluster's tie"
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$inst getMaster] getName] ne $tie_cell} {
+        fault "spare [$inst getName] output [[$iterm getMTerm] getName] is connected"
+      }
+    }
+  }
+}
+dict for {key members} $clusters {
+  fault "spare cluster [join $key ,] is not in the plan"
+}
+
+set farthest 0.0
+set far_register ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [inst_centre $inst] rx ry
+  set nearest ""
+  foreach centre $centres {
+    set distance [expr {hypot($rx - [lindex $centre 0], $ry - [lindex $centre 1])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || $nearest > $farthest} {
+    set farthest [expr {$nearest eq "" ? 1e12 : $nearest}]
+    set far_register [$inst getName]
+  }
+}
+puts [format "spares: %d clusters, %d cells (%.2f%% of %d logic cells, spares and tie cells counted), farthest register %s um from a cluster (%s)" \
+  [llength $centres] $spare_count [expr {100.0 * $spare_count / max(1, $logic_count)}] $logic_count \
+  [um $farthest] $far_register]
+puts "FIGURE spare_cells $spare_count"
+if {$farthest > $spare_reach} {
+  fault "register $far_register is [um $farthest] um from the nearest spare cluster"
 }
 
 # ----------------------------------------------------------------------

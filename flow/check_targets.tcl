@@ -62,7 +62,8 @@ proc floor_figure {name value limit} {
 # ----------------------------------------------------------------------
 
 # Sinks are the clock pins of the registers and of the macros. A clock
-# gate is a node of the tree, not a sink.
+# gate is a node of the tree, not a sink, and a spare flop's clock pin is
+# tied off until a metal change joins it to the tree.
 set sinks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -71,7 +72,8 @@ foreach inst [$block getInsts] {
     if {$iterm ne "NULL"} {
       lappend sinks [$inst getName]/clk
     }
-  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]
+            && ![string match spare_* [$inst getName]]} {
     lappend sinks [$inst getName]/CLK
   }
 }
@@ -80,7 +82,7 @@ set earliest ""
 set latest ""
 foreach name $sinks {
   set arrival [get_property [get_pins $name] arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} {
+  if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
     lappend misses "clock pin $name has no arrival"
     continue
   }
@@ -101,9 +103,11 @@ figure clock_skew_ps [expr {[lindex $latest 0] - [lindex $earliest 0]}] $limit_s
 # SLVT share of the cells
 # ----------------------------------------------------------------------
 
-# Fill, taps and decaps carry no logic and are not counted.
+# Fill, taps and decaps carry no logic and are not counted. Spare cells
+# are counted, and shown apart.
 set cells 0
 set slvt 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP CORE_ANTENNACELL}} {
@@ -113,11 +117,14 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
 }
-puts "check_targets: $slvt SLVT cells of $cells"
+puts "check_targets: $slvt SLVT cells of $cells, counting $spares spare and tie cells"
 figure slvt_share_pct [expr {100.0 * $slvt / $cells}] $limit_slvt
 
 # ----------------------------------------------------------------------

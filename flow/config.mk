@@ -79,6 +79,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS          = 16
 
+# Spare clusters on a grid of 9 by 4 over the core, about 31 by 35 um,
+# so that every register has one within 30 um.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_COLUMNS        = 9
+export SPARE_ROWS           = 4
+export SPARE_TIE            = TIELOx1_ASAP7_75t_R L
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------

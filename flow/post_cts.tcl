@@ -48,6 +48,21 @@ proc inst_centre {inst} {
 }
 
 # ----------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------
+
+# The tree is built, so the spare flops are now held like the other
+# spare cells.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr spare_flops
+  }
+}
+puts "post_cts: $spare_flops spare flops held"
+
+# ----------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------
 

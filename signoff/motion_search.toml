@@ -205,3 +205,28 @@ build   = "python3 tests/faults/pair_cost_off.py"
 command = "make bench-pairs"
 says    = "pair cost: tag 1000 pair 3 of 16"
 release = true
+
+[[fault]]
+name    = "views_short_arc"
+build   = "make views && python3 tests/faults/views_short_arc.py"
+command = "make views-check"
+says    = "optimistic against the flat netlist"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def",
+           "build/motion_search/eco/6_final.odb", "build/motion_search/eco/6_final.spef",
+           "build/motion_search/eco/motion_search.gds", "build/motion_search/eco/motion_search.v",
+           "build/motion_search/views/*"]
+
+[[fault]]
+name    = "moved_spare_cluster"
+build   = "python3 tests/faults/move_spare_cluster.py"
+command = "make layout-check CHECK_DEF=build/motion_search/eco/motion_search.def"
+says    = "from its cluster's place"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def"]
