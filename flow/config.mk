@@ -101,6 +101,7 @@ export CLOCK_TREE_BUFFERS   = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP
 export CLOCK_GATE_CELLS     = ICGx*
 export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_SL
 export PORT_BUFFER          = BUFx2_ASAP7_75t_L
+export CLOCK_BRANCH_SLEW    = 50
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list "$(CLOCK_TREE_BUFFERS)"
 
 # Timing is repaired in the hook, once the constraints are read again
