@@ -42,15 +42,6 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-proc pin_net {inst output} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal] == $output && [$iterm getSigType] ni {POWER GROUND}} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -91,6 +82,15 @@ estimate_parasitics -placement
 # the pin closest to the registers' median arrival at the slow corner.
 proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc pin_net {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal] == $output && [$iterm getSigType] ni {POWER GROUND}} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
 }
 
 set root_net [$block findNet $::clock_root_net]
@@ -188,37 +188,12 @@ report_clock_skew -hold
 # Loaded branches
 # ----------------------------------------------------------------------
 
-# A buffer inside the tree whose output slew at the slow corner exceeds
-# CLOCK_BRANCH_SLEW is split in two, each half driving the buffers on its
-# side of the group's longer axis from beside them. The macro clock
-# buffers above can load a level-two net with several more buffers, so
-# this runs after them. One such branch, at 67 ps, clocked its registers
-# 55 ps late, which set both the worst setup path and the worst port
-# register.
-proc clock_buffer_loads {inst} {
-  set loads {}
-  set output [pin_net $inst 1]
-  if {$output eq "NULL"} {
-    return $loads
-  }
-  foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc place_at {inst x y} {
-  set master [$inst getMaster]
-  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
-  $inst setPlacementStatus PLACED
-}
-
-# Buffers of the register tree, from the root through buffers and
-# inverters, never through a clock gate. A gated branch is balanced
-# under its gate, and moving its root away from the gate once made its
-# registers the latest of the block, 3 ps short of the insertion limit.
+# The macro clock buffers join nets of a tree that was balanced without
+# them, and in release 1.0 six of them gave a level-two buffer a 67 ps
+# slew and its registers 55 ps of delay. Every buffer of the register
+# tree that drives other buffers is listed with its load and slew at the
+# slow corner, and one over CLOCK_BRANCH_SLEW takes the trunk's larger
+# buffer in its place. Splitting such a buffer instead widened the skew.
 proc tree_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -235,61 +210,29 @@ proc tree_buffers {net} {
   return $found
 }
 
-set branches {}
+set larger [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
 foreach inst [tree_buffers $root_net] {
-  set loads [clock_buffer_loads $inst]
-  if {[llength $loads] == 0} {
+  set loads 0
+  foreach iterm [[pin_net $inst 1] getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
     continue
   }
   set slew [get_property [get_pins [$inst getName]/Y] slew_max]
   puts [format "post_cts: %s %s drives %d buffers, %.1f ps" [$inst getName] \
-    [[$inst getMaster] getName] [llength $loads] $slew]
-  if {[llength $loads] >= 4 && $slew > $::env(CLOCK_BRANCH_SLEW)} {
-    lappend branches $inst
+    [[$inst getMaster] getName] $loads $slew]
+  if {$slew > $::env(CLOCK_BRANCH_SLEW)} {
+    $inst swapMaster $larger
+    estimate_parasitics -placement
+    puts [format "post_cts: %s now %s, %.1f ps" [$inst getName] [$larger getName] \
+      [get_property [get_pins [$inst getName]/Y] slew_max]]
   }
 }
-
-foreach inst $branches {
-  set loads [clock_buffer_loads $inst]
-  set points {}
-  foreach iterm $loads {
-    lassign [inst_centre [$iterm getInst]] x y
-    lappend points [list $iterm $x $y]
-  }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$span_x >= $span_y ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-  set half [expr {[llength $points] / 2}]
-
-  set name [$inst getName]
-  set twin [odb::dbInst_create $block [$inst getMaster] ${name}_split]
-  set net [odb::dbNet_create $block ${name}_split_net]
-  $net setSigType CLOCK
-  [$twin findITerm A] connect [pin_net $inst 0]
-  [$twin findITerm Y] connect $net
-  foreach point [lrange $points $half end] {
-    [lindex $point 0] disconnect
-    [lindex $point 0] connect $net
-  }
-  foreach target [list $inst $twin] group [list [lrange $points 0 $half-1] [lrange $points $half end]] {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $group {
-      set sum_x [expr {$sum_x + [lindex $point 1]}]
-      set sum_y [expr {$sum_y + [lindex $point 2]}]
-    }
-    place_at $target [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-  }
-  puts "post_cts: $name split, [expr {[llength $points] - $half}] of [llength $points] buffers moved to ${name}_split"
-}
-if {$branches ne ""} {
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-}
+detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
 # Port buffers
