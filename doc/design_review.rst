@@ -185,3 +185,48 @@ covers it. Bench runs are named by their ``+test`` value.
      - A monitor at the argmin's input compares every pair of every run
        (``make bench-pairs``, in CI, and the extra bench of coverage and
        mutants): 302 pairs over nine runs.
+   * - DR-18
+     - The timing models of release 1.0 timed ``rst_n`` to ``ref_ready``
+       7 ps better than the flat netlist, and up to 28.5 ps better on
+       other ports. A model that is optimistic hides a port miss in the
+       SoC.
+     - high
+     - The model writer leaves the constraints' 5% OCV derate out of the
+       delay arcs. The view script derates those arcs, gives each data input
+       the early capacitance at which the specified driver is as fast as on
+       the extracted wire, and reads the parasitics before choosing the
+       reference register.
+     - The views check times every port with each model and with the flat
+       netlist and SPEF, at SS and FF, and fails on more than 1 ps of
+       optimism. It failed on the release 1.0 models and on a model with
+       one arc cut short. Runs r13 and r14.
+   * - DR-19
+     - The block's own static drop was 2.74% and 2.75% of the 3% limit,
+       which left the SoC grid 1.6 mV to feed four copies of about 160 mA.
+     - high
+     - The limit is split, 2.0% to the block and 1.0% to the SoC grid, and
+       held as a goal in the sign-off configuration. The drop accrued at
+       the small macros, in M6, M7 and their M4 pins, so they get denser M5
+       and M6 straps and the core's M7 pitch is halved.
+     - The sign-off goal on ``ir_drop_pct``. Run r13 (1.19% ``VDD``,
+       1.39% ``VSS``).
+   * - DR-20
+     - A fix after the base layers are made must be metal-only, and the
+       base held no spare cell.
+     - medium
+     - 30 clusters of 14 spare cells and a tie cell, on a 9 by 4 grid,
+       every register within 30 um of one, outside the scan chains.
+     - The layout check counts the clusters and their contents, their ties
+       and open outputs, and the distance of every register, and fails on
+       a cluster moved from its place (a planted fault). Run r13.
+   * - DR-21
+     - The macro clock buffers loaded one level-two buffer of the register
+       tree to a 67 ps slew, which clocked the gradient lanes' launch
+       registers 55 ps late and held the worst port register.
+     - low
+     - Every register-tree buffer over 50 ps once the macros are joined
+       takes a ``BUFx24``. Splitting it widened the skew over all sinks
+       past the limit and was dropped.
+     - The clock script's list of buffers, and the sign-off command's
+       setup and port skew. Run r13 (setup +25.9 to +36.7 ps, port skew
+       15.1 to 14.3 ps).

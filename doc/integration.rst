@@ -13,9 +13,9 @@ Motion search unit: integration notes
 the encoder SoC without change. The die is 286.2 x 143.1 um (5,300 sites by
 530 rows) with the long side east-west, and the core lies 1.62 um (six
 rows) in from every edge. The block has one clock, one synchronous reset
-and no asynchronous input. Figures in these notes come from the sign-off
-run r11, which the release run r12 of release 1.0 repeated. Those that rest on the typical-only views of the SRAM macros are
-estimates, as section 9 lists.
+and no asynchronous input. Figures in these notes come from the release
+run r14 of release 1.1. Those that rest on the typical-only views of the
+SRAM macros are estimates, as section 10 lists.
 
 2. Hand-off views
 =================
@@ -43,7 +43,16 @@ File                                Contents
 
 Each timing model is written in a session with its corner alone, from
 constraints without the driving cell of the ports, so that the model does
-not count the port driver twice. The functional model comes from the
+not count the port driver twice. The model writer applies the
+constraints' 5% OCV derate to the setup and hold arcs but not to the
+delay arcs, so the view script scales the clock-to-output, through and
+clock tree delays by the late derate (1.05) and their early tables by the
+early one (0.95). The SoC must therefore not derate the model instance
+again. A Liberty pin has one capacitance, which lumps the wire from a pin
+to its first cell at the pin. For early timing each data input carries
+instead the capacitance at which a ``BUFx2_ASAP7_75t_R`` is as fast as on
+the extracted wire. A weaker driver on the long ``scan_in`` and
+``ref_word`` wires can make hold up to 3 ps optimistic. The functional model comes from the
 ``func`` constraints, which hold ``scan_en`` at 0, so it has no arc on
 ``scan_en`` or the scan outputs. The shift model comes from the ``shift``
 constraints and carries them. ``test_mode`` is held in every mode and has
@@ -60,18 +69,18 @@ register that the SDC views name as reference pin. The registers of the
 SoC that drive and receive the block's ports must therefore see the clock
 that much later than the block's ``clk`` pin, as listed below. Where the
 SoC clocks them earlier, the difference comes out of the SoC's own share
-of the cycle. The constraints take as reference the register nearest the
-mean arrival, but the views are written with the constraints read before
-the parasitics, so in release 1.0 they name
-``g_gradient[1].u_gradient_lane.grad_word[0]``, whose arrival midway
-between early and late is 253.9 ps at SS, 11.8 ps after the extracted
-mean of section 5 that sign-off uses.
+of the cycle. The constraints take as reference the register whose
+arrival lies nearest the mean, and the views are
+written with the parasitics read first, so in release 1.1 they name
+``u_flow_solver.sum_uv_1[3]``, whose arrival midway between early and
+late is within 1.1 ps of the extracted mean of section 5 at SS and FF.
+The arrivals include the ``BUFx2_ASAP7_75t_R`` that drives ``clk``.
 
 ======  ==============================  ==============================
 Corner  Reference arrival, early (ps)   Reference arrival, late (ps)
 ======  ==============================  ==============================
-SS      234.5                           273.3
-FF      155.3                           179.4
+SS      230.9                           270.6
+FF      157.8                           182.9
 ======  ==============================  ==============================
 
 The model must be timed with a propagated clock. With an ideal clock the
@@ -100,6 +109,11 @@ items below. ``make signoff`` runs it with the project's other checks.
   BUFx2 on every input and 10 fF on every output, and with the SoC's
   registers clocked as in section 2.1, every port meets its budget of
   section 5 with the specification's uncertainty, at both corners.
+* In the same host, every port's setup and hold slack is timed once with
+  each model and once with the netlist and SPEF, at SS and at FF. A port
+  whose slack with the model is more than 1 ps above the flat slack fails
+  the check, and the largest optimism and pessimism of each model are
+  printed.
 
 3. Pins and supplies
 ====================
@@ -127,7 +141,8 @@ Pins                                            Edge    Layer  Span (um)
 and nowhere else. The straps are 1.6 um wide at a pitch of 17.28 um, with
 1.0 um between the two straps of a pair, and they end at the core edge.
 Their positions, measured from the die origin in the special nets of the
-routed layout of run r11, are listed below.
+routed layout of run r14, are listed below. They are those of release
+1.0.
 
 =====  ==========  ================================  ================================  ==================
 Layer  Direction   ``VSS`` centres (um)              ``VDD`` centres (um)              Extent (um)
@@ -148,17 +163,28 @@ strap ends and its outline.
 
 The static IR drop limit of the specification, 3% of 0.63 V (18.9 mV) per
 rail, holds from the SoC's supply to the block's cells. The drops of the
-SoC grid and of the block add, so the limit is shared between them. The
-block's own drop, with ideal supplies at its M9 pins, is 2.74% (17.3 mV)
-on ``VDD`` and 2.75% (17.3 mV) on ``VSS`` in the sign-off run r11. The
-SoC grid may therefore drop at most 0.26% (1.64 mV) on ``VDD`` and 0.25%
-(1.57 mV) on ``VSS`` from its supply to the M9 pins of each copy, with the
-load of section 3.3 on every copy.
+SoC grid and of the block add, so the limit is shared between them as
+below (specification, section 7.3). The block's own drop is taken with
+ideal supplies at its M9 pins and the load of section 3.3.
+
+================================  ======  ========  =====================
+Level                             Share   Drop      Release 1.1 (r14)
+================================  ======  ========  =====================
+block, M9 pins to cells           2.0%    12.6 mV   ``VDD`` 1.19% (7.5 mV),
+                                                    ``VSS`` 1.40% (8.8 mV)
+SoC grid, supply to the M9 pins   1.0%    6.3 mV    left to the SoC
+================================  ======  ========  =====================
+
+The SoC grid must hold its drop to the M9 pins of each copy within 6.3 mV
+per rail with all four copies drawing the current of section 3.3. The
+block's largest drop is at the rate tables, whose current the sign-off
+command takes as their Liberty power and the specification's 0.5 mW
+together.
 
 3.3 Power
 ---------
 
-At SS the block draws 100.8 mW in the testbench's sustained workload (the
+At SS the block draws 101.3 mW in the testbench's sustained workload (the
 run ``workload``, one pair per 64 cycles at 1.0 GHz in the ``func`` mode),
 with activity annotated on every pin. The activity comes from a simulation
 without cell delays, so glitch power is not included. The macros' share,
@@ -218,8 +244,8 @@ gap of at least 3.9 um.
 ======================
 
 The port budgets are those of the specification, counted from the mean
-clock arrival at the block's registers, which the sign-off run r11
-measures at 242.1 ps after the clock pin at SS. The SDC views take them
+clock arrival at the block's registers, which the release run r14
+measures at 251.8 ps after the clock pin at SS and 169.5 ps at FF. The SDC views take them
 from the reference register of section 2.1. The reset input must arrive
 within 200 ps of that arrival, because the reset also closes the three
 readies through one gate in the same cycle. The test pins take 40% of the
@@ -276,7 +302,8 @@ Chains             Flops     Inverting
 1 to 7, 9 to 15    443       yes
 =================  ========  ===========
 
-The 16 chains hold all 7,086 registers. The lengths follow from stitching
+The 16 chains hold all 7,086 registers of the design. The 60 spare flops
+of section 9 are on no chain. The lengths follow from stitching
 by placed location and change with any new layout, so ``make scan-shift``
 prints them for each netlist it checks.
 
@@ -291,7 +318,7 @@ every chain in the routed netlist from ``scan_out[i]`` back to
 ``ScanLength`` and ``ScanInversion``, and lists its ``ScanCells`` in shift
 order from the scan input. A ``!`` ahead of a cell marks a cell whose state
 is the inverse of the element before it. Every cell but the first of a
-chain has one in run r11, because each scan flop drives the next from its
+chain has one in run r14, because each scan flop drives the next from its
 inverted output. A cell behind an inverter that repair added would have
 none.
 
@@ -349,8 +376,8 @@ already waiting on ``res_`` is kept.
 Each pass flag, bit 32 + i of the status packet, belongs to one wrapper,
 whose macro is its ``u_macro`` (``u_ref0_tile1_odd.u_macro`` in the
 netlist and DEF). The places of the macros in the routed layout of run
-r11 are listed below, with the lower-left corner of each in um from the
-die origin.
+r14, unchanged from release 1.0, are listed below, with the lower-left
+corner of each in um from the die origin.
 
 ====  ==========  =======================  ==============================================  ====================  ===========
 Flag  Status bit  Wrapper                  Place                                           Lower-left (um)       Orientation
@@ -399,7 +426,7 @@ cycles.
 8.4 Gate-level run
 ------------------
 
-The gate-level BIST run on the routed netlist of run r11, the netlist of
+The gate-level BIST run on the routed netlist of run r14, the netlist of
 the hand-off views, is the testbench's ``bist`` run in the simulator with
 the kit's cell models and the project's macro models (``make
 gatesim-bist``). The start was taken while a block result waited on
@@ -420,8 +447,30 @@ specification's limit of 40,000, and the run passed. The run
 ``bist_fault`` on the same netlist gave the flags and cycle counts of
 section 8.3.
 
-9. Estimates
-============
+9. Spare cells
+==============
+
+The base layers hold 30 clusters of spare cells for metal-only changes,
+one near the centre of each cell of a 9 by 4 grid over the core, moved off
+the macros (specification, section 7.4). Every register has a cluster
+within 30 um. Each cluster holds two ``INVx2``, two ``BUFx2``, two
+``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one
+``XOR2x1``, one ``AO22x1`` and two ``SDFHx1``, all of the RVT flavour, and
+one ``TIELOx1`` that holds every input of the cluster low. The cells are
+named ``spare_C_R_CELL_N`` by grid column and row, and the tie cell and
+its net ``spare_C_R_tie`` and ``spare_C_R_low``.
+
+A metal-only change takes a spare's inputs off the ``spare_C_R_low`` net
+and joins its output to the new load. A spare flop's clock pin is joined
+to the output net of the nearest leaf buffer of the register tree
+(``clknet_leaf_*``), which adds one clock pin to that net, and its scan
+input and scan enable stay on the tie. The new register is therefore on no
+scan chain, and the change is timed again in every mode before it is
+released. The spares are on no chain and are not clock sinks until then,
+and the STIL description does not list them.
+
+10. Estimates
+=============
 
 The macros have a typical view only, which sign-off derates by 10% at both
 corners. The figures that rest on it are estimates: the setup and hold

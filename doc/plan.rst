@@ -328,7 +328,17 @@ on the north edge and the result logic on the east edge with at most 350 ps
 of insertion delay and 80 ps of skew at SS. A trunk of large clock buffers
 on M6 and M7 carries the clock from the pin toward the centre of the die, and
 the tree is built from there with a clock wire model on M5. The macros'
-clock pins hang on the register tree.
+clock pins hang on the register tree, each through a buffer of its own fed
+from the net that brings it nearest the registers' median arrival. Those
+buffers join a tree that was balanced without them. In release 1.0 six of
+them loaded one level-two buffer to a 67 ps slew, which clocked its
+registers 55 ps late. The clock script therefore lists every buffer of
+the register tree that drives other buffers, with its load and slew at SS
+once the macros are joined, and gives each one over 50 ps the trunk's
+``BUFx24`` in its place. Splitting such a buffer in two was tried and
+widened the skew over all sinks past 80 ps, because the two halves
+arrived earlier than the branches that the tree builder had balanced
+against it.
 
 7. Floorplan
 ============
@@ -409,6 +419,84 @@ for the SoC. Signals route on M1 to M7. Static IR drop must stay within 3% of
 0.63 V (18.9 mV) per rail. The macros draw 3.0 mW for each 256x128 and
 64x256 macro, 1.5 mW for each 128x64 and 0.5 mW for each 64x28, which is
 37 mW in all.
+
+The 3% holds from the SoC's supply to the block's cells, and the drops of
+the SoC grid and of the block add. The limit is therefore split as below.
+The block's share is held as a goal of the sign-off configuration on the
+drop with ideal supplies at the block's M9 pins. The SoC grid's share must
+carry four copies of about 160 mA each to their M8 and M9 straps, which
+needs far more than the few tenths of a percent that a block drop near the
+whole limit would leave it.
+
+==================================  ==============  =========
+Level                               Share           Drop
+==================================  ==============  =========
+block, M9 pins to cells             2.0% per rail   12.6 mV
+SoC grid, supply to the M9 pins     1.0% per rail   6.3 mV
+==================================  ==============  =========
+
+The drop is largest at the small macros. A 64x28 rate table has the
+current of a large macro (the sign-off command adds the power of its
+Liberty view to the figure above) on 88 um2, fed through a few M6 straps
+and long runs of the 0.096 um M4 pins. The rate tables and source buffers
+therefore have a grid of their own with M5 straps at 1.08 um and M6 straps
+at 2.16 um, and the core's M7 straps are at 4.32 um. The M8 and M9 straps
+keep the pitch, width and positions that the integration notes give.
+
+==========  =====================  ========  =========  ============
+Layer       Grid                   Width     Pitch      Direction
+==========  =====================  ========  =========  ============
+M1, M2      rails                  0.018 um  0.54 um    horizontal
+M5          core                   0.12 um   2.16 um    vertical
+M5          large macros           0.12 um   2.16 um    vertical
+M5          rate tables, sources   0.12 um   1.08 um    vertical
+M6          core                   0.288 um  4.32 um    horizontal
+M6          rate tables, sources   0.288 um  2.16 um    horizontal
+M7          core                   0.544 um  4.32 um    vertical
+M8          core, supply pins      1.6 um    17.28 um   horizontal
+M9          core, supply pins      1.6 um    17.28 um   vertical
+==========  =====================  ========  =========  ============
+
+7.4 Spare cells
+---------------
+
+A fix after the base layers are made must be metal-only, so the base holds
+spare cells. They are placed in clusters after global placement, on a grid
+of 9 columns by 4 rows over the core (31.4 x 35.0 um cells), so that every
+register has a cluster within 30 um. A grid point on a macro or its halo
+moves to the nearest free point within half a cell, and a cell with no free
+point gets no cluster, since it holds no registers. Each cluster holds the
+cells below, 14 in all, with about 1% of the placed cells in all clusters.
+The kit has no two-input mux, so an AO22 with a spare inverter serves as
+one.
+
+=================  =====  ==================================
+Cell               Count  Use
+=================  =====  ==================================
+``INVx2``          2      inversion, mux select
+``BUFx2``          2      buffering, delay
+``NAND2x1``        2      gates
+``NOR2x1``         2      gates
+``AOI21x1``        1      complex gate
+``OAI21x1``        1      complex gate
+``XOR2x1``         1      parity, compare
+``AO22x1``         1      two-input mux with an inverter
+``SDFHx1``         2      register, the block's flop
+``TIELOx1``        1      holds the cluster's inputs low
+=================  =====  ==================================
+
+All inputs are tied low by the cluster's tie cell, the outputs are open,
+and every spare is held against repair (dont_touch). The spare flops are
+on no scan chain and their clock pin is tied low, so they are not clock
+sinks. A metal-only change that uses a spare flop joins its clock pin to
+the output net of the nearest leaf buffer of the register tree, which adds
+one pin to that net, and its scan input and enable stay tied, so the
+change must be timed and its new register is not scanned. The layout check
+counts the clusters and fails on a cluster missing from its place or
+incomplete, and on a register more than 30 um from the nearest cluster.
+The starting utilization counts the synthesized cells and so leaves the
+spares out. The placed utilization, the layout's cell count and the SLVT
+share count the spare and tie cells.
 
 8. Sizes and budgets
 ====================

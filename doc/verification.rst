@@ -155,14 +155,17 @@ Check                     What passes                                 Bad input 
 ``make lanes``            interval 128 at two lanes, 64 at eight      a wrong beat count
                           (DR-12)
 ``make gatesim-bist``     flags read back by packet on a netlist      one open read-data bit
-``make layout-check``     utilization, keep-outs, pin sides, macro    a moved and a turned macro, a pin off its edge
-                          orientation, chains, routing layers
+``make layout-check``     utilization, keep-outs, pin sides, macro    a moved and a turned macro, a pin off its edge,
+                          orientation, chains, routing layers, spare  a spare cluster moved 60 um east
+                          clusters complete at their places and
+                          within 30 um of every register
 ``make layout-targets``   insertion delay and skew over every sink,   the placed DEF (no tree), every RVT cell made
                           SLVT share, macro setup margins             SLVT, an older layout with 1.2 ps of margin
 ``make views-check``      abstract, pins, GDS labels, flat timing of  a pin moved 5 um off the east edge, a setup arc
                           the views, arcs and port budgets of every   removed, a clock-to-output 400 ps late, a
-                          timing model                                missing SPEF, the functional model in place of
-                                                                      the shift model
+                          timing model, every port's slack in each    missing SPEF, the functional model in place of
+                          model within 1 ps above its flat slack      the shift model, the release 1.0 models, the
+                                                                      ``rst_n`` arc of the slow model cut by a sixth
 ========================  ==========================================  ==============================================
 
 The scan shift check found two faults that the other checks had passed. A
@@ -196,9 +199,35 @@ FF, shift               shift  866.9 (``scan_en``)      23.5 (``scan_en``)
 
 The ``bist`` mode gives the figures of ``func``. On the r09 views, flat
 timing gave 35.5 ps on ``rst_n`` to ``ref_ready`` at SS where the model
-gave 42.7 ps, so the model was optimistic by 7 ps on that path, and the
-check does not compare the two. No arc is checked on ``test_mode``,
-which every mode holds, or on ``cand_data`` bits 28 to 31, 38 and 39,
+gave 42.7 ps. The model-against-flat step was added for that. It times
+every port's setup and hold slack once with the model and once with the
+netlist and SPEF in the same host, at SS and at FF, and fails on a port
+whose model slack is more than 1 ps above the flat slack. On the release
+1.0 models it failed on 69 ports in setup and up to 98 in hold, by up to
+28.5 ps, because the model writer applies the constraints' OCV derates
+to the setup and hold arcs but writes the delay arcs nominal. The views now
+carry the derates in those arcs, and each data input has, for early
+timing, the capacitance at which the specified driver is as fast as on
+the extracted wire (a lumped pin capacitance made the long ``scan_in``
+and ``ref_word`` wires 3 ps slow for hold).
+
+No arc is checked on ``test_mode``, which every mode holds, or on ``cand_data`` bits 28 to 31, 38 and 39,
 which nothing reads. The description's syntax was also read by an
 independent STIL parser, which does not check the widths of ``#`` data
 against the signal groups.
+
+3.1 Planted faults
+------------------
+
+Each check above, and the per-pair cost monitor of section 1, has a
+planted fault in the sign-off configuration (``[[fault]]``, with
+``release = true``), so that every release run shows each check failing
+on it: a turned reference bank and a moved spare cluster (layout check),
+every RVT cell made SLVT (layout targets), a dropped inversion mark in
+the hand-off STIL (scan shift), ``res_valid``'s register fed from its own
+output (reset check), the collar comparing the raw macro data (scan
+collar), a beat count taken from the lane count (lane counts), an open
+read-data bit of ``u_grad0`` (gate-level BIST), one pair's expected cost
+raised by one (pair monitor) and the ``rst_n`` arc of the slow model cut
+by a sixth (views check). The faults edit built files or sources in the
+command's copy of the project and start no layout stage.
