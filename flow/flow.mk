@@ -212,7 +212,7 @@ $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).def: $(LAYOUT_BUILD)/eco/inputs.sha256
 	cp $(@D)/6_final.def $@
 
 # Picture of the signed-off layout
-$(LAYOUT_BUILD)/$(LAYOUT_DESIGN)_eco.png: $(FINAL_DEF) flow/picture.tcl
+$(LAYOUT_BUILD)/$(LAYOUT_DESIGN)_eco.png: $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call layout_make,eco) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
 	  RUN_LOG_NAME_STEM=7_picture OPENROAD_EXE=$(LAYOUT_VIEWER) \
 	  PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_FILE=$(abspath $@)
