@@ -546,13 +546,14 @@ The RTL is frozen at commit 308e7a2, after the first whole sign-off runs
 called for no change to it (runs r06 and r07). The outline was frozen
 with it as a die area of at most 41,224 um2, and the die was later drawn
 2:1 inside that area (section 7.1). The frozen design has the sizes below,
-from the sign-off run r11.
+from the sign-off run r14 of release 1.1. The placed cells include 420
+spare cells and their 30 tie cells.
 
 ==================================  ===========================
 Item                                Value
 ==================================  ===========================
 cells after synthesis               32,730
-cells placed and routed             41,475
+cells placed and routed             42,516
 die                                 286.2 x 143.1 um
 core                                282.96 x 139.86 um
 starting utilization                52.9%

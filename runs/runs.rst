@@ -29,6 +29,8 @@ r09    509f290  sign-off     19.5      0.0       18.8    0         0      6296.4
 r10    856011c  sign-off     48.5      0.0       19.2    0         0      6225.7     r10_outline_2to1.rst
 r11    0481008  sign-off     48.5      0.0       19.2    0         0      6225.7     r11_signoff_2to1.rst
 r12    8142c06  release      48.5      0.0       19.2    0         0      6225.7     r12_release_1_0.rst
+r13    ac77352  sign-off     36.7      0.0       18.4    0         n/a    6352.0     r13_closure_1_1.rst
+r14    15e1ff1  sign-off     36.7      0.0       18.4    0         0      6352.0     r14_record_1_1.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -41,4 +43,7 @@ setup at SS and hold at FF, worst over the three modes. r08 ran on
 the working tree that was then committed as 509f290. r10 is the first
 layout on the 2:1 die, signed off without the testbench checks. r11 is
 the whole sign-off of that layout from a clean checkout, and r12 the
-release run of release 1.0.
+release run of release 1.0. r13 rebuilt the layout with the new grid,
+the spare cells and the clock branch rule in five variants, and gives the
+last, the layout of release 1.1. r14 is its record run from a clean
+checkout.

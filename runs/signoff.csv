@@ -2,15 +2,15 @@ name,figure,value
 motion_search,bench_bist_cycles,2564
 motion_search,bench_pair_interval,64
 motion_search,bench_pair_latency_max,162
-motion_search,cell_area_um2,6225.7
+motion_search,cell_area_um2,6352.02
 motion_search,core_area_um2,39574.8
 motion_search,die_area_um2,40955.2
 motion_search,excepted_endpoints,0
 motion_search,exceptions,6
-motion_search,hold_slack_ns,0.019172
+motion_search,hold_slack_ns,0.018431
 motion_search,period_ns,1
-motion_search,power_mw,100.759
-motion_search,setup_slack_ns,0.048464
+motion_search,power_mw,101.312
+motion_search,setup_slack_ns,0.036655
 motion_search,synth_cells,32730
 motion_search,timed_endpoints,55933
-motion_search,wire_length_um,470300
+motion_search,wire_length_um,469769
