@@ -208,8 +208,8 @@ covers it. Bench runs are named by their ``+test`` value.
        held as a goal in the sign-off configuration. The drop accrued at
        the small macros, in M6, M7 and their M4 pins, so they get denser M5
        and M6 straps and the core's M7 pitch is halved.
-     - The sign-off goal on ``ir_drop_pct``. Run r13 (1.19% ``VDD``,
-       1.39% ``VSS``).
+     - The sign-off goal on ``ir_drop_pct``. Runs r13 and r14 (1.19%
+       ``VDD``, 1.40% ``VSS``).
    * - DR-20
      - A fix after the base layers are made must be metal-only, and the
        base held no spare cell.

@@ -13,9 +13,10 @@ Motion search unit: integration notes
 the encoder SoC without change. The die is 286.2 x 143.1 um (5,300 sites by
 530 rows) with the long side east-west, and the core lies 1.62 um (six
 rows) in from every edge. The block has one clock, one synchronous reset
-and no asynchronous input. Figures in these notes come from the release
-run r14 of release 1.1. Those that rest on the typical-only views of the
-SRAM macros are estimates, as section 10 lists.
+and no asynchronous input. Figures in these notes come from the record
+run r14 of release 1.1, which its release run r15 repeated. Those that
+rest on the typical-only views of the SRAM macros are estimates, as
+section 10 lists.
 
 2. Hand-off views
 =================
@@ -244,7 +245,7 @@ gap of at least 3.9 um.
 ======================
 
 The port budgets are those of the specification, counted from the mean
-clock arrival at the block's registers, which the release run r14
+clock arrival at the block's registers, which the run r14
 measures at 251.8 ps after the clock pin at SS and 169.5 ps at FF. The SDC views take them
 from the reference register of section 2.1. The reset input must arrive
 within 200 ps of that arrival, because the reset also closes the three

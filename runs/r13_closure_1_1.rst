@@ -28,7 +28,7 @@ every sink, all in ps.
 Variant                                Setup   Hold  Port skew  Insertion  Skew  IR VDD, VSS
 =====================================  ======  ====  =========  =========  ====  ===========
 r12, release 1.0                       +48.5   19.2  26.9       290.0      47.9  2.74, 2.75%
-new grid and spares, ten level-four    +25.4   18.8  not run    not run    n/a   1.19, 1.39%
+new grid and spares, ten level-four    +25.4   18.8  not run    not run    n/a   1.19, 1.40%
 buffers split before the macros
 new grid and spares, register-tree     +28.0   18.9  25.2       301.5      80.3  not run
 buffers over 50 ps split after them
