@@ -133,7 +133,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Each own check of make signoff, and the pair cost monitor, fails on one
 # planted fault. The faults edit built files or sources and start no
 # layout stage, but make hashes every stage's inputs on the way to the
-# final DEF, so the copies need those stages' outputs.
+# final DEF, so the copies need those stages' outputs. The sign-off
+# command runs before the hand-off views are written, so a fault in a
+# view writes the views first.
 [[fault]]
 name    = "turned_macro"
 build   = "bash tests/faults/turn_macro.sh"
@@ -159,7 +161,7 @@ needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/flo
 
 [[fault]]
 name    = "dropped_inversion"
-build   = "bash tests/faults/drop_inversion.sh"
+build   = "make views && bash tests/faults/drop_inversion.sh"
 command = "make scan-shift SCAN_NETLIST=build/motion_search/eco/motion_search.v SCAN_STIL=build/motion_search/views/motion_search.stil"
 says    = "cells FAIL"
 release = true
@@ -167,7 +169,8 @@ needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/flo
            "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
            "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
            "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def",
-           "build/motion_search/eco/motion_search.v"]
+           "build/motion_search/eco/6_final.odb", "build/motion_search/eco/6_final.spef",
+           "build/motion_search/eco/motion_search.gds", "build/motion_search/eco/motion_search.v"]
 
 [[fault]]
 name    = "res_valid_unreset"
