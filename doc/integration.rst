@@ -14,7 +14,7 @@ the encoder SoC without change. The die is 286.2 x 143.1 um (5,300 sites by
 530 rows) with the long side east-west, and the core lies 1.62 um (six
 rows) in from every edge. The block has one clock, one synchronous reset
 and no asynchronous input. Figures in these notes come from the record
-run r14 of release 1.1, which its release run r15 repeated. Those that
+run r14 of release 1.1, which its release run r16 repeated. Those that
 rest on the typical-only views of the SRAM macros are estimates, as
 section 10 lists.
 

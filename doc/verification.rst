@@ -231,3 +231,9 @@ read-data bit of ``u_grad0`` (gate-level BIST), one pair's expected cost
 raised by one (pair monitor) and the ``rst_n`` arc of the slow model cut
 by a sixth (views check). The faults edit built files or sources in the
 command's copy of the project and start no layout stage.
+
+In the release run r16 each of the ten faults failed its check with the
+text that its entry names. In the release run before it (r15) the fault
+in the STIL description could not be planted, because the command plants
+its faults before ``make signoff`` writes the views. That fault now writes
+the views first.

@@ -37,7 +37,8 @@ The project's checks printed::
   scan-shift: pass
 
 The sign-off command refused ``--release`` with ``--record`` in one run,
-so the release run is r15, on the commit that holds this record.
+so the release run followed on the commit that holds this record (r15,
+and r16 after a fix to one planted fault).
 
 2. Before and after
 ===================
@@ -96,5 +97,6 @@ the refinement lanes, at 18.4 to 18.9 ps after the ECO's 20 ps. ::
 
 No view is committed, so the check of rebuilt views had nothing to judge.
 The kit has no antenna rules, the block has no hardened level below it
-and no frozen database. The planted faults run only at a release (r15).
+and no frozen database. The planted faults run only at a release (r15
+and r16).
 The record check wrote the figures and compared none.

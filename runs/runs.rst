@@ -31,6 +31,8 @@ r11    0481008  sign-off     48.5      0.0       19.2    0         0      6225.7
 r12    8142c06  release      48.5      0.0       19.2    0         0      6225.7     r12_release_1_0.rst
 r13    ac77352  sign-off     36.7      0.0       18.4    0         n/a    6352.0     r13_closure_1_1.rst
 r14    15e1ff1  sign-off     36.7      0.0       18.4    0         0      6352.0     r14_record_1_1.rst
+r15    289344d  release      36.7      0.0       18.4    0         0      6352.0     r15_release_fault_build.rst
+r16    bf828e9  release      36.7      0.0       18.4    0         0      6352.0     r16_release_1_1.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -46,4 +48,5 @@ the whole sign-off of that layout from a clean checkout, and r12 the
 release run of release 1.0. r13 rebuilt the layout with the new grid,
 the spare cells and the clock branch rule in five variants, and gives the
 last, the layout of release 1.1. r14 is its record run from a clean
-checkout.
+checkout. r15, a release run, failed when one planted fault could not be
+built, and r16 is the release run of release 1.1.
