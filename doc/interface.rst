@@ -76,7 +76,7 @@ open block, pending pair       none, the next ``cand_`` packet is decoded afresh
 passes and results             idle, no result packet is sent for a lost block
 lambda                         0
 rate tables                    contents kept, but undefined after power-up
-BIST status                    ``done`` = 0, ``running`` = 0, all pass flags 0
+BIST status                    ``done``, ``running``, ``fault seen`` and all pass flags 0
 =============================  ============================================
 
 4. Candidate packets
@@ -169,21 +169,42 @@ Type         Code       Fields
 ===========  =========  ==============================================================
 RESULT       ``4'h8``   tag [59:44], best pair [43:40], pairs minus one [39:36],
                         out-of-range flag [32], cost [27:0]
-STATUS       ``4'h9``   done [59], running [58], pass flags [47:32], cycles [23:0]
+STATUS       ``4'h9``   done [59], running [58], fault seen [57], pass flags [47:32],
+                        cycles [23:0]
 ===========  =========  ==============================================================
 
 Unused bits are 0. Block results leave in block order. A status packet waits
 until no block result is waiting, and then goes next.
 
 The best pair is the one with the lowest cost. Of pairs with equal cost the
-earliest wins. The out-of-range flag is 1 if any pair of the block was out of
-range (section 6.3).
+earliest wins. The out-of-range flag is 1 only when every pair of the block
+is out of range (section 6.3). The result then gives pair 0 at cost
+``28'hFFFFFFF`` and must not be used. A block with at least one pair in range
+returns a pair in range with the flag at 0. In release 1.1 the flag was 1 when
+any pair of the block was out of range.
 
 In a status packet, ``done`` is 1 once a test has finished since reset and
 ``running`` is 1 while a test runs. Pass flag i is 1 if macro i passed the
-last finished test (table below). ``cycles`` is the length of the last
-finished test in clock cycles, from the edge that accepts the start request
-to the edge where ``done`` and the pass flags are updated.
+last finished test (table below). ``fault seen`` is 1 once any test that
+finished since reset has failed on any macro, and only a reset clears it, so a
+passing test after a failing one sets every pass flag to 1 and leaves
+``fault seen`` at 1. ``cycles`` is the length of the last finished test in
+clock cycles, from the edge that accepts the start request to the edge where
+``done``, the pass flags and ``fault seen`` are updated. Release 1.1 had no
+``fault seen`` and returned bit 57 as 0.
+
+These three fields are written on the same edge, so the first status packet
+whose pass flags show a failed macro also has ``fault seen`` at 1. A status
+packet carries the state after the edge before the one that loads it onto
+``res_``. With ``res_`` idle and no block result waiting, a status request
+taken on ``cand_`` at edge E is loaded at edge E + 2 and carries the state
+after edge E + 1. A request taken on the edge that ends a test, or on the
+edge before it, therefore returns that test's flags with ``done`` at 1 and
+``running`` at 0. One taken two edges before the end returns ``running`` at 1
+and the flags of the test before.
+
+A reset during a test stops it. After the reset, ``running``, ``done``, every
+pass flag and ``fault seen`` are 0, and the interrupted test leaves no record.
 
 =======  ============================  =======  ============================
 Flag     Macro                         Flag     Macro

@@ -498,6 +498,80 @@ The starting utilization counts the synthesized cells and so leaves the
 spares out. The placed utilization, the layout's cell count and the SLVT
 share count the spare and tie cells.
 
+7.5 Metal-only change of release 1.2
+------------------------------------
+
+Release 1.2 changes two fields of the result port (interface description,
+section 5) after the base layers of release 1.1 are made. The change is one
+metal-only ECO on the spare cells of section 7.4. It starts from release
+1.1's routed database after its hold repair, which make rebuilds from
+release 1.1's RTL and scripts, and adds, removes, moves and resizes no cell.
+The RTL, model and testbench of release 1.1 stay as they are, and the change
+to each is a patch that make applies to a copy.
+
+The out-of-range flag of a result is kept in ``u_cost_select.outside_q``,
+whose next value is ``outside``. In release 1.1 it is the OR of the block's
+pair flags, and in release 1.2 their AND, as given below, where ``first`` is
+1 for pair 0 and ``decide_outside`` is the flag of the pair being decided.
+
+========  ==================================================  ==========================
+Release   ``outside``                                         Gate
+========  ==================================================  ==========================
+1.1       ``(~first & outside_q) | decide_outside``           AO21 of the base
+1.2       ``decide_outside & (first | outside_q)``            one spare AOI21
+========  ==================================================  ==========================
+
+The registers of both inputs give inverted outputs, so a spare AOI21 of
+``~first``, ``~outside_q`` and ``~decide_outside`` forms the new value. It
+takes over the net of the old AO21's output, which keeps its loads (the
+``outside_q`` enable gate, both queue entries' bit 32 and the result word),
+and the old AO21 is left with its output open.
+
+The fault-seen flag is a new register, ``u_bist_controller.fault_flag``. It
+is written with ``done`` and the pass flags, on the edge that ends a test and
+under reset, on the same gated clock. Its next value is ``rst_n & (fault_flag
+| ~&pass_next)``, where ``pass_next`` is the sixteen pass flags' next values.
+Those are the outputs of the AND gates ahead of the pass flags, which already
+hold ``rst_n``. The AND of sixteen is built from two-input gates in three
+groups, each in the cluster nearest its pass flags, and joined in the cluster
+beside the new register.
+
+==================  ===============================  ================================
+Group               Pass flags                       Gates
+==================  ===============================  ================================
+west                10 to 15                         3 NAND2, NOR2, AO22 as an AND2
+centre              0, 4, 5, 6, 7, 8, 9              4 NAND2, 2 NOR2, INV
+east                1, 2, 3                          NAND2, INV, NOR2
+join                all                              NOR2, NAND2, OAI21
+==================  ===============================  ================================
+
+A spare AOI21 with its ``B`` input left on the tie cell, or an OAI21 with both
+``A`` inputs on one net, serves as a third NAND2 in a cluster. The spare flop
+has only an inverted output, so it holds the inverse of its D input, which
+the OAI21 gives as ``~(rst_n & (fault_flag | fail))``.
+
+The status word's bit 57 is 0 in release 1.1, and the port register of
+``res_data[57]`` also carries bit 50 of the queue head (tag bit 13) for a
+result. Its next value becomes ``old | (load_status & fault_flag)`` through a
+spare AO22 with both ``B`` inputs on the old net. When a status packet is
+loaded, the queue is empty, so the old value is 0.
+
+The change takes 21 spare cells, from five clusters, each chosen by query as
+the nearest cluster with the cells that its group needs. The new register
+takes a spare flop beside the port register of ``res_data[57]`` and the
+result gate's registers, and its clock pin joins the nearest leaf net of the
+gated result clock (``u_bist_controller.u_result_gate``). It joins the nearest
+scan chain in metal, with its scan enable on the nearest ``scan_en`` net and
+its scan input and output spliced between two neighbours of that chain, so
+it is scanned and one chain grows by one flop. Timing, slew and hold are
+repaired with further spares only.
+
+Wires and vias change on M1 to M5 and V1 to V4 only, so that V5 and M6 to M9,
+which carry the power grid's straps and the upper signal routes, are those
+of release 1.1. Only the nets whose pins change are routed again, with every
+other net held as it is (section 7.4 gives the spare clusters, and the run
+records give the nets).
+
 8. Sizes and budgets
 ====================
 
