@@ -59,6 +59,46 @@ $(SYNTH_NET): $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_NET)
 
 # ----------------------------------------------------------------------
+# Patched sources of the metal-only change
+# ----------------------------------------------------------------------
+
+# Release 1.2 changes the function after release 1.1's base layers are
+# made. Its RTL, model, testbench and tests are patches that apply to
+# copies here, so that the sources of release 1.1 stay as they are and
+# still build its routed database, the start of the change.
+PATCHED_DIR     := $(BUILD)/patched
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN      := eco/design.json
+PATCHED_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*/*.sv tests/*.py tests/*.sv tests/cases/*))
+
+$(PATCHED_DIR)/inputs.sha: FORCE
+	$(call record_inputs,$(PATCHED_SOURCES) $(ECO_PATCHES),)
+
+$(PATCHED_DIR)/applied: $(PATCHED_DIR)/inputs.sha
+	rm -rf $(addprefix $(@D)/,rtl model tb tests)
+	cp -r rtl model tb tests $(@D)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: patched
+patched: $(PATCHED_DIR)/applied
+
+ECO_SYNTH_DIR := $(PATCHED_DIR)/synth
+ECO_SYNTH_NET := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_FILES := $(shell jq -r '.files[]' $(ECO_DESIGN))
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(PATCHED_DIR)/applied FORCE
+	$(call record_inputs,$(ECO_DESIGN) $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(SYNTH_THREADS))
+
+$(ECO_SYNTH_NET): $(ECO_SYNTH_DIR)/inputs.sha
+	SYNTH_DESIGN=$(ECO_DESIGN) $(call synth_run,$(ECO_SYNTH_DIR)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(ECO_SYNTH_DIR)/summary.txt
+
+.PHONY: synth-patched
+synth-patched: $(ECO_SYNTH_NET)
+
+# ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
 
