@@ -13,11 +13,19 @@ export FLOW_HOME
 
 TOP           := $(shell jq -r .top design.json)
 BUILD         := build/$(TOP)
-SIGNOFF       := signoff/$(TOP).toml
+
+# The bench and the project's checks run on release 1.1's design, or on
+# release 1.2's patched copy with DESIGN_JSON=eco/design.json, each with
+# its own sign-off configuration.
+DESIGN_JSON   ?= design.json
+SIGNOFF_BASE  := signoff/$(TOP).toml
+SIGNOFF_ECO   := signoff/$(TOP)_eco.toml
+SIGNOFF       := $(if $(filter design.json,$(DESIGN_JSON)),$(SIGNOFF_BASE),$(SIGNOFF_ECO))
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
-RTL_FILES     := $(shell jq -r '.files[]' design.json)
+BASE_RTL      := $(shell jq -r '.files[]' design.json)
+RTL_FILES     := $(shell jq -r '.files[]' $(DESIGN_JSON))
 SDC_FILES     := $(wildcard constraints/*.sdc)
 
 # ----------------------------------------------------------------------
@@ -45,7 +53,7 @@ include tools/tools.mk
 
 SYNTH_DIR    := $(BUILD)/synth
 SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS := design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+SYNTH_INPUTS := design.json $(BASE_RTL) $(SDC_FILES) tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call record_inputs,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_THREADS))
@@ -78,6 +86,8 @@ $(PATCHED_DIR)/applied: $(PATCHED_DIR)/inputs.sha
 	rm -rf $(addprefix $(@D)/,rtl model tb tests)
 	cp -r rtl model tb tests $(@D)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
+	python3 $(@D)/tests/test_model.py > $(@D)/test_model.log || { tail -n 20 $(@D)/test_model.log; exit 1; }
+	python3 $(@D)/tests/cases/generate.py --out $(@D)/cases > $(@D)/generate.log
 	touch $@
 
 .PHONY: patched
@@ -108,19 +118,19 @@ include flow/flow.mk
 # Testbench
 # ----------------------------------------------------------------------
 
-BENCH_DIR    := $(BUILD)/bench
-BENCH_TOP    := $(shell jq -r .bench.top design.json)
-BENCH_FILES  := $(shell jq -r '.bench.files[]' design.json)
-BENCH_PERIOD := $(shell jq -r '.clocks[0].period_ns' design.json)
+BENCH_DIR    := $(BUILD)/bench$(if $(filter design.json,$(DESIGN_JSON)),,_eco)
+BENCH_TOP    := $(shell jq -r .bench.top $(DESIGN_JSON))
+BENCH_FILES  := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
+BENCH_PERIOD := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
 
 # Packages first, then the macro and cell models, the RTL and the bench.
 MODEL_FILES  := $(wildcard tb/sram/*_pkg.sv) \
                 $(filter-out %_pkg.sv,$(wildcard tb/sram/*.sv)) \
                 $(wildcard tb/cells/*.sv)
 BENCH_SOURCES := $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES)
-BENCH_INPUTS  := design.json $(BENCH_SOURCES)
+BENCH_INPUTS  := $(DESIGN_JSON) $(BENCH_SOURCES)
 
-$(BENCH_DIR)/inputs.sha: FORCE
+$(BENCH_DIR)/inputs.sha: FORCE $(if $(filter design.json,$(DESIGN_JSON)),,$(PATCHED_DIR)/applied)
 	$(call record_inputs,$(BENCH_INPUTS),$(shell verilator --version))
 
 $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/inputs.sha
@@ -144,7 +154,7 @@ bench_verdict = last=$$(grep -vE '^(FIGURE |SIGNOFF |- |\s*$$)' $$log | tail -n 
 
 .PHONY: bench
 bench: $(BENCH_DIR)/obj/bench
-	@jq -r '.bench.plusargs[]' design.json | while read -r args; do \
+	@jq -r '.bench.plusargs[]' $(DESIGN_JSON) | while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	    log=$(BENCH_DIR)/verilator.$$name.log; \
 	    $(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && status=0 || status=$$?; \
@@ -188,7 +198,7 @@ equiv-synth: $(SYNTH_NET)
 
 .PHONY: early signoff
 early: $(PLACE_DEF)
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --early $(PLACE_DEF)
+	signoff run $(SIGNOFF_BASE) -j $(SIGNOFF_CORES) --early $(PLACE_DEF)
 
 # Every check runs even after a failure, so one run lists all misses.
 FINAL_NETLIST := $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).v
@@ -209,7 +219,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 
 .PHONY: ci ci-function
 ci-function:
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF_BASE) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 ci: ci-function
 	$(MAKE) bench-pairs

@@ -44,7 +44,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/motion_search/patched/cases"
     ],
     "seconds": 10,
     "plusargs": [
@@ -56,7 +56,10 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=bist_race",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=range_flag",
+      "+test=fault_seen",
+      "+test=status_timing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -108,6 +108,8 @@ def evaluate(netlist, functions, leaves):
                 elif net:
                     registers[f"{name}/{pin}"] = net
             continue
+        if function is None and all(pin in ("VDD", "VSS") for pin in pins):
+            continue
         if function is None:
             raise SystemExit(f"eco_cones: no function for {master} ({name})")
         sequential = "CLK" in pins and not master.startswith("ICG")
