@@ -201,15 +201,19 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_BASE) -j $(SIGNOFF_CORES) --early $(PLACE_DEF)
 
 # Every check runs even after a failure, so one run lists all misses.
-FINAL_NETLIST := $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).v
+# Sign-off judges release 1.2: release 1.1's routed database is rebuilt,
+# the metal-only change is made on it, and the checks run on its outputs
+# with the patched sources.
+FINAL_NETLIST := $(LAYOUT_BUILD)/$(HANDOFF_STAGE)/$(LAYOUT_DESIGN).v
+ECO_CHECKS    := DESIGN_JSON=$(ECO_DESIGN)
 
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(PATCHED_DIR)/applied $(ECO_SYNTH_NET)
 	status=0; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) layout-targets || status=1; \
 	$(MAKE) views-check || status=1; \
-	$(MAKE) checks SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STIL=$(VIEWS_DIR)/$(LAYOUT_DESIGN).stil \
+	$(MAKE) checks $(ECO_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STIL=$(VIEWS_DIR)/$(LAYOUT_DESIGN).stil \
 	    RESET_X_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
 
@@ -217,11 +221,15 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 # Continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: ci ci-function
+.PHONY: ci ci-function ci-eco
 ci-function:
 	signoff run $(SIGNOFF_BASE) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-ci: ci-function
+# The patched design of release 1.2 is read and its bench is run too.
+ci-eco: $(PATCHED_DIR)/applied
+	signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/ci/eco
+
+ci: ci-function ci-eco
 	$(MAKE) bench-pairs
 	$(MAKE) place
 	$(MAKE) equiv
