@@ -230,3 +230,94 @@ covers it. Bench runs are named by their ``+test`` value.
      - The clock script's list of buffers, and the sign-off command's
        setup and port skew. Run r13 (setup +25.9 to +36.7 ps, port skew
        15.1 to 14.3 ps).
+
+2. Release 1.2
+==============
+
+The change of release 1.2 (plan section 7.5, interface description
+section 5) was reviewed in the same way before its patch was made final,
+from the requirements, the interface description, the change and its
+mapping onto the spare cells. The cases worked were a block of 16 pairs all
+out of range, blocks with only their last or first pair in range, a failing
+test followed by a passing one, a reset during a test, status requests
+around the edge that ends a test, and the new register's clock and hold at
+FF. The function of both changes came out right in every case. The
+findings below concern the documents, and each one changed them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - DR-22
+     - A status request taken at edge E while a block's last pair is
+       decided in the next two cycles: the result is loaded at E + 2 and
+       the status packet at E + 4, against the stated E + 2.
+     - medium
+     - The E + 2 rule holds only with no block result decided in the two
+       cycles, and the requests-that-meet table gives the result first.
+     - Run ``status_timing`` (requests at E - 2 to E + 1, each loaded at
+       E + 2) and the result-order check of every run.
+   * - DR-23
+     - ``res_`` stalled across the end of a test: a packet loaded at the
+       end shows ``running`` and the old flags, though it leaves after the
+       test, against "the state when sent".
+     - medium
+     - A packet carries the state at its load, and one held on a stalled
+       port is not updated.
+     - Runs ``bist`` and ``fault_seen``, whose status checks follow the
+       load rule.
+   * - DR-24
+     - A reset 600 cycles into a test leaves every rate entry at its
+       maximum, against "rate tables: contents kept".
+     - medium
+     - After a reset during a test every macro is undefined and the host
+       loads the rate tables again.
+     - Run ``fault_seen`` (reset during a test, then a fresh test), and
+       the interface description's reset table.
+   * - DR-25
+     - Plan section 7.4 left a used spare flop off the chains while
+       section 7.5 spliced it into one. The cluster count of 14 read as
+       15 cells with the tie cell.
+     - medium
+     - A used spare flop is scanned, and a cluster is 14 spare cells and a
+       tie cell.
+     - The layout check (chains of 442 to 444, every scan flop on a chain,
+       used spares as listed by the change; planted fault with one used
+       spare left off the list) and the scan shift check on the changed
+       netlist.
+   * - DR-26
+     - The plan's gate table did not match what the change builds (which
+       NAND2 stand-ins, which groups, the join and the cell count).
+     - medium
+     - Section 7.5 gives the groups, cells and buffers of the stage as run
+       (26 spare cells).
+     - The stage's list of used spares, and equivalence of the changed
+       netlist with the patched synthesis.
+   * - DR-27
+     - The reason given for ``res_data[57]`` being 0 in a status packet
+       was the empty queue, which leaves the head's tag bit in place.
+     - low
+     - The AO22 takes the port register's own input net, which is 0 in a
+       status load because both result selects are 0. Bit and count
+       wording corrected.
+     - Equivalence of the changed netlist with the patched synthesis, and
+       the bench's check of bit 57 in every status packet.
+   * - DR-28
+     - ``cycles`` was missing from the reset table, and the length of a
+       test (2,564 cycles), which a testbench needs to find the last edge,
+       was not stated.
+     - low
+     - Both are given in the interface description.
+     - Run ``status_timing`` (every test lasts the same 2,564 cycles).
+   * - DR-29
+     - With a block result on the stalled port, 255 status requests are
+       taken, against the stated 256.
+     - low
+     - Up to 256, and 255 with a result on the port.
+     - Run ``backpressure`` counts 256 requests with the port empty. The
+       case with a result on the port has no run (verification notes).

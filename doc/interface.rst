@@ -75,8 +75,8 @@ source queue                   empty, the next block goes to ``u_source0``
 open block, pending pair       none, the next ``cand_`` packet is decoded afresh
 passes and results             idle, no result packet is sent for a lost block
 lambda                         0
-rate tables                    contents kept, but undefined after power-up
-BIST status                    ``done``, ``running``, ``fault seen`` and all pass flags 0
+rate tables                    kept, undefined after power-up or a reset during a test
+BIST status                    ``done``, ``running``, ``fault seen``, pass flags and ``cycles`` 0
 =============================  ============================================
 
 4. Candidate packets
@@ -137,9 +137,10 @@ by the magnitude of one component of the vector difference.
 4.3 BIST packets
 ----------------
 
-A status request is accepted at any time and queues one status packet.
-While ``res_`` is stalled, 256 requests are taken (one status packet on the
-port and 255 waiting), and a further one waits at the ``cand_`` port.
+A status request is accepted whenever ``cand_ready`` is high and queues one
+status packet. While ``res_`` is stalled, up to 256 requests are taken: 255
+wait, and one more is loaded onto the port if the port held no block result.
+A further one then waits at the ``cand_`` port.
 
 A start request waits at the port until the block is idle: no open block,
 no pair pending or in either pass, no configuration write in progress, and no
@@ -194,17 +195,25 @@ clock cycles, from the edge that accepts the start request to the edge where
 ``fault seen`` and returned bit 57 as 0.
 
 These three fields are written on the same edge, so the first status packet
-whose pass flags show a failed macro also has ``fault seen`` at 1. A status
-packet carries the state after the edge before the one that loads it onto
-``res_``. With ``res_`` idle and no block result waiting, a status request
-taken on ``cand_`` at edge E is loaded at edge E + 2 and carries the state
-after edge E + 1. A request taken on the edge that ends a test, or on the
-edge before it, therefore returns that test's flags with ``done`` at 1 and
-``running`` at 0. One taken two edges before the end returns ``running`` at 1
-and the flags of the test before.
+whose pass flags show a failed macro also has ``fault seen`` at 1. Every test
+takes 2,564 cycles, so a test accepted at edge S ends at edge S + 2,564,
+where ``done`` and the flags are written.
+
+A status packet carries the state after the edge before the one that loads
+it onto ``res_``, and a packet held on a stalled port is not updated. With
+``res_`` idle, no block result waiting and none decided in the next two
+cycles, a status request taken on ``cand_`` at edge E is loaded at edge
+E + 2 and carries the state after edge E + 1. A request taken on the edge
+that ends a test, or on the edge before it, therefore returns that test's
+flags with ``done`` at 1 and ``running`` at 0. One taken two edges before the
+end returns ``running`` at 1 and the flags of the test before. A block result
+decided within two cycles of the request goes first (section 7).
 
 A reset during a test stops it. After the reset, ``running``, ``done``, every
-pass flag and ``fault seen`` are 0, and the interrupted test leaves no record.
+pass flag, ``fault seen`` and ``cycles`` are 0, and the interrupted test
+leaves no record. The test has already written the macros, so the contents
+of every macro, the rate tables included, are undefined and the host must
+load the rate tables again.
 
 =======  ============================  =======  ============================
 Flag     Macro                         Flag     Macro
@@ -277,5 +286,6 @@ BIST start and a first tile word or beat    the word or beat waits, the start is
 BIST start and an open block                the start is accepted and discarded
 BIST start and pairs still in the passes    the start waits until the passes are empty
 status request and a waiting block result   the block result is sent first
-two status requests                         two status packets, each with the state when sent
+status request and a result decided next    the block result is sent first, then the status packet
+two status requests                         two status packets, each with the state at its load
 ==========================================  ===========================================================

@@ -466,7 +466,8 @@ of 9 columns by 4 rows over the core (31.4 x 35.0 um cells), so that every
 register has a cluster within 30 um. A grid point on a macro or its halo
 moves to the nearest free point within half a cell, and a cell with no free
 point gets no cluster, since it holds no registers. Each cluster holds the
-cells below, 14 in all, with about 1% of the placed cells in all clusters.
+cells below, 14 spare cells and one tie cell, with about 1% of the placed
+cells in all clusters.
 The kit has no two-input mux, so an AO22 with a spare inverter serves as
 one.
 
@@ -488,12 +489,13 @@ Cell               Count  Use
 All inputs are tied low by the cluster's tie cell, the outputs are open,
 and every spare is held against repair (dont_touch). The spare flops are
 on no scan chain and their clock pin is tied low, so they are not clock
-sinks. A metal-only change that uses a spare flop joins its clock pin to
-the output net of the nearest leaf buffer of the register tree, which adds
-one pin to that net, and its scan input and enable stay tied, so the
-change must be timed and its new register is not scanned. The layout check
-counts the clusters and fails on a cluster missing from its place or
-incomplete, and on a register more than 30 um from the nearest cluster.
+sinks. A metal-only change that uses a spare flop joins its clock pin to a
+leaf net of the clock that the register needs, which adds one pin to that
+net, takes its scan enable from a ``scan_en`` net and splices it into the
+nearest scan chain, so that the new register is scanned (section 7.5). The
+layout check counts the clusters and fails on a cluster missing from its
+place or incomplete, on a spare that is used but not listed by the change,
+and on a register more than 30 um from the nearest cluster.
 The starting utilization counts the synthesized cells and so leaves the
 spares out. The placed utilization, the layout's cell count and the SLVT
 share count the spare and tie cells.
@@ -506,71 +508,109 @@ section 5) after the base layers of release 1.1 are made. The change is one
 metal-only ECO on the spare cells of section 7.4. It starts from release
 1.1's routed database after its hold repair, which make rebuilds from
 release 1.1's RTL and scripts, and adds, removes, moves and resizes no cell.
-The RTL, model and testbench of release 1.1 stay as they are, and the change
-to each is a patch that make applies to a copy.
+The RTL, model, testbench and case generator of release 1.1 stay as they
+are, and the change to each is a patch that make applies to a copy.
 
-The out-of-range flag of a result is kept in ``u_cost_select.outside_q``,
-whose next value is ``outside``. In release 1.1 it is the OR of the block's
-pair flags, and in release 1.2 their AND, as given below, where ``first`` is
-1 for pair 0 and ``decide_outside`` is the flag of the pair being decided.
+Synthesis of the patched RTL gives the gate-level change. Against release
+1.1's synthesis, five registers have a new fan-in function and one register
+is new, as listed below (``make synth-patched`` and ``flow/eco_cones.py``,
+which evaluates every register's input on the same 1,024 random states of
+both netlists).
+
+==================================  ==========================================
+Register                            Change
+==================================  ==========================================
+``u_cost_select.outside_q``         AND of the pair flags in place of the OR
+``u_cost_select.entry0[28]``        queue entry 0, its out-of-range bit
+``u_cost_select.entry1[28]``        queue entry 1, its out-of-range bit
+``u_cost_select.port_data[32]``     port register of the out-of-range flag
+``u_cost_select.port_data[57]``     takes ``fault_flag`` for a status packet
+``u_bist_controller.fault_flag``    new, the sticky fault-seen flag
+==================================  ==========================================
+
+7.5.1 Out-of-range flag
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The next out-of-range flag ``outside`` feeds all four of the first
+registers above through one AO21 of release 1.1.
 
 ========  ==================================================  ==========================
 Release   ``outside``                                         Gate
 ========  ==================================================  ==========================
 1.1       ``(~first & outside_q) | decide_outside``           AO21 of the base
-1.2       ``decide_outside & (first | outside_q)``            one spare AOI21
+1.2       ``decide_outside & (first | outside_q)``            the same AO21, rewired
 ========  ==================================================  ==========================
 
-The registers of both inputs give inverted outputs, so a spare AOI21 of
-``~first``, ``~outside_q`` and ``~decide_outside`` forms the new value. It
-takes over the net of the old AO21's output, which keeps its loads (the
-``outside_q`` enable gate, both queue entries' bit 32 and the result word),
-and the old AO21 is left with its output open.
+The AO21 keeps its output net and its loads. Its ``A1`` input takes
+``decide_outside``, which already fed its ``B`` input, its ``A2`` input takes
+a spare NAND2 of the inverted outputs of ``first_q`` and ``outside_q`` (that
+is, ``first | outside_q``), and its ``B`` input goes to the spare cluster's
+tie cell. The change then costs one spare cell, and the AO21's output net,
+which runs on M6 in release 1.1, keeps its wires.
 
-The fault-seen flag is a new register, ``u_bist_controller.fault_flag``. It
-is written with ``done`` and the pass flags, on the edge that ends a test and
-under reset, on the same gated clock. Its next value is ``rst_n & (fault_flag
-| ~&pass_next)``, where ``pass_next`` is the sixteen pass flags' next values.
-Those are the outputs of the AND gates ahead of the pass flags, which already
-hold ``rst_n``. The AND of sixteen is built from two-input gates in three
-groups, each in the cluster nearest its pass flags, and joined in the cluster
-beside the new register.
+7.5.2 Fault seen
+~~~~~~~~~~~~~~~~
 
-==================  ===============================  ================================
-Group               Pass flags                       Gates
-==================  ===============================  ================================
-west                10 to 15                         3 NAND2, NOR2, AO22 as an AND2
-centre              0, 4, 5, 6, 7, 8, 9              4 NAND2, 2 NOR2, INV
-east                1, 2, 3                          NAND2, INV, NOR2
-join                all                              NOR2, NAND2, OAI21
-==================  ===============================  ================================
+``fault_flag`` is written with ``done`` and the pass flags, on the edge that
+ends a test and under reset, on the same gated result clock. Its next value
+is ``rst_n & (fault_flag | ~&pass)``, where ``pass`` is the sixteen values
+that the pass flags take on that edge. Each pass flag's input is the AND of
+its macro's inverted fail flag and the reset. The new register applies the
+reset itself, so the AND of the sixteen takes the inverted fail flags, which
+also spares it the late arrival of the reset, except for flags whose fail
+flag net runs above M5, where the AND output stands in. The AND is built
+from two-input gates in three groups, each in the cluster nearest its pass
+flags, and joined in the cluster beside the port register of
+``res_data[57]``.
 
-A spare AOI21 with its ``B`` input left on the tie cell, or an OAI21 with both
-``A`` inputs on one net, serves as a third NAND2 in a cluster. The spare flop
-has only an inverted output, so it holds the inverse of its D input, which
-the OAI21 gives as ``~(rst_n & (fault_flag | fail))``.
+=======  ============================  =========================================
+Group    Pass flags                    Spare cells
+=======  ============================  =========================================
+west     10 to 15                      NAND2, AOI21, NOR2, AO22, OAI21, BUFx2
+centre   0, 4, 5, 7, 8, 9              2 NAND2, NOR2, AO22, AOI21
+east     1, 2, 3, 6                    2 NAND2, NOR2, 2 BUFx2 (one from the
+                                       cluster beside the halfway point)
+join     all                           2 NOR2, 2 NAND2, 2 INV, AOI21, AO22, SDFH
+=======  ============================  =========================================
 
-The status word's bit 57 is 0 in release 1.1, and the port register of
-``res_data[57]`` also carries bit 50 of the queue head (tag bit 13) for a
-result. Its next value becomes ``old | (load_status & fault_flag)`` through a
-spare AO22 with both ``B`` inputs on the old net. When a status packet is
-loaded, the queue is empty, so the old value is 0.
+An AOI21 with ``B`` on the tie, or an OAI21 with both ``A`` inputs on one
+net, serves as a NAND2, and an AO22 with both ``B`` inputs on the tie as an
+AND2. The spare flop has only an inverted output, so it holds ``fault_flag``
+and gives ``~fault_flag``. Its input is an AOI21 of that output, the AND of
+all flags and the inverted reset, which is
+``rst_n & ~(~fault_flag & all_pass)``. A NAND2 with both inputs on the
+flop's output gives ``fault_flag`` itself. A group whose output runs more
+than 50 um to the join is driven by a spare BUFx2, with one more for each
+further 60 um, since the east group's NOR2 alone gave a 550 ps slew over
+its 130 um.
 
-The change takes 21 spare cells, from five clusters, each chosen by query as
-the nearest cluster with the cells that its group needs. The new register
-takes a spare flop beside the port register of ``res_data[57]`` and the
-result gate's registers, and its clock pin joins the nearest leaf net of the
-gated result clock (``u_bist_controller.u_result_gate``). It joins the nearest
-scan chain in metal, with its scan enable on the nearest ``scan_en`` net and
-its scan input and output spliced between two neighbours of that chain, so
-it is scanned and one chain grows by one flop. Timing, slew and hold are
-repaired with further spares only.
+The port register of ``res_data[57]`` takes an AO32 of the queue head's tag
+bit 13 under two selects, a result loaded directly and a result loaded from
+the queue, which are both 0 when a status packet is loaded. Its input
+becomes ``old | (status & fault_flag)``, where ``old`` is the AO32's output
+and ``status`` is a spare NOR2 of the two selects, through a spare AO22 with
+both ``B`` inputs on ``old``.
+
+7.5.3 Clock, scan and wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flop's clock pin joins the nearest leaf net of the result clock
+(``u_bist_controller.u_result_gate``), which clocks the pass flags. It goes
+into the scan chain right after the nearest scan flop on that leaf, so that
+both shift on one leaf, and takes over that flop's path to its successor,
+hold buffers included. Its scan enable is the nearest ``scan_en`` net, so
+one chain grows by one flop to 444 (chains of 442 to 444, within 2%). The
+scan description is traced from the changed netlist.
 
 Wires and vias change on M1 to M5 and V1 to V4 only, so that V5 and M6 to M9,
 which carry the power grid's straps and the upper signal routes, are those
-of release 1.1. Only the nets whose pins change are routed again, with every
-other net held as it is (section 7.4 gives the spare clusters, and the run
-records give the nets).
+of release 1.1. A net is routed again only if its wires stay on M5 and
+below, and where a signal has several nets (the reset, ``scan_en``, the pass
+flags) the change takes one of those. The nets whose pins change lose their
+wires and are routed again in a session read from the DEF, where every
+other net is held as special wiring and the router keeps to M2 to M5, and
+their wires are spliced into the changed DEF. The run records give the
+spares used, the nets routed again and the timing.
 
 8. Sizes and budgets
 ====================
