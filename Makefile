@@ -172,8 +172,8 @@ PAIR_BENCH_FILES := $(shell python3 -c "import tomllib; \
 
 .PHONY: bench-pairs
 bench-pairs:
-	$(MAKE) bench BENCH_DIR=$(BUILD)/bench_pairs BENCH_FILES="$(PAIR_BENCH_FILES)"
-	@for log in $(BUILD)/bench_pairs/verilator.*.log; do \
+	$(MAKE) bench BENCH_DIR=$(BENCH_DIR)_pairs BENCH_FILES="$(PAIR_BENCH_FILES)"
+	@for log in $(BENCH_DIR)_pairs/verilator.*.log; do \
 	    echo "$$(basename $$log .log | cut -d. -f2-): $$(grep -m 1 'pairs compared' $$log)"; \
 	done
 
@@ -210,7 +210,7 @@ ECO_CHECKS    := DESIGN_JSON=$(ECO_DESIGN)
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(PATCHED_DIR)/applied $(ECO_SYNTH_NET)
 	status=0; \
 	signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF) CHECK_SPARES=eco/spares.txt || status=1; \
 	$(MAKE) layout-targets || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) checks $(ECO_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STIL=$(VIEWS_DIR)/$(LAYOUT_DESIGN).stil \
@@ -256,3 +256,9 @@ clean:
 # ----------------------------------------------------------------------
 
 include tests/checks.mk
+
+# Checks of release 1.2 take the patched sources, which follow release
+# 1.1's sources and the patches.
+ifneq ($(DESIGN_JSON),design.json)
+scan-shift reset-x scan-collar lanes gatesim-bist: $(PATCHED_DIR)/applied
+endif

@@ -395,9 +395,29 @@ proc next_stage {net} {
   return $found
 }
 
+# A metal-only change names the spares that it uses, one a line with
+# its group, and those are checked as logic: a used flop is scanned.
+set used_spares {}
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+  set fh [open $::env(CHECK_SPARES)]
+  foreach line [split [read $fh] \n] {
+    if {[string match #* [string trim $line]] || [string trim $line] eq ""} {
+      continue
+    }
+    set name [lindex $line 0]
+    if {[$block findInst $name] eq "NULL"} {
+      fault "used spare $name is not in the layout"
+    }
+    dict set used_spares $name [lindex $line 1]
+  }
+  close $fh
+  puts "spares: [dict size $used_spares] used by the change"
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"
+      && (![string match spare_* [$inst getName]] || [dict exists $used_spares [$inst getName]])} {
     incr scan_flops
   }
 }
@@ -458,8 +478,8 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 
 # Every planned cluster stands complete at its place, its inputs on its
-# own tie cell and its outputs open, and every register has a cluster
-# within reach.
+# own tie cell and its outputs open unless a change uses it, and every
+# register has a cluster within reach.
 source [file join [file dirname [info script]] spare_plan.tcl]
 
 proc inst_centre {inst} {
@@ -521,6 +541,18 @@ foreach place $planned {
     fault "spare cluster $column,$row holds [lsort -stride 2 $found]"
   }
   foreach inst $members {
+    if {[dict exists $used_spares [$inst getName]]} {
+      set driving 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set driving 1
+        }
+      }
+      if {!$driving} {
+        fault "spare [$inst getName] of the change drives nothing"
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue

@@ -363,9 +363,13 @@ $(FINAL_GDS): $(FINAL_DEF)
 # Floorplan and scan targets held against the placed design
 CHECK_DEF ?= $(PLACE_DEF)
 
+# Spares that a metal-only change uses, with its groups
+CHECK_SPARES ?=
+
 layout-check: $(CHECK_DEF)
 	$(call layout_make,check) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) \
-	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(abspath $(CHECK_DEF))
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(abspath $(CHECK_DEF)) \
+	  CHECK_SPARES=$(if $(CHECK_SPARES),$(abspath $(CHECK_SPARES)))
 
 # Clock, SLVT and macro margin targets held against the final layout and
 # its extraction

@@ -150,7 +150,7 @@ needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/flo
 [[fault]]
 name    = "slvt_everywhere"
 build   = "bash tests/faults/slvt_everywhere.sh"
-command = "make layout-targets"
+command = "make layout-targets TARGETS_DEF=build/motion_search/eco/motion_search.def TARGETS_SPEF=build/motion_search/eco/motion_search.spef"
 says    = "MISS slvt_share_pct"
 release = true
 needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",

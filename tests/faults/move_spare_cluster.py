@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-DEF = Path("build/motion_search/eco/motion_search.def")
+DEF = Path(sys.argv[1] if len(sys.argv) > 1 else "build/motion_search/eco/motion_search.def")
 SHIFT = 60480
 
 lines = DEF.read_text().splitlines(keepends=True)

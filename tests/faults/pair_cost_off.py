@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-case = Path("tests/cases/workload.hex")
+case = Path(sys.argv[1] if len(sys.argv) > 1 else "tests/cases/workload.hex")
 
 # Pair items are stream 5, kind 0. Only the cost monitor reads them, so
 # the ports show nothing of the change.

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-netlist = Path("build/motion_search/eco/motion_search.v")
+netlist = Path(sys.argv[1] if len(sys.argv) > 1 else "build/motion_search/eco/motion_search.v")
 text = netlist.read_text()
 
 # The register drives res_valid through repair inverters. Its D pin is

@@ -5,7 +5,7 @@
 
 set -euo pipefail
 
-def=build/motion_search/eco/motion_search.def
+def=${1:-build/motion_search/eco/motion_search.def}
 
 # The flavours share footprints and pin names, so the DEF still reads.
 sed -i -E '/^COMPONENTS /,/^END COMPONENTS/ s/^(\s*- \S+ \S+_ASAP7_75t)_R /\1_SL /' $def

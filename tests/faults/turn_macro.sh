@@ -5,7 +5,7 @@
 
 set -euo pipefail
 
-def=build/motion_search/eco/motion_search.def
+def=${1:-build/motion_search/eco/motion_search.def}
 bank='u_ref0_tile0_even\.u_macro fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)'
 
 # Even banks face east (FN), so N puts the pins on the west side.
