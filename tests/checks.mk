@@ -122,6 +122,7 @@ scan-collar:
 # the interval and latency that the testbench holds it to.
 LANES_VALUES ?= 2 8
 LANES_FILES  ?= $(RTL_FILES)
+LANES_TOP    := $(filter %/motion_search.sv,$(LANES_FILES))
 LANES_DIR    := $(CHECK_DIR)/lanes
 
 lanes:
@@ -129,13 +130,13 @@ lanes:
 	for lanes in $(LANES_VALUES); do \
 	    dir=$(LANES_DIR)/$$lanes; \
 	    mkdir -p $$dir; \
-	    sed -E "s/^(\s*parameter\s+int\s+LANES\s*=\s*)[0-9]+/\1$$lanes/" rtl/motion_search.sv > $$dir/motion_search.sv; \
+	    sed -E "s/^(\s*parameter\s+int\s+LANES\s*=\s*)[0-9]+/\1$$lanes/" $(LANES_TOP) > $$dir/motion_search.sv; \
 	    if ! grep -qE "^\s*parameter\s+int\s+LANES\s*=\s*$$lanes\b" $$dir/motion_search.sv \
-	       || [ $$(diff rtl/motion_search.sv $$dir/motion_search.sv | grep -c '^>') -gt 1 ]; then \
-	        echo "lanes $$lanes: FAIL, the default of LANES was not found in rtl/motion_search.sv"; \
+	       || [ $$(diff $(LANES_TOP) $$dir/motion_search.sv | grep -c '^>') -gt 1 ]; then \
+	        echo "lanes $$lanes: FAIL, the default of LANES was not found in $(LANES_TOP)"; \
 	        verdict=1; continue; \
 	    fi; \
-	    $(call sim_run,$(BENCH_TOP),$(RTL_MODELS) $(patsubst rtl/motion_search.sv,$$dir/motion_search.sv,$(LANES_FILES)) \
+	    $(call sim_run,$(BENCH_TOP),$(RTL_MODELS) $(patsubst $(LANES_TOP),$$dir/motion_search.sv,$(LANES_FILES)) \
 	        $(BENCH_FILES),+test=workload +lanes=$$lanes +period_ns=$(BENCH_PERIOD)) > $$dir/workload.log 2>&1 \
 	        && status=0 || status=$$?; \
 	    python3 tests/lanes_report.py $$lanes $$dir/workload.log $$status || verdict=1; \
