@@ -13,9 +13,11 @@ Motion search unit: integration notes
 the encoder SoC without change. The die is 286.2 x 143.1 um (5,300 sites by
 530 rows) with the long side east-west, and the core lies 1.62 um (six
 rows) in from every edge. The block has one clock, one synchronous reset
-and no asynchronous input. Figures in these notes come from the record
-run r14 of release 1.1, which its release run r16 repeated. Those that
-rest on the typical-only views of the SRAM macros are estimates, as
+and no asynchronous input. This is release 1.2, a metal-only change of
+release 1.1 that section 11 describes. Figures in these notes come from the
+record run r18 of release 1.2, or, where a section says so, from the
+record run r14 of release 1.1, whose base layers release 1.2 keeps. Those
+that rest on the typical-only views of the SRAM macros are estimates, as
 section 10 lists.
 
 2. Hand-off views
@@ -296,17 +298,19 @@ cycle.
 
 The chains of the delivered layout are listed below.
 
-=================  ========  ===========
-Chains             Flops     Inverting
-=================  ========  ===========
-0 and 8            442       no
-1 to 7, 9 to 15    443       yes
-=================  ========  ===========
+=======================  ========  ===========
+Chains                   Flops     Inverting
+=======================  ========  ===========
+0 and 8                  442       no
+13                       444       no
+1 to 7, 9 to 12, 14, 15  443       yes
+=======================  ========  ===========
 
-The 16 chains hold all 7,086 registers of the design. The 60 spare flops
-of section 9 are on no chain. The lengths follow from stitching
-by placed location and change with any new layout, so ``make scan-shift``
-prints them for each netlist it checks.
+The 16 chains hold all 7,087 registers of the design, the spare flop that
+release 1.2 uses for ``fault_flag`` among them (in chain 13). The other 59
+spare flops of section 9 are on no chain. The lengths follow from
+stitching by placed location and change with any new layout, so ``make
+scan-shift`` prints them for each netlist it checks.
 
 7.1 Scan description
 --------------------
@@ -363,7 +367,10 @@ gives the rules of the start and of the status requests.
    and ``cand_ready`` is high only for BIST packets.
 3. The test has ended when a status packet shows ``done`` = 1 and
    ``running`` = 0. Pass flag i is then 1 for each macro i that passed,
-   and ``cycles`` is 2,564.
+   and ``cycles`` is 2,564. ``fault seen`` (bit 57) is 1 if this or any
+   earlier test since reset failed on any macro, so a boot sequence that
+   runs the test at several supply settings can read the status once at
+   the end.
 4. Load the tile buffers, the source queue and the rate tables again.
 
 Every word of a passing macro holds zero after the test, because March C-
@@ -463,12 +470,43 @@ its net ``spare_C_R_tie`` and ``spare_C_R_low``.
 
 A metal-only change takes a spare's inputs off the ``spare_C_R_low`` net
 and joins its output to the new load. A spare flop's clock pin is joined
-to the output net of the nearest leaf buffer of the register tree
-(``clknet_leaf_*``), which adds one clock pin to that net, and its scan
-input and scan enable stay on the tie. The new register is therefore on no
-scan chain, and the change is timed again in every mode before it is
-released. The spares are on no chain and are not clock sinks until then,
-and the STIL description does not list them.
+to a leaf net of the clock that the register needs, which adds one clock
+pin to that net, its scan enable to a ``scan_en`` net, and it is spliced
+into the nearest scan chain, so that the new register is scanned and the
+STIL description lists it. The change is timed again in every mode before
+it is released. Unused spares are on no chain and are not clock sinks.
+Release 1.2 uses 26 spares of five clusters (section 11) and leaves 394.
+
+11. Release 1.2
+================
+
+Release 1.2 changes two bits of the result port. Its outline, pins, pin
+order, cells, cell places and the masks from V5 up are those of release
+1.1 (tag ``v1.1``), so a copy placed for release 1.1 takes release 1.2's
+views unchanged in place and supplies.
+
+==============  ============  ====================================================
+Packet          Bit           Release 1.2 (release 1.1)
+==============  ============  ====================================================
+RESULT          32            out-of-range flag, 1 only when no pair of the block is
+                              in range (1 when any pair was out of range)
+STATUS          57            fault seen, 1 once any test since reset has failed on
+                              any macro, cleared only by reset (always 0)
+==============  ============  ====================================================
+
+A result with the out-of-range flag set gives pair 0 at cost
+``28'hFFFFFFF`` and must not be used. The interface description, section
+5, gives the timing of ``fault seen`` against the status requests.
+
+The change is wired on 26 spare cells of clusters ``spare_1_1``,
+``spare_2_1``, ``spare_2_2``, ``spare_4_2`` and ``spare_5_1``, with one
+AO21 of release 1.1 rewired, and 58 nets routed again. Wires and vias
+changed on M1 to M5 and V1 to V4 only. V5, M6, V6, M7, V7, M8, V8 and M9
+are release 1.1's, and so are the base layers, which sign-off's frozen
+check confirms against release 1.1's routed database. The timing models,
+the netlist, the SPEF and the STIL description are release 1.2's and
+replace release 1.1's. The LEF's outline, pins and obstructions, and the
+macro places, are release 1.1's (run r18).
 
 10. Estimates
 =============

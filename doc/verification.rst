@@ -237,3 +237,120 @@ text that its entry names. In the release run before it (r15) the fault
 in the STIL description could not be planted, because the command plants
 its faults before ``make signoff`` writes the views. That fault now writes
 the views first.
+
+4. Release 1.2
+==============
+
+Release 1.2 is release 1.1 with two changes of the interface (section 5
+of the interface description), made as a metal-only change (plan section
+7.5). Its RTL, model, testbench and case generator are release 1.1's with
+the patches in ``eco/`` applied to copies in
+``build/motion_search/patched``, and ``eco/design.json`` describes that
+copy. The case generator writes its case files there as well, since two
+of the committed ones (``blocks`` and ``ranges``) change in the
+out-of-range flag alone.
+
+4.1 Directed runs
+-----------------
+
+The patched testbench adds three runs to the nine of section 1, and checks
+bit 57 of every status packet in every run.
+
+=================  ================================================================
+Run                What it checks
+=================  ================================================================
+``range_flag``     16 pairs all out of range (pair 0, cost ``28'hFFFFFFF``, flag
+                   1), twice in a row, only pair 15 in range, only pair 0 in
+                   range, one-pair blocks in and out of range, and a mixed block
+``fault_seen``     status 0 after reset, a failing test then a passing one with
+                   reads between and after (flags ``fdff`` then ``ffff``, fault
+                   seen 1 in both), a reset 1,000 cycles into a failing test (all
+                   0, also after the test would have ended), then a passing test
+                   with fault seen 0
+``status_timing``  status requests taken at E - 2, E - 1, E and E + 1 around the
+                   edge E that ends a test, each loaded at its edge + 2, with the
+                   flags of the interface description, and every test 2,564
+                   cycles long
+=================  ================================================================
+
+With the patched model the 12 runs pass in Verilator and in the simulator
+(``make bench DESIGN_JSON=eco/design.json``). The patched testbench and
+model were also run on release 1.1's RTL. There, ``workload``,
+``backpressure``, ``reset``, ``bist``, ``bist_race`` and ``test_mode``
+pass, and the other six fail at the changed checks only:
+
+=================  ================================================================
+Run                Checks that fail on release 1.1's RTL
+=================  ================================================================
+``blocks``         results 2 and 3 (blocks ``2003`` and ``2004``), flag bit only
+``ranges``         results 0 and 1 (blocks ``3001`` and ``3002``), flag bit only
+``range_flag``     blocks with only pair 15 in range, only pair 0 in range, and the
+                   mixed block (the all-out and one-pair blocks pass, as they must)
+``bist_fault``     a status with a failed macro and no fault seen, fault seen 0 after
+                   a test with flags ``ffdf`` and ``efff``, fault seen 0 during the
+                   next test
+``fault_seen``     the same, between and after the failing and the passing test
+                   (the reset checks pass, as they must)
+``status_timing``  fault seen 0 in the requests at E - 1, E and E + 1 (the request
+                   at E - 2 passes, as it must)
+=================  ================================================================
+
+4.2 Mutants of the changed logic
+--------------------------------
+
+Sign-off's mutant check on the patched RTL (run r17) caught all 30 of the
+31 mutants drawn over all modules that are not equivalent, and 19 of the 20
+in control logic, with the same survivor as in section 2. None of its draws fell on
+the changed lines, so eight mutants of them were run by hand in Verilator
+against the patched testbench. Each was caught.
+
+======================================================  ====================================
+Mutant                                                  Runs that fail
+======================================================  ====================================
+``outside`` back to the OR of release 1.1               ``blocks``, ``ranges``, ``range_flag``
+``first_q`` dropped from ``outside``                    ``ranges``, ``range_flag``
+``first_q | outside_q`` made an AND                     ``ranges``, ``range_flag``
+``fault_flag`` not sticky (the last test only)          ``fault_seen``
+``fault_flag`` never set                                ``bist_fault``, ``fault_seen``,
+                                                        ``status_timing``
+``fault_flag`` not cleared by reset                     ``fault_seen``, ``status_timing``
+``fault_flag`` set only when every macro fails          ``bist_fault``, ``fault_seen``,
+                                                        ``status_timing``
+bit 57 taken from ``done``                              ``bist``, ``reset``, ``fault_seen``,
+                                                        ``status_timing``
+======================================================  ====================================
+
+4.3 The changed layout
+----------------------
+
+Sign-off's equivalence check proves the changed netlist equal to the
+synthesis of the patched RTL, register by register in functional mode, and
+its RTL check compares it with the patched RTL. The spare flop keeps its
+spare's name, and the check matched it to ``fault_flag`` without a rename.
+Its frozen check
+compares the changed DEF with release 1.1's and finds no change of the
+ports, pins, pin order, outline or base layers (cells, places and fill),
+and none on V5 or M6 to M9. Gate simulation runs the 12 runs on the
+changed netlist.
+
+The project's checks run on the changed outputs with the patched
+sources: the layout check with the change's list of used spares
+(``eco/spares.txt``), which then counts the spare flop as a scan flop and
+finds chains of 442 to 444 flops, the scan shift check through the STIL
+description traced from the changed netlist (chain 13 now holds 444 flops),
+the four-state reset check, the collar check, the lane counts, the
+gate-level BIST run, the views check on the views of the changed database,
+and the layout targets. The lane count check set ``LANES`` in
+``rtl/motion_search.sv`` by name and so ran four lanes in the patched copy,
+where it failed at two lanes. It now finds the top file in the design's
+list.
+
+The layout check fails on a used spare that the change does not list.
+The sign-off configuration of release 1.2 has eleven planted faults, one
+more than release 1.1's for that case, each planted in the change's
+outputs or in the patched sources.
+
+Not run for release 1.2: the case of a block result on the stalled port
+while status requests are taken (255, DR-29) has no run, and coverage and
+mutants of the extra bench with the pair monitor are not counted at a
+release, as in release 1.1.
