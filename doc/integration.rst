@@ -499,7 +499,7 @@ A result with the out-of-range flag set gives pair 0 at cost
 5, gives the timing of ``fault seen`` against the status requests.
 
 The change is wired on 26 spare cells of clusters ``spare_1_1``,
-``spare_2_1``, ``spare_2_2``, ``spare_4_2`` and ``spare_5_1``, with one
+``spare_2_1``, ``spare_2_2``, ``spare_4_1`` and ``spare_5_1``, with one
 AO21 of release 1.1 rewired, and 58 nets routed again. Wires and vias
 changed on M1 to M5 and V1 to V4 only. V5, M6, V6, M7, V7, M8, V8 and M9
 are release 1.1's, and so are the base layers, which sign-off's frozen

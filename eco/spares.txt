@@ -25,4 +25,4 @@ spare_5_1_nand2x1_0    east
 spare_5_1_nand2x1_1    east
 spare_5_1_nor2x1_0     east
 spare_5_1_bufx2_0      east
-spare_4_2_bufx2_0      east
+spare_4_1_bufx2_0      east

@@ -460,7 +460,9 @@ nor  [cell $taken nor2x1 0]  $east_a $east_b $pass_east
 # A group's output that runs more than 50 um to the join cluster is
 # driven by a spare BUFx2 of the group's own cluster, and by one more at
 # the cluster nearest each further 60 um of the way, since the east
-# group's gate alone gave a 550 ps slew over its 130 um.
+# group's gate alone gave a 550 ps slew over its 130 um. The way runs
+# east-west first, below the reference banks, and then up the channel to
+# the join: a buffer placed between two banks took the wire round them.
 proc manhattan {a b} {
   return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / $::dbu}]
 }
@@ -495,9 +497,17 @@ proc buffered {group net place} {
     if {$stage == 0} {
       set buffer [lindex [free_spares $cluster bufx2] 0]
     } else {
-      set share [expr {double($stage) / $stages}]
-      set buffer [nearest_buffer [list [expr {[lindex $start 0] + $share * ([lindex $place 0] - [lindex $start 0])}] \
-        [expr {[lindex $start 1] + $share * ([lindex $place 1] - [lindex $start 1])}]]]
+      lassign $start start_x start_y
+      lassign $place end_x end_y
+      set along [expr {$::dbu * $gap * $stage / $stages}]
+      set run_x [expr {abs($end_x - $start_x)}]
+      if {$along <= $run_x} {
+        set point [list [expr {$start_x + ($end_x > $start_x ? $along : -$along)}] $start_y]
+      } else {
+        set rise [expr {$along - $run_x}]
+        set point [list $end_x [expr {$start_y + ($end_y > $start_y ? $rise : -$rise)}]]
+      }
+      set buffer [nearest_buffer $point]
     }
     if {$buffer eq ""} {
       error "metal_eco: no spare BUFx2 left in spare_$cluster"

@@ -192,9 +192,9 @@ needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/flo
 
 [[fault]]
 name    = "unlisted_spare"
-build   = "sed -i '/^spare_4_2_bufx2_0 /d' eco/spares.txt"
+build   = "sed -i '/^spare_4_1_bufx2_0 /d' eco/spares.txt"
 command = "make layout-check CHECK_DEF=build/motion_search/metal_eco/motion_search.def CHECK_SPARES=eco/spares.txt"
-says    = "spare spare_4_2_bufx2_0 pin A is not on its cluster's tie"
+says    = "spare spare_4_1_bufx2_0 pin A is not on its cluster's tie"
 release = true
 needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
            "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
