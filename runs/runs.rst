@@ -33,6 +33,7 @@ r13    ac77352  sign-off     36.7      0.0       18.4    0         n/a    6352.0
 r14    15e1ff1  sign-off     36.7      0.0       18.4    0         0      6352.0     r14_record_1_1.rst
 r15    289344d  release      36.7      0.0       18.4    0         0      6352.0     r15_release_fault_build.rst
 r16    bf828e9  release      36.7      0.0       18.4    0         0      6352.0     r16_release_1_1.rst
+r17    596bc60  metal ECO    36.7      0.0       18.4    0         0      6352.0     r17_metal_change_1_2.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -49,4 +50,6 @@ release run of release 1.0. r13 rebuilt the layout with the new grid,
 the spare cells and the clock branch rule in five variants, and gives the
 last, the layout of release 1.1. r14 is its record run from a clean
 checkout. r15, a release run, failed when one planted fault could not be
-built, and r16 is the release run of release 1.1.
+built, and r16 is the release run of release 1.1. r17 made release 1.2's
+metal-only change on release 1.1's routed database in five variants and
+gives the sign-off command's slacks of the last.
