@@ -656,9 +656,6 @@ and scan targets, and the targets that the command does not measure
 10. RTL freeze
 ==============
 
-Release 1.2's RTL is this frozen RTL with the patch of section 7.5,
-applied to a copy, and its layout is release 1.1's with metal changed.
-
 The RTL is frozen at commit 308e7a2, after the first whole sign-off runs
 called for no change to it (runs r06 and r07). The outline was frozen
 with it as a die area of at most 41,224 um2, and the die was later drawn
@@ -677,4 +674,7 @@ starting utilization                52.9%
 ==================================  ===========================
 
 A later change to the RTL needs a reason from a report, a review or a
-failing test.
+failing test. Release 1.2's RTL is the frozen RTL with the patch of
+section 7.5, applied to a copy, which synthesizes to 32,763 cells. Its
+layout is release 1.1's with metal changed, so it places the same 42,516
+cells.
