@@ -63,7 +63,7 @@ proc floor_figure {name value limit} {
 
 # Sinks are the clock pins of the registers and of the macros. A clock
 # gate is a node of the tree, not a sink, and a spare flop's clock pin is
-# tied off until a metal change joins it to the tree.
+# tied off until a metal change joins it to the tree, when it is a sink.
 set sinks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -72,8 +72,12 @@ foreach inst [$block getInsts] {
     if {$iterm ne "NULL"} {
       lappend sinks [$inst getName]/clk
     }
-  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]
-            && ![string match spare_* [$inst getName]]} {
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {[string match spare_* [$inst getName]]
+        && ($clock eq "NULL" || [string match spare_*_low [$clock getName]])} {
+      continue
+    }
     lappend sinks [$inst getName]/CLK
   }
 }
