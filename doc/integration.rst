@@ -434,7 +434,7 @@ cycles.
 8.4 Gate-level run
 ------------------
 
-The gate-level BIST run on the routed netlist of run r14, the netlist of
+The gate-level BIST run on the changed netlist of run r18, the netlist of
 the hand-off views, is the testbench's ``bist`` run in the simulator with
 the kit's cell models and the project's macro models (``make
 gatesim-bist``). The start was taken while a block result waited on
@@ -451,7 +451,9 @@ Cycle       ``done``  ``running``  Pass flags      ``cycles``
 ==========  ========  ===========  ==============  ==========
 
 All 16 flags read 1 and the test took 2,564 cycles, against the
-specification's limit of 40,000, and the run passed. The run
+specification's limit of 40,000, and the run passed. The testbench also
+checked ``fault seen`` at 0 in every packet. Release 1.1's netlist (r14)
+gave the same packets. The run
 ``bist_fault`` on the same netlist gave the flags and cycle counts of
 section 8.3.
 

@@ -14,3 +14,18 @@ motion_search,setup_slack_ns,0.036655
 motion_search,synth_cells,32730
 motion_search,timed_endpoints,55933
 motion_search,wire_length_um,469769
+motion_search_eco,bench_bist_cycles,2564
+motion_search_eco,bench_pair_interval,64
+motion_search_eco,bench_pair_latency_max,162
+motion_search_eco,cell_area_um2,6352.02
+motion_search_eco,core_area_um2,39574.8
+motion_search_eco,die_area_um2,40955.2
+motion_search_eco,excepted_endpoints,0
+motion_search_eco,exceptions,6
+motion_search_eco,hold_slack_ns,0.018432
+motion_search_eco,period_ns,1
+motion_search_eco,power_mw,101.314
+motion_search_eco,setup_slack_ns,0.036656
+motion_search_eco,synth_cells,32763
+motion_search_eco,timed_endpoints,55940
+motion_search_eco,wire_length_um,470609
