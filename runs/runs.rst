@@ -35,6 +35,7 @@ r15    289344d  release      36.7      0.0       18.4    0         0      6352.0
 r16    bf828e9  release      36.7      0.0       18.4    0         0      6352.0     r16_release_1_1.rst
 r17    596bc60  metal ECO    36.7      0.0       18.4    0         0      6352.0     r17_metal_change_1_2.rst
 r18    596bc60  sign-off     36.7      0.0       18.4    0         0      6352.0     r18_record_1_2.rst
+r19    032d93a  release      36.7      0.0       18.4    0         0      6352.0     r19_release_1_2.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -54,4 +55,4 @@ checkout. r15, a release run, failed when one planted fault could not be
 built, and r16 is the release run of release 1.1. r17 made release 1.2's
 metal-only change on release 1.1's routed database in five variants and
 gives the sign-off command's slacks of the last. r18 is release 1.2's
-record run from a clean checkout.
+record run from a clean checkout, and r19 its release run.
