@@ -98,7 +98,10 @@ Cluster         Group     Cells
 ``spare_2_2``   join      2 NOR2, 2 NAND2, 2 INVx2, AOI21, AO22, SDFHx1
 ==============  ========  =================================================
 
-26 spares are used and 394 left. The 58 nets routed again are 26 new
+26 spares are used and 394 left: 7 used and 7 left in ``spare_1_1``, 5
+and 9 in ``spare_2_1``, 9 and 5 in ``spare_2_2``, 1 and 13 in
+``spare_4_1``, 4 and 10 in ``spare_5_1``, and all 14 left in each of the
+other 25 clusters. The 58 nets routed again are 26 new
 nets between spares, the tie nets of the five clusters, and 27 nets of
 release 1.1 that gain or lose a pin: the 16 pass flag nets (10 inverted
 fail flags and 6 AND outputs), the inverted output of ``outside_q``,
