@@ -56,8 +56,14 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=bist_race",
-      "+test=test_mode"
-    ]
+      "+test=test_mode",
+      "+test=range_flag",
+      "+test=fault_seen",
+      "+test=status_timing"
+    ],
+    "defines": {
+      "CASES_DIR": "\"tests/cases\""
+    }
   },
   "spec": "doc/plan.rst",
   "model": "model/motion_search_model.py",

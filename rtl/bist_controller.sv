@@ -21,6 +21,7 @@ module bist_controller (
 
   output logic        done,
   output logic        running,
+  output logic        fault_seen,
   output logic [15:0] pass,
   output logic [23:0] cycles
 );
@@ -192,23 +193,27 @@ module bist_controller (
   );
 
   logic                   done_flag;
+  logic                   fault_flag;
   logic [15:0]            pass_flags;
   logic [COUNT_WIDTH-1:0] test_cycles;
 
   always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       done_flag   <= 1'b0;
+      fault_flag  <= 1'b0;
       pass_flags  <= 16'd0;
       test_cycles <= '0;
     end else begin
       done_flag   <= 1'b1;
+      fault_flag  <= fault_flag | (|fail);
       pass_flags  <= ~fail;
       test_cycles <= count;
     end
   end
 
-  assign done   = done_flag;
-  assign pass   = pass_flags;
-  assign cycles = {{(24 - COUNT_WIDTH){1'b0}}, test_cycles};
+  assign done       = done_flag;
+  assign fault_seen = fault_flag;
+  assign pass       = pass_flags;
+  assign cycles     = {{(24 - COUNT_WIDTH){1'b0}}, test_cycles};
 
 endmodule

@@ -26,6 +26,7 @@ module cost_select (
   input  logic        status_request,
   input  logic        bist_done,
   input  logic        bist_running,
+  input  logic        bist_fault,
   input  logic [15:0] bist_pass,
   input  logic [23:0] bist_cycles,
 
@@ -242,7 +243,7 @@ module cost_select (
 
   assign best_cost  = better_q ? decide_cost_q : best_cost_q;
   assign best_index = better_q ? decide_index_q : best_index_q;
-  assign outside    = (~first_q & outside_q) | decide_outside_q;
+  assign outside    = decide_outside_q & (first_q | outside_q);
 
   always_ff @(posedge clk) begin
     if (decide_valid_q) begin
@@ -352,7 +353,7 @@ module cost_select (
   assign load_port   = take_result | load_status;
 
   assign result_word = {TYPE_RESULT, head[52:37], head[36:33], head[32:29], 3'b000, head[28], 4'h0, head[27:0]};
-  assign status_word = {TYPE_STATUS, bist_done, bist_running, 10'd0, bist_pass, 8'd0, bist_cycles};
+  assign status_word = {TYPE_STATUS, bist_done, bist_running, bist_fault, 9'd0, bist_pass, 8'd0, bist_cycles};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

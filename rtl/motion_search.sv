@@ -67,6 +67,7 @@ module motion_search #(
   logic [7:0]  bist_addr;
   logic        bist_done;
   logic        bist_running;
+  logic        bist_fault_seen;
   logic [15:0] bist_pass;
   logic [23:0] bist_cycles;
 
@@ -86,6 +87,7 @@ module motion_search #(
     .bist_addr   (bist_addr),
     .done        (bist_done),
     .running     (bist_running),
+    .fault_seen  (bist_fault_seen),
     .pass        (bist_pass),
     .cycles      (bist_cycles)
   );
@@ -530,6 +532,7 @@ module motion_search #(
     .status_request (status_request),
     .bist_done      (bist_done),
     .bist_running   (bist_running),
+    .bist_fault     (bist_fault_seen),
     .bist_pass      (bist_pass),
     .bist_cycles    (bist_cycles),
     .res_valid      (res_valid),
