@@ -10,11 +10,8 @@ set_thread_count $threads
 # Design description
 # ----------------------------------------------------------------------
 
-# The design description is design.json, or the one that SYNTH_DESIGN
-# names (the patched RTL of a metal-only change). The bench's object holds
-# a second "files" list, so it is cut first.
-set design_file [expr {[info exists ::env(SYNTH_DESIGN)] ? $::env(SYNTH_DESIGN) : "design.json"}]
-set fh [open $design_file]
+# The bench's object holds a second "files" list, so it is cut first.
+set fh [open design.json]
 set design [read $fh]
 close $fh
 regsub {"bench"\s*:\s*\{[^\}]*\}} $design {} design
