@@ -2,7 +2,7 @@
 # bist.sdc   Memory BIST mode, motion search unit
 # ----------------------------------------------------------------------
 
-set clock_period 1000
+set clock_period 909
 source constraints/clock.sdc
 
 # ----------------------------------------------------------------------
@@ -14,7 +14,8 @@ source constraints/clock.sdc
 set_case_analysis 0 [get_ports test_mode]
 
 # Memory BIST runs with scan shift off. bist_active is left free, so its
-# fan-out to every collar select is timed at 1.0 GHz.
+# fan-out to every collar select is timed at 1.1 GHz.
 set_case_analysis 0 [get_ports scan_en]
 
+set test_budget 400
 source constraints/ports.sdc

@@ -2,7 +2,7 @@
 # func.sdc   Functional mode, motion search unit
 # ----------------------------------------------------------------------
 
-set clock_period 1000
+set clock_period 909
 source constraints/clock.sdc
 
 # ----------------------------------------------------------------------
@@ -24,4 +24,5 @@ set_case_analysis 0 [get_ports scan_en]
 # select paths are timed at full speed in the bist mode.
 set_case_analysis 0 [get_pins u_bist_controller.u_active_drive/Y]
 
+set test_budget 400
 source constraints/ports.sdc

@@ -55,10 +55,10 @@ set_input_delay  {*}$outside -max 200 [get_ports rst_n]
 set_input_delay  {*}$outside -min   0 [get_ports rst_n]
 
 # The tester or the SoC's test controller drives these from registers
-# near the corner. They get 40% of the period, the share of the source
-# and candidate ports, which in shift leaves 3 ns for the scan enable's
-# tree to every scan flop and clock gate.
-set test_budget [expr {0.4 * $clock_period}]
+# near the corner. The mode file sets their budget: 400 ps outside at
+# the functional period, as on the west ports, and 2 ns in shift, which
+# leaves 3 ns for the scan enable's tree to every scan flop and clock
+# gate.
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 
 set_input_delay  {*}$outside -max $test_budget $test_inputs

@@ -14,4 +14,5 @@ source constraints/clock.sdc
 # left free to time both shift and capture paths.
 set_case_analysis 1 [get_ports test_mode]
 
+set test_budget 2000
 source constraints/ports.sdc
