@@ -14,17 +14,13 @@ export FLOW_HOME
 TOP           := $(shell jq -r .top design.json)
 BUILD         := build/$(TOP)
 
-# The bench and the project's checks run on release 1.1's design, or on
-# release 1.2's patched copy with DESIGN_JSON=eco/design.json, each with
-# its own sign-off configuration.
-DESIGN_JSON   ?= design.json
-SIGNOFF_BASE  := signoff/$(TOP).toml
-SIGNOFF_ECO   := signoff/$(TOP)_eco.toml
-SIGNOFF       := $(if $(filter design.json,$(DESIGN_JSON)),$(SIGNOFF_BASE),$(SIGNOFF_ECO))
+# The 1.1 GHz grade's configuration. The 1.0 GHz limits stay beside it
+# for the releases built from their own commits.
+DESIGN_JSON   := design.json
+SIGNOFF       := signoff/$(TOP)_1g1.toml
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
-BASE_RTL      := $(shell jq -r '.files[]' design.json)
 RTL_FILES     := $(shell jq -r '.files[]' $(DESIGN_JSON))
 SDC_FILES     := $(wildcard constraints/*.sdc)
 
@@ -53,7 +49,7 @@ include tools/tools.mk
 
 SYNTH_DIR    := $(BUILD)/synth
 SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS := design.json $(BASE_RTL) $(SDC_FILES) tools/synth.tcl
+SYNTH_INPUTS := design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call record_inputs,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_THREADS))
@@ -67,48 +63,6 @@ $(SYNTH_NET): $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_NET)
 
 # ----------------------------------------------------------------------
-# Patched sources of the metal-only change
-# ----------------------------------------------------------------------
-
-# Release 1.2 changes the function after release 1.1's base layers are
-# made. Its RTL, model, testbench and tests are patches that apply to
-# copies here, so that the sources of release 1.1 stay as they are and
-# still build its routed database, the start of the change.
-PATCHED_DIR     := $(BUILD)/patched
-ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN      := eco/design.json
-PATCHED_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*/*.sv tests/*.py tests/*.sv tests/cases/*))
-
-$(PATCHED_DIR)/inputs.sha: FORCE
-	$(call record_inputs,$(PATCHED_SOURCES) $(ECO_PATCHES),)
-
-$(PATCHED_DIR)/applied: $(PATCHED_DIR)/inputs.sha
-	rm -rf $(addprefix $(@D)/,rtl model tb tests)
-	cp -r rtl model tb tests $(@D)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
-	python3 $(@D)/tests/test_model.py > $(@D)/test_model.log || { tail -n 20 $(@D)/test_model.log; exit 1; }
-	python3 $(@D)/tests/cases/generate.py --out $(@D)/cases > $(@D)/generate.log
-	touch $@
-
-.PHONY: patched
-patched: $(PATCHED_DIR)/applied
-
-ECO_SYNTH_DIR := $(PATCHED_DIR)/synth
-ECO_SYNTH_NET := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_RTL_FILES := $(shell jq -r '.files[]' $(ECO_DESIGN))
-
-$(ECO_SYNTH_DIR)/inputs.sha: $(PATCHED_DIR)/applied FORCE
-	$(call record_inputs,$(ECO_DESIGN) $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(SYNTH_THREADS))
-
-$(ECO_SYNTH_NET): $(ECO_SYNTH_DIR)/inputs.sha
-	SYNTH_DESIGN=$(ECO_DESIGN) $(call synth_run,$(ECO_SYNTH_DIR)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	cat $(ECO_SYNTH_DIR)/summary.txt
-
-.PHONY: synth-patched
-synth-patched: $(ECO_SYNTH_NET)
-
-# ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
 
@@ -118,10 +72,11 @@ include flow/flow.mk
 # Testbench
 # ----------------------------------------------------------------------
 
-BENCH_DIR    := $(BUILD)/bench$(if $(filter design.json,$(DESIGN_JSON)),,_eco)
+BENCH_DIR    := $(BUILD)/bench
 BENCH_TOP    := $(shell jq -r .bench.top $(DESIGN_JSON))
 BENCH_FILES  := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
 BENCH_PERIOD := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
+BENCH_DEFINES := $(shell jq -r '.bench.defines // {} | to_entries[] | "+define+\(.key)=\(.value)"' $(DESIGN_JSON))
 
 # Packages first, then the macro and cell models, the RTL and the bench.
 MODEL_FILES  := $(wildcard tb/sram/*_pkg.sv) \
@@ -130,14 +85,14 @@ MODEL_FILES  := $(wildcard tb/sram/*_pkg.sv) \
 BENCH_SOURCES := $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES)
 BENCH_INPUTS  := $(DESIGN_JSON) $(BENCH_SOURCES)
 
-$(BENCH_DIR)/inputs.sha: FORCE $(if $(filter design.json,$(DESIGN_JSON)),,$(PATCHED_DIR)/applied)
-	$(call record_inputs,$(BENCH_INPUTS),$(shell verilator --version))
+$(BENCH_DIR)/inputs.sha: FORCE
+	$(call record_inputs,$(BENCH_INPUTS),$(shell verilator --version) $(BENCH_DEFINES))
 
 $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/inputs.sha
 	rm -rf $(BENCH_DIR)/obj
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-MODDUP -Wno-TIMESCALEMOD --top-module $(BENCH_TOP) -o bench \
-	    --Mdir $(BENCH_DIR)/obj -j 4 \
+	    --Mdir $(BENCH_DIR)/obj -j 4 '$(BENCH_DEFINES)' \
 	    $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
@@ -160,7 +115,7 @@ bench: $(BENCH_DIR)/obj/bench
 	    $(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && status=0 || status=$$?; \
 	    $(call bench_verdict,Verilator); \
 	    log=$(BENCH_DIR)/simulator.$$name.log; \
-	    $(call sim_run,$(BENCH_TOP),$(BENCH_SOURCES),$$args +period_ns=$(BENCH_PERIOD)) > $$log 2>&1 && status=0 || status=$$?; \
+	    $(call sim_run,$(BENCH_TOP),'$(BENCH_DEFINES)' $(BENCH_SOURCES),$$args +period_ns=$(BENCH_PERIOD)) > $$log 2>&1 && status=0 || status=$$?; \
 	    $(call bench_verdict,simulator); \
 	done
 
@@ -198,22 +153,18 @@ equiv-synth: $(SYNTH_NET)
 
 .PHONY: early signoff
 early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_BASE) -j $(SIGNOFF_CORES) --early $(PLACE_DEF)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --early $(PLACE_DEF) --out $(BUILD)/early
 
 # Every check runs even after a failure, so one run lists all misses.
-# Sign-off judges release 1.2: release 1.1's routed database is rebuilt,
-# the metal-only change is made on it, and the checks run on its outputs
-# with the patched sources.
 FINAL_NETLIST := $(LAYOUT_BUILD)/$(HANDOFF_STAGE)/$(LAYOUT_DESIGN).v
-ECO_CHECKS    := DESIGN_JSON=$(ECO_DESIGN)
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(PATCHED_DIR)/applied $(ECO_SYNTH_NET)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NET)
 	status=0; \
-	signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF) CHECK_SPARES=eco/spares.txt || status=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) layout-targets || status=1; \
 	$(MAKE) views-check || status=1; \
-	$(MAKE) checks $(ECO_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STIL=$(VIEWS_DIR)/$(LAYOUT_DESIGN).stil \
+	$(MAKE) checks SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STIL=$(VIEWS_DIR)/$(LAYOUT_DESIGN).stil \
 	    RESET_X_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
 
@@ -221,15 +172,11 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(PATCHED_DIR)/applied $(ECO_SYNTH_NET)
 # Continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: ci ci-function ci-eco
+.PHONY: ci ci-function
 ci-function:
-	signoff run $(SIGNOFF_BASE) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-# The patched design of release 1.2 is read and its bench is run too.
-ci-eco: $(PATCHED_DIR)/applied
-	signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/ci/eco
-
-ci: ci-function ci-eco
+ci: ci-function
 	$(MAKE) bench-pairs
 	$(MAKE) place
 	$(MAKE) equiv
@@ -256,9 +203,3 @@ clean:
 # ----------------------------------------------------------------------
 
 include tests/checks.mk
-
-# Checks of release 1.2 take the patched sources, which follow release
-# 1.1's sources and the patches.
-ifneq ($(DESIGN_JSON),design.json)
-scan-shift reset-x scan-collar lanes gatesim-bist: $(PATCHED_DIR)/applied
-endif

@@ -30,8 +30,8 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Extra settings for a trial run, such as an outline of another size
 LAYOUT_ARGS     ?=
 
-# The stage whose database is handed off: release 1.2's metal-only change
-HANDOFF_STAGE   := metal_eco
+# The stage whose database is handed off: the hold ECO on the routed block
+HANDOFF_STAGE   := eco
 
 # ----------------------------------------------------------------------
 # Stage runs
@@ -215,60 +215,13 @@ $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).def: $(LAYOUT_BUILD)/eco/inputs.sha256
 	cp $(@D)/6_final.def $@
 
 # ----------------------------------------------------------------------
-# Metal-only change of release 1.2
+# Picture of the signed-off layout
 # ----------------------------------------------------------------------
 
-# The change starts from release 1.1's database after its hold repair and
-# joins spare cells into the logic, moving no cell. The nets whose pins
-# change lose their wires and are routed again in a scratch session read
-# from the DEF, where every other net is held as special wiring and the
-# router keeps to M2 to M5. Their wires are then spliced into the edited
-# DEF, which becomes the stage's database.
-METAL_ECO_DIR := $(LAYOUT_BUILD)/metal_eco
-
-metal_eco_inputs := $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).def \
-  $(addprefix flow/,metal_eco.tcl eco_route.tcl eco_splice.py eco_load.tcl layer_rc.tcl \
-  final_report.tcl timing_summary.tcl gds_pins.py)
-
-$(eval $(call layout_stamp,metal_eco,$(metal_eco_inputs),Design|Corners and parasitics|Finishing))
-
-$(METAL_ECO_DIR)/$(LAYOUT_DESIGN).def: $(METAL_ECO_DIR)/inputs.sha256
-	rm -f $@ $(@D)/$(LAYOUT_DESIGN).gds $(@D)/edited.def $(@D)/routed.def $(@D)/spliced.def $(@D)/6_1_fill.odb \
-	  $(@D)/reports/timing_summary.txt
-	$(call layout_make,metal_eco) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=6_0_edit \
-	  METAL_ECO_DATABASE=$(call layout_dir,eco)/6_final.odb
-	test -f $(@D)/edited.def
-	$(call layout_make,metal_eco) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_route \
-	  ECO_ROUTE_DEF=$(abspath $(@D))/edited.def ECO_ROUTE_NETS=$(abspath $(@D))/changed_nets.txt \
-	  ECO_ROUTE_OUT=$(abspath $(@D))/routed.def ECO_ROUTE_THREADS=$(ROUTE_THREADS)
-	test -f $(@D)/routed.def
-	python3 flow/eco_splice.py $(@D)/edited.def $(@D)/routed.def $(@D)/changed_nets.txt $(@D)/spliced.def \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-	$(call layout_make,metal_eco) run RUN_SCRIPT=$(abspath flow/eco_load.tcl) RUN_LOG_NAME_STEM=6_0_load \
-	  METAL_ECO_DEF=$(abspath $(@D))/spliced.def
-	test -f $(@D)/6_1_fill.odb
-	cp $(LAYOUT_BUILD)/eco/6_final.sdc $(@D)/6_1_fill.sdc
-	cp $(LAYOUT_BUILD)/eco/6_final.sdc $(@D)/6_final.sdc
-	$(call layout_make,metal_eco) do-6_report do-gds
-	$(LAYOUT_STREAMER) -b -r flow/gds_pins.py -rd input=$(@D)/6_final.gds -rd output=$(@D)/$(LAYOUT_DESIGN).gds \
-	  -rd tech=$(@D)/objects/klayout.lyt > $(@D)/logs/6_pins.log
-	cp $(@D)/6_final.v $(@D)/$(LAYOUT_DESIGN).v
-	cp $(@D)/6_final.spef $(@D)/$(LAYOUT_DESIGN).spef
-	cp $(@D)/6_final.def $@
-
-.PHONY: metal-eco
-metal-eco: $(METAL_ECO_DIR)/$(LAYOUT_DESIGN).def $(LAYOUT_BUILD)/$(LAYOUT_DESIGN)_metal_eco.png
-
-# Picture of the signed-off layout
 $(LAYOUT_BUILD)/$(LAYOUT_DESIGN)_eco.png: $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call layout_make,eco) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
 	  RUN_LOG_NAME_STEM=7_picture OPENROAD_EXE=$(LAYOUT_VIEWER) \
 	  PICTURE_DEF=$(abspath $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).def) PICTURE_FILE=$(abspath $@)
-
-$(LAYOUT_BUILD)/$(LAYOUT_DESIGN)_metal_eco.png: $(METAL_ECO_DIR)/$(LAYOUT_DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(call layout_make,metal_eco) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
-	  RUN_LOG_NAME_STEM=7_picture OPENROAD_EXE=$(LAYOUT_VIEWER) \
-	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
 
 # ----------------------------------------------------------------------
 # Hand-off views

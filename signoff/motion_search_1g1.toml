@@ -1,0 +1,237 @@
+# ----------------------------------------------------------------------
+# motion_search_1g1.toml   Sign-off of the 1.1 GHz grade
+# ----------------------------------------------------------------------
+
+include = "signoff/motion_search_1g1.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/motion_search/synth/motion_search.v"
+def   = "build/motion_search/eco/motion_search.def"
+gds   = "build/motion_search/eco/motion_search.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Reset and test ports
+# ----------------------------------------------------------------------
+
+# The specification budgets the data interfaces only. The reset comes from
+# the SoC's reset synchronizer beside the southwest corner and also closes
+# the readies, so it keeps most of the cycle for that path.
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.2]
+
+# Test pins come from registers of the SoC's test controller near the
+# corner. Like the data ports they keep the external delays of the 1.0 GHz
+# grade: 400 ps in the functional modes and 2 ns in shift.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["func", "bist"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------
+# Share of the static drop
+# ----------------------------------------------------------------------
+
+# The SoC grid's drop from its supply to the block's M9 pins adds to the
+# block's own, and the two share the specification's 3%. The block keeps
+# to 2.0% per rail (12.6 mV), which leaves the SoC grid 1.0% (6.3 mV) to
+# feed four copies.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/sram/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------
+# Pair costs
+# ----------------------------------------------------------------------
+
+# The ports show only each block's winning pair. This copy of the testbench
+# binds a monitor into cost_select that compares every pair's cost with the
+# model, so it reaches inside the design and stands apart from the portable
+# bench. It drops out where cost_select is flattened away.
+[[extra_bench]]
+top      = "motion_search_tb"
+files    = ["tb/sram/sram_fault_pkg.sv", "tb/pair_check_pkg.sv", "tb/cost_monitor.sv", "tb/motion_search_tb.sv"]
+plusargs = ["+test=workload", "+test=blocks", "+test=ranges", "+test=backpressure", "+test=reset",
+            "+test=bist", "+test=bist_race", "+test=test_mode", "+test=range_flag"]
+defines  = { CASES_DIR = '"tests/cases"' }
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cand_data[28]", "cand_data[29]", "cand_data[30]", "cand_data[31]", "cand_data[38]", "cand_data[39]"]
+reason = "no candidate packet format uses these bits, so the decoder ignores them"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+
+# Each own check of make signoff, and the pair cost monitor, fails on one
+# planted fault. The faults edit built files or sources and start no
+# layout stage, but make hashes every stage's inputs on the way to the
+# final DEF, so the copies need those stages' outputs. The sign-off
+# command runs before the hand-off views are written, so a fault in a
+# view writes the views first.
+[[fault]]
+name    = "turned_macro"
+build   = "bash tests/faults/turn_macro.sh"
+command = "make layout-check CHECK_DEF=build/motion_search/eco/motion_search.def"
+says    = "ref0.0.even pins face west, not east"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def"]
+
+[[fault]]
+name    = "slvt_everywhere"
+build   = "bash tests/faults/slvt_everywhere.sh"
+command = "make layout-targets TARGETS_DEF=build/motion_search/eco/motion_search.def TARGETS_SPEF=build/motion_search/eco/motion_search.spef"
+says    = "MISS slvt_share_pct"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def",
+           "build/motion_search/eco/motion_search.spef"]
+
+[[fault]]
+name    = "dropped_inversion"
+build   = "make views && bash tests/faults/drop_inversion.sh"
+command = "make scan-shift SCAN_NETLIST=build/motion_search/eco/motion_search.v SCAN_STIL=build/motion_search/views/motion_search.stil"
+says    = "cells FAIL"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def",
+           "build/motion_search/eco/6_final.odb", "build/motion_search/eco/6_final.spef",
+           "build/motion_search/eco/motion_search.gds", "build/motion_search/eco/motion_search.v"]
+
+[[fault]]
+name    = "res_valid_unreset"
+build   = "python3 tests/faults/res_valid_unreset.py"
+command = "make reset-x RESET_X_NETLIST=build/motion_search/eco/motion_search.v"
+says    = "res_valid x"
+release = true
+needs   = ["build/motion_search/eco/motion_search.v"]
+
+[[fault]]
+name    = "collar_raw_compare"
+patch   = "tests/faults/collar_raw_compare.patch"
+command = "make scan-collar"
+says    = "comparator unknown"
+release = true
+
+[[fault]]
+name    = "lanes_beat_count"
+patch   = "tests/faults/beats_from_lanes.patch"
+command = "make lanes"
+says    = "lanes 8: FAIL"
+release = true
+
+[[fault]]
+name    = "open_read_bit"
+build   = "python3 tests/faults/open_read_bit.py"
+command = "make gatesim-bist BIST_NETLIST=build/motion_search/eco/motion_search.v"
+says    = "BIST pass flags fXff"
+release = true
+needs   = ["build/motion_search/eco/motion_search.v"]
+
+[[fault]]
+name    = "pair_cost_off"
+build   = "python3 tests/faults/pair_cost_off.py"
+command = "make bench-pairs"
+says    = "pair cost: tag 1000 pair 3 of 16"
+release = true
+
+[[fault]]
+name    = "views_short_arc"
+build   = "make views && python3 tests/faults/views_short_arc.py"
+command = "make views-check"
+says    = "optimistic against the flat netlist"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def",
+           "build/motion_search/eco/6_final.odb", "build/motion_search/eco/6_final.spef",
+           "build/motion_search/eco/motion_search.gds", "build/motion_search/eco/motion_search.v",
+           "build/motion_search/views/*"]
+
+[[fault]]
+name    = "moved_spare_cluster"
+build   = "python3 tests/faults/move_spare_cluster.py"
+command = "make layout-check CHECK_DEF=build/motion_search/eco/motion_search.def"
+says    = "from its cluster's place"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def"]
