@@ -31,6 +31,13 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 # $(call pnr_run,SCRIPT,LOG): a layout script in batch, from the root
 pnr_run = $(PNR_EXE) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2) $(1)
 
+# Options of the clock tree builder. The tree is balanced to 20 ps.
+# Unbounded, laypnr spread the registers over 48 ps at sign-off, and a
+# gradient lane's operand registers reached the clock after its product
+# registers on the other branch of a level-two buffer; bounded, the
+# spread was 30 ps (run r20).
+PNR_CTS_OPTIONS := -max_skew 20
+
 # Options of the hold repair in the ECO. Without -hold_missed_only,
 # laypnr also pads every end that meets hold narrowly (RSZ-9495), which
 # put some 4,000 buffers into the routed block for 55 ends.
