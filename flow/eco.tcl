@@ -73,11 +73,10 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_electric
 # Hold repair at the fast corner
 # ----------------------------------------------------------------------
 
-# Repair runs in each sign-off mode under its own constraints. The
-# layout's extra constraints leave scan_en free under the functional
-# budgets, where it reads hold misses at scan_out that no mode has. The
-# modes go from shift to func, so that each one's case analysis replaces
-# the one before.
+# Repair runs in each sign-off mode under its own constraints, since
+# the layout's constraints hold scan_en at 0 and leave the shift paths
+# out. The modes go from shift to func, so that each one's case analysis
+# replaces the one before.
 set options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 set ::clock_tree_built 1
 foreach sdc [lreverse $::env(MODE_SDC_FILES)] {

@@ -20,20 +20,3 @@ set macro_cells   [get_cells -filter "ref_name =~ fakeram*" *]
 set_clock_uncertainty -setup [expr {30 + $macro_margin}] [get_pins -of_objects $macro_cells -filter "name == clk"]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late [expr {1.10 + double($macro_margin) / $macro_access}] -cell_delay $macro_cells
-
-# ----------------------------------------------------------------------
-# Scan enable
-# ----------------------------------------------------------------------
-
-# Scan enable is left free so that shift paths get their hold repaired
-# along with the functional ones, and the tree of scan_en is timed.
-unset_case_analysis [get_ports scan_en]
-
-# Sign-off holds scan_en at 0 in func and bist and times it only in
-# shift, at 5 ns. Paths that start at scan_en (to the scan flops' enables,
-# the clock gates' test enables and through them to scan_out) therefore
-# get five functional cycles here, which is tighter than the shift
-# period, so that repair does not work on a path that no mode has at the
-# functional period. The hold check stays on the launch edge.
-set_multicycle_path 5 -setup -from [get_ports scan_en]
-set_multicycle_path 4 -hold  -from [get_ports scan_en]

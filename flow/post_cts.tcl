@@ -270,22 +270,70 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 
 # ----------------------------------------------------------------------
+# Scan output gates
+# ----------------------------------------------------------------------
+
+# Each scan_out gate ANDs its chain's last flop with scan_en. The buffer
+# tree that placement built on scan_en left the gates up to nine levels
+# deep, so that scan_en to scan_out took 1.06 ns against the 0.97 ns that
+# shift leaves between its 2 ns budgets. The gates stand by the corner
+# pins, so they take scan_en from the port buffer's own net.
+set enable_root "NULL"
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {![$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    set enable_root [pin_net [$iterm getInst] 1]
+  }
+}
+if {$enable_root eq "NULL"} {
+  error "post_cts: scan_en has no port buffer"
+}
+set scan_out_gates 0
+foreach inst [$block getInsts] {
+  if {[string match scan_out_gate_* [$inst getName]]} {
+    set enable [$inst findITerm B]
+    $enable disconnect
+    $enable connect $enable_root
+    incr scan_out_gates
+  }
+}
+if {$scan_out_gates != $::env(SCAN_CHAINS)} {
+  error "post_cts: $scan_out_gates scan_out gates, not $::env(SCAN_CHAINS)"
+}
+puts "post_cts: $scan_out_gates scan_out gates on [$enable_root getName]"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
+source [file join [file dirname [info script]] timing_summary.tcl]
 repair_timing_helper
 
-# Paths through the macro bypass are timed only with test_mode at 1, so
-# their hold is repaired under the shift constraints, and the mode's
-# constraints are read again after.
+# The layout's constraints time what the bist mode times, with scan_en
+# held at 0. Shift and capture paths, the scan_en tree among them, are
+# timed only in shift, at 5 ns with 2 ns outside at each end, and the
+# bypass paths only with test_mode at 1, so both are repaired under the
+# shift constraints here, and the mode's constraints are read again
+# after.
+# Every shift path has most of 5 ns to spare, and a plain setup repair
+# under these constraints would resize the whole design for area, which
+# undoes the functional repair. Setup is therefore repaired only where a
+# shift path misses, and only by larger cells and added buffers.
 unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SHIFT_SDC_FILE)
+if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_size_down -skip_vt_swap \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+timing_summary cts_shift
 
 read_sdc $::env(FLOW_SDC_FILE)
 read_sdc $::env(LAYOUT_EXTRA_SDC)
 
 detailed_placement
 estimate_parasitics -placement
-source [file join [file dirname [info script]] timing_summary.tcl]
 timing_summary cts
+source [file join [file dirname [info script]] path_classes.tcl]
+path_classes cts
