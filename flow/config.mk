@@ -102,7 +102,11 @@ export CLOCK_GATE_CELLS     = ICGx*
 export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_SL
 export PORT_BUFFER          = BUFx2_ASAP7_75t_L
 export CLOCK_BRANCH_SLEW    = 50
-export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list "$(CLOCK_TREE_BUFFERS)"
+# The tree builder's own options, such as its bound on skew, come from
+# the tool layer as CLOCK_TREE_TOOL_ARGS.
+CLOCK_TREE_TOOL_ARGS       ?=
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list "$(CLOCK_TREE_BUFFERS)" \
+                              $(CLOCK_TREE_TOOL_ARGS)
 
 # Timing is repaired in the hook, once the constraints are read again
 # with the built tree. Hold lost up to 11 ps from the global to the

@@ -45,6 +45,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  CLOCK_TREE_TOOL_ARGS='$(PNR_CTS_OPTIONS)' \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   MODE_SDC_FILES='$(foreach mode,$(LAYOUT_MODES),$(abspath $(LAYOUT_SDC_DIR)/$(mode).sdc))' \
   WORK_HOME=$(abspath $(LAYOUT_BUILD)) \
@@ -68,7 +69,7 @@ define layout_stamp
 $(LAYOUT_BUILD)/$(1)/inputs.sha256: layout-always $(2)
 	@mkdir -p $$(@D)
 	@{ cat $(2); $$(call config_sections,$(3)); \
-	   echo '$(PNR_EXE) $(PNR_VERSION) $(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) $(LAYOUT_DONT_USE) $(LAYOUT_ARGS)'; } \
+	   echo '$(PNR_EXE) $(PNR_VERSION) $(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) $(LAYOUT_DONT_USE) $(PNR_CTS_OPTIONS) $(LAYOUT_ARGS)'; } \
 	 | sha256sum | cut -c1-64 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; echo "$(1): inputs unchanged"; else mv $$@.new $$@; fi
 endef
@@ -96,7 +97,7 @@ $(LAYOUT_BUILD)/floorplan/2_floorplan.odb: $(LAYOUT_BUILD)/floorplan/inputs.sha2
 # ----------------------------------------------------------------------
 
 place_inputs := $(LAYOUT_BUILD)/floorplan/2_floorplan.odb $(LAYOUT_SDCS) \
-  $(addprefix flow/,scan_stitch.tcl spare_plan.tcl spares.tcl place_checks.tcl picture.tcl)
+  $(addprefix flow/,scan_stitch.tcl spare_plan.tcl spares.tcl place_checks.tcl path_classes.tcl picture.tcl)
 
 $(eval $(call layout_stamp,place,$(place_inputs),Design|Corners and parasitics|Placement))
 
@@ -123,7 +124,7 @@ $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def: $(LAYOUT_BUILD)/place/inputs.sha256
 # ----------------------------------------------------------------------
 
 cts_inputs := $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def $(LAYOUT_SDCS) \
-  $(addprefix flow/,clock_trunk.tcl post_cts.tcl layout.sdc layer_rc.tcl timing_summary.tcl)
+  $(addprefix flow/,clock_trunk.tcl post_cts.tcl layout.sdc layer_rc.tcl timing_summary.tcl path_classes.tcl)
 
 $(eval $(call layout_stamp,cts,$(cts_inputs),Design|Corners and parasitics|Clock tree))
 
@@ -139,7 +140,7 @@ $(LAYOUT_BUILD)/cts/4_cts.odb: $(LAYOUT_BUILD)/cts/inputs.sha256
 # The router fails on a gcell edge short of tracks, and the stage on
 # setup worse than ROUTE_SETUP_FLOOR, so that no detailed route starts
 # from a layout that cannot close.
-grt_inputs := $(LAYOUT_BUILD)/cts/4_cts.odb $(addprefix flow/,global_route_setup.tcl global_route_checks.tcl timing_summary.tcl)
+grt_inputs := $(LAYOUT_BUILD)/cts/4_cts.odb $(addprefix flow/,global_route_setup.tcl global_route_checks.tcl timing_summary.tcl path_classes.tcl)
 
 $(eval $(call layout_stamp,grt,$(grt_inputs),Design|Corners and parasitics|Global route))
 
@@ -168,7 +169,7 @@ $(LAYOUT_BUILD)/route/5_route.odb: $(LAYOUT_BUILD)/route/inputs.sha256
 # The DEF is written ahead of the extraction, which drops the router's
 # patches. The GDS is merged in the stage's own folder, where the layer
 # file finds its LEFs, and its pin shapes are copied onto the metal.
-final_inputs := $(LAYOUT_BUILD)/route/5_route.odb $(addprefix flow/,final_report.tcl timing_summary.tcl gds_pins.py picture.tcl)
+final_inputs := $(LAYOUT_BUILD)/route/5_route.odb $(addprefix flow/,final_report.tcl timing_summary.tcl path_classes.tcl gds_pins.py picture.tcl)
 
 $(eval $(call layout_stamp,final,$(final_inputs),Design|Corners and parasitics|Finishing))
 
