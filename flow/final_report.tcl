@@ -10,5 +10,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 timing_summary final
+source [file join [file dirname [info script]] path_classes.tcl]
+path_classes final
 report_clock_skew -setup
 report_clock_skew -hold

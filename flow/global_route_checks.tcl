@@ -26,6 +26,8 @@ puts "global_route_checks: no gcell edge short of tracks, $reserve_edges into th
 
 report_design_area
 timing_summary grt
+source [file join [file dirname [info script]] path_classes.tcl]
+path_classes grt
 
 set setup_wns [last_number {report_worst_slack -max -digits 1}]
 if {$setup_wns < $::env(ROUTE_SETUP_FLOOR)} {

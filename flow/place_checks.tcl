@@ -166,6 +166,11 @@ puts $channel $summary
 close $channel
 puts "place_checks: $summary"
 
+if {$mode eq "func"} {
+  source [file join [file dirname [info script]] path_classes.tcl]
+  path_classes 3_place_func
+}
+
 # ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
