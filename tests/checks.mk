@@ -136,8 +136,8 @@ lanes:
 	        echo "lanes $$lanes: FAIL, the default of LANES was not found in $(LANES_TOP)"; \
 	        verdict=1; continue; \
 	    fi; \
-	    $(call sim_run,$(BENCH_TOP),$(RTL_MODELS) $(patsubst $(LANES_TOP),$$dir/motion_search.sv,$(LANES_FILES)) \
-	        $(BENCH_FILES),+test=workload +lanes=$$lanes +period_ns=$(BENCH_PERIOD)) > $$dir/workload.log 2>&1 \
+	    $(call sim_run,$(BENCH_TOP),'$(BENCH_DEFINES)' $(RTL_MODELS) \
+	        $(patsubst $(LANES_TOP),$$dir/motion_search.sv,$(LANES_FILES)) $(BENCH_FILES),+test=workload +lanes=$$lanes +period_ns=$(BENCH_PERIOD)) > $$dir/workload.log 2>&1 \
 	        && status=0 || status=$$?; \
 	    python3 tests/lanes_report.py $$lanes $$dir/workload.log $$status || verdict=1; \
 	done; \
@@ -152,7 +152,8 @@ BIST_DIR     := $(CHECK_DIR)/gatesim_bist
 
 gatesim-bist: $(BIST_NETLIST) $(CELL_FLAVOURS)
 	@mkdir -p $(BIST_DIR)
-	$(call sim_gate_run,$(BENCH_TOP),$(GATE_MODELS) $(BIST_NETLIST) $(BENCH_FILES) tests/bist_status_monitor.sv, \
+	$(call sim_gate_run,$(BENCH_TOP),'$(BENCH_DEFINES)' $(GATE_MODELS) $(BIST_NETLIST) $(BENCH_FILES) \
+	    tests/bist_status_monitor.sv, \
 	    +test=bist +period_ns=$(BENCH_PERIOD)) > $(BIST_DIR)/bist.log 2>&1 && status=0 || status=$$?; \
 	grep -E '^(status packet|FIGURE|bist:|BENCH|cycle)' $(BIST_DIR)/bist.log | head -n 30 || true; \
 	$(call check_verdict,gatesim-bist,$(BIST_DIR)/bist.log,BENCH PASS)

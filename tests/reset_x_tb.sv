@@ -7,7 +7,7 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real PERIOD        = 1.0;
+  localparam real PERIOD        = 0.909;
   localparam int  RESET_CYCLES  = 4;
   localparam int  CHECK_CYCLES  = 64;
 
