@@ -25,6 +25,15 @@ export FLOW_SDC_FILE        = $(SDC_FILE)
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 
+# Every stage's repair, from the floorplan on, aims 40 ps past the setup
+# edge. At 10 ps the gradient lanes' products kept 13 ps in the flow and
+# 21 ps at sign-off, where the operand and product registers of a lane
+# hang on different level-two branches and lose about 10 ps to the
+# derates on the unshared clock. Hold lost up to 11 ps from the global
+# to the detailed route, so hold repair keeps 20 ps in hand.
+export SETUP_SLACK_MARGIN   = 40
+export HOLD_SLACK_MARGIN    = 20
+
 MACRO_MASTERS               = fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram7_64x28
 export ADDITIONAL_LEFS      = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 export ADDITIONAL_LIBS      = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
@@ -109,14 +118,11 @@ export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_li
                               $(CLOCK_TREE_TOOL_ARGS)
 
 # Timing is repaired in the hook, once the constraints are read again
-# with the built tree. Hold lost up to 11 ps from the global to the
-# detailed route, so repair keeps 20 ps in hand.
+# with the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 export LAYOUT_EXTRA_SDC     = $(FLOW_DIR)/layout.sdc
 export SHIFT_SDC_FILE       = $(filter %/shift.sdc,$(MODE_SDC_FILES))
-export SETUP_SLACK_MARGIN   = 10
-export HOLD_SLACK_MARGIN    = 20
 
 # ----------------------------------------------------------------------
 # Global route
