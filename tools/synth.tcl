@@ -106,9 +106,12 @@ set_clock_latency 0 [all_clocks]
 # Synthesis
 # ----------------------------------------------------------------------
 
-# Paths between registers get 5% more than the constraints' derate, as
+# Paths between registers get 12% more than the constraints' derate, as
 # room for what placement and the clock tree lose against the estimate.
-set_layout_estimate -figures {derate 0.05}
+# At 5% the lanes' products left synthesis at 820 ps and missed sign-off
+# by 5.5 ps once a lane's registers hung on different tree branches; at
+# 12% they leave at 767 ps (run r20).
+set_layout_estimate -figures {derate 0.12}
 synthesize -effort high -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/$top.v
