@@ -15,8 +15,8 @@ each of two references, and returns the cheapest pair. The score of a pair is
 a masked sum of absolute differences between the source and the two-sided
 prediction, refined by optical flow, plus lambda times the rate of the vector
 differences. The encoder SoC carries four copies, one per pipeline. Each copy
-sustains one pair per 64 cycles at 1.0 GHz, which is 16 pairs per block at
-4K120 luma.
+sustains one pair per 64 cycles at 1.1 GHz (a period of 0.909 ns), which is
+16 pairs per block at 4K120 luma with about 10% to spare.
 
 The block is flat on ASAP7, with one clock, 16 SRAM macros and about 50,000
 cells. Memory BIST (March C-) and 16 scan chains are part of it from the first
@@ -123,9 +123,14 @@ The argmin keeps the lowest cost of the block, and the earliest pair on a tie.
 
 4K120 luma is 3840 x 2160 x 120 = 995.3 million samples a second, or 3.888
 million 16x16 blocks. Each of the four units takes a quarter, 972,000 blocks a
-second, which leaves 1,028.8 cycles a block at 1.0 GHz. Sixteen pairs at one
-pair per 64 cycles take 1,024 cycles, so the unit keeps pace with 0.5% to
-spare.
+second, or one block every 1,028.8 ns. Sixteen pairs at one pair per 64
+cycles take 1,024 cycles. At the specification's 1.0 GHz, the 4K120 rate
+rounded up, that is 1,024 ns, so the unit keeps pace with 0.5% to spare.
+
+The block is built for the 1.1 GHz grade, a period of 0.909 ns. It keeps 64
+cycles a pair, so a block takes 1,024 x 0.909 = 930.8 ns of its 1,028.8 ns,
+and each copy has about 10% headroom (1,131.8 cycles a block against
+1,024).
 
 3.2 Passes
 ----------
@@ -210,9 +215,9 @@ each macro.
 
 The read of a reference bank, its even/odd and tile select and the capture
 into a register take one cycle. The read data arrives 240 ps after the clock
-with derate, which leaves about 650 ps for one AND-OR select level, the
-capture setup, the 30 ps uncertainty and the 40 ps margin that every macro
-path keeps. On the write side, the collar mux is the only logic in front of a
+with derate, which leaves 909 - 240 = 669 ps for one AND-OR select level,
+the capture setup, the 30 ps uncertainty, the 40 ps margin that every macro
+path keeps and the skew between the macro and the capture register. On the write side, the collar mux is the only logic in front of a
 macro input, so a path into a macro has the 55 ps derated setup, the 40 ps
 margin and the hold buffers to carry.
 
@@ -304,24 +309,39 @@ modes are set by case analysis, one SDC file each.
 ========  ========  ============================================  =============================================
 Mode      Period    Held by case analysis                         Timed paths
 ========  ========  ============================================  =============================================
-func      1.000 ns  ``test_mode`` = 0, ``scan_en`` = 0,           functional paths
+func      0.909 ns  ``test_mode`` = 0, ``scan_en`` = 0,           functional paths
                     ``bist_active`` = 0
-bist      1.000 ns  ``test_mode`` = 0, ``scan_en`` = 0            functional, controller and collar paths, and
+bist      0.909 ns  ``test_mode`` = 0, ``scan_en`` = 0            functional, controller and collar paths, and
                                                                   the ``bist_active`` select to every collar
 shift     5.000 ns  ``test_mode`` = 1                             shift and capture paths
 ========  ========  ============================================  =============================================
 
 ``bist_active`` is 0 in functional operation and changes only under the
 start rule of section 5.1, which is the reason for its case analysis in
-``func``. Its fan-out to the collar selects is timed at 1.0 GHz in ``bist``.
+``func``. Its fan-out to the collar selects is timed at 1.1 GHz in ``bist``.
 
 The constraints use 30 ps of setup and 8 ps of hold uncertainty, and 5% OCV
 derates on cells and nets (10% on the macros). Input delays are 500 ps on
 ``ref_`` and 400 ps on ``src_`` and ``cand_``, and the output delay is 450 ps
-on ``res_``, in all three modes. The ready outputs get their interface's
-budget. Port budgets count from the mean clock arrival at the registers.
+on ``res_``, in all three modes. These are the specification's external
+delays in ps, so at 0.909 ns the block's share of each port cycle is 91 ps
+shorter than at 1.0 GHz (section 8). The ready outputs get their interface's
+budget. The reset has 200 ps outside the block. The test pins
+(``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``) have 400 ps
+outside in ``func`` and ``bist`` and 2 ns in ``shift``, set by each mode's
+file. Port budgets count from the mean clock arrival at the registers.
 Every input, the clock included, is driven by a ``BUFx2_ASAP7_75t_R``, and
 every output drives 10 fF.
+
+The layout flow times what the ``bist`` mode times, with ``scan_en`` held
+at 0, and carries the 40 ps macro margin as extra setup uncertainty at the
+macro clock pins and extra delay on the macro outputs. Shift and capture
+paths, the ``scan_en`` tree among them, and the paths through the macro
+bypass are repaired in a separate pass under the ``shift`` constraints after
+the clock tree, and the layout's constraints are then read again. No path is
+therefore repaired at a period that no sign-off mode gives it. Up to release
+1.2 the layout constraints left ``scan_en`` free, so the flow timed
+``scan_en`` to ``scan_out`` at the functional period.
 
 The clock enters at the southwest corner and must reach the reference banks
 on the north edge and the result logic on the east edge with at most 350 ps
@@ -410,23 +430,32 @@ flush with the core edge, or keep at least 14 um from each other and from the
 edge in the row direction, because narrower rows get no taps. Every macro has
 a 2 um halo and a soft blockage at the mouth of its pin channel.
 
+The pins keep the places that release 1.0 gave them, since the SoC's sites
+route to them (integration notes, section 3). The pin script places each
+group itself, from its first pin in the listed order at the 0.096 um track
+pitch, and stops the floorplan when a group leaves the region that the
+macros give its edge. Up to release 1.2 a pin placer chose each group's
+place inside that region, which moved two groups by a netlist change alone
+(run r21).
+
 7.3 Power grid
 --------------
 
 The grid has M1 rails, M5 and M6 straps, M5 straps over every macro to its M4
 supply pins, M7 straps, and M8 and M9 straps that are the block's supply pins
 for the SoC. Signals route on M1 to M7. Static IR drop must stay within 3% of
-0.63 V (18.9 mV) per rail. The macros draw 3.0 mW for each 256x128 and
-64x256 macro, 1.5 mW for each 128x64 and 0.5 mW for each 64x28, which is
-37 mW in all.
+0.63 V (18.9 mV) per rail. The specification's macro power (3.0, 1.5 and
+0.5 mW) is given at 1.0 GHz and is scaled by the clock, so at 1.1 GHz the
+macros draw 3.3 mW for each 256x128 and 64x256 macro, 1.65 mW for each
+128x64 and 0.55 mW for each 64x28, which is 40.7 mW in all.
 
 The 3% holds from the SoC's supply to the block's cells, and the drops of
 the SoC grid and of the block add. The limit is therefore split as below.
 The block's share is held as a goal of the sign-off configuration on the
 drop with ideal supplies at the block's M9 pins. The SoC grid's share must
-carry four copies of about 160 mA each to their M8 and M9 straps, which
-needs far more than the few tenths of a percent that a block drop near the
-whole limit would leave it.
+carry four copies of about 180 mA each to their M8 and M9
+straps, which needs far more than the few tenths of a percent that a block
+drop near the whole limit would leave it.
 
 ==================================  ==============  =========
 Level                               Share           Drop
@@ -489,128 +518,58 @@ Cell               Count  Use
 All inputs are tied low by the cluster's tie cell, the outputs are open,
 and every spare is held against repair (dont_touch). The spare flops are
 on no scan chain and their clock pin is tied low, so they are not clock
-sinks. A metal-only change that uses a spare flop joins its clock pin to a
-leaf net of the clock that the register needs, which adds one pin to that
-net, takes its scan enable from a ``scan_en`` net and splices it into the
-nearest scan chain, so that the new register is scanned (section 7.5). The
-layout check counts the clusters and fails on a cluster missing from its
-place or incomplete, on a spare that is used but not listed by the change,
-and on a register more than 30 um from the nearest cluster.
+sinks. The layout uses none of the spares, so all of them are free.
+A metal-only change that uses a spare flop must join its clock pin to a
+leaf net of the clock that the register needs, take its scan enable from
+a ``scan_en`` net and splice it into the nearest scan chain, so that the
+new register is scanned. The layout check counts the clusters and fails
+on a cluster missing from its place or incomplete, on a spare that is
+used without a change that lists it, and on a register more than 30 um
+from the nearest cluster.
 The starting utilization counts the synthesized cells and so leaves the
 spares out. The placed utilization, the layout's cell count and the SLVT
 share count the spare and tie cells.
 
-7.5 Metal-only change of release 1.2
+7.5 Out-of-range flag and fault seen
 ------------------------------------
 
-Release 1.2 changes two fields of the result port (interface description,
-section 5) after the base layers of release 1.1 are made. The change is one
-metal-only ECO on the spare cells of section 7.4. It starts from release
-1.1's routed database after its hold repair, which make rebuilds from
-release 1.1's RTL and scripts, and adds, removes, moves and resizes no cell.
-The RTL, model, testbench and case generator of release 1.1 stay as they
-are, and the change to each is a patch that make applies to a copy.
-
-Synthesis of the patched RTL gives the gate-level change. Against release
-1.1's synthesis, five registers have a new fan-in function and one register
-is new, as listed below (``make synth-patched`` and ``flow/eco_cones.py``,
-which evaluates every register's input on the same 1,024 random states of
-both netlists).
+The out-of-range flag of a result and the fault-seen flag of a status
+packet (interface description, section 5) are built in the RTL of
+``cost_select`` and ``bist_controller``, synthesized and placed with the
+rest of the block. The registers that carry them are listed below.
 
 ==================================  ==========================================
-Register                            Change
+Register                            Function
 ==================================  ==========================================
-``u_cost_select.outside_q``         AND of the pair flags in place of the OR
-``u_cost_select.entry0[28]``        queue entry 0, its out-of-range bit
-``u_cost_select.entry1[28]``        queue entry 1, its out-of-range bit
-``u_cost_select.port_data[32]``     port register of the out-of-range flag
-``u_cost_select.port_data[57]``     takes ``fault_flag`` for a status packet
-``u_bist_controller.fault_flag``    new, the sticky fault-seen flag
+``u_cost_select.outside_q``         out-of-range flag of the block so far
+``u_cost_select.entry0[28]``        out-of-range bit of result queue entry 0
+``u_cost_select.entry1[28]``        out-of-range bit of result queue entry 1
+``u_cost_select.port_data[32]``     out-of-range flag of a result packet
+``u_bist_controller.fault_flag``    sticky fault-seen flag
+``u_cost_select.port_data[57]``     ``fault_flag`` in a status packet, 0 in
+                                    a result packet
 ==================================  ==========================================
 
-7.5.1 Out-of-range flag
-~~~~~~~~~~~~~~~~~~~~~~~
+The argmin forms the flag of a block as the AND of its pairs' flags. For
+each pair that enters it, the next flag is
+``decide_outside & (first | outside_q)``, where ``decide_outside`` is the
+pair's own flag and ``first`` marks pair 0 of the block. The result word
+takes that value when the block's last pair is decided, and it travels
+through the result queue to bit 32 of the port.
 
-The next out-of-range flag ``outside`` feeds all four of the first
-registers above through one AO21 of release 1.1.
+``fault_flag`` is written on the gated result clock of
+``u_bist_controller.u_result_gate``, together with ``done``, the pass flags
+and the cycle count, on the edge that ends a test and under reset. Its next
+value is ``fault_flag | (|fail)``, where ``fail`` holds the sixteen collar
+fail flags, and a reset clears it. The status word takes it as bit 57. It
+is an ordinary scan flop, stitched into a chain with the other registers.
 
-========  ==================================================  ==========================
-Release   ``outside``                                         Gate
-========  ==================================================  ==========================
-1.1       ``(~first & outside_q) | decide_outside``           AO21 of the base
-1.2       ``decide_outside & (first | outside_q)``            the same AO21, rewired
-========  ==================================================  ==========================
-
-The AO21 keeps its output net and its loads. Its ``A1`` input takes
-``decide_outside``, which already fed its ``B`` input, its ``A2`` input takes
-a spare NAND2 of the inverted outputs of ``first_q`` and ``outside_q`` (that
-is, ``first | outside_q``), and its ``B`` input goes to the spare cluster's
-tie cell. The change then costs one spare cell, and the AO21's output net,
-which runs on M6 in release 1.1, keeps its wires.
-
-7.5.2 Fault seen
-~~~~~~~~~~~~~~~~
-
-``fault_flag`` is written with ``done`` and the pass flags, on the edge that
-ends a test and under reset, on the same gated result clock. Its next value
-is ``rst_n & (fault_flag | ~&pass)``, where ``pass`` is the sixteen values
-that the pass flags take on that edge. Each pass flag's input is the AND of
-its macro's inverted fail flag and the reset. The new register applies the
-reset itself, so the AND of the sixteen takes the inverted fail flags, which
-also spares it the late arrival of the reset, except for flags whose fail
-flag net runs above M5, where the AND output stands in. The AND is built
-from two-input gates in three groups, each in the cluster nearest its pass
-flags, and joined in the cluster beside the port register of
-``res_data[57]``.
-
-=======  ============================  =========================================
-Group    Pass flags                    Spare cells
-=======  ============================  =========================================
-west     10 to 15                      NAND2, AOI21, NOR2, AO22, OAI21, BUFx2
-centre   0, 4, 5, 7, 8, 9              2 NAND2, NOR2, AO22, AOI21
-east     1, 2, 3, 6                    2 NAND2, NOR2, 2 BUFx2 (one from the
-                                       cluster beside the halfway point)
-join     all                           2 NOR2, 2 NAND2, 2 INV, AOI21, AO22, SDFH
-=======  ============================  =========================================
-
-An AOI21 with ``B`` on the tie, or an OAI21 with both ``A`` inputs on one
-net, serves as a NAND2, and an AO22 with both ``B`` inputs on the tie as an
-AND2. The spare flop has only an inverted output, so it holds ``fault_flag``
-and gives ``~fault_flag``. Its input is an AOI21 of that output, the AND of
-all flags and the inverted reset, which is
-``rst_n & ~(~fault_flag & all_pass)``. A NAND2 with both inputs on the
-flop's output gives ``fault_flag`` itself. A group whose output runs more
-than 50 um to the join is driven by a spare BUFx2, with one more for each
-further 60 um, since the east group's NOR2 alone gave a 550 ps slew over
-its 130 um.
-
-The port register of ``res_data[57]`` takes an AO32 of the queue head's tag
-bit 13 under two selects, a result loaded directly and a result loaded from
-the queue, which are both 0 when a status packet is loaded. Its input
-becomes ``old | (status & fault_flag)``, where ``old`` is the AO32's output
-and ``status`` is a spare NOR2 of the two selects, through a spare AO22 with
-both ``B`` inputs on ``old``.
-
-7.5.3 Clock, scan and wires
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The spare flop's clock pin joins the nearest leaf net of the result clock
-(``u_bist_controller.u_result_gate``), which clocks the pass flags. It goes
-into the scan chain right after the nearest scan flop on that leaf, so that
-both shift on one leaf, and takes over that flop's path to its successor,
-hold buffers included. Its scan enable is the nearest ``scan_en`` net, so
-one chain grows by one flop to 444 (chains of 442 to 444, within 2%). The
-scan description is traced from the changed netlist.
-
-Wires and vias change on M1 to M5 and V1 to V4 only, so that V5 and M6 to M9,
-which carry the power grid's straps and the upper signal routes, are those
-of release 1.1. A net is routed again only if its wires stay on M5 and
-below, and where a signal has several nets (the reset, ``scan_en``, the pass
-flags) the change takes one of those. The nets whose pins change lose their
-wires and are routed again in a session read from the DEF, where every
-other net is held as special wiring and the router keeps to M2 to M5, and
-their wires are spliced into the changed DEF. The run records give the
-spares used, the nets routed again and the timing.
+Release 1.2 (commit 032d93a) made the same change as a metal-only ECO on
+the routed database of release 1.1 (commit bf828e9). It wired 26 spare
+cells of section 7.4 and one AO21 of the base, routed 58 nets again on M2
+to M5, and kept its RTL change as a patch applied to a copy. The spare
+mapping of that change belongs to its commit. The block now builds the
+same function from the RTL.
 
 8. Sizes and budgets
 ====================
@@ -623,21 +582,31 @@ select takes eight 128-bit sources. Four lanes are needed for the pair
 interval, so the planned size is corrected to about 33,000 cells after
 synthesis and about 45,000 after the scan swap, the tree and the repairs.
 
-The timing budgets are summarised below.
+The timing budgets for the 1.1 GHz grade are summarised below. The
+external delays of the ports are the specification's, so the block keeps
+what is left of the 909 ps cycle less the 30 ps setup uncertainty. That is
+909 - 500 - 30 = 379 ps on ``ref_``, 909 - 400 - 30 = 479 ps on ``src_``
+and ``cand_``, and 909 - 450 - 30 = 429 ps on ``res_``, where 1.0 GHz left
+470, 570 and 520 ps.
 
-==============================================  ========  =================================
+==============================================  ========  =========================================
 Item                                            Value     Derivation
-==============================================  ========  =================================
-clock period                                    1000 ps   4K120 luma, rounded up
+==============================================  ========  =========================================
+clock period                                    909 ps    the 1.1 GHz grade, 10% over the 4K120
+                                                          rate
 setup and hold uncertainty                      30, 8 ps  specification
 macro read with 10% derate                      240 ps    218 ps access
 macro setup with 10% derate                     55 ps     50 ps setup
 setup margin on every macro path                40 ps     specification
 clock insertion delay at SS                     350 ps    specification, all sinks
 clock skew at SS                                80 ps     specification, all sinks
+``ref_`` external delay                         500 ps    specification, block keeps 409 ps
+``src_`` and ``cand_`` external delay           400 ps    specification, block keeps 509 ps
+``res_`` external delay                         450 ps    specification, block keeps 459 ps
 reset input budget                              200 ps    the reset also closes the readies
-test pins input and output budget               40%       as the west interfaces
-==============================================  ========  =================================
+test pins, ``func`` and ``bist``                400 ps    as the west interfaces
+test pins, ``shift``                            2000 ps   of the 5 ns shift period
+==============================================  ========  =========================================
 
 9. Verification and sign-off
 ============================
@@ -656,25 +625,25 @@ and scan targets, and the targets that the command does not measure
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit 308e7a2, after the first whole sign-off runs
+The RTL was frozen at commit 308e7a2, after the first whole sign-off runs
 called for no change to it (runs r06 and r07). The outline was frozen
 with it as a die area of at most 41,224 um2, and the die was later drawn
-2:1 inside that area (section 7.1). The frozen design has the sizes below,
-from the sign-off run r14 of release 1.1. The placed cells include 420
-spare cells and their 30 tie cells.
+2:1 inside that area (section 7.1). Release 2.0's RTL is the frozen RTL
+with release 1.2's change of section 7.5 folded in, and its sizes at
+1.1 GHz are listed below. The placed cells include 420 spare cells and
+their 30 tie cells.
 
 ==================================  ===========================
 Item                                Value
 ==================================  ===========================
-cells after synthesis               32,730
-cells placed and routed             42,516
+cells after synthesis               33,138
+cells placed and routed             42,678
 die                                 286.2 x 143.1 um
 core                                282.96 x 139.86 um
-starting utilization                52.9%
+starting utilization                53.1%
 ==================================  ===========================
 
-A later change to the RTL needs a reason from a report, a review or a
-failing test. Release 1.2's RTL is the frozen RTL with the patch of
-section 7.5, applied to a copy, which synthesizes to 32,763 cells. Its
-layout is release 1.1's with metal changed, so it places the same 42,516
-cells.
+At 1.0 GHz the frozen RTL synthesized to 32,730 cells and placed 42,516
+(run r14 of release 1.1), and release 1.2's patched copy synthesized to
+32,763 cells in the same layout. A later change to the RTL needs a reason
+from a report, a review or a failing test.
