@@ -267,7 +267,38 @@ foreach bterm [$block getBTerms] {
   }
   set_dont_touch [get_nets [[$bterm getNet] getName]]
 }
+
+# Placement left about half the port buffers more than 10 um from their
+# pins, rst_n's 95 um away, and the held port net then carried 17 fF on
+# the driver that the specification gives every input (56 ps and a
+# 138 ps slew into the ready path). Each port buffer is moved to the core
+# edge beside its pin, so that the held net is a stub and the wire behind
+# the buffer stays open to repair.
+set core  [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  set master [$buffer getMaster]
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "post_cts: $moved port buffers moved beside their pins"
 detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
 # Scan output gates
