@@ -139,8 +139,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_checks.tcl
 
 # Detailed routing starts only from a global route within this setup
-# slack, in ps, at the slow corner.
-export ROUTE_SETUP_FLOOR    = -25
+# slack, in ps, at the slow corner. The global route's estimate of the
+# worst path, rst_n to ref_ready across the die, read 45 to 56 ps below
+# sign-off's extraction in run r20 (-14.0 against +41.8 ps on its last
+# variant), and that of the lanes' products 25 ps below.
+export ROUTE_SETUP_FLOOR    = -50
 
 # ----------------------------------------------------------------------
 # Detailed route
