@@ -38,6 +38,11 @@ pnr_run = $(PNR_EXE) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2)
 # spread was 30 ps (run r20).
 PNR_CTS_OPTIONS := -max_skew 20
 
+# Settings of laypnr's repairs, which the floorplan stores in the
+# database for every later stage (tools/layout_settings.tcl).
+PNR_SETTINGS_TCL := tools/layout_settings.tcl
+PNR_SETTINGS     := LAYOUT_TOOL_TCL=$(abspath $(PNR_SETTINGS_TCL))
+
 # Options of the hold repair in the ECO. Without -hold_missed_only,
 # laypnr also pads every end that meets hold narrowly (RSZ-9495), which
 # put some 4,000 buffers into the routed block for 55 ends.
