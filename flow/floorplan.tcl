@@ -6,6 +6,12 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The tool layer's settings of the repairs are stored in the database, so
+# every later stage keeps them.
+if {[info exists ::env(LAYOUT_TOOL_TCL)] && $::env(LAYOUT_TOOL_TCL) ne ""} {
+  source $::env(LAYOUT_TOOL_TCL)
+}
+
 proc to_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -45,7 +45,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
-  CLOCK_TREE_TOOL_ARGS='$(PNR_CTS_OPTIONS)' \
+  CLOCK_TREE_TOOL_ARGS='$(PNR_CTS_OPTIONS)' $(PNR_SETTINGS) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   MODE_SDC_FILES='$(foreach mode,$(LAYOUT_MODES),$(abspath $(LAYOUT_SDC_DIR)/$(mode).sdc))' \
   WORK_HOME=$(abspath $(LAYOUT_BUILD)) \
@@ -69,7 +69,7 @@ define layout_stamp
 $(LAYOUT_BUILD)/$(1)/inputs.sha256: layout-always $(2)
 	@mkdir -p $$(@D)
 	@{ cat $(2); $$(call config_sections,$(3)); \
-	   echo '$(PNR_EXE) $(PNR_VERSION) $(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) $(LAYOUT_DONT_USE) $(PNR_CTS_OPTIONS) $(LAYOUT_ARGS)'; } \
+	   echo '$(PNR_EXE) $(PNR_VERSION) $(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) $(LAYOUT_DONT_USE) $(PNR_CTS_OPTIONS) $(PNR_SETTINGS) $(LAYOUT_ARGS)'; } \
 	 | sha256sum | cut -c1-64 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; echo "$(1): inputs unchanged"; else mv $$@.new $$@; fi
 endef
@@ -81,7 +81,7 @@ layout-always:
 # Floorplan
 # ----------------------------------------------------------------------
 
-floorplan_inputs := $(LAYOUT_NETLIST) $(LAYOUT_SDCS) \
+floorplan_inputs := $(LAYOUT_NETLIST) $(LAYOUT_SDCS) $(PNR_SETTINGS_TCL) \
   $(addprefix flow/,floorplan.tcl pins.tcl scan_swap.tcl pdn.tcl layer_rc.tcl)
 
 $(eval $(call layout_stamp,floorplan,$(floorplan_inputs),Design|Corners and parasitics|Floorplan))
