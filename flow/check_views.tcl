@@ -98,7 +98,7 @@ proc budget {port period} {
     {^ref_}                { return 500 }
     {^(src|cand)_}         { return 400 }
     {^res_}                { return 450 }
-    {^rst_n$}              { return 200 }
+    {^rst_n$}              { return 150 }
     {^(test_mode|scan_)}   { return [expr {$period > 1000 ? 2000 : 400}] }
   }
   error "check_views: FAIL no budget for port $port"

@@ -32,10 +32,11 @@ sdc  = ["constraints/shift.sdc"]
 
 # The specification budgets the data interfaces only. The reset comes from
 # the SoC's reset synchronizer beside the southwest corner and also closes
-# the readies, so it keeps most of the cycle for that path.
+# the readies in the same cycle, across the die to ref_ready, so it keeps
+# most of the cycle for that path: 150 ps outside at 0.909 ns.
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.15]
 
 # Test pins come from registers of the SoC's test controller near the
 # corner. Like the data ports they keep the external delays of the 1.0 GHz
