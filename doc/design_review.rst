@@ -62,7 +62,7 @@ covers it. Bench runs are named by their ``+test`` value.
        configuration writes idle and nothing partly written. Readies stay low
        until two cycles after the test, which invalidates all buffers. The
        ``bist`` mode leaves ``bist_active`` free, so its fan-out is timed at
-       1 GHz.
+       the functional clock.
      - ``bist_race`` (start at tile word 300, then reload and check), an RTL
        assertion in ``sram_collar`` that no functional access falls in the
        two cycles after ``bist_active`` changes, and the ``bist`` mode timing
@@ -234,10 +234,10 @@ covers it. Bench runs are named by their ``+test`` value.
 2. Release 1.2
 ==============
 
-The change of release 1.2 (plan section 7.5, interface description
-section 5) was reviewed in the same way before its patch was made final,
-from the requirements, the interface description, the change and its
-mapping onto the spare cells. The cases worked were a block of 16 pairs all
+The change of release 1.2 (interface description, section 5), made then
+as a metal-only change on spare cells, was reviewed in the same way before
+its patch was made final, from the requirements, the interface
+description, the change and its mapping onto the spare cells. The cases worked were a block of 16 pairs all
 out of range, blocks with only their last or first pair in range, a failing
 test followed by a passing one, a reset during a test, status requests
 around the edge that ends a test, and the new register's clock and hold at
@@ -286,27 +286,31 @@ findings below concern the documents, and each one changed them.
      - medium
      - A used spare flop is scanned, and a cluster is 14 spare cells and a
        tie cell.
-     - The layout check (chains of 442 to 444, every scan flop on a chain,
-       used spares as listed by the change; planted fault with one used
-       spare left off the list) and the scan shift check on the changed
-       netlist.
+     - Release 1.2's layout check (chains of 442 to 444, every scan flop
+       on a chain, used spares as listed by the change, and a planted fault
+       with one used spare left off the list) and the scan shift check on
+       its changed netlist. Release 2.0 uses no spare, and the layout check
+       fails on any spare that is used.
    * - DR-26
      - The plan's gate table did not match what the change builds (which
        NAND2 stand-ins, which groups, the join and the cell count).
      - medium
-     - Section 7.5 gives the groups, cells and buffers of the stage as run
-       (26 spare cells).
-     - The stage's list of used spares, and equivalence of the changed
-       netlist with the patched synthesis.
+     - Release 1.2's plan gave the groups, cells and buffers of the stage as
+       run (26 spare cells). Release 2.0 builds the change in the RTL, and
+       the mapping stays with commit 032d93a.
+     - Release 1.2: the stage's list of used spares, and equivalence of the
+       changed netlist with the patched synthesis. Release 2.0: sign-off's
+       equivalence of the netlist with the RTL.
    * - DR-27
      - The reason given for ``res_data[57]`` being 0 in a status packet
        was the empty queue, which leaves the head's tag bit in place.
      - low
-     - The AO22 takes the port register's own input net, which is 0 in a
-       status load because both result selects are 0. Bit and count
-       wording corrected.
-     - Equivalence of the changed netlist with the patched synthesis, and
-       the bench's check of bit 57 in every status packet.
+     - In release 1.2 the AO22 took the port register's own input net,
+       which is 0 in a status load because both result selects are 0. Bit
+       and count wording corrected. In the RTL the status word takes
+       ``fault_flag`` as bit 57 directly.
+     - Sign-off's equivalence of the netlist with the RTL, and the bench's
+       check of bit 57 in every status packet.
    * - DR-28
      - ``cycles`` was missing from the reset table, and the length of a
        test (2,564 cycles), which a testbench needs to find the last edge,
@@ -320,4 +324,96 @@ findings below concern the documents, and each one changed them.
      - low
      - Up to 256, and 255 with a result on the port.
      - Run ``backpressure`` counts 256 requests with the port empty. The
-       case with a result on the port has no run (verification notes).
+       case with a result on the port has no run (verification record,
+       section 5).
+
+3. Release 2.0
+==============
+
+Release 2.0 builds release 1.2's function from the RTL at 1.1 GHz, with
+the outline, pins and macro places of the earlier releases (specification,
+sections 6, 7 and 7.5). The findings below come from release 1.2's layout,
+records and reports and bear on that work. DR-29's case still has no run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - DR-30
+     - The worst setup path of release 1.2, the gradient lanes' ``term_v``
+       to ``prod_vw``, lost about 50 ps to adverse skew. Its launch
+       register saw the clock at 283 ps and its capture register at 233 ps,
+       both under one level-two buffer. At 0.909 ns the cycle is 91 ps
+       shorter.
+     - medium
+     - Read with late delays at both ends, the two registers of that path
+       reached the clock 5.2 ps apart at 0.909 ns, and common-path
+       pessimism gives back 23.7 ps of the 43.2 ps between the report's
+       edges. The rest is the derates on the 100 ps of clock that the two
+       registers do not share, because a lane spreads over several
+       level-two branches. The tree's skew is bounded to 20 ps (skew over
+       every sink 27.3 ps, not 47.4 ps), synthesis leaves 12% of each
+       register path for placement and the tree, and every stage repairs
+       to 40 ps of setup and closes every end within reach, even where
+       another end stays short.
+     - Runs r20, r22 and r23, and the record run r24: the lanes' worst
+       path from +23.2 ps (launch 279.0 ps, capture 273.8 ps) to +77.9 ps
+       (launch 287.2 ps, capture 294.1 ps).
+   * - DR-31
+     - Sign-off charges each macro its Liberty power as well as the
+       specification's figure, so a 64x28 rate table draws the current of
+       its Liberty view on top of its 0.55 mW, and the drop at the small
+       macros is overstated.
+     - low
+     - Not changed. The drop stays pessimistic at the small macros, and the
+       figure is reported with that note.
+     - The sign-off command's drop in the record run r24 (1.30% on
+       ``VDD`` and 1.53% on ``VSS``, both at the rate tables).
+   * - DR-32
+     - The timing models are written with the specified driver
+       (``BUFx2_ASAP7_75t_R``) on every input, so their hold arcs hold for
+       that driver alone. A different driver in the SoC is not covered by
+       the model's hold check.
+     - low
+     - Not changed. The models hold for the specification's driver, which
+       the integration notes name.
+     - Views check of the record run r24 (largest optimism +0.1 ps,
+       largest pessimism 0.5 ps).
+   * - DR-33
+     - The README and the run records named releases 1.0 to 1.2 by tags
+       that the history does not hold, so a checkout by those names fails.
+     - low
+     - The README and the run records name each release by its commit
+       only (8142c06, bf828e9 and 032d93a).
+     - README and run records
+   * - DR-34
+     - The flow's final report of release 1.2 showed -23.7 ps on
+       ``scan_en`` to ``scan_out`` at the functional period, a path that no
+       sign-off mode has at that period, because the layout constraints
+       left ``scan_en`` free.
+     - medium
+     - The layout constraints time what the ``bist`` mode times, with
+       ``scan_en`` held at 0, plus the 40 ps macro margins. Shift and
+       capture paths, the ``scan_en`` tree among them, and the macro bypass
+       paths are repaired in a separate pass under the ``shift``
+       constraints after the clock tree.
+     - Run r20 (``scan_en`` to ``scan_out`` from -454 ps in shift to
+       +457 ps), and the shift slack of the record run r24 (+638.1 ps).
+   * - DR-35
+     - At 0.909 ns the reset closes ``ref_ready`` in the same cycle across
+       about 300 um of the die. With 200 ps outside for the reset and
+       500 ps for ``ref_ready`` the path had 179 ps and took 155 ps at
+       sign-off. The views check, which clocks the SoC's registers at the
+       reference register's early and late arrival, found it 11.3 ps
+       short in the SS timing model.
+     - medium
+     - The reset has 150 ps outside the block, which leaves the path
+       229 ps. The SoC's reset synchronizer stands beside the southwest
+       corner, and the integration notes give the new budget.
+     - Run r23, and the record run r24 (views check +22.1 ps on the
+       SS model, sign-off +62.0 ps).

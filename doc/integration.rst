@@ -13,18 +13,20 @@ Motion search unit: integration notes
 the encoder SoC without change. The die is 286.2 x 143.1 um (5,300 sites by
 530 rows) with the long side east-west, and the core lies 1.62 um (six
 rows) in from every edge. The block has one clock, one synchronous reset
-and no asynchronous input. This is release 1.2, a metal-only change of
-release 1.1 that section 11 describes. Figures in these notes come from the
-record run r18 of release 1.2, or, where a section says so, from the
-record run r14 of release 1.1, whose base layers release 1.2 keeps. Those
-that rest on the typical-only views of the SRAM macros are estimates, as
-section 10 lists.
+and no asynchronous input, and runs at 1.1 GHz. This is release 2.0, a new
+implementation of release 1.2's function for the 1.1 GHz grade, with the
+outline, pins and macro places of the earlier releases (section 11).
+Figures of release 2.0 come from the run r24, and figures
+of earlier releases are named by their run. Those that rest on the
+typical-only views of the SRAM macros are estimates, as section 10 lists.
 
 2. Hand-off views
 =================
 
 ``make views`` writes the views below into ``build/motion_search/views``
-from the routed database after the ECO, the one that signs off.
+from the routed database after the hold ECO, the one that signs off. The
+``func`` and ``bist`` views are timed at 0.909 ns, the ``shift`` views at
+5 ns.
 
 ==================================  =================================================
 File                                Contents
@@ -74,16 +76,17 @@ that much later than the block's ``clk`` pin, as listed below. Where the
 SoC clocks them earlier, the difference comes out of the SoC's own share
 of the cycle. The constraints take as reference the register whose
 arrival lies nearest the mean, and the views are
-written with the parasitics read first, so in release 1.1 they name
-``u_flow_solver.sum_uv_1[3]``, whose arrival midway between early and
-late is within 1.1 ps of the extracted mean of section 5 at SS and FF.
-The arrivals include the ``BUFx2_ASAP7_75t_R`` that drives ``clk``.
+written with the parasitics read first, so in release 2.0 they name
+``u_tile_loader.write_data[33]``, whose arrival midway between early and late
+is within 3.4 ps of the extracted mean of section 5
+at SS and FF. The arrivals include the ``BUFx2_ASAP7_75t_R`` that drives
+``clk``.
 
 ======  ==============================  ==============================
 Corner  Reference arrival, early (ps)   Reference arrival, late (ps)
 ======  ==============================  ==============================
-SS      230.9                           270.6
-FF      157.8                           182.9
+SS      244.2                           285.8
+FF      164.7                           191.0
 ======  ==============================  ==============================
 
 The model must be timed with a propagated clock. With an ideal clock the
@@ -122,8 +125,10 @@ items below. ``make signoff`` runs it with the project's other checks.
 ====================
 
 The pins lie on the edges listed below, with their spans measured from the
-die origin. Signal pins are 84 nm stubs at the outline on a 0.096 um pitch,
-on M4 on the west and east edges and on M5 on the north and south edges.
+die origin. Their edges, order and spans have not changed since
+release 1.0. Signal pins are 84 nm stubs at the outline on a 0.096 um
+pitch, on M4 on the west and east edges and on M5 on the north and south
+edges.
 Signals use M1 to M7 inside the block.
 
 ==============================================  ======  =====  ========================
@@ -144,8 +149,8 @@ Pins                                            Edge    Layer  Span (um)
 and nowhere else. The straps are 1.6 um wide at a pitch of 17.28 um, with
 1.0 um between the two straps of a pair, and they end at the core edge.
 Their positions, measured from the die origin in the special nets of the
-routed layout of run r14, are listed below. They are those of release
-1.0.
+routed layout of run r14 (release 1.1), are listed below. They are those
+of release 1.0, and release 2.0 builds its grid with the same script.
 
 =====  ==========  ================================  ================================  ==================
 Layer  Direction   ``VSS`` centres (um)              ``VDD`` centres (um)              Extent (um)
@@ -170,29 +175,31 @@ SoC grid and of the block add, so the limit is shared between them as
 below (specification, section 7.3). The block's own drop is taken with
 ideal supplies at its M9 pins and the load of section 3.3.
 
-================================  ======  ========  =====================
-Level                             Share   Drop      Release 1.1 (r14)
-================================  ======  ========  =====================
-block, M9 pins to cells           2.0%    12.6 mV   ``VDD`` 1.19% (7.5 mV),
-                                                    ``VSS`` 1.40% (8.8 mV)
+================================  ======  ========  ============================================
+Level                             Share   Drop      Release 2.0
+================================  ======  ========  ============================================
+block, M9 pins to cells           2.0%    12.6 mV   ``VDD`` 1.30% (8.2 mV),
+                                                    ``VSS`` 1.53% (9.6 mV)
 SoC grid, supply to the M9 pins   1.0%    6.3 mV    left to the SoC
-================================  ======  ========  =====================
+================================  ======  ========  ============================================
 
 The SoC grid must hold its drop to the M9 pins of each copy within 6.3 mV
 per rail with all four copies drawing the current of section 3.3. The
 block's largest drop is at the rate tables, whose current the sign-off
-command takes as their Liberty power and the specification's 0.5 mW
-together.
+command takes as their Liberty power and the specification's power scaled
+by the clock (0.55 mW) together. The figure is therefore pessimistic at
+the small macros, and it is reported as it stands.
 
 3.3 Power
 ---------
 
-At SS the block draws 101.3 mW in the testbench's sustained workload (the
-run ``workload``, one pair per 64 cycles at 1.0 GHz in the ``func`` mode),
-with activity annotated on every pin. The activity comes from a simulation
-without cell delays, so glitch power is not included. The macros' share,
-83.4 mW, rests on their typical views and on the specification's power per
-macro.
+At SS the block draws 110.8 mW in the testbench's sustained
+workload (the run ``workload``, one pair per 64 cycles at 1.1 GHz in the
+``func`` mode), with activity annotated on every pin. The activity comes
+from a simulation without cell delays, so glitch power is not included.
+The macros' share, 91.6 mW, rests on their typical views
+and on the specification's power per macro scaled by the clock (40.7 mW
+for the 16 macros at 1.1 GHz).
 
 4. Placement of the copies
 ==========================
@@ -246,13 +253,19 @@ gap of at least 3.9 um.
 5. Timing at the ports
 ======================
 
-The port budgets are those of the specification, counted from the mean
-clock arrival at the block's registers, which the run r14
-measures at 251.8 ps after the clock pin at SS and 169.5 ps at FF. The SDC views take them
-from the reference register of section 2.1. The reset input must arrive
-within 200 ps of that arrival, because the reset also closes the three
-readies through one gate in the same cycle. The test pins take 40% of the
-period in each mode.
+The port budgets keep the specification's external delays in ps, which
+are 500 ps on ``ref_``, 400 ps on ``src_`` and ``cand_`` and 450 ps on
+``res_``. At
+0.909 ns the block therefore has 409, 509 and 459 ps of each port cycle,
+91 ps less than at 1.0 GHz. The budgets count from the mean clock arrival
+at the block's registers, which the run r24 measures at
+265.5 ps after the clock pin at SS and
+181.3 ps at FF. The SDC views take them from the
+reference register of section 2.1. The reset input must arrive within
+150 ps of that arrival, because the reset also closes the three readies
+in the same cycle, and its path to ``ref_ready`` crosses the die. Up to
+release 1.2 the reset had 200 ps. The test pins have 400 ps outside the
+block in the ``func`` and ``bist`` modes and 2 ns in ``shift``.
 
 6. Reset and test pins
 ======================
@@ -266,7 +279,8 @@ description, section 3). The first transfer may be offered at the second
 edge after the reset ends.
 
 The test pins are driven from registers near the southwest corner, within
-their budget of section 5 (400 ps at 1.0 GHz, 2,000 ps in scan shift).
+their budget of section 5 (400 ps in the ``func`` and ``bist`` modes,
+2,000 ps in scan shift).
 Their levels in each mode are listed below.
 
 =============  ==============  ===========  ====================================
@@ -298,17 +312,16 @@ cycle.
 
 The chains of the delivered layout are listed below.
 
-=======================  ========  ===========
-Chains                   Flops     Inverting
-=======================  ========  ===========
-0 and 8                  442       no
-13                       444       no
-1 to 7, 9 to 12, 14, 15  443       yes
-=======================  ========  ===========
+========  ========  ===========
+Chains    Flops     Inverting
+========  ========  ===========
+0         442       no
+1 to 15   443       yes
+========  ========  ===========
 
-The 16 chains hold all 7,087 registers of the design, the spare flop that
-release 1.2 uses for ``fault_flag`` among them (in chain 13). The other 59
-spare flops of section 9 are on no chain. The lengths follow from
+The 16 chains hold all 7,087 registers of the design,
+``u_bist_controller.fault_flag`` among them. The 60 spare flops of
+section 9 are on no chain. The lengths follow from
 stitching by placed location and change with any new layout, so ``make
 scan-shift`` prints them for each netlist it checks.
 
@@ -323,7 +336,7 @@ every chain in the routed netlist from ``scan_out[i]`` back to
 ``ScanLength`` and ``ScanInversion``, and lists its ``ScanCells`` in shift
 order from the scan input. A ``!`` ahead of a cell marks a cell whose state
 is the inverse of the element before it. Every cell but the first of a
-chain has one in run r14, because each scan flop drives the next from its
+chain has one in the run r24, because each scan flop drives the next from its
 inverted output. A cell behind an inverter that repair added would have
 none.
 
@@ -353,7 +366,7 @@ the state of every listed cell after a load, and unloads one capture.
 
 The test is March C- over all 16 macros in parallel, 10 operations on each
 of 256 addresses with solid all-zero and all-one data, in 2,564 cycles at
-1.0 GHz. It is run by BIST packets on ``cand_`` and read back by status
+1.1 GHz. It is run by BIST packets on ``cand_`` and read back by status
 packets on ``res_``, in the formats of sections 4 and 5 of the interface
 description (Motion search unit: interface description). Its section 4.3
 gives the rules of the start and of the status requests.
@@ -383,9 +396,9 @@ already waiting on ``res_`` is kept.
 
 Each pass flag, bit 32 + i of the status packet, belongs to one wrapper,
 whose macro is its ``u_macro`` (``u_ref0_tile1_odd.u_macro`` in the
-netlist and DEF). The places of the macros in the routed layout of run
-r14, unchanged from release 1.0, are listed below, with the lower-left
-corner of each in um from the die origin.
+netlist and DEF). The places of the macros are listed below, with the
+lower-left corner of each in um from the die origin. They are those of
+every release since 1.0.
 
 ====  ==========  =======================  ==============================================  ====================  ===========
 Flag  Status bit  Wrapper                  Place                                           Lower-left (um)       Orientation
@@ -434,13 +447,13 @@ cycles.
 8.4 Gate-level run
 ------------------
 
-The gate-level BIST run on the changed netlist of run r18, the netlist of
-the hand-off views, is the testbench's ``bist`` run in the simulator with
-the kit's cell models and the project's macro models (``make
-gatesim-bist``). The start was taken while a block result waited on
-``res_``, and a second start sent 1,500 cycles into the test was
-discarded. The status packets read back are listed below, with the
-testbench cycle in which each left the port.
+The gate-level BIST run is the testbench's ``bist`` run in the simulator
+on the routed netlist of the hand-off views, with the kit's cell models and
+the project's macro models (``make gatesim-bist``). The start was taken
+while a block result waited on ``res_``, and a second start sent 1,500
+cycles into the test was discarded. The status packets read back on
+release 1.2's netlist (run r18) are listed below, with the testbench cycle
+in which each left the port.
 
 ==========  ========  ===========  ==============  ==========
 Cycle       ``done``  ``running``  Pass flags      ``cycles``
@@ -452,10 +465,10 @@ Cycle       ``done``  ``running``  Pass flags      ``cycles``
 
 All 16 flags read 1 and the test took 2,564 cycles, against the
 specification's limit of 40,000, and the run passed. The testbench also
-checked ``fault seen`` at 0 in every packet. Release 1.1's netlist (r14)
-gave the same packets. The run
-``bist_fault`` on the same netlist gave the flags and cycle counts of
-section 8.3.
+checked ``fault seen`` at 0 in every packet. On release 2.0's netlist the
+run gave the same three status packets. The run ``bist_fault``, whose
+planted macro faults must clear their pass flags, passed on the same
+netlist in the sign-off command's netlist runs of r24.
 
 9. Spare cells
 ==============
@@ -477,38 +490,8 @@ pin to that net, its scan enable to a ``scan_en`` net, and it is spliced
 into the nearest scan chain, so that the new register is scanned and the
 STIL description lists it. The change is timed again in every mode before
 it is released. Unused spares are on no chain and are not clock sinks.
-Release 1.2 uses 26 spares of five clusters (section 11) and leaves 394.
-
-11. Release 1.2
-================
-
-Release 1.2 changes two bits of the result port. Its outline, pins, pin
-order, cells, cell places and the masks from V5 up are those of release
-1.1 (tag ``v1.1``), so a copy placed for release 1.1 takes release 1.2's
-views unchanged in place and supplies.
-
-==============  ============  ====================================================
-Packet          Bit           Release 1.2 (release 1.1)
-==============  ============  ====================================================
-RESULT          32            out-of-range flag, 1 only when no pair of the block is
-                              in range (1 when any pair was out of range)
-STATUS          57            fault seen, 1 once any test since reset has failed on
-                              any macro, cleared only by reset (always 0)
-==============  ============  ====================================================
-
-A result with the out-of-range flag set gives pair 0 at cost
-``28'hFFFFFFF`` and must not be used. The interface description, section
-5, gives the timing of ``fault seen`` against the status requests.
-
-The change is wired on 26 spare cells of clusters ``spare_1_1``,
-``spare_2_1``, ``spare_2_2``, ``spare_4_1`` and ``spare_5_1``, with one
-AO21 of release 1.1 rewired, and 58 nets routed again. Wires and vias
-changed on M1 to M5 and V1 to V4 only. V5, M6, V6, M7, V7, M8, V8 and M9
-are release 1.1's, and so are the base layers, which sign-off's frozen
-check confirms against release 1.1's routed database. The timing models,
-the netlist, the SPEF and the STIL description are release 1.2's and
-replace release 1.1's. The LEF's outline, pins and obstructions, and the
-macro places, are release 1.1's (run r18).
+Release 2.0 uses no spare, so all 420 are free. Release 1.2 used 26 of
+them for its metal-only change.
 
 10. Estimates
 =============
@@ -518,4 +501,59 @@ corners. The figures that rest on it are estimates: the setup and hold
 slack of every path that starts or ends at a macro, the macro setup
 margins, the arcs of the timing models on those paths, and the power and
 static IR drop of section 3, which take the macros' power from those views
-and the specification.
+and from the specification's figures scaled by the clock.
+
+11. Release 2.0
+===============
+
+Release 2.0 is a new implementation of release 1.2's function (commit
+032d93a) for the 1.1 GHz grade. It is synthesized, placed and routed
+afresh, with release 1.2's change built into the RTL (specification,
+section 7.5). Release 1.0 (commit 8142c06), release 1.1 (commit bf828e9)
+and release 1.2 are each rebuilt from their own commit.
+
+The items that change for the SoC are listed below, with release 1.2's
+figures from its record run r18, or from r14 where release 1.2 kept
+release 1.1's layout.
+
+==================================================  ==================================  =======================
+Item                                                Release 2.0                         Release 1.2
+==================================================  ==================================  =======================
+clock, ``func`` and ``bist`` modes                  1.1 GHz (0.909 ns)                  1.0 GHz (1.000 ns)
+block's share of the ``ref_`` port cycle            409 ps                              500 ps
+block's share of the ``src_`` and ``cand_`` cycle   509 ps                              600 ps
+block's share of the ``res_`` port cycle            459 ps                              550 ps
+reset input budget, outside the block                150 ps                              200 ps
+setup slack at SS                                   +62.0 ps                            +36.7 ps
+hold slack at FF                                    +17.5 ps                            +18.4 ps
+shift setup slack at SS                             +638.1 ps                           +816.8 ps
+port skew                                           13.7 ps                             16.8 ps
+mean clock arrival, SS and FF                       265.5, 181.3 ps                     251.8, 169.5 ps
+power at SS, ``workload``                           110.8 mW                            101.3 mW
+macro power, specification's figures                40.7 mW                             37 mW
+IR drop, ``VDD``                                    1.30% (8.2 mV)                      1.19% (7.5 mV)
+IR drop, ``VSS``                                    1.53% (9.6 mV)                      1.40% (8.8 mV)
+scan chains                                         442 to 443 flops                    442 to 444 flops
+spare cells used                                    0 of 420                            26 of 420
+timing model optimism, largest                      +0.1 ps                             +0.7 ps
+timing model pessimism, largest                     0.5 ps                              3.5 ps
+==================================================  ==================================  =======================
+
+The timing models are new, at 0.909 ns in ``func`` and ``bist`` and 5 ns
+in ``shift``, at SS and FF, and the SoC must time the block with them at
+its 1.1 GHz clock. The netlist, SPEF, GDS and STIL description are new as
+well. The SoC grid must feed each copy the current of section 3.3.
+
+The following items do not change, so the SoC's four sites take
+release 2.0 in place of release 1.2:
+
+* the outline, 286.2 x 143.1 um, and the abstract's obstructions
+* the pins, their edges, order and spans (section 3), and the supply
+  straps
+* the macro places and orientations (section 8.2)
+* the function, which is release 1.2's (interface description, sections 4
+  and 5), with the out-of-range flag (bit 32) set only when no pair of the
+  block is in range and the fault-seen flag in bit 57 of a status packet
+* the port budgets' external delays, the reset and test pin budgets, and
+  the pin levels of each mode
+* 16 scan chains balanced within 2%, and BIST in 2,564 cycles

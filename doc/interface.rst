@@ -29,7 +29,7 @@ The ports of the block are listed below. Widths are in bits.
 =================  =====  =====  ==========  ==============================================
 Port               Dir    Width  Edge        Description
 =================  =====  =====  ==========  ==============================================
-``clk``            in     1      southwest   clock, 1.0 GHz (200 MHz in scan shift)
+``clk``            in     1      southwest   clock, 1.1 GHz (200 MHz in scan shift)
 ``rst_n``          in     1      southwest   synchronous reset, active low
 ``test_mode``      in     1      southwest   scan test, macros disabled and bypassed
 ``scan_en``        in     1      southwest   scan shift enable, clock gate test enable
@@ -181,8 +181,8 @@ The best pair is the one with the lowest cost. Of pairs with equal cost the
 earliest wins. The out-of-range flag is 1 only when every pair of the block
 is out of range (section 6.3). The result then gives pair 0 at cost
 ``28'hFFFFFFF`` and must not be used. A block with at least one pair in range
-returns a pair in range with the flag at 0. In release 1.1 the flag was 1 when
-any pair of the block was out of range.
+returns a pair in range with the flag at 0. Note that releases 1.0 and 1.1
+set the flag when any pair of the block was out of range.
 
 In a status packet, ``done`` is 1 once a test has finished since reset and
 ``running`` is 1 while a test runs. Pass flag i is 1 if macro i passed the
@@ -191,8 +191,8 @@ finished since reset has failed on any macro, and only a reset clears it, so a
 passing test after a failing one sets every pass flag to 1 and leaves
 ``fault seen`` at 1. ``cycles`` is the length of the last finished test in
 clock cycles, from the edge that accepts the start request to the edge where
-``done``, the pass flags and ``fault seen`` are updated. Release 1.1 had no
-``fault seen`` and returned bit 57 as 0.
+``done``, the pass flags and ``fault seen`` are updated. Releases 1.0 and
+1.1 had no ``fault seen`` and returned bit 57 as 0.
 
 These three fields are written on the same edge, so the first status packet
 whose pass flags show a failed macro also has ``fault seen`` at 1. Every test

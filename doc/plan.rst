@@ -217,8 +217,8 @@ The read of a reference bank, its even/odd and tile select and the capture
 into a register take one cycle. The read data arrives 240 ps after the clock
 with derate, which leaves 909 - 240 = 669 ps for one AND-OR select level,
 the capture setup, the 30 ps uncertainty, the 40 ps margin that every macro
-path keeps and the skew between the macro and the capture register. On the write side, the collar mux is the only logic in front of a
-macro input, so a path into a macro has the 55 ps derated setup, the 40 ps
+path keeps and the skew between the macro and the capture register. On the
+write side, the collar mux is the only logic in front of a macro input, so a path into a macro has the 55 ps derated setup, the 40 ps
 margin and the hold buffers to carry.
 
 5. Test
@@ -326,7 +326,8 @@ derates on cells and nets (10% on the macros). Input delays are 500 ps on
 on ``res_``, in all three modes. These are the specification's external
 delays in ps, so at 0.909 ns the block's share of each port cycle is 91 ps
 shorter than at 1.0 GHz (section 8). The ready outputs get their interface's
-budget. The reset has 200 ps outside the block. The test pins
+budget. The reset has 150 ps outside the block, because its path to
+``ref_ready`` crosses the die in the same cycle (section 8). The test pins
 (``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``) have 400 ps
 outside in ``func`` and ``bist`` and 2 ns in ``shift``, set by each mode's
 file. Port budgets count from the mean clock arrival at the registers.
@@ -359,6 +360,14 @@ once the macros are joined, and gives each one over 50 ps the trunk's
 widened the skew over all sinks past 80 ps, because the two halves
 arrived earlier than the branches that the tree builder had balanced
 against it.
+
+The register tree is balanced to 20 ps. Each gradient lane spreads over
+several level-two branches, so its operand and product registers share
+little of the clock, and unbounded the tree spread the registers over
+47 ps and clocked a lane's operand registers after its product registers
+(run r20). Port buffers stand at the core edge beside their pins, so the
+net between a port and its buffer is a stub, and every input meets the
+specification's driver with a few femtofarads (run r22).
 
 7. Floorplan
 ============
@@ -587,7 +596,13 @@ external delays of the ports are the specification's, so the block keeps
 what is left of the 909 ps cycle less the 30 ps setup uncertainty. That is
 909 - 500 - 30 = 379 ps on ``ref_``, 909 - 400 - 30 = 479 ps on ``src_``
 and ``cand_``, and 909 - 450 - 30 = 429 ps on ``res_``, where 1.0 GHz left
-470, 570 and 520 ps.
+470, 570 and 520 ps. The reset closes the readies in the same cycle, and
+its path from the southwest corner to ``ref_ready`` in the middle of the
+north edge is about 300 um long and took 155 ps at sign-off (run r22).
+With the 200 ps of the 1.0 GHz grade outside, it had 909 - 200 - 500 -
+30 = 179 ps, and counted from the reference register's early and late
+arrival (41 ps apart at SS) it missed by 11 ps. The reset therefore has
+150 ps outside the block, which leaves that path 229 ps.
 
 ==============================================  ========  =========================================
 Item                                            Value     Derivation
@@ -603,7 +618,7 @@ clock skew at SS                                80 ps     specification, all sin
 ``ref_`` external delay                         500 ps    specification, block keeps 409 ps
 ``src_`` and ``cand_`` external delay           400 ps    specification, block keeps 509 ps
 ``res_`` external delay                         450 ps    specification, block keeps 459 ps
-reset input budget                              200 ps    the reset also closes the readies
+reset input budget                              150 ps    the reset closes ``ref_ready`` across the die
 test pins, ``func`` and ``bist``                400 ps    as the west interfaces
 test pins, ``shift``                            2000 ps   of the 5 ns shift period
 ==============================================  ========  =========================================
@@ -636,8 +651,8 @@ their 30 tie cells.
 ==================================  ===========================
 Item                                Value
 ==================================  ===========================
-cells after synthesis               33,138
-cells placed and routed             42,678
+cells after synthesis               33,646
+cells placed and routed             42,586
 die                                 286.2 x 143.1 um
 core                                282.96 x 139.86 um
 starting utilization                53.1%

@@ -20,35 +20,58 @@ one, ties to the latest pair, and others) and stops if a run cannot tell
 them apart. Besides the packets, the case files hold the cost, distortion,
 rate and out-of-range flag of every pair as it enters the argmin.
 
-The runs are listed below. Each runs in Verilator and in the simulator,
-and on the synthesized and routed netlists from three random starts and
-from all ones (sign-off's gate simulation on the netlists of runs r07,
-r09 and r11, ``test_mode`` on those of r09 and r11). In the netlists
-``test_mode`` is a port that the testbench drives, since only inputs that
-the RTL lacks are held by the configuration.
+The testbench has twelve runs, listed below, and it reads their case files
+from ``tests/cases`` (the ``CASES_DIR`` define of ``design.json``). Each
+runs in Verilator and in the simulator, and on the synthesized and routed
+netlists from three random starts and from all ones (sign-off's gate
+simulation). In the netlists ``test_mode`` is a port that the testbench
+drives, since only inputs that the RTL lacks are held by the
+configuration. Every run checks bit 57 of every status packet.
 
-================  ==================================================================
-Run               What it checks
-================  ==================================================================
-``workload``      back-to-back 16-pair blocks, pair interval 64, largest latency
-                  162, a lambda change between blocks with pairs in flight (DR-6)
-``blocks``        1-pair and 16-pair blocks mixed, discarded headers and pairs
-``ranges``        components at the range limits and beyond (DR-8), rate
-                  differences (3, -5) and (-64, 0) each followed by a rate write
-                  (DR-5), a refined value clipped at 1023
-``backpressure``  random gaps on every port, ``res_ready`` low for about 3,000
-                  cycles (DR-7), 257 status requests on a stalled port
-``reset``         reset in mid-traffic and in mid-test, a transfer offered on every
-                  port in the first cycle after reset
-``bist``          March C- over all 16 macros, flags and 2,564 cycles read back by
-                  packet, then a reload and a checked block (DR-4)
-``bist_fault``    a stuck bit in one macro model, whose flag alone fails
-``bist_race``     a start at tile word 300, and a start, tile word 0 and source beat
-                  0 offered on one edge (DR-4, DR-14)
-``test_mode``     eight single-pair blocks with ``test_mode`` high at the functional
-                  clock, each alone in the unit, so every macro read returns the
-                  fold of the plan's section 5.3 (DR-13)
-================  ==================================================================
+=================  ==================================================================
+Run                What it checks
+=================  ==================================================================
+``workload``       back-to-back 16-pair blocks, pair interval and largest latency
+                   measured, a lambda change between blocks with pairs in flight
+                   (DR-6)
+``blocks``         1-pair and 16-pair blocks mixed, discarded headers and pairs
+``ranges``         components at the range limits and beyond (DR-8), rate
+                   differences (3, -5) and (-64, 0) each followed by a rate write
+                   (DR-5), a refined value clipped at 1023
+``backpressure``   random gaps on every port, ``res_ready`` low for about 3,000
+                   cycles (DR-7), 257 status requests on a stalled port
+``reset``          reset in mid-traffic and in mid-test, a transfer offered on every
+                   port in the first cycle after reset
+``bist``           March C- over all 16 macros, flags and test length read back by
+                   packet, then a reload and a checked block (DR-4)
+``bist_fault``     a stuck bit in one macro model, whose flag alone fails
+``bist_race``      a start at tile word 300, and a start, tile word 0 and source beat
+                   0 offered on one edge (DR-4, DR-14)
+``test_mode``      eight single-pair blocks with ``test_mode`` high at the functional
+                   clock, each alone in the unit, so every macro read returns the
+                   fold of the plan's section 5.3 (DR-13)
+``range_flag``     16 pairs all out of range (pair 0, cost ``28'hFFFFFFF``, flag 1),
+                   twice in a row, only pair 15 in range, only pair 0 in range,
+                   one-pair blocks in and out of range, and a mixed block
+``fault_seen``     status 0 after reset, a failing test then a passing one with reads
+                   between and after (flags ``fdff`` then ``ffff``, fault seen 1 in
+                   both), a reset 1,000 cycles into a failing test (all 0, also
+                   after the test would have ended), then a passing test with fault
+                   seen 0
+``status_timing``  status requests taken at E - 2, E - 1, E and E + 1 around the edge
+                   E that ends a test, each loaded at its edge + 2, with the flags of
+                   the interface description, and every test 2,564 cycles long
+=================  ==================================================================
+
+At the 0.909 ns clock the runs give the figures below, all in cycles.
+
+===============================  ========  ===============
+Figure                           Value     Limit
+===============================  ========  ===============
+pair interval, ``workload``      64        64
+largest latency, ``workload``    162       168
+BIST length, ``bist``            2,564     40,000
+===============================  ========  ===============
 
 In ``test_mode`` the model replaces every macro read by the fold of the
 inputs in the capture cycle. Pass 2 then reads the same gradient word in
@@ -82,19 +105,22 @@ one too high for pair 3 of every block, which never wins, on an expected
 distortion one off and on an expected pair that never came. The pairs
 compared in each run are listed below.
 
-================  ==============  =================================================
-Run               Pairs compared  Note
-================  ==============  =================================================
-``workload``      96
-``blocks``        43              3 pairs out of range, by cost and flag only
-``ranges``        79              28 pairs out of range
-``backpressure``  38
-``reset``         26              3 of the 16 pairs of the block cut short
-``bist``          7
-``bist_fault``    0               no pairs
-``bist_race``     5
-``test_mode``     8
-================  ==============  =================================================
+=================  ===========================  =================================================
+Run                Pairs compared               Note
+=================  ===========================  =================================================
+``workload``       96
+``blocks``         43                           3 pairs out of range, by cost and flag only
+``ranges``         79                           28 pairs out of range
+``backpressure``   38
+``reset``          26                           3 of the 16 pairs of the block cut short
+``bist``           7
+``bist_fault``     0                            no pairs
+``bist_race``      5
+``test_mode``      8
+``range_flag``     72
+``fault_seen``     0                            no pairs
+``status_timing``  0                            no pairs
+=================  ===========================  =================================================
 
 The rules inside the block (offsets valid when pass 2 uses them, no gap in
 a lane stream, no macro access in the two cycles after ``bist_active``
@@ -103,12 +129,14 @@ changes) are RTL assertions, which the testbench runs trigger.
 2. Coverage and mutants
 =======================
 
-The runs reach 99.3% of the RTL's lines and 99.4% of its branches. The two
-branches not reached fill the second entry of the fetch queue in
-``pass_sequencer``, which pairs started 64 cycles apart never fill.
+The runs of the design's own testbench alone reach 99.3% of the RTL's lines
+and 99.4% of its branches, in CI on the RTL with release 1.2's change
+folded in. The two branches not reached fill the second entry of the fetch
+queue in ``pass_sequencer``, which pairs started 64 cycles apart never
+fill.
 
-Of the 30 mutants drawn over all modules all are caught, and of the 20 in
-control logic 19. The two mutants of the test-mode fold (bit 4 of the fold
+In the same CI run all 30 mutants drawn over all modules are caught, and
+19 of the 20 in control logic. The two mutants of the test-mode fold (bit 4 of the fold
 in ``u_source2`` stuck at 1, and bit 83 of the bypass from
 ``u_ref0_tile0_even`` inverted at the fetch's capture) are caught by
 ``test_mode``, through the result packets alone. The survivor is listed
@@ -185,17 +213,18 @@ written from the ``shift`` constraints.
 The check was run on the views of r09 and on views written again from the
 r09 database with the shift models and the scan description. The first
 failed on the missing shift models alone, the second passed. In the
-sign-off run r11 it passed on the views of the 2:1 layout, with the worst
-port slacks of the models against the budgets listed below.
+sign-off run r11 it passed on the views of the 2:1 layout. On the views of
+release 2.0 at 0.909 ns it gave the worst port slacks of the models against
+the budgets listed below.
 
-======================  =====  =======================  =======================
-Model                   Mode   Worst setup slack (ps)   Worst hold slack (ps)
-======================  =====  =======================  =======================
-SS, functional          func   71.1 (``res_ready``)     71.4 (``rst_n``)
-FF, functional          func   146.3 (``ref_ready``)    27.1 (``rst_n``)
-SS, shift               shift  802.9 (``scan_en``)      47.1 (``scan_en``)
-FF, shift               shift  866.9 (``scan_en``)      23.5 (``scan_en``)
-======================  =====  =======================  =======================
+======================  =====  ==============================  ==============================
+Model                   Mode   Worst setup slack (ps)          Worst hold slack (ps)
+======================  =====  ==============================  ==============================
+SS, functional          func   22.1 (``ref_ready``)            52.9 (``ref_word[8]``)
+FF, functional          func   92.8 (``ref_ready``)            16.8 (``ref_word[0]``)
+SS, shift               shift  593.6 (``scan_en``)             52.9 (``ref_word[8]``)
+FF, shift               shift  770.8 (``scan_en``)             16.8 (``ref_word[0]``)
+======================  =====  ==============================  ==============================
 
 The ``bist`` mode gives the figures of ``func``. On the r09 views, flat
 timing gave 35.5 ps on ``rst_n`` to ``ref_ready`` at SS where the model
@@ -236,48 +265,23 @@ In the release run r16 each of the ten faults failed its check with the
 text that its entry names. In the release run before it (r15) the fault
 in the STIL description could not be planted, because the command plants
 its faults before ``make signoff`` writes the views. That fault now writes
-the views first.
+the views first. The sign-off configuration of the 1.1 GHz grade carries
+the same ten faults.
 
-4. Release 1.2
-==============
+4. Release 1.2's change
+=======================
 
-Release 1.2 is release 1.1 with two changes of the interface (section 5
-of the interface description), made as a metal-only change (plan section
-7.5). Its RTL, model, testbench and case generator are release 1.1's with
-the patches in ``eco/`` applied to copies in
-``build/motion_search/patched``, and ``eco/design.json`` describes that
-copy. The case generator writes its case files there as well, since two
-of the committed ones (``blocks`` and ``ranges``) change in the
-out-of-range flag alone.
+Release 1.2 (commit 032d93a) changed the out-of-range flag and added the
+fault-seen flag as a metal-only change on release 1.1, with its RTL,
+model, testbench and case generator as patches applied to copies. The
+three runs ``range_flag``, ``fault_seen`` and ``status_timing`` and the
+check of bit 57 came with it. The present RTL, testbench and case files
+are release 1.2's, so these are ordinary runs now.
 
-4.1 Directed runs
------------------
-
-The patched testbench adds three runs to the nine of section 1, and checks
-bit 57 of every status packet in every run.
-
-=================  ================================================================
-Run                What it checks
-=================  ================================================================
-``range_flag``     16 pairs all out of range (pair 0, cost ``28'hFFFFFFF``, flag
-                   1), twice in a row, only pair 15 in range, only pair 0 in
-                   range, one-pair blocks in and out of range, and a mixed block
-``fault_seen``     status 0 after reset, a failing test then a passing one with
-                   reads between and after (flags ``fdff`` then ``ffff``, fault
-                   seen 1 in both), a reset 1,000 cycles into a failing test (all
-                   0, also after the test would have ended), then a passing test
-                   with fault seen 0
-``status_timing``  status requests taken at E - 2, E - 1, E and E + 1 around the
-                   edge E that ends a test, each loaded at its edge + 2, with the
-                   flags of the interface description, and every test 2,564
-                   cycles long
-=================  ================================================================
-
-With the patched model the 12 runs pass in Verilator and in the simulator
-(``make bench DESIGN_JSON=eco/design.json``). The patched testbench and
-model were also run on release 1.1's RTL. There, ``workload``,
-``backpressure``, ``reset``, ``bist``, ``bist_race`` and ``test_mode``
-pass, and the other six fail at the changed checks only:
+The testbench and model of release 1.2 were also run on release 1.1's
+RTL. There, ``workload``, ``backpressure``, ``reset``, ``bist``,
+``bist_race`` and ``test_mode`` passed, and the other six failed at the
+changed checks only, as listed below.
 
 =================  ================================================================
 Run                Checks that fail on release 1.1's RTL
@@ -295,14 +299,9 @@ Run                Checks that fail on release 1.1's RTL
                    at E - 2 passes, as it must)
 =================  ================================================================
 
-4.2 Mutants of the changed logic
---------------------------------
-
-Sign-off's mutant check on the patched RTL (run r17) caught all 30 of the
-31 mutants drawn over all modules that are not equivalent, and 19 of the 20
-in control logic, with the same survivor as in section 2. None of its draws fell on
-the changed lines, so eight mutants of them were run by hand in Verilator
-against the patched testbench. Each was caught.
+Sign-off's mutant draws did not fall on the changed lines, so eight
+mutants of them were run by hand in Verilator against release 1.2's
+testbench. Each was caught by the runs listed below.
 
 ======================================================  ====================================
 Mutant                                                  Runs that fail
@@ -320,37 +319,11 @@ bit 57 taken from ``done``                              ``bist``, ``reset``, ``f
                                                         ``status_timing``
 ======================================================  ====================================
 
-4.3 The changed layout
-----------------------
+5. Not run
+==========
 
-Sign-off's equivalence check proves the changed netlist equal to the
-synthesis of the patched RTL, register by register in functional mode, and
-its RTL check compares it with the patched RTL. The spare flop keeps its
-spare's name, and the check matched it to ``fault_flag`` without a rename.
-Its frozen check
-compares the changed DEF with release 1.1's and finds no change of the
-ports, pins, pin order, outline or base layers (cells, places and fill),
-and none on V5 or M6 to M9. Gate simulation runs the 12 runs on the
-changed netlist.
-
-The project's checks run on the changed outputs with the patched
-sources: the layout check with the change's list of used spares
-(``eco/spares.txt``), which then counts the spare flop as a scan flop and
-finds chains of 442 to 444 flops, the scan shift check through the STIL
-description traced from the changed netlist (chain 13 now holds 444 flops),
-the four-state reset check, the collar check, the lane counts, the
-gate-level BIST run, the views check on the views of the changed database,
-and the layout targets. The lane count check set ``LANES`` in
-``rtl/motion_search.sv`` by name and so ran four lanes in the patched copy,
-where it failed at two lanes. It now finds the top file in the design's
-list.
-
-The layout check fails on a used spare that the change does not list.
-The sign-off configuration of release 1.2 has eleven planted faults, one
-more than release 1.1's for that case, each planted in the change's
-outputs or in the patched sources.
-
-Not run for release 1.2: the case of a block result on the stalled port
-while status requests are taken (255, DR-29) has no run, and coverage and
-mutants of the extra bench with the pair monitor are not counted at a
-release, as in release 1.1.
+The case of a block result on the stalled port while status requests are
+taken (255 requests, DR-29) has no run. Coverage and mutants of the extra
+bench with the pair monitor are not counted at a release. The figures of
+the views check above rest on the layout of release 2.0 and are those of
+the run r24.
