@@ -36,6 +36,12 @@ r16    bf828e9  release      36.7      0.0       18.4    0         0      6352.0
 r17    596bc60  metal ECO    36.7      0.0       18.4    0         0      6352.0     r17_metal_change_1_2.rst
 r18    596bc60  sign-off     36.7      0.0       18.4    0         0      6352.0     r18_record_1_2.rst
 r19    032d93a  release      36.7      0.0       18.4    0         0      6352.0     r19_release_1_2.rst
+r20    d7a29a6  sign-off     21.1      0.0       18.1    0         n/a    n/a        r20_closure_1g1.rst
+r21    d7a29a6  sign-off     21.1      0.0       18.1    0         0      6386.9     r21_record_moved_pins.rst
+r22    767ca3a  sign-off     24.4      0.0       18.3    0         n/a    n/a        r22_pins_held.rst
+r23    767ca3a  sign-off     24.4      0.0       18.3    0         0      6333.6     r23_record_views_miss.rst
+r24    dcf7a48  sign-off     62.0      0.0       17.5    0         0      6336.3     r24_record_2_0.rst
+r25    a90bcfb  release      62.0      0.0       17.5    0         0      6336.3     r25_release_2_0.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -55,4 +61,11 @@ checkout. r15, a release run, failed when one planted fault could not be
 built, and r16 is the release run of release 1.1. r17 made release 1.2's
 metal-only change on release 1.1's routed database in five variants and
 gives the sign-off command's slacks of the last. r18 is release 1.2's
-record run from a clean checkout, and r19 its release run.
+record run from a clean checkout, and r19 its release run. From r20 on
+the block runs at 0.909 ns, the 1.1 GHz grade. r20 closed it in eight
+variants and gives the sign-off command's slacks of the last. r21, its
+record run, passed, but two pin groups had moved from release 1.2's
+places, so its release run was stopped. r22 held the pins and gives the
+last of four variants. r23, its record run, passed the sign-off command
+but not the views check, and gives three variants after it. r24 is
+release 2.0's record run from a clean checkout, and r25 its release run.
