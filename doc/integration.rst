@@ -523,7 +523,7 @@ clock, ``func`` and ``bist`` modes                  1.1 GHz (0.909 ns)          
 block's share of the ``ref_`` port cycle            409 ps                              500 ps
 block's share of the ``src_`` and ``cand_`` cycle   509 ps                              600 ps
 block's share of the ``res_`` port cycle            459 ps                              550 ps
-reset input budget, outside the block                150 ps                              200 ps
+reset input budget, outside the block               150 ps                              200 ps
 setup slack at SS                                   +62.0 ps                            +36.7 ps
 hold slack at FF                                    +17.5 ps                            +18.4 ps
 shift setup slack at SS                             +638.1 ps                           +816.8 ps
