@@ -69,7 +69,7 @@ define layout_stamp
 $(LAYOUT_BUILD)/$(1)/inputs.sha256: layout-always $(2)
 	@mkdir -p $$(@D)
 	@{ cat $(2); $$(call config_sections,$(3)); \
-	   echo '$(PNR_EXE) $(PNR_VERSION) $(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) $(LAYOUT_DONT_USE) $(PNR_CTS_OPTIONS) $(PNR_SETTINGS) $(LAYOUT_ARGS)'; } \
+	   echo '$(PNR_EXE) $(PNR_VERSION) $(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) $(LAYOUT_DONT_USE) $(PNR_CTS_OPTIONS) $(PNR_SETTINGS_TCL) $(LAYOUT_ARGS)'; } \
 	 | sha256sum | cut -c1-64 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; echo "$(1): inputs unchanged"; else mv $$@.new $$@; fi
 endef
