@@ -41,7 +41,8 @@ r21    d7a29a6  sign-off     21.1      0.0       18.1    0         0      6386.9
 r22    767ca3a  sign-off     24.4      0.0       18.3    0         n/a    n/a        r22_pins_held.rst
 r23    767ca3a  sign-off     24.4      0.0       18.3    0         0      6333.6     r23_record_views_miss.rst
 r24    dcf7a48  sign-off     62.0      0.0       17.5    0         0      6336.3     r24_record_2_0.rst
-r25    a90bcfb  release      62.0      0.0       17.5    0         0      6336.3     r25_release_2_0.rst
+r25    a90bcfb  release      62.0      0.0       17.5    0         0      6336.3     r25_release_faults_rebuilt.rst
+r26    2b055c7  release      62.0      0.0       17.5    0         0      6336.3     r26_release_2_0.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -68,4 +69,6 @@ record run, passed, but two pin groups had moved from release 1.2's
 places, so its release run was stopped. r22 held the pins and gives the
 last of four variants. r23, its record run, passed the sign-off command
 but not the views check, and gives three variants after it. r24 is
-release 2.0's record run from a clean checkout, and r25 its release run.
+release 2.0's record run from a clean checkout. Its release run r25 failed
+when three planted faults were overwritten in their copies, and r26 is
+the release run of the fix.
