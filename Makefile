@@ -168,6 +168,17 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NET)
 	    RESET_X_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
 
+# Power of a sign-off run by group and unit, with the registers that
+# stand behind clock gates in the layout that it judged.
+SIGNOFF_OUT ?= build/signoff/$(TOP)_1g1
+
+.PHONY: power-groups
+power-groups:
+	GATING_DB=$(LAYOUT_BUILD)/$(HANDOFF_STAGE)/6_final.odb GATING_OUT=$(SIGNOFF_OUT)/power/gating.tsv \
+	    $(call pnr_run,runs/clock_gating.tcl,$(SIGNOFF_OUT)/power/gating.log) > /dev/null
+	python3 runs/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/power/gating.tsv \
+	    signoff/$(TOP)_1g1.limits.toml
+
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
