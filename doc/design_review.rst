@@ -417,3 +417,132 @@ records and reports and bear on that work. DR-29's case still has no run.
        corner, and the integration notes give the new budget.
      - Run r23, and the record run r24 (views check +22.1 ps on the
        SS model, sign-off +62.0 ps).
+
+4. Release 2.1
+==============
+
+Release 2.1 keeps release 2.0's function, outline, pins and period and
+gates the macro clocks and three more register groups (plan, section 11).
+Each of the two changes to the clocking was worked through by a reviewer
+with no part in it, from the requirements and the plan alone, before its
+RTL: the macro clocks (DR-36 to DR-43) and the register gates (DR-44 to
+DR-48).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - DR-36
+     - A macro's gate latches the chip enable at its own clock pin, a gate
+       and a buffer ahead of the macro's pin, but the layout constraints
+       put the 40 ps macro margin only on the macro pins. An enable that
+       arrives 16 ps too late for the margin at the gate passes every
+       named check.
+     - medium
+     - The layout constraints add the margin at the 16 gates' clock pins as
+       at the macro pins, and the macro margin check counts the gates'
+       enable pins among the paths into the macros.
+     - Macro margin check of run r28, variant v4: 154.9 ps into the
+       macros, the worst end at ``u_grad1``'s gate enable.
+   * - DR-37
+     - The rule that enlarges a tree buffer over 50 ps of slew listed only
+       buffers that drive buffers. A buffer that drives macro gates alone
+       was never listed, which is release 1.0's 67 ps slew again.
+     - medium
+     - The rule counts a clock gate as a load like a buffer.
+     - Clock script of run r28, variant v4: 39 buffers listed, the
+       largest slew 46.9 ps, none enlarged.
+   * - DR-38
+     - The macro gates are invisible at the ports, so a gate enable held
+       at 1 leaves every packet unchanged and its mutant survives every
+       run of the testbench.
+     - medium
+     - A monitor bound into the copy of the testbench that compares the
+       pair costs holds each macro's clock pin to its chip enable in every
+       cycle and prints each macro's duty. Two planted faults hold one
+       enable at 1 and one at 0.
+     - Monitor runs and the two faults of the release run r30, and the
+       mutants of CI.
+   * - DR-39
+     - The plan did not say whether the macro group holds the macros'
+       Liberty power, so the 10% logic target could be met or missed by
+       bookkeeping alone.
+     - medium
+     - The macro group is the macro views' Liberty power plus the
+       specification's figure, and the logic is the rest (plan, section
+       11.1), as the sign-off command's ``macro_power_mw`` counts it.
+     - Runs r27 and r28.
+   * - DR-40
+     - The reason given for one gate a macro was that only the two banks
+       of a tile buffer are accessed together, but eight macros are
+       accessed at one edge in the workload and all 16 in BIST.
+     - low
+     - The conclusion stands on another reason, now in the plan: every
+       macro has accesses that no other macro shares.
+     - Plan, section 11.2.
+   * - DR-41
+     - The gradient buffers and the source buffer in use are accessed in
+       nearly every cycle of the workload, so their gates save little, and
+       the plan had no duty table.
+     - low
+     - Their gates are kept, since they stop the clock before the first
+       pair and after the last. The plan's duty table gives each macro's
+       share from the workload.
+     - Monitor duties and run r27.
+   * - DR-42
+     - Scan does not test the macro gates themselves.
+     - low
+     - Not changed. A gate that never opens fails BIST on its macro, and
+       one that never closes changes only the power.
+     - Gate-level BIST run of run r28, variant v4, and the monitor.
+   * - DR-43
+     - The plan cited the scan bypass to the wrong section.
+     - low
+     - Corrected.
+     - Plan, section 11.2.
+   * - DR-44
+     - A gated register with a synchronous reset gets no edge while its
+       enable is low, so it would keep its value through a reset.
+     - high
+     - None of the registers behind the new gates has a reset, which the
+       plan now states. The valid bits that qualify them stay on the free
+       clock and are reset.
+     - Runs ``reset`` and ``bist`` of the testbench, and the four-state
+       reset check of run r28, variant v4.
+   * - DR-45
+     - The lane gates' enable, "a beat in either stage", read as the stage
+       valid bits alone, misses the beat that enters the first stage after
+       a gap, which would then be lost.
+     - high
+     - The lane gates are not built (DR-46). The gates that are built take
+       the valid bit of each stage's input.
+     - Runs ``backpressure`` and ``reset`` of the monitor bench, which
+       start pairs after gaps.
+   * - DR-46
+     - The gradient and refinement lanes carry a beat in every cycle of a
+       sustained pass, so their gates save nothing.
+     - medium
+     - Dropped. In the first layout with them the tree grew from 431 to
+       627 buffers and drew 0.4 mW more than it saved.
+     - Run r28, variants v2 and v4.
+   * - DR-47
+     - The budget and duty tables of the plan were placeholders.
+     - medium
+     - Filled from the measured runs.
+     - Runs r27 and r28.
+   * - DR-48
+     - The plan said that every macro is accessed in every BIST cycle, but
+       a 64-word macro is clocked a quarter of the March C- cycles, and
+       the controller and collar logic near the small macros switch far
+       more in BIST than in the workload, so release 2.0's drop does not
+       bound the drop in BIST.
+     - low
+     - The paragraph is corrected, and the drop is also computed with the
+       activity of the testbench's BIST run.
+     - Run r28, variant v4 with the BIST run's activity: 70.1 mW and
+       0.70% of drop, against 2.0%.

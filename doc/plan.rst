@@ -662,3 +662,173 @@ At 1.0 GHz the frozen RTL synthesized to 32,730 cells and placed 42,516
 (run r14 of release 1.1), and release 1.2's patched copy synthesized to
 32,763 cells in the same layout. A later change to the RTL needs a reason
 from a report, a review or a failing test.
+
+11. Power
+=========
+
+11.1 Budget
+-----------
+
+Power is judged at SS on the testbench's sustained workload over its whole
+length, at 0.909 ns. It is the power of the final netlist with extracted
+parasitics, in which each macro counts with its Liberty view, plus the
+specification's macro figure scaled by the clock for each macro instance
+(40.7 mW in all, section 7.3). The macro group is both parts together, and
+the logic is everything else: the registers, the combinational cells, the
+clock tree and the clock gates. Release 2.1 must draw at most 90.0 mW, and
+the logic must draw at least 10% less than in release 2.0. The measured
+groups of release 2.0 and the budget of release 2.1 are given below.
+
+=================================  ===============  ===========  ===============
+Group                              2.0 (run r27)    2.1 budget   2.1 (run r28)
+=================================  ===============  ===========  ===============
+macro figures, specification       40.70 mW         40.70 mW     40.70 mW
+macro views, Liberty               50.85 mW         31.98 mW     18.30 mW
+registers                          7.53 mW                       6.48 mW
+combinational cells                8.28 mW                       7.48 mW
+clock tree and gates               3.42 mW                       2.92 mW
+logic                              19.24 mW         17.32 mW     16.88 mW
+total                              110.80 mW        90.00 mW     75.87 mW
+=================================  ===============  ===========  ===============
+
+The macro views' share follows from the gates of section 11.2 and the
+duties below, about 16.2 mW of clock energy against 47.4 mW. The logic's
+budget is 10% under release 2.0's, and sections 11.3 and 11.4 give its
+parts.
+
+The static drop is judged at the workload's power. In BIST the reference
+banks are clocked in every cycle of March C-, the smaller macros in every
+step within their depth, and the controller and the collars switch in
+every cycle, so the drop is also computed with the activity of the
+testbench's BIST run (run r28, 0.70% at 70.1 mW).
+
+11.2 Macro clocks
+-----------------
+
+Each macro view charges its clock energy at every edge of its clock pin,
+whether or not the macro is read or written, and most macros are idle most
+cycles (section 3.2). Every macro therefore gets a clock gate of its own in
+its wrapper, an ICG cell beside the macro's clock pin. The gate is enabled
+by the macro's chip enable as the macro itself sees it, after the collar's
+BIST select and the test-mode disable, so the macro clock runs at a rising
+edge exactly when the macro samples an access at that edge. A macro has no
+other clocked behaviour, so no access is lost and no idle edge is kept.
+Macros are not paired on one gate, because every macro has accesses that
+no other macro shares: a tile write goes to one bank, a source block to one
+buffer, and pass 1 writes one gradient buffer while pass 2 reads the other.
+
+The test enable of every macro gate is ``scan_en``, as for the register
+gates. In scan shift the macro clocks therefore run, with every macro
+disabled by ``test_mode``, and in capture they stop. The scan bypass of
+section 5.2 is combinational from the macro inputs to the read-data path
+and does not use the macro clock, so the logic on both sides stays
+controllable and observable. The gate itself is not tested by scan. A gate
+that never opens fails BIST, and one that never closes changes only the
+power. In BIST the collar's select gives the controller's chip enable, so
+the gate runs the clock for every step within the macro's depth and for
+none beyond it.
+
+A macro's read data is held, not refreshed, over the cycles in which its
+clock stops. Every reader takes the read data only in the cycle after its
+own access (the fetch's capture, pass 2's operand registers, the rate
+lookup and the collar's compare), so the held value is never used.
+
+The duties below are the share of the workload's cycles in which each
+macro is accessed, and so its clock runs, from the netlist simulation of
+run r28, whose clock pins toggled in exactly those cycles.
+
+=========================  ================  ======  ===========  ===========
+Instances                  Macro             Duty    2.0 (r27)    2.1 (r28)
+=========================  ================  ======  ===========  ===========
+``u_ref*_tile*_*`` (8)     fakeram_256x128   0.317   3.15-3.25    1.09-1.14
+``u_grad0``, ``u_grad1``   fakeram7_64x256   0.837   3.33, 3.37   2.79, 2.97
+``u_source0``, ``1``       fakeram7_128x64   0.297   3.10         1.02
+``u_source2``, ``3``       fakeram7_128x64   0.148   3.09         0.57
+``u_rate0``, ``u_rate1``   fakeram7_64x28    0.035   3.09         0.23
+=========================  ================  ======  ===========  ===========
+
+The last two columns give each view's Liberty power in mW.
+
+The enable path ends at the gate's latch, which closes at the rising edge
+of the gate's clock pin, a gate and a buffer ahead of the macro pin. It
+keeps the 40 ps margin of every macro path: the layout constraints add the
+margin as setup uncertainty at the 16 gates' clock pins, and the margin
+check counts the gates' enable pins among the paths into the macros. The
+gate's clock pin hangs on the register tree in place of the buffer of
+section 6, fed from the tree net that brings the macro's clock pin, after
+the gate and the buffer, nearest the registers' median arrival. The macro
+clock buffer is kept between the gate and the 25 fF macro pin. The branch
+rule of section 6 counts a clock gate as a load like a buffer, so a tree
+buffer that drives gates alone is also listed and enlarged over 50 ps.
+
+11.3 Register clock gates
+-------------------------
+
+Release 2.0 has 59 register clock gates, on the row queue, the pass-2
+operand and offset tables, the loaders, the packet decoder, the result
+queue and the BIST controller. They cover 3,053 of its 7,087 registers
+(43.1%). The registers below were clocked in every cycle in release 2.0
+and hold their value, or carry no valid data, in most cycles of the
+workload. Each group gets a gate on the enable that qualifies its data.
+
+==========================  ============================  ==============================  ======
+Unit                        Registers                     Enable                          Gates
+==========================  ============================  ==============================  ======
+cost and argmin             lambda, rate products,        the stage's own load enable     6
+                            penalty, cost, decision and
+                            best pair
+flow solver                 data of each of five stages   valid of the stage's input      5
+tile fetch                  capture and alignment select  read issued the cycle before    1
+==========================  ============================  ==============================  ======
+
+None of these registers has a reset. The cost and argmin registers
+already had load enables, so their gates change no register's value. The
+solver and capture registers used to load in every cycle and now hold
+their last value in the cycles without valid data. Every reader of them
+qualifies them with the valid bit that travels beside them, and the valid
+bits themselves stay on the free-running clock, so no reader sees a held
+value in a cycle that it uses. The capture registers are loaded only in
+the cycle after a read, which is the only cycle whose capture the row
+queue takes. A subblock enters the solver once every four cycles at four
+lanes, so its stages are clocked about a fifth of the time in the
+workload. All new gates take ``scan_en`` on their test enable, as the
+existing ones do.
+
+The gradient and refinement lanes, the window and the read offset were
+also gated in a first layout and are not. The lanes carry a beat in
+every cycle of a sustained pass, so their gates saved little, and each
+gate split its registers from the clusters of the tree around them: the
+tree grew from 431 to 627 buffers and drew 0.4 mW more (run r28).
+
+11.4 Threshold voltages and the tree
+------------------------------------
+
+Every clock gate takes the SLVT cell of its size before the tree is
+built, since the tree is made of SLVT buffers and the RTL's wrapper gives
+an RVT gate. A gate of another flavour than the buffers around it moves
+its branch against the rest of the tree from SS to FF, where hold is
+repaired. With RVT gates and the lane gates, the tree stage found 4,194
+ends short of hold and the layout took 6,114 hold buffers (0.92 mW).
+With SLVT gates and without the lane gates, 2,749 ends and about 4,020
+buffers (0.41 mW), against 2,916 ends and 4,286 buffers in release 2.0
+(runs r27 and r28). The gates' own power rose from 0.02 to 0.11 mW.
+
+The ECO stage gives every cell with 100 ps of setup slack in every mode
+the next higher threshold voltage (SLVT to LVT, LVT to RVT). The
+flavours of a cell share its footprint and pins, so no wire changes. Each
+mode is then timed again with the layout's macro margins, and the cells
+on any path under the 40 ps repair margin go back, until no path is
+under it. In run r28 10,807 cells stayed one step up (1,691 SLVT to LVT
+and 9,116 LVT to RVT), which took 0.26 mW off the logic, 0.08 mW of it
+leakage. Leakage at SS is small in this block (0.37 mW of logic in
+release 2.0), and the larger part of the gain is the lower internal
+energy of the higher threshold cells. Clock tree cells keep their
+flavour.
+
+The tree stays on SLVT buffers, bounded to 20 ps of skew (section 6).
+LVT buffers at the leaves, two thirds of the tree, were tried. The
+builder needed 480 buffers for the same slew in place of 400, the
+insertion delay rose 17 ps, and the tree drew 0.07 mW more (run r28).
+The tree of release 2.1 has 400 buffers and draws 2.81 mW against 3.40 mW
+in release 2.0, because the gated groups leave the tree's clusters idle
+in most cycles and the insertion delay fell from about 300 to 265 ps.
