@@ -140,18 +140,45 @@ module cost_select (
   logic [23:0] product_low_q;
   logic [23:0] product_high_q;
 
-  always_ff @(posedge clk) begin
-    if (pair_accepted) begin
-      lambda_q <= pair_lambda;
-      target_q <= write_pointer_q;
-    end
-    if (rate_valid) begin
-      product_low_q  <= 24'(lambda_q) * 24'(rate[7:0]);
-      product_high_q <= 24'(lambda_q) * 24'(rate[15:8]);
-    end
-    if (partial_valid_q) begin
-      penalty_q <= product_high_q + 24'(product_low_q[23:8]);
-    end
+  // The cost path runs a few cycles a pair, so each of its stages has a
+  // clock gate on the enable of its registers.
+  logic accept_clk;
+  logic rate_clk;
+  logic partial_clk;
+
+  clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (pair_accepted),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    lambda_q <= pair_lambda;
+    target_q <= write_pointer_q;
+  end
+
+  clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (rate_valid),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    product_low_q  <= 24'(lambda_q) * 24'(rate[7:0]);
+    product_high_q <= 24'(lambda_q) * 24'(rate[15:8]);
+  end
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (partial_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    penalty_q <= product_high_q + 24'(product_low_q[23:8]);
   end
 
   always_ff @(posedge clk) begin
@@ -196,15 +223,22 @@ module cost_select (
   logic        cost_last_q;
   logic        cost_outside_q;
 
-  always_ff @(posedge clk) begin
-    if (sad_valid) begin
-      cost_q         <= head_in_range_q ? 28'(25'(sad) + 25'(head_penalty_q)) : COST_MAXIMUM;
-      cost_tag_q     <= head_tag_q;
-      cost_index_q   <= head_index_q;
-      cost_count_q   <= head_count_q;
-      cost_last_q    <= head_last_q;
-      cost_outside_q <= ~head_in_range_q;
-    end
+  logic        cost_clk;
+
+  clock_gate u_cost_gate (
+    .clk         (clk),
+    .enable      (sad_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    cost_q         <= head_in_range_q ? 28'(25'(sad) + 25'(head_penalty_q)) : COST_MAXIMUM;
+    cost_tag_q     <= head_tag_q;
+    cost_index_q   <= head_index_q;
+    cost_count_q   <= head_count_q;
+    cost_last_q    <= head_last_q;
+    cost_outside_q <= ~head_in_range_q;
   end
 
   // ---------------------------------------------------------------------
@@ -228,29 +262,42 @@ module cost_select (
   logic [3:0]  best_index;
   logic        outside;
 
-  always_ff @(posedge clk) begin
-    if (cost_valid_q) begin
-      better_q         <= (cost_index_q == 4'd0) | (cost_q < best_cost_q);
-      first_q          <= (cost_index_q == 4'd0);
-      decide_cost_q    <= cost_q;
-      decide_tag_q     <= cost_tag_q;
-      decide_index_q   <= cost_index_q;
-      decide_count_q   <= cost_count_q;
-      decide_last_q    <= cost_last_q;
-      decide_outside_q <= cost_outside_q;
-    end
+  logic        decide_clk;
+  logic        best_clk;
+
+  clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (cost_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
+    better_q         <= (cost_index_q == 4'd0) | (cost_q < best_cost_q);
+    first_q          <= (cost_index_q == 4'd0);
+    decide_cost_q    <= cost_q;
+    decide_tag_q     <= cost_tag_q;
+    decide_index_q   <= cost_index_q;
+    decide_count_q   <= cost_count_q;
+    decide_last_q    <= cost_last_q;
+    decide_outside_q <= cost_outside_q;
   end
 
   assign best_cost  = better_q ? decide_cost_q : best_cost_q;
   assign best_index = better_q ? decide_index_q : best_index_q;
   assign outside    = decide_outside_q & (first_q | outside_q);
 
-  always_ff @(posedge clk) begin
-    if (decide_valid_q) begin
-      best_cost_q  <= best_cost;
-      best_index_q <= best_index;
-      outside_q    <= outside;
-    end
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (decide_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_cost_q  <= best_cost;
+    best_index_q <= best_index;
+    outside_q    <= outside;
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@
 module flow_solver (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic [3:0]         in_index,
   input  logic [23:0]        sum_uu,
@@ -67,7 +68,18 @@ module flow_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A subblock enters every 16/LANES cycles, so each stage's registers are
+  // clocked only in the cycles that bring it a subblock.
+  logic stage_1_clk;
+
+  clock_gate u_stage_1_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_1_clk)
+  );
+
+  always_ff @(posedge stage_1_clk) begin
     index_1   <= in_index;
     shift_x_1 <= leading_one(sum_uu);
     shift_y_1 <= leading_one(sum_vv);
@@ -104,7 +116,16 @@ module flow_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_2_clk;
+
+  clock_gate u_stage_2_gate (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (stage_2_clk)
+  );
+
+  always_ff @(posedge stage_2_clk) begin
     index_2    <= index_1;
     offset_x_2 <= zero_x_1 ? 6'sd0 : clip_offset(shifted_x);
     shift_y_2  <= shift_y_1;
@@ -146,7 +167,16 @@ module flow_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_3_clk;
+
+  clock_gate u_stage_3_gate (
+    .clk         (clk),
+    .enable      (valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (stage_3_clk)
+  );
+
+  always_ff @(posedge stage_3_clk) begin
     index_3        <= index_2;
     offset_x_3     <= offset_x_2;
     shift_y_3      <= shift_y_2;
@@ -181,7 +211,16 @@ module flow_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_4_clk;
+
+  clock_gate u_stage_4_gate (
+    .clk         (clk),
+    .enable      (valid_3),
+    .test_enable (scan_en),
+    .gated_clk   (stage_4_clk)
+  );
+
+  always_ff @(posedge stage_4_clk) begin
     index_4     <= index_3;
     offset_x_4  <= offset_x_3;
     shift_y_4   <= shift_y_3;
@@ -205,7 +244,16 @@ module flow_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_5_clk;
+
+  clock_gate u_stage_5_gate (
+    .clk         (clk),
+    .enable      (valid_4),
+    .test_enable (scan_en),
+    .gated_clk   (stage_5_clk)
+  );
+
+  always_ff @(posedge stage_5_clk) begin
     out_index <= index_4;
     offset_x  <= offset_x_4;
     offset_y  <= zero_y_4 ? 6'sd0 : clip_offset(shifted_y);

@@ -6,6 +6,7 @@ module grad_ram (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         bist_active,
   input  logic         bist_ce,
@@ -24,14 +25,23 @@ module grad_ram (
   output logic [255:0] read_data
 );
 
+  logic         macro_clk;
   logic         macro_ce;
   logic         macro_we;
   logic [5:0]   macro_addr;
   logic [255:0] macro_wdata;
   logic [255:0] macro_rdata;
 
+  // The macro's clock runs only at the edges where it samples an access.
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

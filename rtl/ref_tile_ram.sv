@@ -6,6 +6,7 @@ module ref_tile_ram (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         bist_active,
   input  logic         bist_ce,
@@ -25,6 +26,7 @@ module ref_tile_ram (
   output logic [127:0] bypass_data
 );
 
+  logic         macro_clk;
   logic         macro_ce;
   logic         macro_we;
   logic [7:0]   macro_addr;
@@ -32,8 +34,16 @@ module ref_tile_ram (
   logic [127:0] macro_rdata;
   logic [127:0] fold_data;
 
+  // The macro's clock runs only at the edges where it samples an access.
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

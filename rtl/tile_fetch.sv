@@ -256,7 +256,18 @@ module tile_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The capture and its alignment select are clocked only in the cycle
+  // after a read, which is the only capture that the row queue takes.
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (write_select),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_low  <= low_next;
     capture_high <= high_next;
   end
@@ -278,7 +289,7 @@ module tile_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     for (int r = 0; r < 2; r++) begin
       for (int offset = 0; offset < 12; offset++) begin
         align_select[r][offset] <= (offset_select[r] == 4'(offset));

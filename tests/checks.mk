@@ -102,13 +102,13 @@ endif
 # Collar comparators in test mode
 # ----------------------------------------------------------------------
 
-COLLAR_FILES ?= $(filter %/sram_collar.sv %/ref_tile_ram.sv %/grad_ram.sv %/source_ram.sv %/rate_ram.sv, \
-                         $(RTL_FILES))
+COLLAR_FILES ?= $(filter %/clock_gate.sv %/sram_collar.sv %/ref_tile_ram.sv %/grad_ram.sv %/source_ram.sv \
+                         %/rate_ram.sv, $(RTL_FILES))
 COLLAR_DIR   := $(CHECK_DIR)/scan_collar
 
 scan-collar:
 	@mkdir -p $(COLLAR_DIR)
-	$(call sim_run,scan_collar_tb,$(SRAM_MODELS) $(COLLAR_FILES) tests/scan_collar_tb.sv) \
+	$(call sim_run,scan_collar_tb,$(RTL_MODELS) $(COLLAR_FILES) tests/scan_collar_tb.sv) \
 	    > $(COLLAR_DIR)/collar.log 2>&1 && status=0 || status=$$?; \
 	grep -vE 'warning' $(COLLAR_DIR)/collar.log | head -n 30 || true; \
 	$(call check_verdict,scan-collar,$(COLLAR_DIR)/collar.log,SCAN COLLAR PASS)

@@ -68,6 +68,7 @@ module collar_case #(
   localparam string NAMES [4] = '{"ref_tile_ram", "grad_ram", "source_ram", "rate_ram"};
 
   logic                  test_mode;
+  logic                  scan_en;
   logic                  bist_active;
   logic                  bist_ce;
   logic                  bist_we;
@@ -93,25 +94,25 @@ module collar_case #(
 
   if (KIND == 0) begin : g_wrapper
     ref_tile_ram u_wrapper (
-      .clk, .rst_n(1'b1), .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
+      .clk, .rst_n(1'b1), .test_mode, .scan_en, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
       .bist_expect, .bist_clear, .bist_fail, .func_ce, .func_we, .func_addr, .func_wdata,
       .read_data, .bypass_data);
     assign observed = bypass_data;
   end else if (KIND == 1) begin : g_wrapper
     grad_ram u_wrapper (
-      .clk, .rst_n(1'b1), .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
+      .clk, .rst_n(1'b1), .test_mode, .scan_en, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
       .bist_expect, .bist_clear, .bist_fail, .func_ce, .func_we, .func_addr, .func_wdata,
       .read_data);
     assign observed = read_data;
   end else if (KIND == 2) begin : g_wrapper
     source_ram u_wrapper (
-      .clk, .rst_n(1'b1), .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
+      .clk, .rst_n(1'b1), .test_mode, .scan_en, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
       .bist_expect, .bist_clear, .bist_fail, .func_ce, .func_we, .func_addr, .func_wdata,
       .read_data);
     assign observed = read_data;
   end else begin : g_wrapper
     rate_ram u_wrapper (
-      .clk, .rst_n(1'b1), .test_mode, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
+      .clk, .rst_n(1'b1), .test_mode, .scan_en, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
       .bist_expect, .bist_clear, .bist_fail, .func_ce, .func_we, .func_addr, .func_wdata,
       .read_data);
     assign observed = read_data;
@@ -172,6 +173,7 @@ module collar_case #(
   task automatic drive(input int cycle);
     int choice;
     choice = (cycle == 0) ? 0 : int'($urandom_range(9));
+    scan_en     = 1'($urandom);
     bist_active = 1'($urandom);
     bist_ce     = 1'($urandom);
     bist_we     = 1'($urandom);
