@@ -165,6 +165,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The macro clock gates latch the chip enables, so their enable pins end
+# paths into the macros too.
+set macro_gates 0
+foreach inst [$block getInsts] {
+  if {![string match *u_macro_gate* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr macro_gates
+  set name [$inst getName]/ENA
+  set slack [get_property [get_pins $name] slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    lappend misses "macro clock gate enable $name is not timed"
+    continue
+  }
+  if {$into_worst eq "" || $slack < [lindex $into_worst 0]} {
+    set into_worst [list $slack $name]
+  }
+}
+if {$macro_gates != 16} {
+  lappend misses "$macro_gates macro clock gates, not 16"
+}
+puts "check_targets: $macro_gates macro clock gate enables among the paths into the macros"
+
 if {$into_worst eq "" || $out_worst eq ""} {
   lappend misses "no timed path into or out of the macros"
 } else {

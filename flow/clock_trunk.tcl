@@ -13,21 +13,61 @@ set clock_net  [$clock_port getNet]
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------
-# Macro clock pins off the tree
+# Clock gates in the tree's flavour
 # ----------------------------------------------------------------------
 
-# The tree builder would put the 16 macros on a tree of their own and
-# clock them well before the registers, which costs hold buffers on every
-# macro input. They are hung on the register tree once it is built.
-set ::macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] isBlock]} {
-    lappend ::macro_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
+# The tree is built of SLVT buffers, and synthesis keeps the RVT gate of
+# the clock gate wrapper. A gate of another flavour than the buffers
+# around it scales differently from SS to FF, so each one moves its
+# branch against the rest of the tree at the fast corner, where hold is
+# repaired. Every clock gate takes the SLVT cell of its size.
+set swapped_gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9a-zA-Z]+_ASAP7_75t)_(R|L)$} $master -> base]} {
+    set target [$db findMaster ${base}_SL]
+    if {$target eq "NULL"} {
+      error "clock_trunk: no cell ${base}_SL"
+    }
+    $inst swapMaster $target
+    incr swapped_gates
   }
 }
-if {[llength $::macro_clock_pins] != 16} {
-  error "clock_trunk: [llength $::macro_clock_pins] macro clock pins on clk, not 16"
+puts "clock_trunk: $swapped_gates clock gates now SLVT"
+
+# ----------------------------------------------------------------------
+# Macro clock gates off the tree
+# ----------------------------------------------------------------------
+
+# Each macro is clocked through a gate of its own. The gates leave the
+# clock net here, so that the tree is balanced over the registers alone,
+# and each is hung on the register tree beside its macro once the tree is
+# built. Fed from the tree builder's own branches, the macros were clocked
+# well before the registers, which cost hold buffers on every macro input.
+set ::macro_clock_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_clock [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$macro_clock getITerms] {
+    if {[$iterm isOutputSignal] && [string match $::env(CLOCK_GATE_CELLS) [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || [llength [$macro_clock getITerms]] != 2} {
+    error "clock_trunk: [$inst getName]/clk is not driven by a clock gate of its own"
+  }
+  set gate_clock [$gate findITerm CLK]
+  if {[$gate_clock getNet] ne $clock_net} {
+    error "clock_trunk: clock gate [$gate getName] is not on clk"
+  }
+  $gate_clock disconnect
+  lappend ::macro_clock_gates [list [$gate getName] [$inst getName]]
+}
+if {[llength $::macro_clock_gates] != 16} {
+  error "clock_trunk: [llength $::macro_clock_gates] macro clock gates, not 16"
 }
 
 # ----------------------------------------------------------------------
@@ -54,9 +94,8 @@ foreach iterm [$clock_net getITerms] {
   set sum_y [expr {$sum_y + $y}]
   incr sinks
 }
-foreach pin $::macro_clock_pins {
-  lassign $pin inst_name mterm_name
-  lassign [iterm_centre [[$block findInst $inst_name] findITerm $mterm_name]] x y
+foreach pair $::macro_clock_gates {
+  lassign [iterm_centre [[$block findInst [lindex $pair 1]] findITerm clk]] x y
   set sum_x [expr {$sum_x + $x}]
   set sum_y [expr {$sum_y + $y}]
   incr sinks

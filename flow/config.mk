@@ -166,3 +166,8 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 # FF about 4 ps worse than the flow's on the same end. Repair to 20 ps
 # leaves 10 at sign-off, the margin that flat timing at the SoC takes.
 export ECO_HOLD_MARGIN      = 20
+
+# A threshold voltage step slows a cell by a fifth or so. Cells with
+# 100 ps of setup slack in every mode take the next one, and paths that
+# fall under the repair margin get theirs back.
+export VT_SWAP_SLACK        = 100

@@ -1,5 +1,5 @@
 # ======================================================================
-# eco.tcl   Hold repair on the routed and extracted database
+# eco.tcl   Hold repair and threshold voltages on the routed database
 # ======================================================================
 
 source [file join [file dirname [info script]] timing_summary.tcl]
@@ -88,6 +88,135 @@ foreach sdc [lreverse $::env(MODE_SDC_FILES)] {
   timing_summary ${mode}_eco
 }
 
+# ----------------------------------------------------------------------
+# Threshold voltage by slack
+# ----------------------------------------------------------------------
+
+# A cell whose every pin has VT_SWAP_SLACK of setup slack in every mode
+# takes the next higher threshold voltage (SLVT to LVT, LVT to RVT). The
+# flavours of a cell share its footprint and pins, so no wire changes.
+# Each mode is then timed again, and the swapped cells on any path under
+# the repair margin go back, until every mode holds the margin. Clock
+# tree cells and held cells keep their flavour.
+set vt_next {_SL _L _L _R}
+set vt_slack $::env(VT_SWAP_SLACK)
+set margin $::env(SETUP_SLACK_MARGIN)
+
+proc cell_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc swap_candidate {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [string match ICG* $master]
+      || [regexp {^(clkbuf_|clock_trunk_|spare_|port_buffer_)} $name] || [string match *_clock $name]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal]} {
+      return ""
+    }
+  }
+  foreach {from to} $::vt_next {
+    if {[string match *_ASAP7_75t$from $master]} {
+      set target [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+      if {$target ne "NULL"} {
+        return $target
+      }
+    }
+  }
+  return ""
+}
+
+# A mode's file adds to the constraints before it, so the case analysis
+# of the other modes is taken off first.
+# The layout's own constraints follow, so that the macro paths keep
+# their margin.
+proc read_mode {sdc} {
+  foreach pin [list [get_ports test_mode] [get_ports scan_en] [get_pins u_bist_controller.u_active_drive/Y]] {
+    catch {unset_case_analysis $pin}
+  }
+  read_sdc $sdc
+  read_sdc $::env(LAYOUT_EXTRA_SDC)
+}
+
+# Worst slack of each cell over the modes
+set slacks {}
+foreach sdc $::env(MODE_SDC_FILES) {
+  read_mode $sdc
+  foreach inst [$block getInsts] {
+    if {[swap_candidate $inst] eq ""} {
+      continue
+    }
+    set slack [cell_slack $inst]
+    set name [$inst getName]
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
+    }
+  }
+}
+
+set swapped {}
+dict for {name slack} $slacks {
+  if {$slack < $vt_slack} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set target [swap_candidate $inst]
+  dict set swapped $name [[$inst getMaster] getName]
+  $inst swapMaster $target
+}
+puts "eco: [dict size $swapped] cells of [dict size $slacks] one threshold voltage up"
+
+# Back where a mode loses the margin
+for {set round 0} {$round < 10} {incr round} {
+  set restored 0
+  foreach sdc $::env(MODE_SDC_FILES) {
+    read_mode $sdc
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set name [$inst getName]
+        if {[dict exists $swapped $name]} {
+          $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
+          dict unset swapped $name
+          incr restored
+        }
+      }
+    }
+  }
+  puts "eco: round $round, $restored cells back to their threshold voltage"
+  if {$restored == 0} {
+    break
+  }
+}
+set flavours {}
+foreach name [dict keys $swapped] {
+  set master [[[$block findInst $name] getMaster] getName]
+  dict incr flavours [lindex [split $master _] end]
+}
+puts "eco: [dict size $swapped] cells stay one threshold voltage up ($flavours)"
+foreach sdc [lreverse $::env(MODE_SDC_FILES)] {
+  read_mode $sdc
+  timing_summary [file rootname [file tail $sdc]]_vt
+}
+
 detailed_placement
 foreach name $locked {
   [$block findInst $name] setPlacementStatus PLACED
@@ -108,7 +237,8 @@ foreach inst [$block getInsts] {
     if {[lrange $before 1 2] ne [lrange $now 1 2]} {
       incr moved
     }
-    if {$before eq $now} {
+    if {$before eq $now || ([lrange $before 1 2] eq [lrange $now 1 2]
+        && [regsub {_ASAP7_75t_(SL|L|R)$} [lindex $before 0] {}] eq [regsub {_ASAP7_75t_(SL|L|R)$} [lindex $now 0] {}])} {
       continue
     }
   } else {

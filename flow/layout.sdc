@@ -18,5 +18,10 @@ set macro_access  218
 set macro_cells   [get_cells -filter "ref_name =~ fakeram*" *]
 
 set_clock_uncertainty -setup [expr {30 + $macro_margin}] [get_pins -of_objects $macro_cells -filter "name == clk"]
+
+# A macro's clock gate latches the chip enable, so its enable path is a
+# path into the macro and keeps the same margin at the gate's clock pin.
+set macro_gates [get_cells -filter "ref_name =~ ICG*" *u_macro_gate*]
+set_clock_uncertainty -setup [expr {30 + $macro_margin}] [get_pins -of_objects $macro_gates -filter "name == CLK"]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late [expr {1.10 + double($macro_margin) / $macro_access}] -cell_delay $macro_cells

@@ -77,9 +77,10 @@ estimate_parasitics -placement
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------
 
-# Each macro clock pin gets a buffer of its own beside the pin. It is fed
-# from the net, among those above the nearest register leaf, that brings
-# the pin closest to the registers' median arrival at the slow corner.
+# Each macro's clock gate stands beside the macro's clock pin, with a
+# buffer between them for the pin's 25 fF. The gate is fed from the net,
+# among those above the nearest register leaf, that brings the pin
+# closest to the registers' median arrival at the slow corner.
 proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -115,10 +116,12 @@ puts [format "post_cts: register arrivals %.1f to %.1f ps, median %.1f" \
 
 set offset [expr {3 * $dbu}]
 set macro_buffer [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
-foreach pin $::macro_clock_pins {
-  lassign $pin inst_name mterm_name
+foreach pair $::macro_clock_gates {
+  lassign $pair gate_name inst_name
+  set gate [$block findInst $gate_name]
   set macro [$block findInst $inst_name]
-  set iterm [$macro findITerm $mterm_name]
+  set iterm [$macro findITerm clk]
+  set gated_net [$iterm getNet]
   lassign [$iterm getAvgXY] found pin_x pin_y
 
   set nearest ""
@@ -137,30 +140,39 @@ foreach pin $::macro_clock_pins {
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
+  $iterm disconnect
   $iterm connect $net
+  [$buffer findITerm A] connect $gated_net
 
+  # Buffer next to the pin, gate outside it
   set box [$macro getBBox]
+  set gate_width [[$gate getMaster] getWidth]
   if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
     set x [expr {[$box xMin] - $offset - [$macro_buffer getWidth]}]
+    set gate_x [expr {$x - $gate_width}]
   } else {
     set x [expr {[$box xMax] + $offset}]
+    set gate_x [expr {$x + [$macro_buffer getWidth]}]
   }
   set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$macro_buffer getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $gate setLocation $gate_x $y
+  $gate setPlacementStatus PLACED
   global_connect
 
   # Up the tree from the leaf's own input, one level at a time
   set choice ""
   set feed [pin_net $nearest 0]
+  set gate_clock [$gate findITerm CLK]
   while {$feed ne "NULL"} {
-    [$buffer findITerm A] connect $feed
+    $gate_clock connect $feed
     estimate_parasitics -placement
-    set value [arrival $inst_name/$mterm_name]
+    set value [arrival $inst_name/clk]
     if {$choice eq "" || abs($value - $target) < abs([lindex $choice 1] - $target)} {
       set choice [list $feed $value]
     }
-    [$buffer findITerm A] disconnect
+    $gate_clock disconnect
     if {[$feed getName] eq [$root_net getName]} {
       break
     }
@@ -175,8 +187,8 @@ foreach pin $::macro_clock_pins {
     }
     set feed [pin_net $driver 0]
   }
-  [$buffer findITerm A] connect [lindex $choice 0]
-  puts [format "post_cts: %s/%s from %s, %.1f ps against %.1f" $inst_name $mterm_name \
+  $gate_clock connect [lindex $choice 0]
+  puts [format "post_cts: %s/clk through %s from %s, %.1f ps against %.1f" $inst_name $gate_name \
     [[lindex $choice 0] getName] [lindex $choice 1] $target]
 }
 detailed_placement
@@ -188,12 +200,13 @@ report_clock_skew -hold
 # Loaded branches
 # ----------------------------------------------------------------------
 
-# The macro clock buffers join nets of a tree that was balanced without
-# them, and in release 1.0 six of them gave a level-two buffer a 67 ps
-# slew and its registers 55 ps of delay. Every buffer of the register
-# tree that drives other buffers is listed with its load and slew at the
-# slow corner, and one over CLOCK_BRANCH_SLEW takes the trunk's larger
-# buffer in its place. Splitting such a buffer instead widened the skew.
+# The macro clock gates join nets of a tree that was balanced without
+# them, and in release 1.0 six macro clock buffers gave a level-two
+# buffer a 67 ps slew and its registers 55 ps of delay. Every buffer of
+# the register tree that drives other buffers or clock gates is listed
+# with its load and slew at the slow corner, and one over
+# CLOCK_BRANCH_SLEW takes the trunk's larger buffer in its place.
+# Splitting such a buffer instead widened the skew.
 proc tree_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -214,7 +227,8 @@ set larger [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
 foreach inst [tree_buffers $root_net] {
   set loads 0
   foreach iterm [[pin_net $inst 1] getITerms] {
-    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+    set load_master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isOutputSignal] && ([regexp {^(BUF|INV|CKINV)} $load_master] || [string match $::env(CLOCK_GATE_CELLS) $load_master])} {
       incr loads
     }
   }
@@ -222,7 +236,7 @@ foreach inst [tree_buffers $root_net] {
     continue
   }
   set slew [get_property [get_pins [$inst getName]/Y] slew_max]
-  puts [format "post_cts: %s %s drives %d buffers, %.1f ps" [$inst getName] \
+  puts [format "post_cts: %s %s drives %d buffers and gates, %.1f ps" [$inst getName] \
     [[$inst getMaster] getName] $loads $slew]
   if {$slew > $::env(CLOCK_BRANCH_SLEW)} {
     $inst swapMaster $larger
