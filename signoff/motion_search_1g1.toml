@@ -76,6 +76,17 @@ figure = "ir_drop_pct"
 max    = 2.0
 
 # ----------------------------------------------------------------------
+# Power on the workload
+# ----------------------------------------------------------------------
+
+# Release 2.1 gates the macro clocks on their accesses and draws at most
+# 90 mW at SS on the testbench's whole sustained workload, the macros'
+# figures of the specification included.
+[[goal]]
+figure = "power_mw"
+max    = 90.0
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
