@@ -107,10 +107,14 @@ bench_verdict = last=$$(grep -vE '^(FIGURE |SIGNOFF |- |\s*$$)' $$log | tail -n 
         echo "bench $$name, $(1): FAIL, see $$log"; tail -n 5 $$log; exit 1; \
     fi
 
+# BENCH_RUN_LIST names a file of further runs, one set of plusargs a line.
+BENCH_RUN_LIST ?=
+
 .PHONY: bench
 bench: $(BENCH_DIR)/obj/bench
-	@jq -r '.bench.plusargs[]' $(DESIGN_JSON) | while read -r args; do \
-	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	@{ jq -r '.bench.plusargs[]' $(DESIGN_JSON); if [ -n "$(BENCH_RUN_LIST)" ]; then cat $(BENCH_RUN_LIST); fi; } \
+	  | awk '!seen[$$0]++' | while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' /' ',_'); \
 	    log=$(BENCH_DIR)/verilator.$$name.log; \
 	    $(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && status=0 || status=$$?; \
 	    $(call bench_verdict,Verilator); \
@@ -127,10 +131,16 @@ PAIR_BENCH_FILES := $(shell python3 -c "import tomllib; \
 
 .PHONY: bench-pairs
 bench-pairs:
-	$(MAKE) bench BENCH_DIR=$(BENCH_DIR)_pairs BENCH_FILES="$(PAIR_BENCH_FILES)"
+	@mkdir -p $(BENCH_DIR)_pairs
+	python3 -c "import tomllib; \
+	    print('\n'.join(tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]['plusargs']))" \
+	    > $(BENCH_DIR)_pairs/runs.txt
+	$(MAKE) bench BENCH_DIR=$(BENCH_DIR)_pairs BENCH_FILES="$(PAIR_BENCH_FILES)" \
+	    BENCH_RUN_LIST=$(BENCH_DIR)_pairs/runs.txt
 	@for log in $(BENCH_DIR)_pairs/verilator.*.log; do \
 	    echo "$$(basename $$log .log | cut -d. -f2-): $$(grep -m 1 'pairs compared' $$log)"; \
 	done
+	@grep '^FIGURE macro_' $(BENCH_DIR)_pairs/verilator.test=workload.log
 
 # ----------------------------------------------------------------------
 # Equivalence

@@ -323,9 +323,11 @@ findings below concern the documents, and each one changed them.
        taken, against the stated 256.
      - low
      - Up to 256, and 255 with a result on the port.
-     - Run ``backpressure`` counts 256 requests with the port empty. The
-       case with a result on the port has no run (verification record,
-       section 5).
+     - Run ``backpressure`` counts 256 requests with the port empty.
+       From release 2.1 the monitor copy of the testbench runs ``bist``
+       and ``backpressure`` with the cases of ``status_queue``, which hold
+       a block result on the stalled port while 255 requests are taken and
+       the 256th waits (verification record, section 1).
 
 3. Release 2.0
 ==============
@@ -333,7 +335,7 @@ findings below concern the documents, and each one changed them.
 Release 2.0 builds release 1.2's function from the RTL at 1.1 GHz, with
 the outline, pins and macro places of the earlier releases (specification,
 sections 6, 7 and 7.5). The findings below come from release 1.2's layout,
-records and reports and bear on that work. DR-29's case still has no run.
+records and reports and bear on that work.
 
 .. list-table::
    :header-rows: 1

@@ -122,6 +122,47 @@ Run                Pairs compared               Note
 ``status_timing``  0                            no pairs
 =================  ===========================  =================================================
 
+Release 2.1 gates every macro's clock on its chip enable (plan, section
+11.2), which no port shows. A second monitor of the same copy of the
+testbench (``tests/macro_clock_monitor.sv``) is bound into the four macro
+models, which stay whole in the flat netlists too. In every cycle after
+reset it checks that each macro's clock pin rises once when the macro is
+accessed, or ``scan_en`` is high, and not at all otherwise, that the pin is
+low in the low phase of ``clk``, and that the chip enable is known. At the
+end of a run it fails if a probe is missing or doubled, if ``clk`` never
+rose or if no cycle was checked, and it prints each macro's share of
+cycles with an access. The workload gives the duties below over 7,326
+cycles from reset, the same on release 2.0's RTL and on 2.1's, in both
+simulators.
+
+=========================  ==========  ======
+Macros                     Accesses    Duty
+=========================  ==========  ======
+each reference bank (8)    2,322       0.317
+``u_grad0``, ``u_grad1``   6,144       0.839
+``u_source0``, ``1``       2,176       0.297
+``u_source2``, ``3``       1,088       0.149
+``u_rate0``, ``u_rate1``   256         0.035
+=========================  ==========  ======
+
+On release 2.0's RTL, whose macro clocks run in every cycle, the monitor
+failed at the first edge after reset (``u_grad0 at cycle 11: clock pin
+rose with chip enable 0 and scan_en 0``). Its checks of two rises in one
+cycle and of an unknown chip enable have not been seen to fail, since no
+input made either happen.
+
+The same copy runs ``bist`` and ``backpressure`` a second time with the
+cases of ``tests/cases/status_queue`` (written by ``status_queue.py``
+there, with the case generator). Both hold a block result on the stalled
+result port while status requests are offered: ``bist`` stalls the port
+through its first section, so 255 requests must be taken and the 256th
+must wait, or the run hangs into its watchdog, and ``backpressure`` takes
+its pair inside the stall, so the 256th request waits until the stall
+ends (DR-29). Whether the port refuses exactly the 256th request was seen
+in a probe run by hand, not checked by the testbench, and the margin of
+the ``backpressure`` case rests on its random stall start (about 500
+cycles in both simulators).
+
 The rules inside the block (offsets valid when pass 2 uses them, no gap in
 a lane stream, no macro access in the two cycles after ``bist_active``
 changes) are RTL assertions, which the testbench runs trigger.
@@ -131,7 +172,8 @@ changes) are RTL assertions, which the testbench runs trigger.
 
 The runs of the design's own testbench alone reach 99.3% of the RTL's lines
 and 99.4% of its branches, in CI on the RTL with release 1.2's change
-folded in. The two branches not reached fill the second entry of the fetch
+folded in, and 99.3% and 99.3% on release 2.1's RTL with its clock gates
+(881 of 887 lines and 305 of 307 branches with the monitor copy). The two branches not reached fill the second entry of the fetch
 queue in ``pass_sequencer``, which pairs started 64 cycles apart never
 fill.
 
@@ -140,7 +182,15 @@ In the same CI run all 30 mutants drawn over all modules are caught, and
 in ``u_source2`` stuck at 1, and bit 83 of the bypass from
 ``u_ref0_tile0_even`` inverted at the fetch's capture) are caught by
 ``test_mode``, through the result packets alone. The survivor is listed
-below.
+below. On release 2.1's RTL the draw gives the same counts, with one
+mutant in each set proved to change no output. Two mutants fell on the
+macro gates. ``bist_fault`` caught both, and the macro clock monitor
+catches them too (a missed rise at an access of ``u_ref1_tile1_odd``, and
+``u_rate1``'s clock pin high in the low phase of ``clk``). Two further
+draws (``--seed 2`` and ``3``) gave 26 and 28 of 30, and 19 and 16 of 20,
+and their one survivor in a clock gate inverts the clock pin of a penalty
+register's gate of release 2.0 in ``cost_select``, which no run tells
+apart.
 
 =========================================  ===================================================
 Survivor                                   Reason
@@ -257,8 +307,9 @@ the hand-off STIL (scan shift), ``res_valid``'s register fed from its own
 output (reset check), the collar comparing the raw macro data (scan
 collar), a beat count taken from the lane count (lane counts), an open
 read-data bit of ``u_grad0`` (gate-level BIST), one pair's expected cost
-raised by one (pair monitor) and the ``rst_n`` arc of the slow model cut
-by a sixth (views check). The faults edit built files or sources in the
+raised by one (pair monitor), the gate of every reference bank held open
+and the gate of every source buffer held shut (macro clock monitor), and
+the ``rst_n`` arc of the slow model cut by a sixth (views check). The faults edit built files or sources in the
 command's copy of the project and start no layout stage.
 
 In the release run r16 each of the ten faults failed its check with the
@@ -266,7 +317,11 @@ text that its entry names. In the release run before it (r15) the fault
 in the STIL description could not be planted, because the command plants
 its faults before ``make signoff`` writes the views. That fault now writes
 the views first. The sign-off configuration of the 1.1 GHz grade carries
-the same ten faults.
+the same ten faults and, from release 2.1, the two of the macro clock
+monitor, which fail ``make bench-pairs`` with ``clock pin rose with chip
+enable 0 and scan_en 0`` and ``clock pin did not rise with chip enable 1
+and scan_en 0``. Held open, a gate changes nothing that the design's own
+testbench sees.
 
 4. Release 1.2's change
 =======================
@@ -322,8 +377,9 @@ bit 57 taken from ``done``                              ``bist``, ``reset``, ``f
 5. Not run
 ==========
 
-The case of a block result on the stalled port while status requests are
-taken (255 requests, DR-29) has no run. Coverage and mutants of the extra
-bench with the pair monitor are not counted at a release. The figures of
+Coverage and mutants of the extra bench with the pair and macro clock
+monitors are not counted at a release, and the monitors drop out of the
+release's own bench. No run checks the scan capture of the macro clock
+gates themselves (DR-42). The figures of
 the views check above rest on the layout of release 2.0 and are those of
 the run r24.

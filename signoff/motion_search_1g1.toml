@@ -113,12 +113,19 @@ model = ["tb/sram/fakeram7_64x28.sv"]
 # The ports show only each block's winning pair. This copy of the testbench
 # binds a monitor into cost_select that compares every pair's cost with the
 # model, so it reaches inside the design and stands apart from the portable
-# bench. It drops out where cost_select is flattened away.
+# bench. It drops out where cost_select is flattened away. A second monitor
+# holds every macro's clock pin to its chip enable in each cycle and prints
+# each macro's access duty. Its probes sit in the macro models, which stay
+# whole in a flat netlist. The two runs with the cases of status_queue hold
+# a block result on the stalled port while 255 status requests are taken
+# and the next one waits (DR-29).
 [[extra_bench]]
 top      = "motion_search_tb"
-files    = ["tb/sram/sram_fault_pkg.sv", "tb/pair_check_pkg.sv", "tb/cost_monitor.sv", "tb/motion_search_tb.sv"]
+files    = ["tb/sram/sram_fault_pkg.sv", "tb/pair_check_pkg.sv", "tb/cost_monitor.sv",
+            "tests/macro_clock_monitor.sv", "tb/motion_search_tb.sv"]
 plusargs = ["+test=workload", "+test=blocks", "+test=ranges", "+test=backpressure", "+test=reset",
-            "+test=bist", "+test=bist_race", "+test=test_mode", "+test=range_flag"]
+            "+test=bist", "+test=bist_race", "+test=test_mode", "+test=range_flag",
+            "+test=bist +cases=tests/cases/status_queue", "+test=backpressure +cases=tests/cases/status_queue"]
 defines  = { CASES_DIR = '"tests/cases"' }
 
 # ----------------------------------------------------------------------
@@ -144,8 +151,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Planted faults
 # ----------------------------------------------------------------------
 
-# Each own check of make signoff, and the pair cost monitor, fails on one
-# planted fault. The faults edit built files or sources and start no
+# Each own check of make signoff, and each monitor of the pair bench, fails
+# on a planted fault. The faults edit built files or sources and start no
 # layout stage, but make hashes every stage's inputs on the way to the
 # final DEF, so the copies need those stages' outputs. The sign-off
 # command runs before the hand-off views are written, so a fault in a
@@ -221,6 +228,20 @@ name    = "pair_cost_off"
 build   = "python3 tests/faults/pair_cost_off.py"
 command = "make bench-pairs"
 says    = "pair cost: tag 1000 pair 3 of 16"
+release = true
+
+[[fault]]
+name    = "macro_gate_always_on"
+patch   = "tests/faults/macro_gate_always_on.patch"
+command = "make bench-pairs"
+says    = "clock pin rose with chip enable 0 and scan_en 0"
+release = true
+
+[[fault]]
+name    = "macro_gate_never_on"
+patch   = "tests/faults/macro_gate_never_on.patch"
+command = "make bench-pairs"
+says    = "clock pin did not rise with chip enable 1 and scan_en 0"
 release = true
 
 [[fault]]
