@@ -13,10 +13,11 @@ Motion search unit: integration notes
 the encoder SoC without change. The die is 286.2 x 143.1 um (5,300 sites by
 530 rows) with the long side east-west, and the core lies 1.62 um (six
 rows) in from every edge. The block has one clock, one synchronous reset
-and no asynchronous input, and runs at 1.1 GHz. This is release 2.0, a new
-implementation of release 1.2's function for the 1.1 GHz grade, with the
-outline, pins and macro places of the earlier releases (section 11).
-Figures of release 2.0 come from the run r24, and figures
+and no asynchronous input, and runs at 1.1 GHz. This is release 2.1,
+release 2.0's function at the 1.1 GHz grade with clock gates on the
+macros and on more registers, and the outline, pins and macro places of
+the earlier releases (sections 11 and 12). Figures of release 2.1 come
+from the run r29, and figures
 of earlier releases are named by their run. Those that rest on the
 typical-only views of the SRAM macros are estimates, as section 10 lists.
 
@@ -76,17 +77,17 @@ that much later than the block's ``clk`` pin, as listed below. Where the
 SoC clocks them earlier, the difference comes out of the SoC's own share
 of the cycle. The constraints take as reference the register whose
 arrival lies nearest the mean, and the views are
-written with the parasitics read first, so in release 2.0 they name
-``u_tile_loader.write_data[33]``, whose arrival midway between early and late
-is within 3.4 ps of the extracted mean of section 5
-at SS and FF. The arrivals include the ``BUFx2_ASAP7_75t_R`` that drives
-``clk``.
+written with the parasitics read first, so in release 2.1 they name
+``u_tile_fetch.g_slot[2].segment[39]``, whose arrival midway between early
+and late is within 0.7 ps of the extracted mean of section 5 at SS and
+5.5 ps at FF.
+The arrivals include the ``BUFx2_ASAP7_75t_R`` that drives ``clk``.
 
 ======  ==============================  ==============================
 Corner  Reference arrival, early (ps)   Reference arrival, late (ps)
 ======  ==============================  ==============================
-SS      244.2                           285.8
-FF      164.7                           191.0
+SS      230.1                           268.4
+FF      151.3                           174.7
 ======  ==============================  ==============================
 
 The model must be timed with a propagated clock. With an ideal clock the
@@ -176,10 +177,10 @@ below (specification, section 7.3). The block's own drop is taken with
 ideal supplies at its M9 pins and the load of section 3.3.
 
 ================================  ======  ========  ============================================
-Level                             Share   Drop      Release 2.0
+Level                             Share   Drop      Release 2.1
 ================================  ======  ========  ============================================
-block, M9 pins to cells           2.0%    12.6 mV   ``VDD`` 1.30% (8.2 mV),
-                                                    ``VSS`` 1.53% (9.6 mV)
+block, M9 pins to cells           2.0%    12.6 mV   ``VDD`` 0.40% (2.5 mV),
+                                                    ``VSS`` 0.85% (5.3 mV)
 SoC grid, supply to the M9 pins   1.0%    6.3 mV    left to the SoC
 ================================  ======  ========  ============================================
 
@@ -188,18 +189,21 @@ per rail with all four copies drawing the current of section 3.3. The
 block's largest drop is at the rate tables, whose current the sign-off
 command takes as their Liberty power and the specification's power scaled
 by the clock (0.55 mW) together. The figure is therefore pessimistic at
-the small macros, and it is reported as it stands.
+the small macros, and it is reported as it stands. With the activity of
+the testbench's BIST run, in which every macro clock runs through March
+C-, the block drew 70.1 mW and dropped 0.70% (run r28).
 
 3.3 Power
 ---------
 
-At SS the block draws 110.8 mW in the testbench's sustained
-workload (the run ``workload``, one pair per 64 cycles at 1.1 GHz in the
-``func`` mode), with activity annotated on every pin. The activity comes
-from a simulation without cell delays, so glitch power is not included.
-The macros' share, 91.6 mW, rests on their typical views
-and on the specification's power per macro scaled by the clock (40.7 mW
-for the 16 macros at 1.1 GHz).
+At SS the block draws 75.9 mW in the testbench's sustained workload (the
+run ``workload``, one pair per 64 cycles at 1.1 GHz in the ``func`` mode),
+with activity annotated on every pin. The activity comes from a
+simulation without cell delays, so glitch power is not included. The
+macros' share, 59.0 mW, rests on their typical views (18.3 mW, with each
+macro clocked only in the cycles of an access) and on the specification's
+power per macro scaled by the clock (40.7 mW for the 16 macros at 1.1 GHz,
+added whatever the duty). The logic draws 16.9 mW.
 
 4. Placement of the copies
 ==========================
@@ -258,9 +262,9 @@ are 500 ps on ``ref_``, 400 ps on ``src_`` and ``cand_`` and 450 ps on
 ``res_``. At
 0.909 ns the block therefore has 409, 509 and 459 ps of each port cycle,
 91 ps less than at 1.0 GHz. The budgets count from the mean clock arrival
-at the block's registers, which the run r24 measures at
-265.5 ps after the clock pin at SS and
-181.3 ps at FF. The SDC views take them from the
+at the block's registers, which the run r29 measures at
+250.0 ps after the clock pin at SS and
+168.5 ps at FF. The SDC views take them from the
 reference register of section 2.1. The reset input must arrive within
 150 ps of that arrival, because the reset also closes the three readies
 in the same cycle, and its path to ``ref_ready`` crosses the die. Up to
@@ -336,7 +340,7 @@ every chain in the routed netlist from ``scan_out[i]`` back to
 ``ScanLength`` and ``ScanInversion``, and lists its ``ScanCells`` in shift
 order from the scan input. A ``!`` ahead of a cell marks a cell whose state
 is the inverse of the element before it. Every cell but the first of a
-chain has one in the run r24, because each scan flop drives the next from its
+chain has one in the run r29, because each scan flop drives the next from its
 inverted output. A cell behind an inverter that repair added would have
 none.
 
@@ -465,10 +469,11 @@ Cycle       ``done``  ``running``  Pass flags      ``cycles``
 
 All 16 flags read 1 and the test took 2,564 cycles, against the
 specification's limit of 40,000, and the run passed. The testbench also
-checked ``fault seen`` at 0 in every packet. On release 2.0's netlist the
-run gave the same three status packets. The run ``bist_fault``, whose
-planted macro faults must clear their pass flags, passed on the same
-netlist in the sign-off command's netlist runs of r24.
+checked ``fault seen`` at 0 in every packet. On release 2.1's netlist,
+with every macro clocked through its gate, the run gave the same three
+status packets (run r29). The run ``bist_fault``, whose planted macro
+faults must clear their pass flags, passed on the same netlist in the
+sign-off command's netlist runs of r29.
 
 9. Spare cells
 ==============
@@ -556,4 +561,53 @@ release 2.0 in place of release 1.2:
   block is in range and the fault-seen flag in bit 57 of a status packet
 * the port budgets' external delays, the reset and test pin budgets, and
   the pin levels of each mode
+* 16 scan chains balanced within 2%, and BIST in 2,564 cycles
+
+12. Release 2.1
+===============
+
+Release 2.1 is release 2.0's function at the 1.1 GHz grade with lower
+power. Each macro's clock passes a clock gate of its own, enabled by the
+macro's chip enable, and three more register groups have clock gates
+(specification, section 11). The layout is built afresh from the same
+floorplan scripts. Release 2.0 (commit 2b055c7) and the earlier releases
+are each rebuilt from their own commit.
+
+The items that change for the SoC are listed below, with release 2.0's
+figures from its record run r24.
+
+==================================================  ==================================  =======================
+Item                                                Release 2.1                         Release 2.0
+==================================================  ==================================  =======================
+power at SS, ``workload``                           75.9 mW                             110.8 mW
+macro views' share of it                            18.3 mW                             50.9 mW
+IR drop, ``VDD``                                    0.40% (2.5 mV)                      1.30% (8.2 mV)
+IR drop, ``VSS``                                    0.85% (5.3 mV)                      1.53% (9.6 mV)
+mean clock arrival, SS and FF                       250.0, 168.5 ps                     265.5, 181.3 ps
+reference register of the SDC views                 ``u_tile_fetch.g_slot[2].``         ``u_tile_loader.``
+                                                    ``segment[39]``                     ``write_data[33]``
+setup slack at SS                                   +48.5 ps                            +62.0 ps
+hold slack at FF                                    +19.0 ps                            +17.5 ps
+shift setup slack at SS                             +646.4 ps                           +638.1 ps
+port skew                                           13.9 ps                             13.7 ps
+timing model optimism, largest                      +0.1 ps                             +0.1 ps
+timing model pessimism, largest                     0.7 ps                              0.5 ps
+==================================================  ==================================  =======================
+
+The timing models, netlist, SPEF, GDS and STIL description are new, and
+the SoC must time the block with the new models, whose clock tree paths
+are about 15 ps shorter. The SoC grid feeds each copy about two thirds of
+release 2.0's current. The ``clk`` pin still drives one trunk buffer, so
+its load does not change.
+
+The following items do not change, so the SoC's four sites take release
+2.1 in place of release 2.0:
+
+* the outline, 286.2 x 143.1 um, and the abstract's obstructions
+* the pins, their edges, order and spans (section 3), and the supply
+  straps
+* the macro places and orientations (section 8.2)
+* the function, and every port's behaviour, which are release 2.0's
+* the period, the port budgets' external delays, the reset and test pin
+  budgets, and the pin levels of each mode
 * 16 scan chains balanced within 2%, and BIST in 2,564 cycles
