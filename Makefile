@@ -171,6 +171,7 @@ FINAL_NETLIST := $(LAYOUT_BUILD)/$(HANDOFF_STAGE)/$(LAYOUT_DESIGN).v
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NET)
 	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) power-groups || status=1; \
 	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) layout-targets || status=1; \
 	$(MAKE) views-check || status=1; \
@@ -179,15 +180,17 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NET)
 	exit $$status
 
 # Power of a sign-off run by group and unit, with the registers that
-# stand behind clock gates in the layout that it judged.
-SIGNOFF_OUT ?= build/signoff/$(TOP)_1g1
+# stand behind clock gates in the layout that it judged. Release 2.1's
+# logic must draw 10% less than release 2.0's 19.24 mW (run r27).
+SIGNOFF_OUT        ?= build/signoff/$(TOP)_1g1
+LOGIC_POWER_MAX_MW := 17.32
 
 .PHONY: power-groups
 power-groups:
 	GATING_DB=$(LAYOUT_BUILD)/$(HANDOFF_STAGE)/6_final.odb GATING_OUT=$(SIGNOFF_OUT)/power/gating.tsv \
 	    $(call pnr_run,runs/clock_gating.tcl,$(SIGNOFF_OUT)/power/gating.log) > /dev/null
 	python3 runs/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/power/gating.tsv \
-	    signoff/$(TOP)_1g1.limits.toml
+	    signoff/$(TOP)_1g1.limits.toml $(LOGIC_POWER_MAX_MW)
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -478,7 +478,8 @@ DR-48).
      - The macro group is the macro views' Liberty power plus the
        specification's figure, and the logic is the rest (plan, section
        11.1), as the sign-off command's ``macro_power_mw`` counts it.
-     - Runs r27 and r28.
+     - Runs r27 and r28, and ``make power-groups``, which fails where the
+       logic draws more than 17.32 mW.
    * - DR-40
      - The reason given for one gate a macro was that only the two banks
        of a tile buffer are accessed together, but eight macros are

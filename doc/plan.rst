@@ -349,9 +349,10 @@ on the north edge and the result logic on the east edge with at most 350 ps
 of insertion delay and 80 ps of skew at SS. A trunk of large clock buffers
 on M6 and M7 carries the clock from the pin toward the centre of the die, and
 the tree is built from there with a clock wire model on M5. The macros'
-clock pins hang on the register tree, each through a buffer of its own fed
-from the net that brings it nearest the registers' median arrival. Those
-buffers join a tree that was balanced without them. In release 1.0 six of
+clock pins hang on the register tree, each through its clock gate and a
+buffer of its own (section 11.2), fed from the net that brings the pin
+nearest the registers' median arrival. Those gates and buffers join a
+tree that was balanced without them. In release 1.0 six of
 them loaded one level-two buffer to a 67 ps slew, which clocked its
 registers 55 ps late. The clock script therefore lists every buffer of
 the register tree that drives other buffers, with its load and slew at SS
@@ -644,15 +645,16 @@ The RTL was frozen at commit 308e7a2, after the first whole sign-off runs
 called for no change to it (runs r06 and r07). The outline was frozen
 with it as a die area of at most 41,224 um2, and the die was later drawn
 2:1 inside that area (section 7.1). Release 2.0's RTL is the frozen RTL
-with release 1.2's change of section 7.5 folded in, and its sizes at
-1.1 GHz are listed below. The placed cells include 420 spare cells and
+with release 1.2's change of section 7.5 folded in. Release 2.1 adds the
+clock gates of section 11 to it, for the power of the 1.1 GHz grade, and
+its sizes are listed below (run r29). The placed cells include 420 spare cells and
 their 30 tie cells.
 
 ==================================  ===========================
 Item                                Value
 ==================================  ===========================
-cells after synthesis               33,646
-cells placed and routed             42,586
+cells after synthesis               34,022
+cells placed and routed             42,870
 die                                 286.2 x 143.1 um
 core                                282.96 x 139.86 um
 starting utilization                53.1%
@@ -660,7 +662,8 @@ starting utilization                53.1%
 
 At 1.0 GHz the frozen RTL synthesized to 32,730 cells and placed 42,516
 (run r14 of release 1.1), and release 1.2's patched copy synthesized to
-32,763 cells in the same layout. A later change to the RTL needs a reason
+32,763 cells in the same layout. Release 2.0 synthesized to 33,646 cells
+and placed 42,586 (run r24). A later change to the RTL needs a reason
 from a report, a review or a failing test.
 
 11. Power

@@ -238,7 +238,11 @@ Check                     What passes                                 Bad input 
                           clusters complete at their places and
                           within 30 um of every register
 ``make layout-targets``   insertion delay and skew over every sink,   the placed DEF (no tree), every RVT cell made
-                          SLVT share, macro setup margins             SLVT, an older layout with 1.2 ps of margin
+                          SLVT share, macro setup margins with the    SLVT, an older layout with 1.2 ps of margin
+                          macro gates' enables
+``make power-groups``     the logic's power on the sign-off run's     a table of 20 mW of logic
+                          workload at most 17.32 mW, 10% under
+                          release 2.0's
 ``make views-check``      abstract, pins, GDS labels, flat timing of  a pin moved 5 um off the east edge, a setup arc
                           the views, arcs and port budgets of every   removed, a clock-to-output 400 ps late, a
                           timing model, every port's slack in each    missing SPEF, the functional model in place of
@@ -264,15 +268,16 @@ The check was run on the views of r09 and on views written again from the
 r09 database with the shift models and the scan description. The first
 failed on the missing shift models alone, the second passed. In the
 sign-off run r11 it passed on the views of the 2:1 layout. On the views of
-release 2.0 at 0.909 ns it gave the worst port slacks of the models against
-the budgets listed below.
+release 2.1 at 0.909 ns (run r29) it gave the worst port slacks of the
+models against the budgets listed below. Release 2.0's SS functional model
+read 22.1 ps on ``ref_ready`` (run r24).
 
 ======================  =====  ==============================  ==============================
 Model                   Mode   Worst setup slack (ps)          Worst hold slack (ps)
 ======================  =====  ==============================  ==============================
-SS, functional          func   22.1 (``ref_ready``)            52.9 (``ref_word[8]``)
-FF, functional          func   92.8 (``ref_ready``)            16.8 (``ref_word[0]``)
-SS, shift               shift  593.6 (``scan_en``)             52.9 (``ref_word[8]``)
+SS, functional          func   32.0 (``res_data[43]``)         50.1 (``ref_word[3]``)
+FF, functional          func   105.9 (``ref_ready``)           16.6 (``scan_in[5]``)
+SS, shift               shift  600.4 (``scan_en``)             50.1 (``ref_word[3]``)
 FF, shift               shift  770.8 (``scan_en``)             16.8 (``ref_word[0]``)
 ======================  =====  ==============================  ==============================
 
@@ -308,8 +313,9 @@ output (reset check), the collar comparing the raw macro data (scan
 collar), a beat count taken from the lane count (lane counts), an open
 read-data bit of ``u_grad0`` (gate-level BIST), one pair's expected cost
 raised by one (pair monitor), the gate of every reference bank held open
-and the gate of every source buffer held shut (macro clock monitor), and
-the ``rst_n`` arc of the slow model cut by a sixth (views check). The faults edit built files or sources in the
+and the gate of every source buffer held shut (macro clock monitor), an
+instance table with 20 mW of logic (power groups), and the ``rst_n`` arc
+of the slow model cut by a sixth (views check). The faults edit built files or sources in the
 command's copy of the project and start no layout stage.
 
 In the release run r16 each of the ten faults failed its check with the
@@ -320,7 +326,8 @@ the views first. The sign-off configuration of the 1.1 GHz grade carries
 the same ten faults and, from release 2.1, the two of the macro clock
 monitor, which fail ``make bench-pairs`` with ``clock pin rose with chip
 enable 0 and scan_en 0`` and ``clock pin did not rise with chip enable 1
-and scan_en 0``. Held open, a gate changes nothing that the design's own
+and scan_en 0``, and the one of the logic's power, which fails ``make
+power-groups`` with ``MISS logic_power_mw``. Held open, a gate changes nothing that the design's own
 testbench sees.
 
 4. Release 1.2's change
@@ -381,5 +388,5 @@ Coverage and mutants of the extra bench with the pair and macro clock
 monitors are not counted at a release, and the monitors drop out of the
 release's own bench. No run checks the scan capture of the macro clock
 gates themselves (DR-42). The figures of
-the views check above rest on the layout of release 2.0 and are those of
-the run r24.
+the views check above rest on the layout of release 2.1 and are those of
+the run r29.

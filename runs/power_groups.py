@@ -2,11 +2,13 @@
 # ======================================================================
 # power_groups.py   Power of a sign-off run by group and unit
 # ======================================================================
-"""Usage: power_groups.py INSTANCES_TSV GATING_TSV LIMITS_TOML
+"""Usage: power_groups.py INSTANCES_TSV GATING_TSV LIMITS_TOML [LOGIC_MAX_MW]
 
 INSTANCES_TSV is power/instances.tsv of a sign-off run, GATING_TSV the
 output of runs/clock_gating.tcl on the same database, and LIMITS_TOML the
-limits whose [power] table gives the figure added to each macro."""
+limits whose [power] table gives the figure added to each macro. With
+LOGIC_MAX_MW the run fails when the logic, the total less the macro
+group, draws more."""
 
 import collections
 import re
@@ -45,7 +47,7 @@ def flavour(cell):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
     registers = {}
     macros = {}
@@ -97,7 +99,8 @@ def main():
         print("%-26s %9.2f %9.2f %9.2f %9.2f" % (group, *values, sum(values)))
     print("%-26s %39.2f" % ("macro figures added", spec_total))
     print("%-26s %39.2f" % ("total", total))
-    print("%-26s %39.2f" % ("logic, total less macros", total - spec_total - sum(groups["macro"])))
+    logic = total - spec_total - sum(groups["macro"])
+    print("%-26s %39.2f" % ("logic, total less macros", logic))
     print()
     print("%-26s %5s %12s" % ("macro views", "count", "mW"))
     for cell, (count, value) in sorted(macro_cells.items()):
@@ -109,6 +112,15 @@ def main():
     print("%-30s %-14s %9s %9s %9s %9s" % ("unit", "group", "internal", "switching", "leakage", "total mW"))
     for (unit, group), values in sorted(units.items(), key=lambda item: -sum(item[1]))[:30]:
         print("%-30s %-14s %9.2f %9.2f %9.2f %9.2f" % (unit, group, *values, sum(values)))
+
+    print()
+    print("FIGURE logic_power_mw %.2f" % logic)
+    if len(sys.argv) == 5:
+        limit = float(sys.argv[4])
+        if logic > limit:
+            print("MISS logic_power_mw %.2f over %.2f" % (logic, limit))
+            sys.exit(1)
+        print("power_groups: passed, logic %.2f mW within %.2f" % (logic, limit))
 
 
 if __name__ == "__main__":

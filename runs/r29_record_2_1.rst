@@ -158,7 +158,8 @@ buffer, and its worst path is a collar's compare in BIST.
   macros, same place and orientation  16                   16                   yes
 
 The drop fell with the power, and peaks on ``VSS`` at 5.3 mV. With the
-activity of the BIST run it was 0.70% (run r28). The views check read the
-reset to ``ref_ready`` at +42.9 ps on the SS model, against +22.1 ps in
-release 2.0. The record run's commit has ten planted faults, and the
+activity of the BIST run it was 0.70% (run r28). The views check's worst
+setup slack on the SS functional model is +32.0 ps (``res_data[43]``),
+against +22.1 ps (``ref_ready``) in release 2.0, and ``ref_ready`` reads
++42.9 ps. The record run's commit has ten planted faults, and the
 release commit adds the two of the macro clock monitor.

@@ -245,6 +245,14 @@ says    = "clock pin did not rise with chip enable 1 and scan_en 0"
 release = true
 
 [[fault]]
+name    = "logic_power_high"
+build   = "python3 tests/faults/logic_power_high.py"
+command = "make power-groups SIGNOFF_OUT=build/fault_power"
+says    = "MISS logic_power_mw"
+release = true
+needs   = ["build/motion_search/eco/6_final.odb"]
+
+[[fault]]
 name    = "views_short_arc"
 build   = "make views && python3 tests/faults/views_short_arc.py"
 command = "make views-check"
