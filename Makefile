@@ -192,6 +192,15 @@ power-groups:
 	python3 runs/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/power/gating.tsv \
 	    signoff/$(TOP)_1g1.limits.toml $(LOGIC_POWER_MAX_MW)
 
+# The same limit on a small instance table of tests/cases, which the
+# planted fault of the check raises over it.
+POWER_CASE ?= tests/cases/power
+
+.PHONY: power-limit
+power-limit:
+	python3 runs/power_groups.py $(POWER_CASE)/instances.tsv $(POWER_CASE)/gating.tsv \
+	    signoff/$(TOP)_1g1.limits.toml $(LOGIC_POWER_MAX_MW)
+
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------

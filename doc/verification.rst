@@ -240,9 +240,9 @@ Check                     What passes                                 Bad input 
 ``make layout-targets``   insertion delay and skew over every sink,   the placed DEF (no tree), every RVT cell made
                           SLVT share, macro setup margins with the    SLVT, an older layout with 1.2 ps of margin
                           macro gates' enables
-``make power-groups``     the logic's power on the sign-off run's     a table of 20 mW of logic
-                          workload at most 17.32 mW, 10% under
-                          release 2.0's
+``make power-groups``     the logic's power on the sign-off run's     a table of 20 mW of logic, in place of the
+                          workload at most 17.32 mW, 10% under        small case table that ``make power-limit``
+                          release 2.0's                               reads with the same limit
 ``make views-check``      abstract, pins, GDS labels, flat timing of  a pin moved 5 um off the east edge, a setup arc
                           the views, arcs and port budgets of every   removed, a clock-to-output 400 ps late, a
                           timing model, every port's slack in each    missing SPEF, the functional model in place of
@@ -326,8 +326,11 @@ the views first. The sign-off configuration of the 1.1 GHz grade carries
 the same ten faults and, from release 2.1, the two of the macro clock
 monitor, which fail ``make bench-pairs`` with ``clock pin rose with chip
 enable 0 and scan_en 0`` and ``clock pin did not rise with chip enable 1
-and scan_en 0``, and the one of the logic's power, which fails ``make
-power-groups`` with ``MISS logic_power_mw``. Held open, a gate changes nothing that the design's own
+and scan_en 0``, and the one of the logic's power. The sign-off command does not copy its
+own run's instance table into a fault's copy, so that fault raises the
+small table of ``tests/cases/power`` over the limit and fails ``make
+power-limit``, which applies the limit of ``make power-groups`` to that
+table, with ``MISS logic_power_mw``. Held open, a gate changes nothing that the design's own
 testbench sees.
 
 4. Release 1.2's change

@@ -142,6 +142,27 @@ before (DR-30), and the threshold voltage pass of the ECO stage takes
 every path with slack above the repair margin towards it (+45.9 ps in the
 flow before the pass, +40.1 ps after it).
 
+The worst setup path of each class on sign-off's extraction in ``func``
+at SS (``runs/signoff_classes.tcl``) is given below for both releases.
+The macro classes are timed without the layout's 40 ps margin here.
+
+=====================  ===========  ===========
+Class                  r24, ps      r29, ps
+=====================  ===========  ===========
+gradient products      +77.9        +48.5
+correlation sums       +79.6        +49.5
+flow solver            +75.5        +60.8
+refinement             +75.1        +50.6
+distortion             +66.5        +62.1
+rate and argmin        +64.6        +59.1
+tile fetch             +143.3       +95.5
+decode and loaders     +97.9        +67.9
+into macros            +220.6       +189.1
+out of macros          +158.5       +100.6
+input ports            +62.0        +67.9
+output ports           +62.0        +73.7
+=====================  ===========  ===========
+
 The worst path into a macro now ends at a macro clock gate's enable
 (``u_grad1``), which the margin check counts with the layout's 40 ps. The
 margin out of the macros fell from 149.4 to 95.8 ps because the macro

@@ -46,6 +46,8 @@ r26    2b055c7  release      62.0      0.0       17.5    0         0      6336.3
 r27    1637db7  sign-off     62.0      0.0       17.5    0         0      6336.3     r27_power_2_0.rst
 r28    3ad7d4b  sign-off     48.5      0.0       19.0    0         0      6335.8     r28_power_variants.rst
 r29    bf072f0  sign-off     48.5      0.0       19.0    0         0      6335.8     r29_record_2_1.rst
+r30    b61d394  release      48.5      0.0       19.0    0         0      6335.8     r30_release_fault_clean.rst
+r31    7332b14  release      48.5      0.0       19.0    0         0      6335.8     r30_release_fault_clean.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -77,4 +79,6 @@ when three planted faults were overwritten in their copies, and r26 is
 the release run of the fix. r27 measured release 2.0's power by group on
 its layout rebuilt from a clean checkout. r28 built five layouts of
 release 2.1's clock gating and gives the sign-off command's slacks of the
-one kept, v4, which the working tree later committed as 3ad7d4b builds. r29 is release 2.1's record run from a clean checkout.
+one kept, v4, which the working tree later committed as 3ad7d4b builds. r29 is release 2.1's record run from a clean checkout. The release runs
+r30 and r31 failed only on the planted fault of the new logic power
+check, which could not run in the command's copy without the fault.

@@ -247,10 +247,9 @@ release = true
 [[fault]]
 name    = "logic_power_high"
 build   = "python3 tests/faults/logic_power_high.py"
-command = "make power-groups"
+command = "make power-limit"
 says    = "MISS logic_power_mw"
 release = true
-needs   = ["build/motion_search/eco/6_final.odb", "build/signoff/motion_search_1g1/power/instances.tsv"]
 
 [[fault]]
 name    = "views_short_arc"

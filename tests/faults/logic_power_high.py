@@ -6,13 +6,13 @@
 import sys
 from pathlib import Path
 
-folder = Path(sys.argv[1] if len(sys.argv) > 1 else "build/signoff/motion_search_1g1/power")
+folder = Path(sys.argv[1] if len(sys.argv) > 1 else "tests/cases/power")
 if not (folder / "instances.tsv").is_file():
     sys.exit(f"logic_power_high: no instance table in {folder}")
 
-# The sign-off run's table is replaced by one macro view and one
-# register, the register drawing 20 mW, so the logic alone is over
-# release 2.1's limit whatever the macro group.
+# The case's table is replaced by one macro view and one register, the
+# register drawing 20 mW, so the logic alone is over release 2.1's limit
+# whatever the macro group.
 rows = [
     ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"),
     ("u_grad0.u_macro", "fakeram7_64x256", "0.003", "0", "0", "0.003"),
