@@ -468,7 +468,7 @@ DR-48).
        pair costs holds each macro's clock pin to its chip enable in every
        cycle and prints each macro's duty. Two planted faults hold one
        enable at 1 and one at 0.
-     - Monitor runs and the two faults of the release run r30, and the
+     - Monitor runs and the two faults of the release run r32, and the
        mutants of CI.
    * - DR-39
      - The plan did not say whether the macro group holds the macros'

@@ -566,8 +566,8 @@ release 2.0 in place of release 1.2:
 12. Release 2.1
 ===============
 
-Release 2.1 is release 2.0's function at the 1.1 GHz grade with lower
-power. Each macro's clock passes a clock gate of its own, enabled by the
+Release 2.1 (commit c2f6433) is release 2.0's function at the 1.1 GHz
+grade with lower power. Each macro's clock passes a clock gate of its own, enabled by the
 macro's chip enable, and three more register groups have clock gates
 (specification, section 11). The layout is built afresh from the same
 floorplan scripts. Release 2.0 (commit 2b055c7) and the earlier releases
