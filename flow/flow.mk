@@ -293,6 +293,40 @@ views-check: $(VIEWS)
 	if [ $$status = 0 ]; then echo "views-check: pass"; else echo "views-check: FAIL, see $(VIEWS_CHECK_DIR)"; exit 1; fi
 
 # ----------------------------------------------------------------------
+# Paths from input ports to output ports
+# ----------------------------------------------------------------------
+
+# No input port may reach an output port through logic alone, in any
+# mode: neither in the timing of the routed block with its extraction,
+# nor as an arc of the hand-off timing models. Every step runs even
+# after a failure.
+PORT_PATHS_DB    ?= $(LAYOUT_BUILD)/$(HANDOFF_STAGE)/6_final.odb
+PORT_PATHS_SPEF  ?= $(LAYOUT_BUILD)/$(HANDOFF_STAGE)/6_final.spef
+PORT_PATHS_VIEWS ?= $(VIEWS_DIR)
+PORT_PATHS_DIR   ?= $(LAYOUT_BUILD)/port_paths
+PORT_PATHS_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(foreach model,_ _shift_, \
+  $(PORT_PATHS_VIEWS)/$(LAYOUT_DESIGN)$(model)$(corner).lib))
+
+port_paths_run = $(call layout_make,check) run RUN_SCRIPT=$(abspath flow/check_port_paths.tcl) \
+  RUN_LOG_NAME_STEM=port_paths_$(1) PORT_PATHS_MODE=$(1) PORT_PATHS_SDC=$(abspath $(LAYOUT_SDC_DIR))/$(1).sdc \
+  PORT_PATHS_DB=$(abspath $(PORT_PATHS_DB)) PORT_PATHS_SPEF=$(abspath $(PORT_PATHS_SPEF))
+
+.PHONY: port-paths
+port-paths: $(PORT_PATHS_DB) $(PORT_PATHS_SPEF) $(PORT_PATHS_LIBS)
+	rm -rf $(PORT_PATHS_DIR)
+	mkdir -p $(PORT_PATHS_DIR)
+	status=0; \
+	for mode in $(LAYOUT_MODES); do \
+	  log=$(PORT_PATHS_DIR)/timing_$$mode.log; \
+	  $(call port_paths_run,$$mode) > $$log 2>&1 || status=1; \
+	  grep -E '^check_port_paths: ' $$log || { tail -n 5 $$log; status=1; }; \
+	  grep -qE "^check_port_paths: $$mode: 0 paths" $$log || status=1; \
+	done; \
+	python3 flow/check_port_arcs.py $(PORT_PATHS_LIBS) > $(PORT_PATHS_DIR)/views.log 2>&1 || status=1; \
+	cat $(PORT_PATHS_DIR)/views.log; \
+	if [ $$status = 0 ]; then echo "port-paths: PASS"; else echo "port-paths: FAIL, see $(PORT_PATHS_DIR)"; exit 1; fi
+
+# ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
