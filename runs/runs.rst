@@ -49,6 +49,7 @@ r29    bf072f0  sign-off     48.5      0.0       19.0    0         0      6335.8
 r30    b61d394  release      48.5      0.0       19.0    0         0      6335.8     r30_release_fault_clean.rst
 r31    7332b14  release      48.5      0.0       19.0    0         0      6335.8     r30_release_fault_clean.rst
 r32    c2f6433  release      48.5      0.0       19.0    0         0      6335.8     r32_release_2_1.rst
+r33    bf072f0  sign-off     48.5      0.0       19.0    0         0      6335.8     r33_reset_2_1.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -83,4 +84,5 @@ release 2.1's clock gating and gives the sign-off command's slacks of the
 one kept, v4, which the working tree later committed as 3ad7d4b builds. r29 is release 2.1's record run from a clean checkout. The release runs
 r30 and r31 failed only on the planted fault of the new logic power
 check, which could not run in the command's copy without the fault. r32
-is the release run of release 2.1.
+is the release run of release 2.1. r33 measured release 2.1's reset net and
+its paths from inputs to outputs on r29's database.
