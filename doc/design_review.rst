@@ -549,3 +549,90 @@ DR-48).
        activity of the testbench's BIST run.
      - Run r28, variant v4 with the BIST run's activity: 70.1 mW and
        0.70% of drop, against 2.0%.
+
+5. Release 2.2
+==============
+
+Release 2.2 registers the reset at its pin and distributes it through one
+register per region (plan, section 12), which is a change of the
+architecture. A reviewer with no part in it worked the cases through the
+plan and the interface description before the RTL, with simulations of
+a copy of release 2.1's RTL with the plan applied: a transfer on every
+port and every packet type at each edge from R - 2 to E + 3, RATE
+packets at those edges, a one-cycle reset, resets with one and two high
+cycles between, resets in mid-pair, during a tile load and with a source
+block part-loaded, with a result held on the stalled ``res_`` port and
+with 255 status requests queued, during a test (start at R - 2, R - 1
+and R, mid-test, at its last edge and at ``bist_race`` timing), test
+mode, scan shift and capture, the clock gates, the merging of equal
+registers, and the timing of the new paths. The locked testbench passed
+on that copy. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - DR-49
+     - Each ``scan_out`` was its chain's last flop ANDed with
+       ``scan_en``. ``shift`` leaves ``scan_en`` free, so there were
+       16 paths from an input to an output in ``shift`` (159 to 324 ps),
+       and 32 arcs in each shift timing model.
+     - medium
+     - The gate takes ``test_mode``, which every mode holds constant.
+       ``scan_out`` is still 0 in functional operation and now shows the
+       chain's last flop in capture.
+     - ``make port-paths``: 19 paths on release 2.1 (run r33), none on
+       release 2.2 (run r35); scan shift check of run r35.
+   * - DR-50
+     - No test reached the one gate that matters: with the rate write's
+       AND removed, a RATE packet taken at edge R wrote its table, and
+       every locked run still passed, because the testbench offers only
+       a status request during a reset.
+     - medium
+     - A testbench of the project's own runs a RATE packet at R - 1 and
+       at R, status requests at R - 3 to R, a one-cycle reset and
+       back-to-back resets, and counts for the mutants.
+     - ``make reset-edges`` (runs of ``tests/reset_edges_tb.sv``) and
+       its planted fault.
+   * - DR-51
+     - The plan ANDed the BIST start and every unit's transfer with the
+       port-open register, but neither gate changes anything. A start
+       taken at R runs the controller for one cycle, and the reset
+       clears its chip enable register before it enables a macro. A
+       transfer taken inside a unit at R + 1 leaves only registers that
+       R + 2 clears and buffer words that count as empty. Cells that do
+       nothing leave mutants that nothing can catch.
+     - low
+     - Only the rate write is ANDed. The port-open register drives the
+       three readies, ``res_valid`` and the rate write.
+     - BIST start at R in ``make reset-edges`` (no macro written, status
+       0), and the locked runs ``reset``, ``bist`` and ``bist_race``.
+   * - DR-52
+     - The interface said that a status request taken at R gets no
+       packet. With ``res_`` idle, requests at R - 2 and R - 1 get none
+       either, because their packets would be loaded at R or R + 1,
+       after ``res_valid`` closed, while one at R - 3 is on the port
+       before R.
+     - low
+     - The interface description states the rule for R - 3 to R.
+     - Status requests at R - 3 to R in ``make reset-edges``.
+   * - DR-53
+     - The interface referred to section 5 for the rule that makes a
+       BIST start wait, which is in section 4.3.
+     - low
+     - Corrected.
+     - Interface description, section 3.
+
+The reviewer found the rest right: the reset edges in every region, the
+discarded transfer at R, the rate tables across a reset, the first
+accepting edge E + 3 on every input port and a status packet after
+E + 5, the one-cycle and back-to-back resets, the state after a reset in
+traffic or in a test, the assertions, the clock gates, the four-state
+outputs, scan, the four region registers kept apart by synthesis, and the
+new paths within their budgets (about 306 um from ``open_q`` to
+``ref_ready`` and 332 um to ``res_valid``).

@@ -56,16 +56,44 @@ Port               Dir    Width  Edge        Description
 3. Reset
 ========
 
-``rst_n`` is sampled on the rising edge of ``clk``. There is one clock domain,
-so the reset acts on the whole block at once. While ``rst_n`` is low, and at
-the first edge where it is sampled high, ``ref_ready``, ``src_ready`` and
-``cand_ready`` are low, so no port accepts a transfer while the logic behind
-it is in reset. ``res_valid`` is low from the first edge that samples
-``rst_n`` low until after the reset ends. A transfer offered at the second
-edge after the reset ends is handled normally.
+``rst_n`` is a synchronous reset, active low, sampled on the rising edge of
+``clk``. The block registers it at its pin and resets its logic two cycles
+later, all of it on the same edges. Below, edge R is the first rising edge
+that samples ``rst_n`` low and edge E the first one that samples it high
+again, so a reset of one cycle has E = R + 1.
 
-A reset in the middle of traffic discards everything in flight. The effect on
-the state of the block is given below.
+The ports behave as follows.
+
+==============  ===================================================================
+Edges           Ports
+==============  ===================================================================
+up to R         as in normal operation, so a transfer can be made at R
+R + 1 to E + 2  ``ref_ready``, ``src_ready`` and ``cand_ready`` low, no transfer
+R + 1 on        ``res_valid`` low until a packet requested after the reset
+E + 3           first edge at which ``ref_``, ``src_`` or ``cand_`` can accept
+==============  ===================================================================
+
+The logic holds its reset values at the edges R + 2 to E + 1. A port whose
+valid is high at edge E + 2 accepts at E + 3, unless a rule of section
+4.3 or 6 makes the transfer wait, as it does for a BIST start. A port first
+offered later accepts as after any idle cycle. With ``res_`` idle, a status request
+taken at E + 3 is on ``res_`` after edge E + 5. A reset of one cycle
+therefore closes the input ports from R + 1 to R + 3 and resets the logic
+at R + 2. A second reset whose edge R comes before the first one's E + 3
+keeps the ports closed without a gap, and its edges count from its own R
+and E.
+
+A reset in the middle of traffic discards everything in flight. A
+transfer made at edge R is taken and discarded on every port, with no
+effect after the reset. A RATE packet taken at R is not written and a
+BIST start taken at R writes no macro. A transfer made before R is
+handled as in normal operation until the logic is reset, so a RATE packet
+taken at R - 1 or earlier is written, and a BIST start taken at R - 1 or
+earlier starts a test that the reset then stops (section 5). A result or
+status packet on ``res_`` before R can be taken at R, and one not taken
+by R is lost. With ``res_`` idle, a status request taken at R - 3 or
+earlier is on ``res_`` before R, and one taken at R - 2, R - 1 or R gets
+no packet. The state of the block after the reset is given below.
 
 =============================  ============================================
 State                          After reset
@@ -78,6 +106,12 @@ lambda                         0
 rate tables                    kept, undefined after power-up or a reset during a test
 BIST status                    ``done``, ``running``, ``fault seen``, pass flags and ``cycles`` 0
 =============================  ============================================
+
+``test_mode`` does not change the reset. No data port output depends on
+an input in the same cycle. A ``scan_out`` pin is 0 while ``test_mode``
+is 0 and shows its chain's last register while it is 1. Releases up to 2.1 closed the readies at
+edge R itself, reset the logic at the edges R to E - 1 and accepted from
+E + 1.
 
 4. Candidate packets
 ====================

@@ -326,11 +326,11 @@ derates on cells and nets (10% on the macros). Input delays are 500 ps on
 on ``res_``, in all three modes. These are the specification's external
 delays in ps, so at 0.909 ns the block's share of each port cycle is 91 ps
 shorter than at 1.0 GHz (section 8). The ready outputs get their interface's
-budget. The reset has 150 ps outside the block, because its path to
-``ref_ready`` crosses the die in the same cycle (section 8). The test pins
-(``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``) have 400 ps
-outside in ``func`` and ``bist`` and 2 ns in ``shift``, set by each mode's
-file. Port budgets count from the mean clock arrival at the registers.
+budget. The reset and the test pins (``rst_n``, ``test_mode``,
+``scan_en``, ``scan_in`` and ``scan_out``) have 400 ps outside in ``func``
+and ``bist`` and 2 ns in ``shift``, set by each mode's file. Up to release
+2.1 the reset had 150 ps, because it closed ``ref_ready`` across the die in
+the same cycle (section 12). Port budgets count from the mean clock arrival at the registers.
 Every input, the clock included, is driven by a ``BUFx2_ASAP7_75t_R``, and
 every output drives 10 fF.
 
@@ -597,13 +597,12 @@ external delays of the ports are the specification's, so the block keeps
 what is left of the 909 ps cycle less the 30 ps setup uncertainty. That is
 909 - 500 - 30 = 379 ps on ``ref_``, 909 - 400 - 30 = 479 ps on ``src_``
 and ``cand_``, and 909 - 450 - 30 = 429 ps on ``res_``, where 1.0 GHz left
-470, 570 and 520 ps. The reset closes the readies in the same cycle, and
-its path from the southwest corner to ``ref_ready`` in the middle of the
-north edge is about 300 um long and took 155 ps at sign-off (run r22).
-With the 200 ps of the 1.0 GHz grade outside, it had 909 - 200 - 500 -
-30 = 179 ps, and counted from the reference register's early and late
-arrival (41 ps apart at SS) it missed by 11 ps. The reset therefore has
-150 ps outside the block, which leaves that path 229 ps.
+470, 570 and 520 ps. Up to release 2.1 the reset closed the readies in the
+same cycle, and its path from the southwest corner to ``ref_ready`` in the
+middle of the north edge, about 300 um, took 155 ps at sign-off (run
+r22). With the 200 ps of the 1.0 GHz grade outside it missed by 11 ps, so
+release 2.0 gave the reset 150 ps. From release 2.2 the reset is
+registered at its pin (section 12) and has 400 ps, as the west inputs.
 
 ==============================================  ========  =========================================
 Item                                            Value     Derivation
@@ -619,7 +618,8 @@ clock skew at SS                                80 ps     specification, all sin
 ``ref_`` external delay                         500 ps    specification, block keeps 409 ps
 ``src_`` and ``cand_`` external delay           400 ps    specification, block keeps 509 ps
 ``res_`` external delay                         450 ps    specification, block keeps 459 ps
-reset input budget                              150 ps    the reset closes ``ref_ready`` across the die
+reset, ``func`` and ``bist``                    400 ps    as the west inputs, registered at its pin
+reset, ``shift``                                2000 ps   as the test pins
 test pins, ``func`` and ``bist``                400 ps    as the west interfaces
 test pins, ``shift``                            2000 ps   of the 5 ns shift period
 ==============================================  ========  =========================================
@@ -835,3 +835,130 @@ insertion delay rose 17 ps, and the tree drew 0.07 mW more (run r28).
 The tree of release 2.1 has 400 buffers and draws 2.81 mW against 3.40 mW
 in release 2.0, because the gated groups leave the tree's clusters idle
 in most cycles and the insertion delay fell from about 300 to 265 ps.
+
+12. Reset
+=========
+
+12.1 Stages
+-----------
+
+``rst_n`` comes from a register of the SoC's reset synchronizer beside the
+southwest corner. Up to release 2.1 it reached every register with a reset
+straight from its pin within one cycle, and it also closed the three port
+readies in the cycle in which it fell, which made a combinational path from
+an input to an output (run r33). From release 2.2 the block registers the
+reset at its pin and takes it to the logic through one register for each
+region of the floorplan. Every data port output is then driven by a
+register, or by an AND of two registers. Each ``scan_out`` is its chain's
+last register ANDed with ``test_mode``, which every mode holds constant.
+Up to release 2.1 that gate took ``scan_en``, which made a path from an
+input to an output in ``shift`` too.
+
+The reset registers are listed below. They are ordinary scan flops, so
+they stand in the chains like any other register, and they are held to the
+flow's 40 ps repair margin like any other register path. Ends are the
+registers with a reset that each one reaches (run r33), and the longest
+wire is the distance from the register to its farthest end in release
+2.2's layout (run r34).
+
+================  =====  =======================  =========================================  ====  =======
+Register          Stage  Place                    Drives                                     Ends  Longest
+================  =====  =======================  =========================================  ====  =======
+``pin_q``         1      beside the ``rst_n``     the four region registers                  4     TBD
+                         pin
+``open_q``        1      beside the ``rst_n``     the three port readies, ``res_valid`` and  5     TBD
+                         pin                      the rate write
+``fetch_q``       2      south centre, under      tile fetch and tile loader                 54    TBD
+                         the gradient buffers
+``lanes_q``       2      centre, from the         pass sequencer, correlation sums and       60    TBD
+                         channel to the decoder   solver
+``control_q``     2      west centre              packet decoder, source loader, rate        108   TBD
+                                                  lookup and BIST controller
+``result_q``      2      west centre, by the      distortion sum, cost and argmin, result    33    TBD
+                         decoder                  queue and port
+================  =====  =======================  =========================================  ====  =======
+
+The regions follow the units' reset registers in release 2.1's layout
+(run r33), which lie in the west two thirds of the die: the lanes, the
+collars and the macro wrappers have no register with a reset. The tile
+loader's and tile fetch's reset registers gather under the gradient
+buffers, and the cost and argmin's near the decoder that feeds it, so the
+regions are named by their units rather than by a macro band. Release
+2.1's reset reached its farthest register 255 um from the pin through 19
+buffers.
+
+Each reset register drives one net across its region or the die, and
+the placer weighs such a net little against the two-pin net into the
+register, so it drew all of them to the pin in a first layout of release
+2.2. A placement script therefore fixes them once the placer has run: the
+two stage 1 registers in the row beside the ``rst_n`` pin, and each
+region register at the centre of its loads. Fixed before global
+placement, they moved the other cells enough that the tree builder took
+486 to 604 clock buffers in place of about 400 (run r34).
+
+All four region registers load from ``pin_q`` on the same edge, so every
+register with a reset is reset on the same edges, as it was when ``rst_n``
+reached them directly. No unit can leave its reset while a unit that it
+hands data to is still in reset, so no handshake between the regions is
+needed. Stages of different depth by region would have needed one.
+
+12.2 Latency and the ports
+--------------------------
+
+Edge R is the first rising edge that samples ``rst_n`` low, and edge E the
+first one that samples it high again. ``pin_q`` is low after the edges R
+to E - 1, and the region registers after R + 1 to E, so the logic holds its
+reset values at the edges R + 2 to E + 1. The reset therefore reaches the
+logic two cycles after ``rst_n``, in every region.
+
+``open_q`` loads ``rst_n & pin_q``. It is low after every edge from R to
+E, which covers the logic's last reset edge, E + 1. Each port's ready and
+``res_valid`` are ANDed with it. A unit's own ready register is reset at
+E + 1 and can rise at E + 2, so the first transfer after a reset is at
+E + 3. The edges are given in the interface description, section 3.
+
+The ports are open at edge R, because no register has sampled the reset
+yet, so a transfer can be made there. At R + 1 a unit whose ready register
+is still high takes a word internally while its port shows ready low.
+Every effect of either transfer lies in registers that the logic's reset
+clears at R + 2, or in tile and source buffers that count as empty after
+the reset, with one exception. A RATE packet taken at R writes its table
+at R + 1, before the reset, and the tables keep their contents across a
+reset. The packet decoder's rate write is therefore ANDed with
+``open_q``. A BIST start taken at R runs the controller for the one
+cycle R + 1, and the reset clears its chip enable register before that
+register first enables a macro, so the start needs no gate (design review
+DR-51).
+
+12.3 Timing
+-----------
+
+The reset gets 400 ps outside the block in ``func`` and ``bist``, the
+budget of the ``src_`` and ``cand_`` inputs beside it, and 2 ns in
+``shift``, as the test pins. Inside, its only path is to the two stage 1
+registers beside the pin. The paths from ``pin_q`` to the region registers
+and from a region register to its loads are register paths of one cycle.
+``open_q`` reaches ``ref_ready`` in the middle of the north edge and
+``res_valid`` on the east edge within those ports' output budgets, 909 -
+500 - 30 = 379 ps and 909 - 450 - 30 = 429 ps from the mean clock arrival,
+for its clock-to-output and about 300 um of wire. Release 2.1's path from
+``rst_n`` to ``ref_ready`` took 155 ps at sign-off over the same distance
+(section 8).
+
+12.4 Clock gates, test and scan
+-------------------------------
+
+The gated registers of section 11.3 have no reset, and the valid bits
+that qualify them stay on the free-running clock and are reset, so after
+the reset no reader uses a held value (design review DR-44). A gate
+whose enable includes the reset, such as the BIST controller's sequence
+and result gates, takes its region's reset, so it opens at the same edges
+R + 2 to E + 1 as the reset of the registers behind it. Every macro clock
+gate closes once its collar's chip enable is reset.
+
+``test_mode`` changes nothing in the reset. In scan shift the reset
+registers shift like every other flop, and the synchronous resets that
+they drive act only on the functional input of each scan flop, so shift
+is not disturbed. In capture the logic's reset is what the chains loaded
+into the region registers, so the reset logic is controllable and
+observable like any other.
