@@ -175,6 +175,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NET)
 	$(MAKE) layout-check CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) layout-targets || status=1; \
 	$(MAKE) views-check || status=1; \
+	$(MAKE) port-paths || status=1; \
 	$(MAKE) checks SCAN_NETLIST=$(FINAL_NETLIST) SCAN_STIL=$(VIEWS_DIR)/$(LAYOUT_DESIGN).stil \
 	    RESET_X_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status

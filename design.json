@@ -20,6 +20,7 @@
     "rtl/rate_lookup.sv",
     "rtl/cost_select.sv",
     "rtl/pass_sequencer.sv",
+    "rtl/reset_stages.sv",
     "rtl/motion_search.sv"
   ],
   "inc": [],

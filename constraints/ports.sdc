@@ -48,14 +48,11 @@ set_output_delay {*}$outside -min   0 $res_outputs
 # ----------------------------------------------------------------------
 
 # The synchronous reset comes from a register of the SoC's reset
-# synchronizer beside the southwest corner. It gets only 150 ps outside
-# because it also closes the readies in the same cycle, and the path to
-# ref_ready crosses the die, about 300 um, within what ref_ready's own
-# 500 ps budget leaves. At 0.909 ns the 200 ps of the 1.0 GHz grade left
-# that path 179 ps, and it needed 155 ps at sign-off, so a check that
-# takes the reference register's early and late arrival missed by 11 ps.
-set_input_delay  {*}$outside -max 150 [get_ports rst_n]
-set_input_delay  {*}$outside -min   0 [get_ports rst_n]
+# synchronizer beside the southwest corner and only loads the first
+# reset stage beside its pin, so it has the budget of the west inputs
+# in the functional modes and the test pins' 2 ns in shift.
+set_input_delay  {*}$outside -max $test_budget [get_ports rst_n]
+set_input_delay  {*}$outside -min 0            [get_ports rst_n]
 
 # The tester or the SoC's test controller drives these from registers
 # near the corner. The mode file sets their budget: 400 ps outside at

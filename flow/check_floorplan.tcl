@@ -367,7 +367,7 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------
 
 # Follows a chain through the buffers and inverters that repair added,
-# and through the scan_en gate in front of each scan output.
+# and through the test_mode gate in front of each scan output.
 proc next_stage {net} {
   set found {}
   foreach iterm [$net getITerms] {

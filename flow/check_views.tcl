@@ -91,15 +91,14 @@ set supply_layers {M8 M9}
 set periods {func 909 bist 909 shift 5000}
 
 # Port budgets in ps, counted from the clock arrival at the block's
-# registers. The test pins take 400 ps at the functional period and 2 ns
-# in shift.
+# registers. The reset and the test pins take 400 ps at the functional
+# period and 2 ns in shift.
 proc budget {port period} {
   switch -regexp -- $port {
-    {^ref_}                { return 500 }
-    {^(src|cand)_}         { return 400 }
-    {^res_}                { return 450 }
-    {^rst_n$}              { return 150 }
-    {^(test_mode|scan_)}   { return [expr {$period > 1000 ? 2000 : 400}] }
+    {^ref_}                      { return 500 }
+    {^(src|cand)_}               { return 400 }
+    {^res_}                      { return 450 }
+    {^(rst_n$|test_mode|scan_)}  { return [expr {$period > 1000 ? 2000 : 400}] }
   }
   error "check_views: FAIL no budget for port $port"
 }

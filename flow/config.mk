@@ -88,9 +88,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS          = 16
 
-# Spare clusters on a grid of 9 by 4 over the core, about 31 by 35 um,
-# so that every register has one within 30 um.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+# The reset registers are fixed beside the reset pin and among their
+# loads once the placer has run. Fixed before it, they moved the other
+# cells enough that the tree builder took 486 to 604 clock buffers in
+# place of 398 (run r34). Spare clusters stand on a grid of 9 by 4 over
+# the core, about 31 by 35 um, so that every register has one within
+# 30 um.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hook.tcl
 export SPARE_COLUMNS        = 9
 export SPARE_ROWS           = 4
 export SPARE_TIE            = TIELOx1_ASAP7_75t_R L

@@ -97,7 +97,7 @@ $(LAYOUT_BUILD)/floorplan/2_floorplan.odb: $(LAYOUT_BUILD)/floorplan/inputs.sha2
 # ----------------------------------------------------------------------
 
 place_inputs := $(LAYOUT_BUILD)/floorplan/2_floorplan.odb $(LAYOUT_SDCS) \
-  $(addprefix flow/,scan_stitch.tcl spare_plan.tcl spares.tcl place_checks.tcl path_classes.tcl picture.tcl)
+  $(addprefix flow/,global_place_hook.tcl reset_place.tcl scan_stitch.tcl spare_plan.tcl spares.tcl place_checks.tcl path_classes.tcl picture.tcl)
 
 $(eval $(call layout_stamp,place,$(place_inputs),Design|Corners and parasitics|Placement))
 

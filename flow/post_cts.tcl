@@ -315,39 +315,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
-# Scan output gates
-# ----------------------------------------------------------------------
-
-# Each scan_out gate ANDs its chain's last flop with scan_en. The buffer
-# tree that placement built on scan_en left the gates up to nine levels
-# deep, so that scan_en to scan_out took 1.06 ns against the 0.97 ns that
-# shift leaves between its 2 ns budgets. The gates stand by the corner
-# pins, so they take scan_en from the port buffer's own net.
-set enable_root "NULL"
-foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-  if {![$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-    set enable_root [pin_net [$iterm getInst] 1]
-  }
-}
-if {$enable_root eq "NULL"} {
-  error "post_cts: scan_en has no port buffer"
-}
-set scan_out_gates 0
-foreach inst [$block getInsts] {
-  if {[string match scan_out_gate_* [$inst getName]]} {
-    set enable [$inst findITerm B]
-    $enable disconnect
-    $enable connect $enable_root
-    incr scan_out_gates
-  }
-}
-if {$scan_out_gates != $::env(SCAN_CHAINS)} {
-  error "post_cts: $scan_out_gates scan_out gates, not $::env(SCAN_CHAINS)"
-}
-puts "post_cts: $scan_out_gates scan_out gates on [$enable_root getName]"
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 

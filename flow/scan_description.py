@@ -211,9 +211,9 @@ def trace(netlist, drivers, chain):
         elif base.startswith("AND2"):
             pins = netlist.instances[name][1]
             inputs = [netlist.resolve(pins.get(port)) for port in ("A", "B")]
-            enables = [net_in for net_in in inputs if reaches_port(netlist, drivers, net_in, "scan_en")]
+            enables = [net_in for net_in in inputs if reaches_port(netlist, drivers, net_in, "test_mode")]
             if len(enables) != 1:
-                return cells, inversions, None, f"{cell} {name} is not a scan_en gate"
+                return cells, inversions, None, f"{cell} {name} is not a test_mode gate"
             net = inputs[1 - inputs.index(enables[0])]
         elif base.startswith("SDFH") and pin == "QN":
             cells.append((name, inversions + 1))

@@ -138,9 +138,9 @@ proc output_net {iterm name} {
 
 set db                   [ord::get_db]
 set scan_out_gate_master AND2x2_ASAP7_75t_R
-set scan_enable          [[$block findBTerm scan_en] getNet]
-if {$scan_enable eq "NULL"} {
-  error "scan_stitch: scan_en drives nothing"
+set test_mode            [[$block findBTerm test_mode] getNet]
+if {$test_mode eq "NULL"} {
+  error "scan_stitch: test_mode drives nothing"
 }
 
 dict for {chain members} $chain_members {
@@ -182,10 +182,12 @@ dict for {chain members} $chain_members {
     }
   }
   # The chain ends on data registers that have no reset, so the output is
-  # gated by scan_en to keep it known and quiet in functional operation.
+  # gated to keep it known and quiet in functional operation. The gate
+  # takes test_mode, which every mode holds constant, so no input reaches
+  # an output in the same cycle. With scan_en, shift had such a path.
   set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate_master] scan_out_gate_$chain]
   [$gate findITerm A] connect $net
-  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm B] connect $test_mode
   set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm Y] connect $gated
   $scan_out connect $gated

@@ -6,6 +6,7 @@ module cost_select (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        port_open,
 
   // accepted pair
   input  logic        pair_accepted,
@@ -431,7 +432,7 @@ module cost_select (
     port_data <= load_status ? status_word : result_word;
   end
 
-  assign res_valid = out_valid_q;
+  assign res_valid = out_valid_q & port_open;
   assign res_data  = port_data;
 
   // Two result slots: a block holds one from its first pair to its result

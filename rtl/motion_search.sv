@@ -38,18 +38,24 @@ module motion_search #(
   assign scan_out = 16'd0;
 
   // ---------------------------------------------------------------------
-  // Port readies
+  // Reset stages
   // ---------------------------------------------------------------------
 
-  logic ref_ready_unit;
-  logic src_ready_unit;
-  logic cand_ready_unit;
+  logic ports_open;
+  logic fetch_rst_n;
+  logic lanes_rst_n;
+  logic control_rst_n;
+  logic result_rst_n;
 
-  // The readies are registered, so they are also gated by rst_n itself to
-  // keep every port closed at the first edge that samples the reset.
-  assign ref_ready  = ref_ready_unit & rst_n;
-  assign src_ready  = src_ready_unit & rst_n;
-  assign cand_ready = cand_ready_unit & rst_n;
+  reset_stages u_reset_stages (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ports_open    (ports_open),
+    .fetch_rst_n   (fetch_rst_n),
+    .lanes_rst_n   (lanes_rst_n),
+    .control_rst_n (control_rst_n),
+    .result_rst_n  (result_rst_n)
+  );
 
   // ---------------------------------------------------------------------
   // BIST controller
@@ -73,7 +79,7 @@ module motion_search #(
 
   bist_controller u_bist_controller (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (control_rst_n),
     .scan_en     (scan_en),
     .start       (bist_start),
     .fail        (bist_fail),
@@ -135,10 +141,11 @@ module motion_search #(
 
   packet_decoder u_packet_decoder (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (control_rst_n),
     .scan_en         (scan_en),
+    .port_open       (ports_open),
     .cand_valid      (cand_valid),
-    .cand_ready      (cand_ready_unit),
+    .cand_ready      (cand_ready),
     .cand_data       (cand_data),
     .tile_full       (tile_full),
     .source_full     (source_full),
@@ -192,10 +199,11 @@ module motion_search #(
 
   tile_loader u_tile_loader (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (fetch_rst_n),
     .scan_en        (scan_en),
+    .port_open      (ports_open),
     .ref_valid      (ref_valid),
-    .ref_ready      (ref_ready_unit),
+    .ref_ready      (ref_ready),
     .ref_data       (ref_data),
     .ref_word       (ref_word),
     .ref_side       (ref_side),
@@ -222,10 +230,11 @@ module motion_search #(
 
   source_loader u_source_loader (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (control_rst_n),
     .scan_en       (scan_en),
+    .port_open     (ports_open),
     .src_valid     (src_valid),
-    .src_ready     (src_ready_unit),
+    .src_ready     (src_ready),
     .src_data      (src_data),
     .src_last      (src_last),
     .start_seen    (start_seen),
@@ -256,7 +265,7 @@ module motion_search #(
 
   rate_lookup u_rate_lookup (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (control_rst_n),
     .pair_accepted   (pair_accepted),
     .index_x0        (rate_index_x0),
     .index_y0        (rate_index_y0),
@@ -338,7 +347,7 @@ module motion_search #(
     .LANES (LANES)
   ) u_pass_sequencer (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (lanes_rst_n),
     .scan_en             (scan_en),
     .pending_valid       (pending_valid),
     .pending_vectors     (pair_vectors),
@@ -400,7 +409,7 @@ module motion_search #(
     .LANES (LANES)
   ) u_tile_fetch (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (fetch_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .start          (fetch_start),
@@ -448,7 +457,7 @@ module motion_search #(
     .LANES (LANES)
   ) u_correlation_accumulator (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (lanes_rst_n),
     .in_valid  (correlation_valid),
     .in_first  (correlation_first),
     .prod_uu   (product_uu),
@@ -467,7 +476,7 @@ module motion_search #(
 
   flow_solver u_flow_solver (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (lanes_rst_n),
     .scan_en   (scan_en),
     .in_valid  (sum_valid),
     .in_index  (sum_index),
@@ -503,7 +512,7 @@ module motion_search #(
     .LANES (LANES)
   ) u_distortion_accumulator (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (result_rst_n),
     .in_valid            (distortion_valid),
     .in_first            (distortion_first),
     .weighted_difference (weighted_difference),
@@ -517,8 +526,9 @@ module motion_search #(
 
   cost_select u_cost_select (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (result_rst_n),
     .scan_en        (scan_en),
+    .port_open      (ports_open),
     .pair_accepted  (pair_accepted),
     .pair_tag       (pair_tag),
     .pair_index     (pair_index),
@@ -570,7 +580,7 @@ module motion_search #(
 
   ref_tile_ram u_ref0_tile0_even (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (fetch_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -592,7 +602,7 @@ module motion_search #(
 
   ref_tile_ram u_ref0_tile0_odd (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (fetch_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -614,7 +624,7 @@ module motion_search #(
 
   ref_tile_ram u_ref0_tile1_even (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (fetch_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -636,7 +646,7 @@ module motion_search #(
 
   ref_tile_ram u_ref0_tile1_odd (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (fetch_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -658,7 +668,7 @@ module motion_search #(
 
   ref_tile_ram u_ref1_tile0_even (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (fetch_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -680,7 +690,7 @@ module motion_search #(
 
   ref_tile_ram u_ref1_tile0_odd (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (fetch_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -702,7 +712,7 @@ module motion_search #(
 
   ref_tile_ram u_ref1_tile1_even (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (fetch_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -724,7 +734,7 @@ module motion_search #(
 
   ref_tile_ram u_ref1_tile1_odd (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (fetch_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -750,7 +760,7 @@ module motion_search #(
 
   grad_ram u_grad0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (lanes_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -771,7 +781,7 @@ module motion_search #(
 
   grad_ram u_grad1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (lanes_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -805,7 +815,7 @@ module motion_search #(
 
   source_ram u_source0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (control_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -826,7 +836,7 @@ module motion_search #(
 
   source_ram u_source1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (control_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -847,7 +857,7 @@ module motion_search #(
 
   source_ram u_source2 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (control_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -868,7 +878,7 @@ module motion_search #(
 
   source_ram u_source3 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (control_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -893,7 +903,7 @@ module motion_search #(
 
   rate_ram u_rate0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (control_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -914,7 +924,7 @@ module motion_search #(
 
   rate_ram u_rate1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (control_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .bist_active (bist_active),
@@ -938,12 +948,12 @@ module motion_search #(
   // ---------------------------------------------------------------------
 
   tile_read_apart_from_write : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (fetch_rst_n !== 1'b1)
     (tile_read_hit & tile_write_enable) == '0
   );
 
   source_read_apart_from_write : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (control_rst_n !== 1'b1)
     (source_read_enable & source_write_enable) == '0
   );
 

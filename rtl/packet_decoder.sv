@@ -6,6 +6,7 @@ module packet_decoder (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        port_open,
 
   // candidate port
   input  logic        cand_valid,
@@ -385,7 +386,7 @@ module packet_decoder (
   // Outputs
   // ---------------------------------------------------------------------
 
-  assign cand_ready     = ready_q;
+  assign cand_ready     = ready_q & port_open;
   assign start_seen     = start_next;
   assign start_waiting  = start_waiting_q;
   assign test_lock      = locked;
@@ -393,7 +394,10 @@ module packet_decoder (
   assign bist_start     = bist_start_q;
   assign pending_valid  = pending_q;
   assign pair_accepted  = pair_accepted_q;
-  assign rate_write     = rate_write_q;
+  // A RATE packet taken at the edge that samples the reset would write its
+  // table one edge later, before the logic's reset, and the tables keep
+  // their contents across a reset.
+  assign rate_write     = rate_write_q & port_open;
   assign status_request = status_request_q;
 
   // ---------------------------------------------------------------------

@@ -6,6 +6,7 @@ module source_loader (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        port_open,
 
   // source port
   input  logic        src_valid,
@@ -109,7 +110,7 @@ module source_loader (
     write_data    <= src_data;
   end
 
-  assign src_ready   = ready_q;
+  assign src_ready   = ready_q & port_open;
   assign source_full = full_q;
   assign partial     = partial_q;
   assign ready_state = ready_q;

@@ -6,6 +6,7 @@ module tile_loader (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         port_open,
 
   // reference port
   input  logic         ref_valid,
@@ -110,7 +111,7 @@ module tile_loader (
     write_data    <= ref_data;
   end
 
-  assign ref_ready   = ready_q;
+  assign ref_ready   = ready_q & port_open;
   assign tile_full   = full_q;
   assign partial     = partial_q;
   assign ready_state = ready_q;

@@ -31,12 +31,18 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------
 
 # The specification budgets the data interfaces only. The reset comes from
-# the SoC's reset synchronizer beside the southwest corner and also closes
-# the readies in the same cycle, across the die to ref_ready, so it keeps
-# most of the cycle for that path: 150 ps outside at 0.909 ns.
+# the SoC's reset synchronizer beside the southwest corner and loads only
+# the first reset stage beside its pin, so it has the 400 ps of the
+# source and candidate inputs in the functional modes and 2 ns in shift.
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.15]
+modes    = ["func", "bist"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
 
 # Test pins come from registers of the SoC's test controller near the
 # corner. Like the data ports they keep the external delays of the 1.0 GHz
@@ -256,6 +262,20 @@ name    = "views_short_arc"
 build   = "make views && python3 tests/faults/views_short_arc.py"
 command = "make views-check"
 says    = "optimistic against the flat netlist"
+release = true
+needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
+           "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
+           "build/motion_search/grt/5_1_grt.odb", "build/motion_search/route/5_route.odb",
+           "build/motion_search/final/motion_search.def", "build/motion_search/eco/motion_search.def",
+           "build/motion_search/eco/6_final.odb", "build/motion_search/eco/6_final.spef",
+           "build/motion_search/eco/motion_search.gds", "build/motion_search/eco/motion_search.v",
+           "build/motion_search/views/*"]
+
+[[fault]]
+name    = "views_port_arc"
+build   = "make views && python3 tests/faults/views_port_arc.py"
+command = "make port-paths"
+says    = "res_ready -> res_valid, combinational"
 release = true
 needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/floorplan/2_floorplan.odb",
            "build/motion_search/place/motion_search.def", "build/motion_search/cts/4_cts.odb",
