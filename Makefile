@@ -212,6 +212,7 @@ ci-function:
 
 ci: ci-function
 	$(MAKE) bench-pairs
+	$(MAKE) reset-edges
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early

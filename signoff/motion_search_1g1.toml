@@ -135,6 +135,22 @@ plusargs = ["+test=workload", "+test=blocks", "+test=ranges", "+test=backpressur
 defines  = { CASES_DIR = '"tests/cases"' }
 
 # ----------------------------------------------------------------------
+# Port edges around a reset
+# ----------------------------------------------------------------------
+
+# A bench of the project's own drives every port at every edge around a
+# reset and checks the edges of the interface description, section 3:
+# readies and res_valid from R to E + 3, RATE packets, BIST starts and
+# status requests at R - 3 to R, one-cycle and back-to-back resets, the
+# first accepting edge, and resets in mid-traffic. It reads the rate
+# tables and buffers from the macro models.
+[[extra_bench]]
+top      = "reset_edges_tb"
+files    = ["tests/reset_edges_tb.sv"]
+plusargs = ["+case=ports", "+case=res", "+case=rate", "+case=bist", "+case=pulse", "+case=first",
+            "+case=traffic"]
+
+# ----------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------
 
@@ -270,6 +286,13 @@ needs   = ["build/motion_search/synth/motion_search.v", "build/motion_search/flo
            "build/motion_search/eco/6_final.odb", "build/motion_search/eco/6_final.spef",
            "build/motion_search/eco/motion_search.gds", "build/motion_search/eco/motion_search.v",
            "build/motion_search/views/*"]
+
+[[fault]]
+name    = "reset_port_late"
+patch   = "tests/faults/reset_port_late.patch"
+command = "make reset-edges"
+says    = "reset edges: cand_ready high at R+1"
+release = true
 
 [[fault]]
 name    = "views_port_arc"

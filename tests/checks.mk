@@ -157,3 +157,43 @@ gatesim-bist: $(BIST_NETLIST) $(CELL_FLAVOURS)
 	    +test=bist +period_ns=$(BENCH_PERIOD)) > $(BIST_DIR)/bist.log 2>&1 && status=0 || status=$$?; \
 	grep -E '^(status packet|FIGURE|bist:|BENCH|cycle)' $(BIST_DIR)/bist.log | head -n 30 || true; \
 	$(call check_verdict,gatesim-bist,$(BIST_DIR)/bist.log,BENCH PASS)
+# ----------------------------------------------------------------------
+# Port edges around a reset
+# ----------------------------------------------------------------------
+
+# Each case of the reset bench runs in both simulators. A run passes as
+# a bench run does in sign-off: it exits with 0, no line says BENCH FAIL,
+# and its last line other than the simulator's own report is BENCH PASS.
+RESET_EDGES_FILES ?= $(RTL_FILES)
+RESET_EDGES_RUNS  ?= ports res rate bist pulse first traffic
+RESET_EDGES_DIR   := $(CHECK_DIR)/reset_edges
+RESET_EDGES_BENCH := tests/reset_edges_tb.sv
+
+reset_edges_verdict = last=$$(grep -vE '^(FIGURE |SIGNOFF |- |\s*$$)' $$log | tail -n 1); \
+    if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%(Error|Fatal)' $$log; then \
+        echo "reset-edges $$run, $(1): pass"; \
+    else \
+        echo "reset-edges $$run, $(1): FAIL, see $$log"; grep -m 3 'reset edges:' $$log || true; verdict=1; \
+    fi
+
+.PHONY: reset-edges
+checks: reset-edges
+reset-edges:
+	@mkdir -p $(RESET_EDGES_DIR)
+	@rm -rf $(RESET_EDGES_DIR)/obj
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD --top-module reset_edges_tb -o bench \
+	    --Mdir $(RESET_EDGES_DIR)/obj -j 4 $(RTL_MODELS) $(RESET_EDGES_FILES) $(RESET_EDGES_BENCH) \
+	    > $(RESET_EDGES_DIR)/build.log 2>&1 \
+	    || { grep -m 5 '%Error' $(RESET_EDGES_DIR)/build.log; exit 1; }
+	@verdict=0; \
+	for run in $(RESET_EDGES_RUNS); do \
+	    log=$(RESET_EDGES_DIR)/verilator.$$run.log; \
+	    $(RESET_EDGES_DIR)/obj/bench +case=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && status=0 || status=$$?; \
+	    $(call reset_edges_verdict,Verilator); \
+	    log=$(RESET_EDGES_DIR)/simulator.$$run.log; \
+	    $(call sim_run,reset_edges_tb,$(RTL_MODELS) $(RESET_EDGES_FILES) $(RESET_EDGES_BENCH),+case=$$run \
+	        +period_ns=$(BENCH_PERIOD)) > $$log 2>&1 && status=0 || status=$$?; \
+	    $(call reset_edges_verdict,simulator); \
+	done; \
+	if [ $$verdict = 0 ]; then echo "reset-edges: pass"; else echo "reset-edges: FAIL, see $(RESET_EDGES_DIR)"; exit 1; fi
