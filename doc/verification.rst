@@ -167,6 +167,50 @@ The rules inside the block (offsets valid when pass 2 uses them, no gap in
 a lane stream, no macro access in the two cycles after ``bist_active``
 changes) are RTL assertions, which the testbench runs trigger.
 
+The locked testbench counts no transfer while ``rst_n`` is low and holds
+every ready and ``res_valid`` low after the edge that samples it, so it
+does not see the edges of release 2.2's registered reset. A testbench of
+the project's own (``tests/reset_edges_tb.sv``, ``make reset-edges``)
+checks them against the interface description, section 3, in both
+simulators. It drives the ports at the falling edge, samples them a
+quarter period before the rising edge, and keeps a log of every edge, so
+each check names its edge counted from R or E. The readies at R - 1 and R
+are compared with the same stimulus run without the reset. The rate
+tables, tile buffer 0 and ``u_source0`` are read from the macro models.
+Its runs are listed below. The sign-off configuration lists it as a
+further bench, so it counts for coverage and mutants.
+
+==============  ==================================================================
+Run             Cases
+==============  ==================================================================
+``ports``       each input port, valid first offered at R - 4 to R, resets of one
+                to three cycles, every edge from R - 1 to E + 3 (60 resets)
+``res``         a packet on ``res_`` at R with ``res_ready`` high and low, status
+                requests at R - 3 to R, a request at E + 3 and its packet after
+                E + 5
+``rate``        RATE packets at R (not written) and at R - 1 to R - 3 (written),
+                both tables compared whole after each reset
+``bist``        a start at R (no macro written, status 0) and at R - 1 (stopped,
+                status 0), then a whole test of 2,564 cycles
+``pulse``       one-cycle resets on every port, and resets with one, two and three
+                high edges between
+``first``       a tile word, a source beat, a RATE packet and a status request
+                each taken exactly at E + 3 and handled normally
+``traffic``     three resets in mid-traffic on every port with a block in the
+                passes
+==============  ==================================================================
+
+Each run takes under 0.1 s in Verilator and under 0.5 s in the
+simulator. On release 2.1's RTL (commit c2f6433) every run failed in both
+simulators: the readies were low at R, high at E + 1 and E + 2, the ports
+accepted before E + 3, and a RATE packet or BIST start offered at R was
+taken after the reset. A planted fault that keeps ``cand_ready`` open one
+edge late (``tests/faults/reset_port_late.patch``) failed ``ports`` and
+``pulse`` (``reset edges: cand_ready high at R+1``). The bench reads the
+rate tables through the macro models, not through a pair's cost, and
+does not check that lambda is 0 after a reset. RTL assertions are not
+evaluated in its Verilator runs, as in the locked testbench's.
+
 2. Coverage and mutants
 =======================
 
@@ -227,7 +271,14 @@ Check                     What passes                                 Bad input 
                           place, one capture, no wrong or unknown     inversion mark of chain 9 dropped with its
                           bit                                         ``ScanInversion``
 ``make reset-x``          readies, ``res_valid`` and ``scan_out``     ``res_valid`` without its reset
-                          known after reset, four states
+                          known after reset, four states, through
+                          the two reset stages
+``make reset-edges``      port edges around a reset (section 1)       ``cand_ready`` open one edge late; release 2.1's
+                                                                      RTL
+``make port-paths``       no path from an input port to an output     release 2.1's layout and views (run r33); a
+                          port in the routed block's timing in any    combinational ``res_ready`` to ``res_valid`` arc
+                          mode, and no such arc in any hand-off       added to the slow model; an empty SPEF, a
+                          timing model                                missing view, a view with an unparsed line
 ``make scan-collar``      every collar's fail flag known and right    comparator on the raw macro data (DR-13)
                           in test mode with the macro returning X
 ``make lanes``            interval 128 at two lanes, 64 at eight      a wrong beat count
@@ -247,7 +298,8 @@ Check                     What passes                                 Bad input 
                           the views, arcs and port budgets of every   removed, a clock-to-output 400 ps late, a
                           timing model, every port's slack in each    missing SPEF, the functional model in place of
                           model within 1 ps above its flat slack      the shift model, the release 1.0 models, the
-                                                                      ``rst_n`` arc of the slow model cut by a sixth
+                                                                      clock to ``ref_ready`` arc of the slow model cut
+                                                                      by a sixth (the ``rst_n`` arc up to 2.1)
 ========================  ==========================================  ==============================================
 
 The scan shift check found two faults that the other checks had passed. A
@@ -256,7 +308,9 @@ because scan can set the macro select flops while the disabled macros
 return X, and the four-state reset check found the scan outputs unknown in
 functional mode, because the chains end on data registers without reset.
 The macro select is now closed by ``test_mode``, and each scan output is
-gated by ``scan_en``.
+gated, by ``scan_en`` up to release 2.1 and by ``test_mode`` from release
+2.2, since ``shift`` leaves ``scan_en`` free and the gate then made a
+path from an input to an output (DR-49).
 
 The views check found that the views of run r09 held one timing model per
 corner, written from the ``func`` constraints. Those hold ``scan_en`` at 0,
@@ -314,8 +368,11 @@ collar), a beat count taken from the lane count (lane counts), an open
 read-data bit of ``u_grad0`` (gate-level BIST), one pair's expected cost
 raised by one (pair monitor), the gate of every reference bank held open
 and the gate of every source buffer held shut (macro clock monitor), an
-instance table with 20 mW of logic (power groups), and the ``rst_n`` arc
-of the slow model cut by a sixth (views check). The faults edit built files or sources in the
+instance table with 20 mW of logic (power groups), the clock to
+``ref_ready`` arc of the slow model cut by a sixth (views check), a
+combinational ``res_ready`` to ``res_valid`` arc in the slow model (port
+paths), and ``cand_ready`` open one edge late after the reset (reset
+edges). The faults edit built files or sources in the
 command's copy of the project and start no layout stage.
 
 In the release run r16 each of the ten faults failed its check with the
@@ -331,7 +388,10 @@ own run's instance table into a fault's copy, so that fault raises the
 small table of ``tests/cases/power`` over the limit and fails ``make
 power-limit``, which applies the limit of ``make power-groups`` to that
 table, with ``MISS logic_power_mw``. Held open, a gate changes nothing that the design's own
-testbench sees.
+testbench sees. Release 2.2 adds the faults of the port paths and reset
+edges checks, which fail with ``res_ready -> res_valid, combinational``
+and ``reset edges: cand_ready high at R+1``, and moves the views check's
+fault to the clock arc of ``ref_ready``, since the ``rst_n`` arc is gone.
 
 4. Release 1.2's change
 =======================

@@ -3,9 +3,11 @@
 # views_short_arc.py   Fault: one arc of the slow model cut short
 # ======================================================================
 
-# Deliberate test bug. The late rst_n to ref_ready arc of the built slow
+# Deliberate test bug. The late clock to ref_ready arc of the built slow
 # timing model loses a sixth of its delay, which leaves the port budgets
-# met, so only the comparison with the flat netlist can catch it.
+# met, so only the comparison with the flat netlist can catch it. Up to
+# release 2.1 the fault cut the rst_n to ref_ready arc, which release 2.2
+# no longer has.
 
 import re
 import sys
@@ -13,7 +15,7 @@ from pathlib import Path
 
 MODEL = Path("build/motion_search/views/motion_search_slow.lib")
 PIN = "ref_ready"
-RELATED = "rst_n"
+RELATED = "clk"
 FACTOR = 5 / 6
 
 
