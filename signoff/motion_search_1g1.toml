@@ -143,10 +143,11 @@ defines  = { CASES_DIR = '"tests/cases"' }
 # readies and res_valid from R to E + 3, RATE packets, BIST starts and
 # status requests at R - 3 to R, one-cycle and back-to-back resets, the
 # first accepting edge, and resets in mid-traffic. It reads the rate
-# tables and buffers from the macro models.
+# tables and buffers from copies taken at the macro models' write pins,
+# which stay whole in a flat netlist.
 [[extra_bench]]
 top      = "reset_edges_tb"
-files    = ["tests/reset_edges_tb.sv"]
+files    = ["tests/macro_words.sv", "tests/reset_edges_tb.sv"]
 plusargs = ["+case=ports", "+case=res", "+case=rate", "+case=bist", "+case=pulse", "+case=first",
             "+case=traffic"]
 

@@ -167,7 +167,7 @@ gatesim-bist: $(BIST_NETLIST) $(CELL_FLAVOURS)
 RESET_EDGES_FILES ?= $(RTL_FILES)
 RESET_EDGES_RUNS  ?= ports res rate bist pulse first traffic
 RESET_EDGES_DIR   := $(CHECK_DIR)/reset_edges
-RESET_EDGES_BENCH := tests/reset_edges_tb.sv
+RESET_EDGES_BENCH := tests/macro_words.sv tests/reset_edges_tb.sv
 
 reset_edges_verdict = last=$$(grep -vE '^(FIGURE |SIGNOFF |- |\s*$$)' $$log | tail -n 1); \
     if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%(Error|Fatal)' $$log; then \

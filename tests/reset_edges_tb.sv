@@ -200,27 +200,22 @@ module reset_edges_tb;
   endfunction
 
   // -------------------------------------------------------------------
-  // Macro contents, read from the models
+  // Macro contents, as copied at the models' write pins
   // -------------------------------------------------------------------
 
   function automatic logic [27:0] rate_word(input int table_index, input int address);
-    return (table_index == 0) ? dut.u_rate0.u_macro.memory[address] : dut.u_rate1.u_macro.memory[address];
+    return 28'(macro_words::words[macro_words::RATE0 + table_index][address]);
   endfunction
 
   // Buffer 0 of each reference, even and odd banks
   function automatic logic [127:0] tile0_word(input int side, input int word);
     int address;
     address = word / 2;
-    case ({side[0], word[0]})
-      2'b00:   return dut.u_ref0_tile0_even.u_macro.memory[address];
-      2'b01:   return dut.u_ref0_tile0_odd.u_macro.memory[address];
-      2'b10:   return dut.u_ref1_tile0_even.u_macro.memory[address];
-      default: return dut.u_ref1_tile0_odd.u_macro.memory[address];
-    endcase
+    return macro_words::words[macro_words::TILE0 + 2 * side[0] + word[0]][address];
   endfunction
 
   function automatic logic [63:0] source0_word(input int beat);
-    return dut.u_source0.u_macro.memory[beat];
+    return 64'(macro_words::words[macro_words::SOURCE][beat]);
   endfunction
 
   // -------------------------------------------------------------------
@@ -1210,6 +1205,9 @@ module reset_edges_tb;
       default:   fail({"unknown case ", case_name});
     endcase
 
+    if (macro_words::missing() != "") begin
+      fail({"reset edges: macro copies incomplete, ", macro_words::missing()});
+    end
     $display("reset edges %s: %0d scenarios, %0d cycles, %0d errors", case_name, scenario, cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
