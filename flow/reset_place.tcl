@@ -48,7 +48,7 @@ proc overlaps {left bottom right top obstacles} {
 }
 
 # The free site nearest a point, in the rows nearest it
-proc place_near {inst x y} {
+proc place_near {inst x y {status FIRM}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set width [[$inst getMaster] getWidth]
@@ -74,7 +74,7 @@ proc place_near {inst x y} {
         if {![overlaps $candidate [$box yMin] [expr {$candidate + $width}] [$box yMax] $::reset_obstacles]} {
           $inst setOrient [$row getOrient]
           $inst setLocation $candidate [$box yMin]
-          $inst setPlacementStatus FIRM
+          $inst setPlacementStatus $status
           lappend ::reset_obstacles [$inst getBBox]
           puts [format "reset_place: %s at %.2f %.2f um" [$inst getName] \
             [expr {double($candidate) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
@@ -100,6 +100,36 @@ set core    [$block getCoreArea]
 
 foreach stage {pin open} {
   place_near [dict get $registers $stage] [$core xMin] $pin_y
+}
+
+# The gates that form the first stage's inputs from rst_n and pin_q stand
+# beside them too, or rst_n runs out to wherever the placer left them and
+# back. Detailed placement makes them legal.
+set queue {}
+foreach stage {pin open} {
+  lappend queue [[dict get $registers $stage] findITerm D]
+}
+set moved [dict create]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue input]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || [dict exists $moved [$driver getName]]
+        || [[$driver getMaster] findMTerm CLK] ne "NULL"} {
+      continue
+    }
+    dict set moved [$driver getName] 1
+    place_near $driver [$core xMin] $pin_y PLACED
+    foreach driver_input [$driver getITerms] {
+      if {[$driver_input isInputSignal]} {
+        lappend queue $driver_input
+      }
+    }
+  }
 }
 
 # ----------------------------------------------------------------------
