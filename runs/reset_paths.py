@@ -173,6 +173,31 @@ def liberty_arcs(views):
           ("view", "from", "to", "type", "arcs", "rise", "fall"), lines)
 
 
+def stages(tables):
+    setup = rows(tables / "stage_ends_func_SS.tsv")
+    hold = rows(tables / "stage_ends_func_FF.tsv")
+    if not setup:
+        print("\nNo reset register in this layout.")
+        return
+    worst_hold = collections.defaultdict(list)
+    for row in hold:
+        worst_hold[row["register"]].append(float(row["slack_ps"]))
+    by_register = collections.defaultdict(list)
+    for row in setup:
+        by_register[row["register"]].append(row)
+    lines = []
+    for register in sorted(by_register, key=natural):
+        ends = by_register[register]
+        units = collections.Counter(unit_of(row["endpoint"]) for row in ends)
+        farthest = max(ends, key=lambda row: float(row["distance_um"]))
+        lines.append((register, len(ends), f"{min(float(row['slack_ps']) for row in ends):+.1f}",
+                      f"{min(worst_hold[register]):+.1f}" if worst_hold[register] else "-",
+                      f"{float(farthest['distance_um']):.1f}", unit_of(farthest["endpoint"]),
+                      ", ".join(f"{unit} {count}" for unit, count in units.most_common(4))))
+    table("Endpoints of the reset registers, func, setup at SS and hold at FF, in ps and um",
+          ("register", "ends", "setup", "hold", "farthest", "farthest in", "units"), lines)
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
@@ -180,6 +205,7 @@ def main():
     tree(tables)
     groups(tables)
     port_paths(tables)
+    stages(tables)
     liberty_arcs(Path(sys.argv[2]))
 
 

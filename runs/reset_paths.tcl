@@ -209,3 +209,42 @@ foreach side {max min} {
 }
 close $channel
 puts "reset_paths: $found port-to-port paths in $mode at $corner"
+
+# ----------------------------------------------------------------------
+# Paths from the reset registers
+# ----------------------------------------------------------------------
+
+# Release 2.2's reset registers: every endpoint that each one reaches,
+# with its slack and its distance from the register. A layout without
+# them writes an empty table.
+set side [expr {$corner eq "FF" ? "min" : "max"}]
+set channel [open $tables/stage_ends_${mode}_$corner.tsv w]
+puts $channel "register\tendpoint\tcell\tside\tslack_ps\tx_um\ty_um\tdistance_um"
+set count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_reset_stages\.([a-z]+_q)\M} [$inst getName] -> register]} {
+    continue
+  }
+  lassign [centre [$inst getBBox]] register_x register_y
+  set ends [find_timing_paths -from [get_cells [$inst getName]] -path_delay $side \
+    -group_path_count 1000000 -endpoint_path_count 1 -unconstrained]
+  foreach path_end $ends {
+    set end [get_property $path_end endpoint]
+    set name [get_full_name $end]
+    if {[get_property $end is_port]} {
+      set box [[$block findBTerm $name] getBBox]
+      set cell port
+    } else {
+      set end_inst [db_instance $end]
+      set box [$end_inst getBBox]
+      set cell [[$end_inst getMaster] getName]
+    }
+    lassign [centre $box] x y
+    set distance [format %.2f [expr {abs($x - $register_x) + abs($y - $register_y)}]]
+    puts $channel [join [list $register $name $cell $side [format %.1f [get_property $path_end slack]] \
+      $x $y $distance] \t]
+    incr count
+  }
+}
+close $channel
+puts "reset_paths: $count endpoints of the reset registers in $mode at $corner ($side)"
