@@ -197,3 +197,27 @@ reset-edges:
 	    $(call reset_edges_verdict,simulator); \
 	done; \
 	if [ $$verdict = 0 ]; then echo "reset-edges: pass"; else echo "reset-edges: FAIL, see $(RESET_EDGES_DIR)"; exit 1; fi
+
+# ----------------------------------------------------------------------
+# Every testbench run on a netlist in the simulator
+# ----------------------------------------------------------------------
+
+# The sign-off command runs the testbench on the netlists in its own
+# simulator. This target runs each run of design.json in the project's
+# simulator on one netlist, with the kit's cell models.
+GATESIM_NETLIST ?= $(PLACE_NETLIST)
+GATESIM_DIR     := $(CHECK_DIR)/gatesim_runs
+
+.PHONY: gatesim-runs
+gatesim-runs: $(GATESIM_NETLIST) $(CELL_FLAVOURS)
+	@mkdir -p $(GATESIM_DIR)
+	@verdict=0; \
+	for args in $$(jq -r '.bench.plusargs[]' $(DESIGN_JSON) | tr ' ' '#'); do \
+	    args=$$(echo "$$args" | tr '#' ' '); \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' /' ',_'); \
+	    log=$(GATESIM_DIR)/$$name.log; \
+	    $(call sim_gate_run,$(BENCH_TOP),'$(BENCH_DEFINES)' $(GATE_MODELS) $(GATESIM_NETLIST) $(BENCH_FILES), \
+	        $$args +period_ns=$(BENCH_PERIOD)) > $$log 2>&1 && status=0 || status=$$?; \
+	    $(call bench_verdict,netlist in the simulator) || verdict=1; \
+	done; \
+	if [ $$verdict = 0 ]; then echo "gatesim-runs: pass"; else echo "gatesim-runs: FAIL, see $(GATESIM_DIR)"; exit 1; fi
