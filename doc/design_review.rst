@@ -587,7 +587,7 @@ on that copy. The findings are listed below.
        ``scan_out`` is still 0 in functional operation and now shows the
        chain's last flop in capture.
      - ``make port-paths``: 19 paths on release 2.1 (run r33), none on
-       release 2.2 (run r35); scan shift check of run r35.
+       release 2.2 (runs r35 and r36); scan shift check of run r36.
    * - DR-50
      - No test reached the one gate that matters: with the rate write's
        AND removed, a RATE packet taken at edge R wrote its table, and
@@ -597,8 +597,9 @@ on that copy. The findings are listed below.
      - A testbench of the project's own runs a RATE packet at R - 1 and
        at R, status requests at R - 3 to R, a one-cycle reset and
        back-to-back resets, and counts for the mutants.
-     - ``make reset-edges`` (runs of ``tests/reset_edges_tb.sv``) and
-       its planted fault.
+     - ``make reset-edges`` (runs of ``tests/reset_edges_tb.sv``): its
+       ``rate`` run failed with the rate write left ungated, and its
+       planted fault fails ``ports`` and ``pulse``; record run r36.
    * - DR-51
      - The plan ANDed the BIST start and every unit's transfer with the
        port-open register, but neither gate changes anything. A start

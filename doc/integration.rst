@@ -13,11 +13,11 @@ Motion search unit: integration notes
 the encoder SoC without change. The die is 286.2 x 143.1 um (5,300 sites by
 530 rows) with the long side east-west, and the core lies 1.62 um (six
 rows) in from every edge. The block has one clock, one synchronous reset
-and no asynchronous input, and runs at 1.1 GHz. This is release 2.1,
-release 2.0's function at the 1.1 GHz grade with clock gates on the
-macros and on more registers, and the outline, pins and macro places of
-the earlier releases (sections 11 and 12). Figures of release 2.1 come
-from the run r29, and figures
+and no asynchronous input, and runs at 1.1 GHz. This is release 2.2,
+release 2.1's function and power at the 1.1 GHz grade with the reset
+registered at its pin, and the outline, pins and macro places of the
+earlier releases (sections 11 to 13). Figures of release 2.2 come
+from the run r36, and figures
 of earlier releases are named by their run. Those that rest on the
 typical-only views of the SRAM macros are estimates, as section 10 lists.
 
@@ -77,17 +77,17 @@ that much later than the block's ``clk`` pin, as listed below. Where the
 SoC clocks them earlier, the difference comes out of the SoC's own share
 of the cycle. The constraints take as reference the register whose
 arrival lies nearest the mean, and the views are
-written with the parasitics read first, so in release 2.1 they name
-``u_tile_fetch.g_slot[2].segment[39]``, whose arrival midway between early
-and late is within 0.7 ps of the extracted mean of section 5 at SS and
-5.5 ps at FF.
+written with the parasitics read first, so in release 2.2 they name
+``u_tile_fetch.g_slot[5].segment[111]``, whose arrival midway between
+early and late is within 0.3 ps of the extracted mean of section 5 at SS
+and 1.2 ps at FF.
 The arrivals include the ``BUFx2_ASAP7_75t_R`` that drives ``clk``.
 
 ======  ==============================  ==============================
 Corner  Reference arrival, early (ps)   Reference arrival, late (ps)
 ======  ==============================  ==============================
-SS      230.1                           268.4
-FF      151.3                           174.7
+SS      229.2                           269.3
+FF      155.8                           180.7
 ======  ==============================  ==============================
 
 The model must be timed with a propagated clock. With an ideal clock the
@@ -177,10 +177,10 @@ below (specification, section 7.3). The block's own drop is taken with
 ideal supplies at its M9 pins and the load of section 3.3.
 
 ================================  ======  ========  ============================================
-Level                             Share   Drop      Release 2.1
+Level                             Share   Drop      Release 2.2
 ================================  ======  ========  ============================================
 block, M9 pins to cells           2.0%    12.6 mV   ``VDD`` 0.40% (2.5 mV),
-                                                    ``VSS`` 0.85% (5.3 mV)
+                                                    ``VSS`` 0.42% (2.6 mV)
 SoC grid, supply to the M9 pins   1.0%    6.3 mV    left to the SoC
 ================================  ======  ========  ============================================
 
@@ -191,7 +191,7 @@ command takes as their Liberty power and the specification's power scaled
 by the clock (0.55 mW) together. The figure is therefore pessimistic at
 the small macros, and it is reported as it stands. With the activity of
 the testbench's BIST run, in which every macro clock runs through March
-C-, the block drew 70.1 mW and dropped 0.70% (run r28).
+C-, release 2.1 drew 70.1 mW and dropped 0.70% (run r28).
 
 3.3 Power
 ---------
@@ -203,7 +203,7 @@ simulation without cell delays, so glitch power is not included. The
 macros' share, 59.0 mW, rests on their typical views (18.3 mW, with each
 macro clocked only in the cycles of an access) and on the specification's
 power per macro scaled by the clock (40.7 mW for the 16 macros at 1.1 GHz,
-added whatever the duty). The logic draws 16.9 mW.
+added whatever the duty). The logic draws 17.0 mW (run r36).
 
 4. Placement of the copies
 ==========================
@@ -262,25 +262,30 @@ are 500 ps on ``ref_``, 400 ps on ``src_`` and ``cand_`` and 450 ps on
 ``res_``. At
 0.909 ns the block therefore has 409, 509 and 459 ps of each port cycle,
 91 ps less than at 1.0 GHz. The budgets count from the mean clock arrival
-at the block's registers, which the run r29 measures at
-250.0 ps after the clock pin at SS and
-168.5 ps at FF. The SDC views take them from the
-reference register of section 2.1. The reset input must arrive within
-150 ps of that arrival, because the reset also closes the three readies
-in the same cycle, and its path to ``ref_ready`` crosses the die. Up to
-release 1.2 the reset had 200 ps. The test pins have 400 ps outside the
-block in the ``func`` and ``bist`` modes and 2 ns in ``shift``.
+at the block's registers, which the run r36 measures at
+249.5 ps after the clock pin at SS and
+169.4 ps at FF. The SDC views take them from the
+reference register of section 2.1. The reset and the test pins have
+400 ps outside the block in the ``func`` and ``bist`` modes and 2 ns in
+``shift``. From release 2.2 the reset loads only two registers beside its
+pin, and no input reaches an output in the same cycle, so the timing
+models have no arc from an input to an output. Up to release 2.1 the
+reset also closed the three readies in its own cycle, across the die to
+``ref_ready``, and had 150 ps (200 ps up to release 1.2).
 
 6. Reset and test pins
 ======================
 
 ``rst_n`` is synchronous and active low. It must come from a register of
 the SoC's reset synchronizer on the block's clock, within its budget of
-section 5, and be held low for at least eight cycles, the shortest reset
-that the testbench applies. The state after reset and the readies around
-it are given in the interface description (Motion search unit: interface
-description, section 3). The first transfer may be offered at the second
-edge after the reset ends.
+section 5. A reset of one cycle resets the whole block. The block
+registers the reset at its pin and resets its logic two edges after the
+first edge that samples ``rst_n`` low (edge R), and the ports close at
+R + 1. A transfer at R is taken and discarded, and the input ports
+accept again from the third edge after the one that samples ``rst_n``
+high (edge E + 3). The edges, and what a transfer around them does, are
+given in the interface description (Motion search unit: interface
+description, section 3).
 
 The test pins are driven from registers near the southwest corner, within
 their budget of section 5 (400 ps in the ``func`` and ``bist`` modes,
@@ -293,12 +298,12 @@ Mode           ``test_mode``   ``scan_en``  ``scan_in`` and ``scan_out``
 functional     0               0            ``scan_in`` ignored, ``scan_out`` 0
 memory BIST    0               0            ``scan_in`` ignored, ``scan_out`` 0
 scan shift     1               1            chains shift
-scan capture   1               0            ``scan_out`` 0
+scan capture   1               0            ``scan_out`` shows the chain's last flop
 =============  ==============  ===========  ====================================
 
 ``test_mode`` is held by case analysis in every mode, so no path from it is
-timed, and it may change only while the clock is stopped. It is set before
-the first scan load, and a reset must follow when it returns to 0.
+timed, and it may change only while the clock is stopped. It is set
+before the first scan load, and a reset must follow when it returns to 0.
 ``scan_en`` is also the test enable of every clock gate, so it must be 0
 outside scan.
 
@@ -310,21 +315,24 @@ returns the fold of its inputs in place of its read data. Shift runs at up
 to 200 MHz with ``scan_en`` = 1, and a capture takes one cycle with
 ``scan_en`` = 0. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
 scan flops have an inverted output, so a chain of an odd number of flops
-delivers the complement of what was shifted in. Each scan output is gated
-by ``scan_en``, so it is 0 in functional operation and in the capture
-cycle.
+delivers the complement of what was shifted in. Each scan output is its
+chain's last flop ANDed with ``test_mode``, so it is 0 in functional
+operation and shows the last flop in the capture cycle. Up to release
+2.1 the gate took ``scan_en``, which made a path from an input to an
+output in shift.
 
 The chains of the delivered layout are listed below.
 
-========  ========  ===========
-Chains    Flops     Inverting
-========  ========  ===========
-0         442       no
-1 to 15   443       yes
-========  ========  ===========
+===================================  ========  ===========
+Chains                               Flops     Inverting
+===================================  ========  ===========
+0 to 2, 4, 5, 7, 8, 10, 11, 13, 14   443       yes
+3, 6, 9, 12, 15                      444       no
+===================================  ========  ===========
 
-The 16 chains hold all 7,087 registers of the design,
-``u_bist_controller.fault_flag`` among them. The 60 spare flops of
+The 16 chains hold all 7,093 registers of the design,
+``u_bist_controller.fault_flag`` and the six reset registers among them.
+The 60 spare flops of
 section 9 are on no chain. The lengths follow from
 stitching by placed location and change with any new layout, so ``make
 scan-shift`` prints them for each netlist it checks.
@@ -336,11 +344,11 @@ scan-shift`` prints them for each netlist it checks.
 ATPG setup. It is written by ``flow/scan_description.py``, which traces
 every chain in the routed netlist from ``scan_out[i]`` back to
 ``scan_in[i]`` through the repair buffers, the inverters and the
-``scan_en`` gate. Each ``ScanChain`` gives ``ScanIn``, ``ScanOut``,
+``test_mode`` gate. Each ``ScanChain`` gives ``ScanIn``, ``ScanOut``,
 ``ScanLength`` and ``ScanInversion``, and lists its ``ScanCells`` in shift
 order from the scan input. A ``!`` ahead of a cell marks a cell whose state
 is the inverse of the element before it. Every cell but the first of a
-chain has one in the run r29, because each scan flop drives the next from its
+chain has one in the run r36, because each scan flop drives the next from its
 inverted output. A cell behind an inverter that repair added would have
 none.
 
@@ -471,9 +479,11 @@ All 16 flags read 1 and the test took 2,564 cycles, against the
 specification's limit of 40,000, and the run passed. The testbench also
 checked ``fault seen`` at 0 in every packet. On release 2.1's netlist,
 with every macro clocked through its gate, the run gave the same three
-status packets (run r29). The run ``bist_fault``, whose planted macro
-faults must clear their pass flags, passed on the same netlist in the
-sign-off command's netlist runs of r29.
+status packets (run r29). On release 2.2's netlist the three packets
+left the port one cycle later (cycles 2,099, 2,103 and 4,478), since the
+reset ends two cycles later, with the same contents (run r36). The run
+``bist_fault``, whose planted macro faults must clear their pass flags,
+passed on the same netlist in the sign-off command's netlist runs of r36.
 
 9. Spare cells
 ==============
@@ -610,4 +620,69 @@ The following items do not change, so the SoC's four sites take release
 * the function, and every port's behaviour, which are release 2.0's
 * the period, the port budgets' external delays, the reset and test pin
   budgets, and the pin levels of each mode
+* 16 scan chains balanced within 2%, and BIST in 2,564 cycles
+
+13. Release 2.2
+===============
+
+Release 2.2 (commit 43e89b6) is release 2.1 with the reset registered at
+its pin (specification, section 12). The function at the ports is
+release 2.1's as the testbench checks it, and only the edges around a
+reset change. Release 2.1 (commit c2f6433) and the earlier releases are
+each rebuilt from their own commit.
+
+The items that change for the SoC are listed below, with release 2.1's
+figures from its record run r29 and release 2.2's from r36.
+
+==================================================  ==================================  ==================================
+Item                                                Release 2.2                         Release 2.1
+==================================================  ==================================  ==================================
+reset input budget, ``func`` and ``bist``           400 ps                              150 ps
+reset input budget, ``shift``                       2,000 ps                            150 ps
+``rst_n`` load inside the block                     two registers within 3.9 um of      255 registers across the die
+                                                    the pin
+reset of the logic after ``rst_n`` is sampled       2 cycles, at the edges R + 2 to     0 cycles, at the edges R to
+                                                    E + 1                               E - 1
+input port readies low                              edges R + 1 to E + 2                edges R to E
+transfer offered at edge R                          taken and discarded                 refused
+first edge at which an input port accepts           E + 3                               E + 1
+``res_valid`` low from                              the edge after R                    the edge after R
+arcs from an input to an output, timing models      none                                ``rst_n`` to the three readies;
+                                                                                        ``scan_en`` to every ``scan_out``
+                                                                                        in the shift models
+``scan_out`` in the capture cycle                   the chain's last flop               0
+setup slack at SS                                   +47.5 ps                            +48.5 ps
+hold slack at FF                                    +18.4 ps                            +19.0 ps
+port skew                                           13.7 ps                             13.9 ps
+mean clock arrival, SS and FF                       249.5, 169.4 ps                     250.0, 168.5 ps
+reference register of the SDC views                 ``u_tile_fetch.g_slot[5].``         ``u_tile_fetch.g_slot[2].``
+                                                    ``segment[111]``                    ``segment[39]``
+IR drop, ``VDD`` and ``VSS``                        0.40%, 0.42%                        0.40%, 0.85%
+scan chains                                         443 to 444 flops                    442 to 443 flops
+timing model optimism, largest                      +0.1 ps                             +0.1 ps
+timing model pessimism, largest                     0.6 ps                              0.7 ps
+==================================================  ==================================  ==================================
+
+R is the first edge that samples ``rst_n`` low and E the first that
+samples it high again (interface description, section 3). A RATE packet
+taken at R is not written and a BIST start taken at R writes no macro,
+so a sender that runs into the reset leaves the rate tables as they
+were. The timing models, netlist, SPEF, GDS and STIL description are new,
+and the SoC must time the block with the new models and the new reset
+budget. The SoC's reset synchronizer may stand farther from the corner
+than before, within the 400 ps outside.
+
+The following items do not change, so the SoC's four sites take release
+2.2 in place of release 2.1:
+
+* the outline, 286.2 x 143.1 um, and the abstract's obstructions
+  (``runs/abstract_diff.py`` found them equal)
+* the pins, their edges, order and spans (section 3), and the supply
+  straps
+* the macro places and orientations (section 8.2)
+* the function as the testbench checks it, and every port's behaviour
+  outside the edges of a reset
+* the period, the data ports' and test pins' budgets, and the pin levels
+  of each mode
+* the power, 75.9 mW on the workload with 17.0 mW of logic
 * 16 scan chains balanced within 2%, and BIST in 2,564 cycles

@@ -647,14 +647,15 @@ with it as a die area of at most 41,224 um2, and the die was later drawn
 2:1 inside that area (section 7.1). Release 2.0's RTL is the frozen RTL
 with release 1.2's change of section 7.5 folded in. Release 2.1 adds the
 clock gates of section 11 to it, for the power of the 1.1 GHz grade, and
-its sizes are listed below (run r29). The placed cells include 420 spare cells and
+release 2.2 the registered reset of section 12. Release 2.2's sizes are
+listed below (run r36). The placed cells include 420 spare cells and
 their 30 tie cells.
 
 ==================================  ===========================
 Item                                Value
 ==================================  ===========================
-cells after synthesis               34,022
-cells placed and routed             42,870
+cells after synthesis               33,281
+cells placed and routed             42,026
 die                                 286.2 x 143.1 um
 core                                282.96 x 139.86 um
 starting utilization                53.1%
@@ -663,7 +664,8 @@ starting utilization                53.1%
 At 1.0 GHz the frozen RTL synthesized to 32,730 cells and placed 42,516
 (run r14 of release 1.1), and release 1.2's patched copy synthesized to
 32,763 cells in the same layout. Release 2.0 synthesized to 33,646 cells
-and placed 42,586 (run r24). A later change to the RTL needs a reason
+and placed 42,586 (run r24), and release 2.1 synthesized to 34,022 and
+placed 42,870 (run r29). A later change to the RTL needs a reason
 from a report, a review or a failing test.
 
 11. Power
@@ -857,26 +859,27 @@ input to an output in ``shift`` too.
 The reset registers are listed below. They are ordinary scan flops, so
 they stand in the chains like any other register, and they are held to the
 flow's 40 ps repair margin like any other register path. Ends are the
-registers with a reset that each one reaches (run r33), and the longest
-wire is the distance from the register to its farthest end in release
-2.2's layout (run r34).
+registers with a reset that each region register reaches (run r33), and
+for the first stage its loads. The longest wire is the distance from the
+register to its farthest endpoint in release 2.2's layout, with the worst
+setup slack at SS of its paths (run r36).
 
-================  =====  =======================  =========================================  ====  =======
-Register          Stage  Place                    Drives                                     Ends  Longest
-================  =====  =======================  =========================================  ====  =======
-``pin_q``         1      beside the ``rst_n``     the four region registers                  4     TBD
+================  =====  =======================  =========================================  ====  =======  =======
+Register          Stage  Place                    Drives                                     Ends  Longest  Setup
+================  =====  =======================  =========================================  ====  =======  =======
+``pin_q``         1      beside the ``rst_n``     the four region registers                  4     143 um   +543 ps
                          pin
-``open_q``        1      beside the ``rst_n``     the three port readies, ``res_valid`` and  5     TBD
+``open_q``        1      beside the ``rst_n``     the three port readies, ``res_valid`` and  5     329 um   +108 ps
                          pin                      the rate write
-``fetch_q``       2      south centre, under      tile fetch and tile loader                 54    TBD
+``fetch_q``       2      south centre, under      tile fetch and tile loader                 54    112 um   +300 ps
                          the gradient buffers
-``lanes_q``       2      centre, from the         pass sequencer, correlation sums and       60    TBD
+``lanes_q``       2      centre, from the         pass sequencer, correlation sums and       60    68 um    +266 ps
                          channel to the decoder   solver
-``control_q``     2      west centre              packet decoder, source loader, rate        108   TBD
+``control_q``     2      west centre              packet decoder, source loader, rate        108   111 um   +309 ps
                                                   lookup and BIST controller
-``result_q``      2      west centre, by the      distortion sum, cost and argmin, result    33    TBD
+``result_q``      2      west centre, by the      distortion sum, cost and argmin, result    33    84 um    +237 ps
                          decoder                  queue and port
-================  =====  =======================  =========================================  ====  =======
+================  =====  =======================  =========================================  ====  =======  =======
 
 The regions follow the units' reset registers in release 2.1's layout
 (run r33), which lie in the west two thirds of the die: the lanes, the
@@ -885,16 +888,20 @@ loader's and tile fetch's reset registers gather under the gradient
 buffers, and the cost and argmin's near the decoder that feeds it, so the
 regions are named by their units rather than by a macro band. Release
 2.1's reset reached its farthest register 255 um from the pin through 19
-buffers.
+buffers. In release 2.2 ``rst_n`` reaches only ``pin_q`` and the gate in
+front of ``open_q``, 3.9 um from the pin, through five hold buffers (run
+r36).
 
 Each reset register drives one net across its region or the die, and
 the placer weighs such a net little against the two-pin net into the
 register, so it drew all of them to the pin in a first layout of release
 2.2. A placement script therefore fixes them once the placer has run: the
-two stage 1 registers in the row beside the ``rst_n`` pin, and each
-region register at the centre of its loads. Fixed before global
-placement, they moved the other cells enough that the tree builder took
-486 to 604 clock buffers in place of about 400 (run r34).
+two stage 1 registers and the gates of their inputs in the row beside
+the ``rst_n`` pin, and each region register at the centre of its loads.
+Fixed before global placement, they moved the other cells enough that
+the tree builder took 486 to 604 clock buffers in place of about 400 (run
+r34). Without the input gates the gate in front of ``open_q`` stood 92 um
+from the pin (run r35).
 
 All four region registers load from ``pin_q`` on the same edge, so every
 register with a reset is reset on the same edges, as it was when ``rst_n``
@@ -943,7 +950,10 @@ and from a region register to its loads are register paths of one cycle.
 500 - 30 = 379 ps and 909 - 450 - 30 = 429 ps from the mean clock arrival,
 for its clock-to-output and about 300 um of wire. Release 2.1's path from
 ``rst_n`` to ``ref_ready`` took 155 ps at sign-off over the same distance
-(section 8).
+(section 8). In release 2.2 ``open_q`` to ``ref_ready``, 329 um, is the
+worst path of the reset registers at +108 ps, and ``rst_n`` meets its
+400 ps with +221 ps of setup and +29 ps of hold slack behind five hold
+buffers (run r36).
 
 12.4 Clock gates, test and scan
 -------------------------------

@@ -26,7 +26,11 @@ runs in Verilator and in the simulator, and on the synthesized and routed
 netlists from three random starts and from all ones (sign-off's gate
 simulation). In the netlists ``test_mode`` is a port that the testbench
 drives, since only inputs that the RTL lacks are held by the
-configuration. Every run checks bit 57 of every status packet.
+configuration. Every run checks bit 57 of every status packet. ``make
+gatesim-runs`` runs all twelve in the simulator on one netlist with the
+kit's cell models. On release 2.2's routed netlist (run r36) all twelve
+passed, in 54 s together, and on the same netlist with an open read-data
+bit of ``u_grad0`` the ``workload`` run failed on an unknown result.
 
 =================  ==================================================================
 Run                What it checks
@@ -217,7 +221,9 @@ evaluated in its Verilator runs, as in the locked testbench's.
 The runs of the design's own testbench alone reach 99.3% of the RTL's lines
 and 99.4% of its branches, in CI on the RTL with release 1.2's change
 folded in, and 99.3% and 99.3% on release 2.1's RTL with its clock gates
-(881 of 887 lines and 305 of 307 branches with the monitor copy). The two branches not reached fill the second entry of the fetch
+(881 of 887 lines and 305 of 307 branches with the monitor copy), and on
+release 2.2's RTL with the reset stages (889 of 895 lines and 305 of 307
+branches, run r36). The two branches not reached fill the second entry of the fetch
 queue in ``pass_sequencer``, which pairs started 64 cycles apart never
 fill.
 
@@ -235,6 +241,23 @@ draws (``--seed 2`` and ``3``) gave 26 and 28 of 30, and 19 and 16 of 20,
 and their one survivor in a clock gate inverts the clock pin of a penalty
 register's gate of release 2.0 in ``cost_select``, which no run tells
 apart.
+
+On release 2.2's RTL (record run r36) the draw caught 30 of 30 and 20 of
+20, one mutant in each set proved equivalent. Two of the draw fell in
+``reset_stages``, a region register inverted, and ``bist_race`` caught
+both. The ``marching`` survivor below is caught by the reset-edge
+testbench's ``bist`` run, which the sign-off command counts outside a
+release. The design's own testbench alone catches 19 of the 20 as
+before, which is what a release counts. Further draws (``--seed 2`` and
+``3``, on the RTL and testbenches of commit 518d43f) gave 26 and 28 of 30 and 19 and
+16 of 20, and passed the bars. A mutant of the new logic in them, the
+result port's ``port_open`` stuck at 1, was caught by ``bist_race``. One
+survivor of both draws touches the reset: the BIST controller's sequence
+gate enable ``launch | active | ~rst_n`` with ``~rst_n`` inverted. The
+gate then opens outside a reset instead of during it, so the sequence
+registers keep their values through a reset, but every one of them is
+loaded at the next launch before a collar uses it, so no output changes.
+It is release 2.1's logic and is left as it is.
 
 =========================================  ===================================================
 Survivor                                   Reason
@@ -284,6 +307,8 @@ Check                     What passes                                 Bad input 
 ``make lanes``            interval 128 at two lanes, 64 at eight      a wrong beat count
                           (DR-12)
 ``make gatesim-bist``     flags read back by packet on a netlist      one open read-data bit
+``make gatesim-runs``     the twelve testbench runs on a netlist in   one open read-data bit
+                          the simulator
 ``make layout-check``     utilization, keep-outs, pin sides, macro    a moved and a turned macro, a pin off its edge,
                           orientation, chains, routing layers, spare  a spare cluster moved 60 um east
                           clusters complete at their places and
@@ -392,6 +417,9 @@ testbench sees. Release 2.2 adds the faults of the port paths and reset
 edges checks, which fail with ``res_ready -> res_valid, combinational``
 and ``reset edges: cand_ready high at R+1``, and moves the views check's
 fault to the clock arc of ``ref_ready``, since the ``rst_n`` arc is gone.
+The release run r37 refused the reset-edge fault, whose patch did not
+open with a line naming it a deliberate test bug, and the release run
+r38 planted all 15.
 
 4. Release 1.2's change
 =======================
@@ -447,9 +475,15 @@ bit 57 taken from ``done``                              ``bist``, ``reset``, ``f
 5. Not run
 ==========
 
-Coverage and mutants of the extra bench with the pair and macro clock
-monitors are not counted at a release, and the monitors drop out of the
-release's own bench. No run checks the scan capture of the macro clock
-gates themselves (DR-42). The figures of
-the views check above rest on the layout of release 2.1 and are those of
-the run r29.
+Coverage and mutants of the extra benches, the one with the pair and
+macro clock monitors and the reset-edge testbench, are not counted at a
+release, and the monitors drop out of the release's own bench. No run
+checks the scan capture of the macro clock gates themselves (DR-42). The
+figures of the views check's port slack table above rest on the layout of
+release 2.1 and are those of the run r29. On release 2.2 (run r36) the
+views check passed with the model at most 0.1 ps optimistic and 0.6 ps
+pessimistic against the flat netlist. The reset-edge testbench does not
+read the rate tables through a pair's cost, does not check lambda after
+a reset, and its Verilator runs do not evaluate the RTL's assertions.
+``make gatesim-runs`` is not part of ``make signoff`` and was run once,
+on the routed netlist of r36.

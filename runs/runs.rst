@@ -50,6 +50,11 @@ r30    b61d394  release      48.5      0.0       19.0    0         0      6335.8
 r31    7332b14  release      48.5      0.0       19.0    0         0      6335.8     r30_release_fault_clean.rst
 r32    c2f6433  release      48.5      0.0       19.0    0         0      6335.8     r32_release_2_1.rst
 r33    bf072f0  sign-off     48.5      0.0       19.0    0         0      6335.8     r33_reset_2_1.rst
+r34    4de4808  sign-off     45.9      0.0       17.8    0         0      6357.4     r34_reset_layouts.rst
+r35    518d43f  sign-off     45.5      0.0       18.5    0         0      6352.8     r35_record_first_2_2.rst
+r36    fb51d04  sign-off     47.5      0.0       18.4    0         0      6287.0     r36_record_2_2.rst
+r37    78b6a52  release      47.5      0.0       18.4    0         0      6287.0     r37_release_fault_text.rst
+r38    43e89b6  release      47.5      0.0       18.4    0         0      6287.0     r38_release_2_2.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -85,4 +90,12 @@ one kept, v4, which the working tree later committed as 3ad7d4b builds. r29 is r
 r30 and r31 failed only on the planted fault of the new logic power
 check, which could not run in the command's copy without the fault. r32
 is the release run of release 2.1. r33 measured release 2.1's reset net and
-its paths from inputs to outputs on r29's database.
+its paths from inputs to outputs on r29's database. r34 built the
+first layouts of release 2.2's registered reset in a working copy with
+the RTL of 4de4808 and earlier versions of its placement hook, and its row
+gives the one signed off there, with the reset registers fixed before
+global placement. r35 is the first record run of release 2.2, r36 its
+record run after the first stage's input gates were placed beside the
+pin. The release run r37 failed only on the planted fault of the
+reset-edge testbench, whose patch did not say that it is a deliberate
+test bug, and r38 is the release run of release 2.2.
