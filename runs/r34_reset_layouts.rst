@@ -41,16 +41,16 @@ placement exactly as the probe's, and the tree still took 66 buffers
 more than the probe's, from the six cells' moves and the legalization
 around them.
 
-==========================================  ======  ======  =========  ============
-Placement of the reset registers            Clock   Leaf    Latency    Placement
-                                            buffers buffers ps at SS   HPWL, um
-==========================================  ======  ======  =========  ============
-release 2.1 (r29), no reset registers       400     359     247-261    409,191
-none fixed (probe)                          398     325     250-264    413,082
-stage 1 fixed before global placement       486     410     250-264    419,373
-all six fixed before global placement       604     528     269-281    416,651
-all six fixed after global placement        464     416     247-260    413,082
-==========================================  ======  ======  =========  ============
+==========================================  =======  =======  =========  ============
+Placement of the reset registers            Clock    Leaf     Latency    Placement
+                                            buffers  buffers  ps at SS   HPWL, um
+==========================================  =======  =======  =========  ============
+release 2.1 (r29), no reset registers       400      359      247-261    409,191
+none fixed (probe)                          398      325      250-264    413,082
+stage 1 fixed before global placement       486      410      250-264    419,373
+all six fixed before global placement       604      528      269-281    416,651
+all six fixed after global placement        464      416      247-260    413,082
+==========================================  =======  =======  =========  ============
 
 With 604 buffers the tree drew 3.38 mW, against 2.81 mW in release
 2.1, and the logic drew 17.40 mW, over the 17.32 mW limit of ``make

@@ -104,7 +104,7 @@ routed wire of ``rst_n``                    1,042 um                7.2 um
 reset stages                                none                    2 at the pin, 4 regions
 reset latency to the logic                  0 cycles                2 cycles
 paths from an input to an output            3 (19 in ``shift``)     0 in every mode
-worst such path, SS                         203.5 ps (``src_ready``) none
+worst such path at SS, to ``src_ready``     203.5 ps                none
 such arcs in the timing models              6 (38 in shift views)   0
 ==========================================  ======================  ======================
 

@@ -2,9 +2,9 @@
 .. r37_release_fault_text.rst   Release run failed on a fault's text
 .. =====================================================================
 
-==============================================
+================================================
 r37: release run failed on a fault's first lines
-==============================================
+================================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of
 commit 78b6a52 in 30 minutes. Every check of the sign-off command passed
