@@ -74,14 +74,14 @@ E + 3           first edge at which ``ref_``, ``src_`` or ``cand_`` can accept
 ==============  ===================================================================
 
 The logic holds its reset values at the edges R + 2 to E + 1. A port whose
-valid is high at edge E + 2 accepts at E + 3, unless a rule of section
-4.3 or 6 makes the transfer wait, as it does for a BIST start. A port first
-offered later accepts as after any idle cycle. With ``res_`` idle, a status request
-taken at E + 3 is on ``res_`` after edge E + 5. A reset of one cycle
-therefore closes the input ports from R + 1 to R + 3 and resets the logic
-at R + 2. A second reset whose edge R comes before the first one's E + 3
-keeps the ports closed without a gap, and its edges count from its own R
-and E.
+valid is high at edge E + 2 accepts at E + 3, unless a rule of section 4.3
+or 6 makes the transfer wait, as it does for a BIST start. A port first
+offered later accepts as after any idle cycle. With ``res_`` idle, a status
+request taken at E + 3 is on ``res_`` after edge E + 5. A reset of one
+cycle therefore closes the input ports from R + 1 to R + 3 and resets the
+logic at R + 2. A second reset whose edge R comes before the first one's E
++ 3 keeps the ports closed without a gap, and its edges count from its own
+R and E.
 
 A reset in the middle of traffic discards everything in flight. A
 transfer made at edge R is taken and discarded on every port, with no
@@ -107,11 +107,11 @@ rate tables                    kept, undefined after power-up or a reset during 
 BIST status                    ``done``, ``running``, ``fault seen``, pass flags and ``cycles`` 0
 =============================  ============================================
 
-``test_mode`` does not change the reset. No data port output depends on
-an input in the same cycle. A ``scan_out`` pin is 0 while ``test_mode``
-is 0 and shows its chain's last register while it is 1. Releases up to 2.1 closed the readies at
-edge R itself, reset the logic at the edges R to E - 1 and accepted from
-E + 1.
+``test_mode`` does not change the reset. No data port output depends on an
+input in the same cycle. A ``scan_out`` pin is 0 while ``test_mode`` is 0
+and shows its chain's last register while it is 1. Releases up to 2.1
+closed the readies at edge R itself, reset the logic at the edges R to E -
+1 and accepted from E + 1.
 
 4. Candidate packets
 ====================
