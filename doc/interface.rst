@@ -79,9 +79,9 @@ or 6 makes the transfer wait, as it does for a BIST start. A port first
 offered later accepts as after any idle cycle. With ``res_`` idle, a status
 request taken at E + 3 is on ``res_`` after edge E + 5. A reset of one
 cycle therefore closes the input ports from R + 1 to R + 3 and resets the
-logic at R + 2. A second reset whose edge R comes before the first one's E
-+ 3 keeps the ports closed without a gap, and its edges count from its own
-R and E.
+logic at R + 2. A second reset whose edge R comes before the first one's
+E + 3 keeps the ports closed without a gap, and its edges count from its
+own R and E.
 
 A reset in the middle of traffic discards everything in flight. A
 transfer made at edge R is taken and discarded on every port, with no
