@@ -637,3 +637,135 @@ traffic or in a test, the assertions, the clock gates, the four-state
 outputs, scan, the four region registers kept apart by synthesis, and the
 new paths within their budgets (about 306 um from ``open_q`` to
 ``ref_ready`` and 332 um to ``res_valid``).
+
+2. Eight-lane derivative
+========================
+
+The derivative's plan (plan, section 13) was reviewed against the
+requirements twice before its RTL, by reviewers with no part in it. The
+first review gave X-1 to X-5 and the second X-6 to X-8. Each finding below
+gives the failing case, its severity, the fix now in the specification and
+the test or run that covers it. Bench runs at eight lanes are those of
+``designs/motion_search_x8.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - X-1
+     - In the 16-pixel strip, pass 2 first uses a subblock about 23
+       cycles after its sums are complete, so the four-lane solver
+       budget of 40 cycles forces pass 2 about 17 cycles late. Pass 2 of
+       pair n then reads word 15 of a gradient macro in cycle 64 while
+       pass 1 of pair n + 2 writes word 0 of it, and the clear at the end
+       of pass 2 wipes offsets of pair n + 2.
+     - high
+     - Pass 2 starts at the start of its slot and ends before pass 1 of
+       pair n + 2 begins. The solver's latency is budgeted at 20 cycles
+       or less (plan, section 13.4).
+     - Sustained workload at eight lanes with the assertions on one
+       access a cycle to each gradient macro and on valid offsets, and
+       ``FIGURE pair_interval`` exactly 32.
+   * - X-2
+     - Two 64x256 macros side by side under the middle banks face
+       opposite ways, because each has all 523 pins on one 46.8 um edge.
+       ``u_grad0_low`` and ``u_grad1_high`` then send 512 nets each around
+       their partner, about 1,024 detoured nets.
+     - medium
+     - Each buffer's ``_low`` and ``_high`` macros stack in one column
+       under the inner middle bank, pins toward the lanes (plan, section
+       13.9).
+     - Floorplan check of macro orientation and pin side on the first
+       placement, and the congestion map at global route.
+   * - X-3
+     - Scaled by distance, the four-lane tree's 282.7 ps becomes about
+       390 ps over the derivative's 600 um, and the trunk on M6 and M7
+       with large buffers is already in that tree.
+     - medium
+     - The tree is split into trunk and leaf trees, with trunk branches so
+       that no leaf tree spans more than in the four-lane die, and 350 ps
+       is shown with margin at a trial tree before the outline is frozen
+       (plan, section 13.10).
+     - Trial clock tree on the first placement, insertion delay and skew
+       at every sink, macros included, by the project's clock script.
+   * - X-4
+     - The status packet's 16 pass flags cannot carry 22 macros:
+       ``u_source3_high`` and five others have no bit.
+     - low
+     - Pass flags in bits 53 to 32 with a table of 22 entries, and the
+       fault-seen bit ORs all 22 (interface description, section 8.4).
+     - BIST run and BIST fault run at eight lanes that read every flag
+       back by packet, one planted fault per macro type.
+   * - X-5
+     - 9,500 um2 of cells is 1.9 times the four-lane netlist's
+       4,977.7 um2, not 1.7, and 395 x 198 um gives 54% starting
+       utilization. A beat count was given per tile pair where it is per
+       reference.
+     - low
+     - The die is derived from a stated basis and fixed from the first
+       synthesis (plan, sections 13.7 and 13.8). Beat counts corrected.
+     - First synthesis's cell area by unit against the estimate, and the
+       outline derived in the plan.
+   * - X-6
+     - The start of pass 2 was defined by the next pair. If it meant the
+       next pair's acceptance, pass 2 read words 0 to 8 of a gradient
+       macro in cycles 32 to 40 while pass 1 still wrote words 23 to 31,
+       nine clashes a pair. If it meant the next pair's first write, the
+       last pair before a BIST start never finished, since the start
+       waits for empty passes, and a pair that followed 150 cycles late
+       held the one before it to about 240 cycles against the cap of 168.
+     - medium
+     - Pass 2 of pair n is timed by its own pass 1 alone. It reads word
+       k in cycle 32 + k after its own first gradient write, two cycles
+       after its last lane beat (plan, section 13.4).
+     - Runs at eight lanes of a 1-pair block followed by a BIST start,
+       whose result and status packet must arrive, and of a 16-pair block
+       with a 150-cycle gap before pair 5, latency at most 168 and costs
+       equal to the model's.
+   * - X-7
+     - The trunk's ``BUFx24`` buffers on M7 carry the clock at 0.37 to
+       0.41 ps/um at SS. A leaf root 385 um from the pin with a 200 um
+       leaf tree arrives at about 350 ps, so the plan of X-3 meets the
+       limit with no margin and misses its own 330 ps bar at the trial
+       tree.
+     - medium
+     - Leaf trees are kept to about 160 um of span, on tiles of about
+       100 x 200 um, and the rest of the distance is carried on an
+       east-west trunk spine at mid-height with a branch along the north
+       band (plan, section 13.10).
+     - Trial tree on the first placement: insertion delay at most
+       330 ps and skew at most 80 ps at every sink, with the trunk's
+       delay per micron and each leaf root's span and delay in the run
+       record.
+   * - X-8
+     - The plan gave a copy's draw as 73 mW of macro figures and 28 mW
+       of logic, about 160 mA, without the macro views' Liberty power,
+       about 30 mW at eight lanes. A copy then draws about 208 mA, and an
+       SoC grid sized for two copies of 160 mA at its 1.0% share drops
+       1.3%, which with the block's 2.0% exceeds the 3% limit.
+     - medium
+     - The plan states the draw with all three groups, about 131 mW and
+       208 mA, as an estimate to be set from the first layout's workload
+       and given to the SoC grid in the integration notes (plan, section
+       13.11).
+     - Power of the first layout's sustained workload by group, with the
+       current of a copy, in a run record.
+
+The second review found the rest right: the reference port's rate at 16
+pairs a block and below, the registered reference bus and its bank write
+cycle, the loader and fetch on different tile buffers, the fetch segment
+at every legal vector (55 x 49 vectors, 18 rows each) and its bank
+addresses, the fetch's pace with a six-segment queue, the gradient slots
+and offset tables with pass 2 timed by its own pair, the solver's pace
+with a queue, the source queue and rate tables, the latency of 92 cycles,
+the BIST length and flags, the reset paths at eight lanes (about 398 um
+from ``open_q`` to ``ref_ready``), the test-mode key of the 256x256
+macros, the floorplan's area, widths, heights and pin counts, and the
+reference bus fan-out. It noted that about 770 of some 1,190 M6 tracks
+over the middle reference banks will be used, which the congestion map at
+global route must show.

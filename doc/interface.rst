@@ -323,3 +323,117 @@ status request and a waiting block result   the block result is sent first
 status request and a result decided next    the block result is sent first, then the status packet
 two status requests                         two status packets, each with the state at its load
 ==========================================  ===========================================================
+
+8. Eight-lane derivative
+========================
+
+``motion_search_x8`` is the eight-lane derivative of the block (plan,
+section 13). It scores one pair per 32 cycles at 1.0 GHz and has the
+ports, packets and rules of sections 1 to 7 except as given in this
+section.
+
+8.1 Ports
+---------
+
+The ports that change are listed below. All other ports keep the width,
+edge and meaning of section 2.
+
+=================  =====  =====  ==========  ==============================================
+Port               Dir    Width  Edge        Description
+=================  =====  =====  ==========  ==============================================
+``clk``            in     1      southwest   clock, 1.0 GHz (200 MHz in scan shift)
+``ref_data``       in     256    north       24 samples of 10 bits in bits 239:0, bits
+                                             255:240 ignored
+``ref_word``       in     8      north       word index in the window, 0 to 197
+=================  =====  =====  ==========  ==============================================
+
+8.2 Reference tiles
+-------------------
+
+Each reference window of 72 columns by 66 rows is stored as 198 words of 24
+samples. Word ``row * 3 + n`` (n from 0 to 2) holds columns ``24 * n`` to
+``24 * n + 23`` of that row, sample i of the word (column ``24 * n + i``) in
+bits ``10 * i + 9`` to ``10 * i``. Even words go to the even bank and odd
+words to the odd bank, at address ``(row * 3 + n) / 2``, which runs from 0
+to 98. The first two rows are laid out as below, and every later pair of
+rows repeats the pattern with the addresses three higher.
+
+=====  ====  ==============  ============  =====  =======
+Row    n     Columns         ``ref_word``  Bank   Address
+=====  ====  ==============  ============  =====  =======
+0      0     0 to 23         0             even   0
+0      1     24 to 47        1             odd    0
+0      2     48 to 71        2             even   1
+1      0     0 to 23         3             odd    1
+1      1     24 to 47        4             even   2
+1      2     48 to 71        5             odd    2
+=====  ====  ==============  ============  =====  =======
+
+A tile pair is 396 words, 198 for each value of ``ref_side``. Word indices
+198 to 255 are accepted and discarded. The rules of section 6.1 hold
+otherwise: two tile buffers per reference, a tile pair written into one
+buffer index in any word order and complete with the word that carries
+``ref_last``, a buffer released after the last pass-1 read of the last pair
+of its block, and ``ref_ready`` low while the buffer to be written is still
+in use. The block registers each word at its pins and writes it into its
+bank one cycle later, which the port does not show.
+
+8.3 Source blocks
+-----------------
+
+The ``src_`` port is unchanged. A source block is 64 beats in raster order,
+laid out as in section 6.2, and the beat with ``src_last`` completes it and
+must be the 64th. Each of the four queue entries is a pair of macros
+(``u_source0_low`` and ``u_source0_high`` to ``u_source3_low`` and
+``u_source3_high``), and each beat writes one of them (plan, section 13.3),
+which the port does not show. The entries are used in turn, and
+``src_ready`` is low while the next entry is still in use by pass 2. After
+a reset the next block goes to entry 0.
+
+8.4 BIST status
+---------------
+
+The STATUS packet carries 22 pass flags, one per macro of the derivative.
+
+===========  =========  ==============================================================
+Type         Code       Fields
+===========  =========  ==============================================================
+STATUS       ``4'h9``   done [59], running [58], fault seen [57], pass flags [53:32],
+                        cycles [23:0]
+===========  =========  ==============================================================
+
+Unused bits, 56:54 among them, are 0. Pass flag i, bit 32 + i, is 1 if
+macro i passed the last finished test, as in the table below. ``fault
+seen`` is 1 once any test that finished since reset has failed on any of
+the 22 macros. Every test takes 2,564 cycles, and the other rules of
+section 5 and section 4.3 hold unchanged. After a reset every pass flag is
+0.
+
+=======  ============================  =======  ============================
+Flag     Macro                         Flag     Macro
+=======  ============================  =======  ============================
+0        ``u_ref0_tile0_even``         11       ``u_grad1_high``
+1        ``u_ref0_tile0_odd``          12       ``u_source0_low``
+2        ``u_ref0_tile1_even``         13       ``u_source0_high``
+3        ``u_ref0_tile1_odd``          14       ``u_source1_low``
+4        ``u_ref1_tile0_even``         15       ``u_source1_high``
+5        ``u_ref1_tile0_odd``          16       ``u_source2_low``
+6        ``u_ref1_tile1_even``         17       ``u_source2_high``
+7        ``u_ref1_tile1_odd``          18       ``u_source3_low``
+8        ``u_grad0_low``               19       ``u_source3_high``
+9        ``u_grad0_high``              20       ``u_rate0``
+10       ``u_grad1_low``               21       ``u_rate1``
+=======  ============================  =======  ============================
+
+8.5 Unchanged rules
+-------------------
+
+The reset keeps the rules of section 3. The ports close from edge R + 1 to
+E + 2, the logic holds its reset values at the edges R + 2 to E + 1, the
+first transfer after a reset is at E + 3, and the state after a reset is
+that of section 3, with the source queue's next block in entry 0 and every
+pass flag at 0. The candidate packets of section 4, the RESULT packet of
+section 5, the vector ranges of section 6.3 and the outcomes of section 7
+are unchanged. Pass 1 of pair n + 1 and pass 2 of pair n run together in
+the two gradient buffers, and pass 2 of pair n ends before pass 1 of pair
+n + 2 starts in the buffer that they share.

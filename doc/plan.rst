@@ -188,10 +188,12 @@ so once started a pair never stalls.
 ``LANES`` sets the number of pixels handled a cycle. Four is the planned
 value, and 2 and 8 are accepted. The macro words carry exactly four pixels,
 so at two lanes the buffers are written every other cycle and a pair takes
-128 cycles, and at eight lanes only four lanes can be fed, the fetch still
-needs 36 reads a pair and the interval stays at 64 cycles. The rule of one
-pair per 256/LANES cycles therefore holds at two and four lanes and not at
-eight. This is a limit of the macro set.
+128 cycles. At eight lanes the four-lane memory set limits
+``motion_search``. Only four lanes can be fed, the fetch still needs 36
+reads a pair, and the interval stays at 64 cycles. The rule of one pair per
+256/LANES cycles therefore holds in ``motion_search`` at two and four lanes.
+The derivative ``motion_search_x8`` of section 13 meets it at eight lanes
+with a wider memory set.
 
 4. Memories
 ===========
@@ -972,3 +974,483 @@ they drive act only on the functional input of each scan flop, so shift
 is not disturbed. In capture the logic's reset is what the chains loaded
 into the region registers, so the reset logic is controllable and
 observable like any other.
+
+13. Eight-lane derivative
+=========================
+
+13.1 Purpose and names
+----------------------
+
+``motion_search_x8`` performs the function of sections 2 and 3 at one pair
+per 32 cycles at the specification's 1.0 GHz, so the rule of one pair per
+256/LANES cycles holds at ``LANES`` = 8. Shared by two copies, 4K120 luma
+gives each copy 1.944 million blocks a second, or one block every 514.4 ns
+(section 3.1). Sixteen pairs at 32 cycles take 512 cycles, 512 ns at
+1.0 GHz, so two copies keep pace with 0.5% to spare where four copies of
+``motion_search`` are needed.
+
+The derivative is built from the same source tree as release 2.2, with the
+registered reset of section 12, the clock gates of section 11 and the port
+buffers. ``LANES`` = 8 selects the wider memory set of section 13.6. At
+``LANES`` = 4 the RTL stays equivalent to release 2.2's RTL (commit
+43e89b6), which the equivalence checker proves, and ``motion_search`` is
+unchanged. The names of the derivative are listed below.
+
+==============================  ==============================================================
+Item                            Name
+==============================  ==============================================================
+level and top module            ``motion_search_x8`` (``rtl/motion_search_x8.sv``)
+design description              ``designs/motion_search_x8.json``
+sign-off configuration          ``signoff/motion_search_x8.toml``, with the locked limits
+                                ``signoff/motion_search_x8.limits.toml``
+clock and reset                 ``clk``, and ``rst_n`` registered at its pin as in section 12
+modes                           ``func`` and ``bist`` at 1.000 ns, ``shift`` at 5.000 ns
+corners                         SS (0.63 V, 100 C), TT, FF
+ports                           those of ``motion_search``, with ``ref_data`` of 256 bits and
+                                ``ref_word`` of 8 bits (interface description, section 8)
+sizing parameter                ``LANES`` = 8
+==============================  ==============================================================
+
+The targets are the specification's at 1.0 GHz. The block therefore keeps
+1,000 - 500 - 30 = 470 ps of the ``ref_`` cycle, 570 ps on ``src_`` and
+``cand_`` and 520 ps on ``res_``. The reset and the test pins keep the
+budgets of section 6 (400 ps in ``func`` and ``bist``, 2 ns in ``shift``).
+Everything in sections 2 to 12 holds for the derivative except where this
+section says otherwise.
+
+13.2 Pass 1 and the fetch
+-------------------------
+
+Pass 1 walks the block as one 16-pixel strip from row -1 to row 16, and
+each reference is read 18 times a pair. The eight lanes take eight pixels a
+cycle, and row y of the block takes two cycles, half h = 0 (pixels 0 to 7)
+and half h = 1 (pixels 8 to 15). Lane cycle ``c = 2 * y + h`` of a pair
+therefore covers rows 0 to 15 in 32 cycles.
+
+A read of row y of reference r returns one word of each bank, 48 samples in
+all. The segment that the lanes need is 18 samples wide (16 pixels and one
+border sample on each side) and starts at window column ``s = 27 + xr``,
+which lies from 0 to 54 over the legal range of ``xr``. The fetch reads the
+words ``3 * row + n`` and ``3 * row + n + 1`` of window row
+``row = 25 + yr + y``, with ``n = min(s / 24, 1)``. The two indices are
+consecutive, so one word is even and one is odd, and words n and n + 1 hold
+columns ``24 * n`` to ``24 * n + 47``. For s up to 47 the segment ends at
+column ``24 * n + 40`` at most, and for s from 48 to 54 it lies in columns 48
+to 71. The pair of words therefore always holds it. The even word is read
+from the even bank and the odd word from the odd bank, each at address
+index / 2, in one cycle, and the read, the bank and tile select and the
+capture keep the one-cycle path of section 4.
+
+Eighteen reads in 32 cycles leave 14 idle read slots a pair. The fetch
+issues a read whenever its row queue has a free segment, and the queue
+keeps six segments per reference, as in ``motion_search``, each now 18
+samples wide. Lane cycle ``2 * y + h`` takes row y from the three
+segments of rows y - 1 to y + 1, and a segment is freed once the lanes
+have finished the last row that uses it, one every two cycles in a
+sustained pass. The fetch therefore runs ahead of the lanes by the queue's
+depth. At the change of pair the six segments are exactly rows 14 to 16 of
+the running pair, which the lanes still use, and rows -1 to 1 of the next,
+which it needs first, so the lanes go from row 15 of one pair to row 0 of
+the next without a gap and pass 1 takes exactly 32 cycles. A pair that
+starts with the unit idle reads rows -1 to 1 in its first cycles, and its
+lanes start once the third of them is aligned.
+
+13.3 Buffers and the tile loader
+--------------------------------
+
+Each slot of the gradient buffer, which alternates by pair as in section
+3.2, is a pair of 64x256 macros, ``u_grad{0,1}_low`` and
+``u_grad{0,1}_high``. Lane cycle ``2 * y + h`` writes word ``2 * y + h`` of
+both macros of its slot, and a pair fills 32 of the 64 words. Pixel i of a
+macro word takes bits ``64 * i + 63`` to ``64 * i`` with the fields
+``{P0, P1, gx0, gy0, gx1, gy1}`` of section 3.2. The columns that each
+macro holds are given below.
+
+==================  ==============================  ==================================
+Macro               Pixels of the half row          Column of pixel i (0 to 3)
+==================  ==============================  ==================================
+``u_grad*_low``     0 to 3                          ``8 * h + i``
+``u_grad*_high``    4 to 7                          ``8 * h + 4 + i``
+==================  ==============================  ==================================
+
+Each of the four source queue entries is a pair of 128x64 macros,
+``u_source{0..3}_low`` and ``u_source{0..3}_high``. Beat b of a block (64
+beats in raster order, four pixels a beat) holds row ``b / 4`` and the
+quarter ``q = b mod 4`` of that row, columns ``4 * q`` to ``4 * q + 3``.
+It writes one macro, at address ``2 * (b / 4) + q / 2``, as below. A block
+fills 32 of the 128 words of each macro.
+
+=======  ===============  ==================  =======================
+Quarter  Columns          Macro               Address
+=======  ===============  ==================  =======================
+0        0 to 3           ``_low``            ``2 * (b / 4)``
+1        4 to 7           ``_high``           ``2 * (b / 4)``
+2        8 to 11          ``_low``            ``2 * (b / 4) + 1``
+3        12 to 15         ``_high``           ``2 * (b / 4) + 1``
+=======  ===============  ==================  =======================
+
+Word k of ``u_source*_low`` then holds the same pixels as word k of
+``u_grad*_low``, and likewise for the high macros. Cycle k of pass 2 reads gradient
+word k of both macros of the pair's slot and source word k of both macros
+of the block's entry, which is pass 1's order. The strip mapping of section
+3.2 is not needed.
+
+A reference window is 66 rows of three 256-bit words. Each word holds 24
+samples of one row, sample i in bits ``10 * i + 9`` to ``10 * i``, and bits
+255 to 240 are not used. Word ``3 * row + n`` holds columns ``24 * n`` to
+``24 * n + 23``. Even words go to the even bank and odd words to the odd
+bank, at address index / 2. A bank holds 99 words (addresses 0 to 98)
+of its 256, and a reference 198 words. A tile pair is 396 words, which the
+port takes within the 512 cycles of a 16-pair block. A block of 12 pairs or
+fewer spends 384 cycles or less in the passes, so a stream of such blocks
+runs at the rate of the ``ref_`` port, as in ``motion_search`` (792 words
+against 12 x 64 = 768 cycles).
+
+The ``ref_`` bus fans out from the middle of the north edge to banks about
+150 um away on either side, and up to 84 um along their pin channels. The
+port's inputs are therefore registered beside the pins, and
+``tile_loader`` writes the word taken at one edge into its bank at the next
+edge, in a cycle of its own. That path keeps 1,000 - 30 - 55 - 40 = 875 ps,
+less the register's clock-to-output, for about 230 um of buffered wire.
+
+13.4 Solver and pass 2
+----------------------
+
+Cycles in this section are counted from the cycle in which pass 1 of
+pair n writes its first gradient word. Pass 1 of pair n writes word k in
+cycle k, pass 2 of pair n
+reads it in cycle 32 + k, and pass 1 of pair n + 2, which shares the slot,
+writes it in cycle 64 + k.
+
+A subblock (i, j) covers columns ``4 * i`` to ``4 * i + 3`` of rows
+``4 * j`` to ``4 * j + 3``, and its pixels lie in half ``h = i / 2``. Its last
+word is written in cycle ``8 * j + 6 + i / 2``. Subblocks (0, j) and
+(1, j) are therefore finished in one cycle and (2, j) and (3, j) in the
+next, four every eight cycles and 16 in 32 cycles. Pass 2 first uses
+subblock (i, j) in cycle ``32 + 8 * j + i / 2``, 26 cycles after its last
+word is written. The product and accumulate pipeline takes about three of
+them, so the sums are complete about 23 cycles before pass 2 first uses
+the offset. In ``motion_search`` the same figure is about 55 cycles.
+
+The solver takes a subblock every two cycles on average, in bursts of two
+in one cycle. A short queue in front of the one pipelined solver holds a
+burst. With a solver that accepts one subblock every two cycles, the queue
+holds at most three subblocks and the fourth of a subblock row waits five
+cycles. With one that accepts a subblock each cycle, it holds at most two
+and the wait is two cycles. From the cycle in which a subblock's sums are
+complete to the cycle in which its offset is valid, queue wait included,
+the solver's latency is budgeted at 20 cycles or less, which leaves three
+cycles of the 23. The offsets are kept in two tables that alternate by
+pair, as in ``motion_search``.
+
+Pass 2 of pair n is timed by its own pass 1 alone. It reads word k in
+cycle 32 + k, two cycles after its last lane beat, whether or not another
+pair follows, and ends before pass 1 of pair n + 2 begins (design review
+X-1 and X-6). In a sustained stream that is the cycle in which pass 1 of
+pair n + 1 writes its first word. Pairs n and n + 2 share a gradient slot
+and an offset table. The last read of pass 2 of pair n is in cycle 63 and
+the first write of pair n + 2 in cycle 64 at the earliest, and the first
+sums of pair n + 2 are complete about cycle 73, after pass 2 of pair n has
+used and cleared the offset table. A pass 2 that started d cycles late
+would read word ``32 - d`` in cycle 64 while word 0 is written, and a
+single-port macro takes one access a cycle. Its clear of the offsets at
+the end would also wipe offsets of pair n + 2. A pass 2 that waited for
+pair n + 1 would never start for the last pair before a BIST start, whose
+request waits for empty passes, and a pair that followed 150 cycles late
+would hold pair n over the 168-cycle cap. RTL assertions check that every offset that pass 2 uses is
+valid and that no gradient macro is read and written in one cycle.
+
+13.5 Latency
+------------
+
+The latency from the cycle a pair is accepted on ``cand_`` to the cycle its
+cost enters the argmin is budgeted below, at eight lanes. The pending-pair
+register opens only in the last eight cycles of the running pass 1.
+
+==============================================================  ======
+Step                                                            Cycles
+==============================================================  ======
+wait in the pending-pair register                               8
+pass 1, 32 words, with fetch, gradient, product and write       40
+pass 2, 32 words, with read, refine, SAD and accumulate         40
+cost and argmin                                                 4
+total, against the cap of 168                                   92
+==============================================================  ======
+
+The acceptance rules of section 3.3 hold unchanged, so once started a pair
+never stalls.
+
+13.6 Memories
+-------------
+
+The derivative has 22 macros, each behind a wrapper with its collar and
+scan bypass as in section 4. The instance names below are used by the
+floorplan scripts and the flag table of the interface description.
+
+=============================================  ====================  ==============  ===========  ==============================================
+Instances                                      Macro                 Size (um)       Area (um2)   Use
+=============================================  ====================  ==============  ===========  ==============================================
+``u_ref{0,1}_tile{0,1}_{even,odd}`` (8)        ``fakeram7_256x256``  33.25 x 84.0    22,344.0     windows, 3 words a row, 99 of 256 words a bank
+``u_grad{0,1}_{low,high}`` (4)                 ``fakeram7_64x256``   33.25 x 46.8    6,224.4      pixels 0 to 3 and 4 to 7 of a half row,
+                                                                                                  32 words a pair
+``u_source{0..3}_{low,high}`` (8)              ``fakeram7_128x64``   16.72 x 21.6    2,889.2      pixels 0 to 3 and 4 to 7 of a half row,
+                                                                                                  32 of 128 words
+``u_rate0``, ``u_rate1``                       ``fakeram7_64x28``    14.63 x 6.0     175.6        rate table of each reference, unchanged
+total (22)                                                                           31,633.2
+=============================================  ====================  ==============  ===========  ==============================================
+
+The macros take 31,633.2 um2 against the 15,968.2 um2 of ``motion_search``.
+The 256x256 macro has the 218 ps access time, the 50 ps setup and hold and
+the typical-only view of the other macros. The read path of section 4
+keeps its budget at 1,000 ps, with 91 ps more than at 0.909 ns, and every
+figure that depends on a macro is an estimate.
+
+13.7 Sizes
+----------
+
+The cell count is estimated by unit from the count by unit of the first
+synthesis of ``motion_search`` (run r01, 32,931 cells), with the changes up
+to release 2.2 (33,281 cells) in one row. Units that work on every pixel of
+a cycle double, and the BIST collars and bypass scale with the macro data
+bits (3,640 against 1,848). The estimate is below, before the tree, repair
+and hold buffers.
+
+==========================================  ===========  =========================================  ==========
+Part                                        Basis        Scaling                                    Eight lanes
+==========================================  ===========  =========================================  ==========
+gradient lanes and correlation sums         7,324        eight lanes, two subblocks a cycle         14,600
+flow solver                                 1,364        one solver and its queue                   1,800
+tile fetch and alignment                    7,573        256-bit captures, 18-sample segments       15,100
+refinement lanes and distortion             3,889        eight lanes                                7,800
+packet decode, loaders, rate and argmin     3,565        256-bit port and write registers           4,300
+pass sequencer                              2,296        32-word addresses                          2,300
+BIST controller, wrappers and collars       6,920        data bits of the macros                    13,600
+changes since run r01                       350          22 macro clock gates                       400
+total after synthesis                       33,281                                                  59,900
+==========================================  ===========  =========================================  ==========
+
+At release 2.2's 0.150 um2 a cell, 59,900 cells are about 9,000 um2. The
+outline takes 9,500 um2, 1.9 times release 2.2's 4,977.7 um2, because
+the wider captures and queues raise the share of registers, which are the
+larger cells. With release 2.2's growth from synthesis to layout (33,281 to
+42,026 cells), about 75,700 cells are placed, within the limits' ceiling of
+100,000. The count by unit, the area and the placed count are to be set
+from the first synthesis, which corrects this table as run r01 corrected
+the four-lane one.
+
+13.8 Outline
+------------
+
+The outline is a 2:1 rectangle with the long side east-west, at 53%
+starting utilization, with the core six rows (1.62 um) in from every edge
+as in section 7.1. A die of W x W/2 has a core of
+(W - 3.24) x (W/2 - 3.24) um, which must be (A + 31,633.2) / 0.53 um2 for
+a cell area A. At the estimate of 9,500 um2 the core is 77,610 um2 and
+W = 398.8 um. The nearest die on the kit's grid in the 2:1 shape is listed
+below.
+
+==================================  ===========================================
+Item                                Value, at 9,500 um2 of cells (estimate)
+==================================  ===========================================
+die                                 399.06 x 199.53 um (7,390 sites by 739 rows)
+die area                            79,624 um2
+core                                395.82 x 196.29 um
+core area                           77,696 um2
+starting utilization                52.9%
+==================================  ===========================================
+
+The die is about 400 x 200 um. Its exact size is set from the first
+synthesis's cell area with this formula, and joins the limits as a die-area
+goal at the derivative's RTL freeze.
+
+13.9 Floorplan
+--------------
+
+The regions follow section 7.2, with the pin sides of ``motion_search``.
+They are listed below.
+
+===========================  ==============================================================
+Region                       Contents
+===========================  ==============================================================
+north band, 84 um            each reference's four banks as two facing pairs with a 14 um
+                             channel each, pairs abutted on their pinless edges, 161.0 um a
+                             group, reference 1 flush with the east edge and reference 0
+                             36 um to the west, ``tile_loader`` and the ``ref_`` pins in
+                             the gap
+under each reference group   its gradient buffer's ``_low`` and ``_high`` macros stacked in
+                             one column under the group's inner middle bank, pins toward
+                             the lanes
+middle                       fetch capture and alignment at the foot of the two inner
+                             channels, the eight gradient lanes, sums and solver between
+                             the two columns
+southwest                    the eight source macros as two columns of four beside the
+                             ``src_`` pins, the rate tables beside the ``cand_`` pins
+south, centre to east        refinement lanes, distortion sum, cost and argmin at the
+                             ``res_`` pins
+southwest corner             ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+                             ``scan_out``, and the root of the clock trunk
+===========================  ==============================================================
+
+A 64x256 macro has all its 523 pins on one 46.8 um edge. Two of them side
+by side under the middle banks would face opposite ways, and one of them
+would send its 512 data nets around the other (design review X-2). Each
+buffer's two macros are therefore stacked under one bank, whose width they
+share (33.25 um). In reference 0's group the inner middle bank is the third
+from the west, and in reference 1's group the second. Both columns then
+face the lanes between them. The sizes of the north band and the columns, in
+the core of section 13.8, are checked below.
+
+==========================================  ==========================================
+Item                                        Value
+==========================================  ==========================================
+reference group, 4 x 33.25 + 2 x 14         161.0 um
+two groups and the gap                      358.0 um of the 395.82 um core width
+strip west of reference 0                   37.82 um, more than 14 um
+``ref_`` pins, 268 at 0.096 um              25.7 um, within the 36 um gap
+lanes between the two columns               130.5 um
+column, 84 + 2 x 46.8                       177.6 um in the 196.29 um core height
+column with two 2.16 um stack gaps          181.9 um, leaving 14.4 um at the south
+source columns, 4 x 21.6 + 3 x 2.16         92.9 um tall, 33.44 um wide
+==========================================  ==========================================
+
+The column leaves 18.7 um at the south edge of the core. The 14 um rule of
+section 7.2 applies in the row direction, and ``motion_search`` leaves
+9.1 um under its gradient buffers. Every macro has its lowest pin 48 nm
+above its lower edge, on its pin edge. Where two macros of the column share
+a pin edge, the lower one stands back from that edge by two sites, as the
+four-lane buffers stand back from the middle banks' pin edges, or keeps the
+2.16 um gap of the source columns. The column fits either way for any
+core from 181.9 um tall, which at 53% needs about 3,800 um2 of cells. The
+rate tables stand on the west edge one channel above the source columns,
+106.9 to 121.0 um above the core's south edge. That is beside the north
+band's lower edge (112.3 um), in the strip west of reference 0's banks and
+23.2 um from the nearest one.
+
+13.10 Clock
+-----------
+
+The farthest clock sinks are about 600 um (Manhattan) from the southwest
+pin, against about 430 um in the ``motion_search`` die, whose tree reached
+its latest sink at 282.7 ps (run r36). Scaled by distance that is about
+390 ps, over the specification's 350 ps, and the four-lane tree already has
+its trunk of ``BUFx24`` buffers on M6 and M7. The four-lane tree's delay is
+therefore split into the trunk, about 180 um from the pin to the root, and
+the leaf tree below the root, which spans about 215 um to its farthest
+sink (design review X-3).
+
+With leaf trees of 215 um, the farthest sinks need at least
+598 - 215 = 383 um of trunk, 203 um more than in ``motion_search``, and
+the trunk's ``BUFx24_ASAP7_75t_SL`` buffers on M7 carry the clock at about
+0.37 to 0.41 ps/um at SS, or 0.39 to 0.43 ps/um with the 5% derate. A
+root 385 um from the pin with a 200 um leaf tree then arrives at about
+350 ps, with no margin (design review X-7). The derivative therefore
+shortens the leaf trees and carries the rest of the distance on a trunk
+spine. The spine runs east-west at mid-height of the core from the
+trunk's end, with a branch along the north band, and feeds leaf roots
+about 100 um apart, so that each leaf tree covers a tile of about 100 x
+200 um or less and spans about 160 um or less. The branches from the pin
+to the leaf roots are balanced in delay, and each leaf tree keeps the
+20 ps bound of section 6. The trunk's delay per micron and each leaf
+root's span and delay are measured at the trial tree.
+
+The limits of 350 ps insertion delay and 80 ps skew at SS hold at every
+sink, macro clock pins and clock gates included, as the project's clock
+script measures them. A trial tree on the first placement must show every
+sink within 330 ps, 20 ps under the limit, before the outline is frozen,
+and the result goes into a run record.
+
+13.11 Power and IR drop
+-----------------------
+
+The derivative runs at 1.0 GHz, where the specification gives its macro
+powers, and they are not scaled by the clock. The specification gives no
+figure for the 256x256 macro. The plan takes 6.0 mW, the figure of two
+256x128 macros, as an estimate. That is the power density of the 256x128
+macro (about 2.1 mW per 1,000 um2), so the grid over the large macros
+keeps the pitch of section 7.3. The IR analysis takes the macro powers
+below.
+
+=====================================  =====  ============  ==========
+Macro                                  Count  Each          Total
+=====================================  =====  ============  ==========
+``fakeram7_256x256``                   8      6.0 mW        48.0 mW
+``fakeram7_64x256``                    4      3.0 mW        12.0 mW
+``fakeram7_128x64``                    8      1.5 mW        12.0 mW
+``fakeram7_64x28``                     2      0.5 mW        1.0 mW
+total                                  22                   73.0 mW
+=====================================  =====  ============  ==========
+
+A copy's draw has three parts, as in section 11: the specification's
+macro figures above, the power of the macro views' own Liberty, and the
+logic. Release 2.1's macro views drew 18.30 mW (run r29). With twice the
+data pins and four gradient macros accessed in nearly every cycle they
+are about 30 mW at eight lanes (design review X-8). Release 2.2's logic
+drew 16.96 mW at 1.1 GHz (run r36), which scaled by the cell count and the
+clock is about 28 mW. A copy then draws about 131 mW, or about 208 mA at
+0.63 V, an estimate to be set from the workload on the first layout. The
+static drop keeps the shares of section 7.3. The block's share, from its
+M9 pins to its cells with ideal supplies at the pins, is 2.0% per rail
+(12.6 mV), and the SoC grid's share is 1.0% (6.3 mV), which must now carry
+two copies of about 210 mA. The integration notes give the SoC grid the
+figure of the first layout's workload.
+
+13.12 Test
+----------
+
+One ``bist_controller`` runs March C- on all 22 macros in parallel over the
+256-step address sequence of section 5.1, and each collar ignores the steps
+past its macro's depth (64 words for the gradient buffers and rate tables,
+128 for the source macros, 256 for the reference banks). The test lasts
+10 x 256 = 2,560 cycles plus the four of start and drain, 2,564 cycles,
+against the limit of 40,000. The 22 pass flags return in bits 53 to 32 of
+the status packet, and the fault-seen bit ORs the failures of all 22
+(interface description, section 8.4, and design review X-4).
+
+Every wrapper keeps the test-mode behaviour of section 5.2. The key of a
+reference bank is now ``{address[7:0], write enable, chip enable}``, ten
+bits, which still lines up with the 10-bit samples. Every macro has a clock
+gate of its own in its wrapper, enabled by its chip enable as the macro
+sees it, with ``scan_en`` on the gate's test enable, as in section 11.2.
+There are 22 macro clock gates.
+
+Scan uses 16 chains, balanced within 2%, stitched by placed location as in
+section 5.2. At about 1.8 times release 2.2's 7,093 registers, a chain
+holds about 800 flops. The register count and the chain lengths are to be
+set from the first synthesis and the first placement.
+
+With ``test_mode`` high at the functional clock, a pair that runs alone, as
+section 5.3 defines it, sees the macro inputs below in each capture cycle.
+
+=========================  ======================  ==========================  =====  ============================
+Capture of                 Write data              Address                     Write  Chip enable
+=========================  ======================  ==========================  =====  ============================
+reference read k,          last word taken on      each bank's address for     0      1 if read k + 1 is issued in
+both banks                 ``ref_``, discarded     read k + 1, after read 17              that cycle, else 0
+                           words included          that of a read of row 17
+gradient macros,           the pair's pass-1       word k + 1, word 0 after    0      1, 0 after beat 31
+pass-2 beat k              word 31 of that macro   beat 31
+source macros,             last beat taken on      word k + 1, word 0 after    0      1, 0 after beat 31
+pass-2 beat k              ``src_``, both macros   beat 31
+rate tables                as section 5.3          as section 5.3              0      as section 5.3
+=========================  ======================  ==========================  =====  ============================
+
+A read of row 17 would use the words three indices above those of read
+17. The cycles in which a pair that runs alone issues its 18 reads follow
+from the row queue of section 13.2, and are to be set here from the first
+simulation of the RTL, as section 3.2 gives them at four lanes. The lanes
+take the single strip's segments, and every pass-2 beat sees the same
+pair's word 31 of each gradient macro and the last source beat under a key
+that changes with the beat.
+
+13.13 Verification
+------------------
+
+The testbench drives the 256-bit reference port at ``LANES`` = 8, and its
+interval rule is one pair per 256/LANES cycles at every accepted lane
+count. Its other runs keep their meaning, and the four-lane runs pass
+unchanged on ``motion_search``. The sustained workload prints
+``FIGURE pair_interval``, exactly 32 at eight lanes, and
+``FIGURE pair_latency_max``, at most 168. The BIST run prints
+``FIGURE bist_cycles`` over the 22 macros and reads every flag back by
+packet, and the BIST fault run plants one fault per macro type. The
+equivalence checker proves the RTL at ``LANES`` = 4 equal to release 2.2's.
