@@ -2,28 +2,30 @@
 // bist_controller.sv   March C- sequencer for all macros
 // =====================================================================
 
-module bist_controller (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module bist_controller #(
+  parameter int FLAGS = 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
-  input  logic        start,
-  input  logic [15:0] fail,
+  input  logic             start,
+  input  logic [FLAGS-1:0] fail,
 
-  output logic        bist_active,
-  output logic        bist_ce,
-  output logic        bist_we,
-  output logic        bist_data,
-  output logic        bist_check,
-  output logic        bist_expect,
-  output logic        bist_clear,
-  output logic [7:0]  bist_addr,
+  output logic             bist_active,
+  output logic             bist_ce,
+  output logic             bist_we,
+  output logic             bist_data,
+  output logic             bist_check,
+  output logic             bist_expect,
+  output logic             bist_clear,
+  output logic [7:0]       bist_addr,
 
-  output logic        done,
-  output logic        running,
-  output logic        fault_seen,
-  output logic [15:0] pass,
-  output logic [23:0] cycles
+  output logic             done,
+  output logic             running,
+  output logic             fault_seen,
+  output logic [FLAGS-1:0] pass,
+  output logic [23:0]      cycles
 );
 
   // Elements 0 to 5 are the March C- elements, and element 6 waits for the
@@ -194,14 +196,14 @@ module bist_controller (
 
   logic                   done_flag;
   logic                   fault_flag;
-  logic [15:0]            pass_flags;
+  logic [FLAGS-1:0]       pass_flags;
   logic [COUNT_WIDTH-1:0] test_cycles;
 
   always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       done_flag   <= 1'b0;
       fault_flag  <= 1'b0;
-      pass_flags  <= 16'd0;
+      pass_flags  <= '0;
       test_cycles <= '0;
     end else begin
       done_flag   <= 1'b1;

@@ -2,45 +2,47 @@
 // cost_select.sv   Pair cost, block argmin and result packets
 // =====================================================================
 
-module cost_select (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        port_open,
+module cost_select #(
+  parameter int FLAGS = 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             port_open,
 
   // accepted pair
-  input  logic        pair_accepted,
-  input  logic [15:0] pair_tag,
-  input  logic [3:0]  pair_index,
-  input  logic [3:0]  pair_count,
-  input  logic        pair_last,
-  input  logic        pair_in_range,
-  input  logic [15:0] pair_lambda,
+  input  logic             pair_accepted,
+  input  logic [15:0]      pair_tag,
+  input  logic [3:0]       pair_index,
+  input  logic [3:0]       pair_count,
+  input  logic             pair_last,
+  input  logic             pair_in_range,
+  input  logic [15:0]      pair_lambda,
 
   // rate and distortion
-  input  logic        rate_valid,
-  input  logic [15:0] rate,
-  input  logic        sad_valid,
-  input  logic [23:0] sad,
+  input  logic             rate_valid,
+  input  logic [15:0]      rate,
+  input  logic             sad_valid,
+  input  logic [23:0]      sad,
 
   // test status
-  input  logic        status_request,
-  input  logic        bist_done,
-  input  logic        bist_running,
-  input  logic        bist_fault,
-  input  logic [15:0] bist_pass,
-  input  logic [23:0] bist_cycles,
+  input  logic             status_request,
+  input  logic             bist_done,
+  input  logic             bist_running,
+  input  logic             bist_fault,
+  input  logic [FLAGS-1:0] bist_pass,
+  input  logic [23:0]      bist_cycles,
 
   // result port
-  output logic        res_valid,
-  input  logic        res_ready,
-  output logic [63:0] res_data,
+  output logic             res_valid,
+  input  logic             res_ready,
+  output logic [63:0]      res_data,
 
   // acceptance state
-  output logic        slot_free,
-  output logic        context_free,
-  output logic        pipeline_empty,
-  output logic        status_room
+  output logic             slot_free,
+  output logic             context_free,
+  output logic             pipeline_empty,
+  output logic             status_room
 );
 
   localparam logic [3:0]  TYPE_RESULT  = 4'h8;
@@ -401,7 +403,8 @@ module cost_select (
   assign load_port   = take_result | load_status;
 
   assign result_word = {TYPE_RESULT, head[52:37], head[36:33], head[32:29], 3'b000, head[28], 4'h0, head[27:0]};
-  assign status_word = {TYPE_STATUS, bist_done, bist_running, bist_fault, 9'd0, bist_pass, 8'd0, bist_cycles};
+  // Pass flag i sits at bit 32 + i, and the free bits up to 56 are 0
+  assign status_word = {TYPE_STATUS, bist_done, bist_running, bist_fault, {(25 - FLAGS){1'b0}}, bist_pass, 8'd0, bist_cycles};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

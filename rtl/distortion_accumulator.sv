@@ -3,8 +3,9 @@
 // =====================================================================
 
 module distortion_accumulator #(
-  parameter  int LANES  = 4,
-  localparam int PIXELS = (LANES > 4) ? 4 : LANES
+  parameter  int LANES         = 4,
+  parameter  int BUFFER_PIXELS = 4,
+  localparam int PIXELS        = (LANES > BUFFER_PIXELS) ? BUFFER_PIXELS : LANES
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -17,6 +18,7 @@ module distortion_accumulator #(
 
   localparam int BEATS     = 256 / PIXELS;
   localparam int BEAT_BITS = $clog2(BEATS);
+  localparam int SUM_WIDTH = (PIXELS > 4) ? 19 : 18;
 
   // -------------------------------------------------------------------
   // Beat count
@@ -39,19 +41,36 @@ module distortion_accumulator #(
   // Stage 1: sum over the lanes
   // -------------------------------------------------------------------
 
-  logic [17:0] lanes_sum;
+  logic [SUM_WIDTH-1:0] lanes_sum;
 
-  always_comb begin
-    lanes_sum = '0;
-    for (int lane = 0; lane < PIXELS; lane++) begin
-      lanes_sum = lanes_sum + 18'(weighted_difference[lane]);
+  if (PIXELS == 8) begin : g_tree
+    // Eight lanes are added as a balanced tree, so the sum is no more
+    // adders deep than the four-lane chain.
+    logic [3:0][16:0] pair_sum;
+    logic [1:0][17:0] quad_sum;
+
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+      assign pair_sum[pair] = 17'(weighted_difference[2*pair]) + 17'(weighted_difference[2*pair+1]);
+    end
+
+    for (genvar quad = 0; quad < 2; quad++) begin : g_quad
+      assign quad_sum[quad] = 18'(pair_sum[2*quad]) + 18'(pair_sum[2*quad+1]);
+    end
+
+    assign lanes_sum = SUM_WIDTH'(quad_sum[0]) + SUM_WIDTH'(quad_sum[1]);
+  end else begin : g_chain
+    always_comb begin
+      lanes_sum = '0;
+      for (int lane = 0; lane < PIXELS; lane++) begin
+        lanes_sum = lanes_sum + SUM_WIDTH'(weighted_difference[lane]);
+      end
     end
   end
 
-  logic        valid_1;
-  logic        first_1;
-  logic        last_1;
-  logic [17:0] lanes_sum_1;
+  logic                 valid_1;
+  logic                 first_1;
+  logic                 last_1;
+  logic [SUM_WIDTH-1:0] lanes_sum_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -68,8 +68,9 @@ module flow_solver (
     end
   end
 
-  // A subblock enters every 16/LANES cycles, so each stage's registers are
-  // clocked only in the cycles that bring it a subblock.
+  // Subblocks enter at most one a cycle, with idle cycles between them,
+  // so each stage's registers are clocked only in the cycles that bring
+  // it a subblock.
   logic stage_1_clk;
 
   clock_gate u_stage_1_gate (

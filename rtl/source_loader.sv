@@ -2,35 +2,39 @@
 // source_loader.sv   Source block writes into the four-deep queue
 // =====================================================================
 
-module source_loader (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        port_open,
+module source_loader #(
+  parameter  int BUFFER_PIXELS = 4,
+  localparam int MACROS        = BUFFER_PIXELS / 4,
+  localparam int ADDRESS_WIDTH = (MACROS == 2) ? 5 : 6
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     port_open,
 
   // source port
-  input  logic        src_valid,
-  output logic        src_ready,
-  input  logic [63:0] src_data,
-  input  logic        src_last,
+  input  logic                     src_valid,
+  output logic                     src_ready,
+  input  logic [63:0]              src_data,
+  input  logic                     src_last,
 
   // test entry
-  input  logic        start_seen,
-  input  logic        start_waiting,
-  input  logic        test_lock,
-  input  logic        clear,
+  input  logic                     start_seen,
+  input  logic                     start_waiting,
+  input  logic                     test_lock,
+  input  logic                     clear,
 
   // queue state
-  input  logic        release_valid,
-  input  logic [1:0]  release_slot,
-  output logic [3:0]  source_full,
-  output logic        partial,
-  output logic        ready_state,
+  input  logic                     release_valid,
+  input  logic [1:0]               release_slot,
+  output logic [3:0]               source_full,
+  output logic                     partial,
+  output logic                     ready_state,
 
   // macro writes
-  output logic [3:0]  write_enable,
-  output logic [5:0]  write_address,
-  output logic [63:0] write_data
+  output logic [3:0][MACROS-1:0]   write_enable,
+  output logic [ADDRESS_WIDTH-1:0] write_address,
+  output logic [63:0]              write_data
 );
 
   logic       ready_q;
@@ -57,14 +61,32 @@ module source_loader (
                     & (partial_next | (src_valid & ~transfer & ~start_seen & ~start_waiting));
 
   // ---------------------------------------------------------------------
+  // Beat mapping
+  // ---------------------------------------------------------------------
+
+  // With two macros an entry, beat b goes to the low macro for even
+  // quarters and to the high one for odd quarters, at word 2 x row + half,
+  // so that word k of both macros holds half row k in pass 1's order.
+  logic [MACROS-1:0]        beat_macro;
+  logic [ADDRESS_WIDTH-1:0] beat_address;
+
+  if (MACROS == 2) begin : g_split
+    assign beat_macro   = {beat_q[0], ~beat_q[0]};
+    assign beat_address = {beat_q[5:2], beat_q[1]};
+  end else begin : g_whole
+    assign beat_macro   = 1'b1;
+    assign beat_address = beat_q;
+  end
+
+  // ---------------------------------------------------------------------
   // Queue state
   // ---------------------------------------------------------------------
 
-  logic [3:0] enable_next;
+  logic [3:0][MACROS-1:0] enable_next;
 
   always_comb begin
-    enable_next         = 4'b0000;
-    enable_next[slot_q] = transfer;
+    enable_next         = '0;
+    enable_next[slot_q] = transfer ? beat_macro : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -74,7 +96,7 @@ module source_loader (
       full_q       <= 4'b0000;
       beat_q       <= 6'd0;
       partial_q    <= 1'b0;
-      write_enable <= 4'b0000;
+      write_enable <= '0;
     end else begin
       ready_q      <= ready_next;
       partial_q    <= partial_next;
@@ -106,7 +128,7 @@ module source_loader (
   );
 
   always_ff @(posedge beat_clk) begin
-    write_address <= beat_q;
+    write_address <= beat_address;
     write_data    <= src_data;
   end
 

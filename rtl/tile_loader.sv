@@ -2,40 +2,45 @@
 // tile_loader.sv   Reference tile writes into the inactive buffer
 // =====================================================================
 
-module tile_loader (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         port_open,
+module tile_loader #(
+  parameter  int WORD_SAMPLES = 12,
+  localparam int WORD_BITS    = (WORD_SAMPLES > 12) ? 256 : 128,
+  localparam int STORED_BITS  = (WORD_SAMPLES > 12) ? 240 : 128,
+  localparam int INDEX_BITS   = (WORD_SAMPLES > 12) ? 8 : 9
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   port_open,
 
   // reference port
-  input  logic         ref_valid,
-  output logic         ref_ready,
-  input  logic [127:0] ref_data,
-  input  logic [8:0]   ref_word,
-  input  logic         ref_side,
-  input  logic         ref_last,
+  input  logic                   ref_valid,
+  output logic                   ref_ready,
+  input  logic [WORD_BITS-1:0]   ref_data,
+  input  logic [INDEX_BITS-1:0]  ref_word,
+  input  logic                   ref_side,
+  input  logic                   ref_last,
 
   // test entry
-  input  logic         start_seen,
-  input  logic         start_waiting,
-  input  logic         test_lock,
-  input  logic         clear,
+  input  logic                   start_seen,
+  input  logic                   start_waiting,
+  input  logic                   test_lock,
+  input  logic                   clear,
 
   // buffer state
-  input  logic         release_valid,
-  input  logic         release_buffer,
-  output logic [1:0]   tile_full,
-  output logic         partial,
-  output logic         ready_state,
+  input  logic                   release_valid,
+  input  logic                   release_buffer,
+  output logic [1:0]             tile_full,
+  output logic                   partial,
+  output logic                   ready_state,
 
   // macro writes, [side][buffer][bank]
-  output logic [1:0][1:0][1:0] write_enable,
-  output logic [7:0]           write_address,
-  output logic [127:0]         write_data
+  output logic [1:0][1:0][1:0]   write_enable,
+  output logic [7:0]             write_address,
+  output logic [STORED_BITS-1:0] write_data
 );
 
-  localparam logic [8:0] LAST_WORD = 9'd395;
+  localparam logic [INDEX_BITS-1:0] LAST_WORD = INDEX_BITS'(72 * 66 / WORD_SAMPLES - 1);
 
   logic       ready_q;
   logic       buffer_q;
@@ -105,10 +110,11 @@ module tile_loader (
     .gated_clk   (word_clk)
   );
 
-  // Word row * 6 + n lands at row * 3 + n / 2, which is the word index halved
+  // Each bank takes every other word, so the address is the word index
+  // halved. The unused bits above a 24-sample word are not stored.
   always_ff @(posedge word_clk) begin
-    write_address <= ref_word[8:1];
-    write_data    <= ref_data;
+    write_address <= 8'(ref_word[INDEX_BITS-1:1]);
+    write_data    <= ref_data[STORED_BITS-1:0];
   end
 
   assign ref_ready   = ready_q & port_open;
