@@ -1045,15 +1045,18 @@ Eighteen reads in 32 cycles leave 14 idle read slots a pair. The fetch
 issues a read whenever its row queue has a free segment, and the queue
 keeps six segments per reference, as in ``motion_search``, each now 18
 samples wide. Lane cycle ``2 * y + h`` takes row y from the three
-segments of rows y - 1 to y + 1, and a segment is freed once the lanes
-have finished the last row that uses it, one every two cycles in a
-sustained pass. The fetch therefore runs ahead of the lanes by the queue's
-depth. At the change of pair the six segments are exactly rows 14 to 16 of
-the running pair, which the lanes still use, and rows -1 to 1 of the next,
-which it needs first, so the lanes go from row 15 of one pair to row 0 of
-the next without a gap and pass 1 takes exactly 32 cycles. A pair that
-starts with the unit idle reads rows -1 to 1 in its first cycles, and its
-lanes start once the third of them is aligned.
+segments of rows y - 1 to y + 1. As in section 3.2, a segment's slot is
+handed back to the read issue three cycles before the lanes last use it,
+the time a read takes to reach the queue, so the first ten reads of a pair
+go back to back and the rest follow one every two cycles. Counted from the
+first read, the reads of a pair are issued in cycles 0 to 9 and 11 to 25
+in steps of two, whatever pairs come before or after. The fetch therefore
+runs ahead of the lanes by the queue's depth, and at the change of pair
+the queue already holds rows -1 to 1 of the next pair beside the rows of
+the running pair that the lanes still use. The lanes go from row 15 of one
+pair to row 0 of the next without a gap, and pass 1 takes exactly 32
+cycles. A pair that starts with the unit idle reads rows -1 to 1 in its
+first cycles, and its lanes start once the third of them is aligned.
 
 13.3 Buffers and the tile loader
 --------------------------------
@@ -1435,12 +1438,13 @@ rate tables                as section 5.3          as section 5.3              0
 =========================  ======================  ==========================  =====  ============================
 
 A read of row 17 would use the words three indices above those of read
-17. The cycles in which a pair that runs alone issues its 18 reads follow
-from the row queue of section 13.2, and are to be set here from the first
-simulation of the RTL, as section 3.2 gives them at four lanes. The lanes
-take the single strip's segments, and every pass-2 beat sees the same
-pair's word 31 of each gradient macro and the last source beat under a key
-that changes with the beat.
+17. A pair that runs alone issues its reads in the cycles of section 13.2,
+so reads 0 to 8 are followed by a read in the next cycle and reads 9 to 17
+are not. The reference banks' chip enable in the capture of read k is
+therefore 1 for k from 0 to 8 and 0 for k from 9 to 17. The lanes take the
+single strip's segments, and every pass-2 beat sees the same pair's word 31
+of each gradient macro and the last source beat under a key that changes
+with the beat.
 
 13.13 Verification
 ------------------

@@ -304,8 +304,9 @@ Check                     What passes                                 Bad input 
                           timing model                                missing view, a view with an unparsed line
 ``make scan-collar``      every collar's fail flag known and right    comparator on the raw macro data (DR-13)
                           in test mode with the macro returning X
-``make lanes``            interval 128 at two lanes, 64 at eight      a wrong beat count
-                          (DR-12)
+``make lanes``            interval 256/LANES: 128 at two lanes, and   a wrong beat count; the four-lane top at eight
+                          32 at eight lanes, which only the           lanes (64 cycles)
+                          derivative meets (section 5)
 ``make gatesim-bist``     flags read back by packet on a netlist      one open read-data bit
 ``make gatesim-runs``     the twelve testbench runs on a netlist in   one open read-data bit
                           the simulator
@@ -472,7 +473,176 @@ bit 57 taken from ``done``                              ``bist``, ``reset``, ``f
                                                         ``status_timing``
 ======================================================  ====================================
 
-5. Not run
+5. Eight-lane derivative
+========================
+
+5.1 Testbench
+-------------
+
+``motion_search_x8`` is verified by the same testbench file as the
+four-lane unit. The define ``EIGHT_LANES``, set in the bench entry of
+``designs/motion_search_x8.json``, makes the derivative the device under
+test and selects its port widths, memory map and pass flags. Without the
+define the testbench is release 2.2's, and its twelve runs pass unchanged
+on ``motion_search``. The changes against release 2.2's testbench are
+listed below with their reasons.
+
+=====================================  ======================================================  ==============================================
+Item                                   Change                                                  Reason
+=====================================  ======================================================  ==============================================
+device under test                      ``motion_search_x8`` under ``EIGHT_LANES``, with        the derivative's ports (interface description,
+                                       ``ref_data`` of 256 bits and ``ref_word`` of 8 bits     section 8.1)
+tile words                             24 samples a word, word ``row * 3 + n``, 198 words a    interface description, section 8.2
+                                       reference and 396 a tile pair, a tag in bits 255:240,
+                                       and discarded words at indices 198 to 255
+case folder                            ``CASES_DIR`` defaults to ``tests/cases`` under the     one define in the design description, since
+                                       define, and a run reads ``x8/NAME.hex`` first           the Makefile passes the defines as one word
+pair interval                          256/LANES at two, four and eight lanes, 32 for the      requirement 1 and plan section 13.1, where the
+                                       derivative, and the eight-lane build refuses another    four-lane top was held to 64 at eight lanes
+                                       ``+lanes``                                              (DR-12)
+latency cap                            168 cycles at four and eight lanes, reported only at    plan section 13.5
+                                       two
+status packet                          22 pass flags in bits 53:32, bits 56:54 zero, fault     interface description, section 8.4 (X-4)
+                                       seen against all 22 flags, flags named by the table
+``bist_fault``                         four tests, one stuck bit in each macro type at its     X-4: one planted fault per macro type, each
+                                       last word (``u_ref1_tile0_odd``, ``u_grad0_high``,      flag read back by packet
+                                       ``u_source2_high``, ``u_rate1``)
+``fault_seen``, ``status_timing``      stuck bits in ``u_grad1_high`` and ``u_source3_low``    the four-lane macros are split in two
+macro accesses                         the macro models record every access, and the           X-1 and plan sections 13.2 to 13.4, seen at the
+                                       testbench holds them to the memory map each cycle       macro pins since the bench may not reach
+                                       (table below)                                           inside the design
+``blocks``                             a further 16-pair block with 150 idle cycles before     design review R-1: pass 2 of a pair runs by its
+                                       pair 5                                                  own pass 1 when no pair follows
+``bist_race``                          a third part: a one-pair block with a BIST start right  R-1: the start waits for a pass 2 that no pair
+                                       behind it, then its result and the status               follows
+``test_mode``                          pairs chosen for the single strip, the fold of plan     plan section 13.12
+                                       section 13.12 in the model
+=====================================  ======================================================  ==============================================
+
+The macro models (``tb/sram``, with the new model of the 256x256 macro)
+record each access at their pins in ``sram_fault``. From the first tile
+word, source beat or pair after reset, the testbench checks them each
+cycle as listed below. A BIST start stops the checks, and the next
+transfer starts them again, since the ports stay closed until two cycles
+after the test. ``test_mode`` disables the macros and has no checks.
+
+==============================  ================================================================
+Macros                          Checked
+==============================  ================================================================
+reference banks, writes         every word taken with an index below 198 is written in order to
+                                the bank of its parity at index / 2, a tile pair into one tile
+                                buffer, the first after reset into buffer 0, then alternating
+reference banks, reads          each in-range pair reads, per reference and in order, 18 rows
+                                from row 24 + y, each as one even and one odd word of the row,
+                                consecutive, holding the 18-sample segment, from the tile buffer
+                                of its block, both banks in one cycle
+source macros, writes           beat b to ``_low`` for an even quarter and ``_high`` for an odd
+                                one, at 2 * (b / 4) + quarter / 2, one entry a block, entries in
+                                turn, ``u_source0_low`` and ``_high`` first after reset
+gradient macros                 ``_low`` and ``_high`` of a slot accessed together, pass 1
+                                writing words 0 to 31 in consecutive cycles, and pass 2 reading
+                                word k 32 + k cycles after its own pass 1 wrote word 0, whether
+                                or not a pair follows. No word is written again before pass 2
+                                has read it, and none is read before pass 1 wrote it
+source macros, reads            each pass-2 gradient read comes with a read of both macros of one
+                                entry at the same word, and no source read comes without one
+end of a run                    every word, beat and row taken has reached its macro, and every
+                                gradient word written has been read
+==============================  ================================================================
+
+The offsets that pass 2 uses are not visible at the pins, and the RTL
+assertions that check them are not evaluated in Verilator. They are
+checked through the costs. The workload's results differ from those of a
+model whose pass 2 takes every offset as zero and from one whose pass 2
+takes the offsets of the pair two before in the same slot, and the
+generator stops if a run cannot tell them apart. The monitor copy of the
+testbench compares every pair's distortion with the model's.
+
+5.2 Reference model and cases
+-----------------------------
+
+The model (``model/motion_search_model.py``) takes the lane count. At
+eight lanes it packs and unpacks the 256-bit words, gives each window word
+its bank and address, each source beat and block pixel its macro and word,
+the order of pass 1 and pass 2, the 22 pass flags, and the test-mode
+distortion with the derivative's read cycles (0 to 9 and 11 to 25 in steps
+of two), gradient words 31 and 32 beats a pair. Costs do not depend on the
+lane count, which ``tests/test_model.py`` checks on windows loaded through
+both word layouts (17 checks, all passing).
+
+``tests/cases/generate.py --lanes 8`` writes the cases whose stimulus or
+results differ at eight lanes (``blocks``, ``bist_race`` and
+``test_mode``) to ``tests/cases/x8``. It builds the other nine runs through
+the 256-bit word layout as well and stops unless they equal the four-lane
+files, which the eight-lane testbench then reads. The cases of
+``tests/cases/status_queue`` hold at both lane counts.
+
+5.3 Results
+-----------
+
+The twelve runs of the derivative were run on its RTL in Verilator and in
+the simulator at 1.000 ns, and all passed. The figures are below, in
+cycles.
+
+=====================================  ========  ===============
+Figure                                 Value     Limit
+=====================================  ========  ===============
+pair interval, ``workload``            32        32
+largest latency, ``workload``          90        168
+BIST length over 22 macros, ``bist``   2,564     40,000
+=====================================  ========  ===============
+
+The macro checks covered the accesses listed below in each run.
+
+=================  ==========  ===========  ============  ============
+Run                Tile words  Fetch reads  Source beats  Pass-2 words
+=================  ==========  ===========  ============  ============
+``workload``       2,376       3,456        384           3,072
+``blocks``         2,376       2,016        384           1,888
+``ranges``         3,564       1,836        576           2,528
+``backpressure``   3,168       1,368        512           1,216
+``reset``          1,750       1,034        286           873
+``bist``           1,188       252          192           224
+``bist_race``      1,584       216          255           192
+``range_flag``     2,772       216          448           2,304
+=================  ==========  ===========  ============  ============
+
+The other four runs have no macro checks (``test_mode``) or no pairs.
+The copy with the pair and macro clock monitors passed its eleven runs at
+eight lanes, and compared 397 pair costs. The reset-edge testbench
+passed its seven runs in both simulators, and ``reset_x_tb``,
+``scan_collar_tb`` (with ``wide_tile_ram``) and the status monitor of the
+gate-level BIST run work at eight lanes with the define. The sign-off
+command's design and bench checks passed on the derivative (15 of 15 bench
+items, 32 s for all runs).
+
+Each new check was seen to fail on a copy of the RTL with one planted
+fault, listed below, and the interval check failed on the four-lane top at
+``+lanes=8``.
+
+=====================================  ==================================================================================
+Planted fault                          First failure
+=====================================  ==================================================================================
+source write address, bit 0 inverted   ``macro access: source beat 0 written to u_source0_low at 1``
+tile write address plus one            ``macro access: word 0 of reference 0 written to u_ref0_tile0_even at 1``
+fetch read address, bit 0 inverted     ``macro access: reference 0 read words 104 and 107 for row 35, columns 30 to 47``
+pass 2 one cycle late                  ``macro access: pass 2 did not begin in gradient slot 0 32 cycles after its
+                                       pass 1`` (``workload`` and ``bist_race``)
+flags 18 and 19 swapped                ``status_timing``: pass flags ``3bffff`` expected, flag 19 shown failing
+flags 8 and 9 swapped                  ``bist_fault``: ``BIST pass flags 3ffeff, expected 3ffdff``
+four-lane top, ``+lanes=8``            ``sustained pairs every 64 cycles, widest gap 64, against 32 at 8 lanes``
+source write address, reset edges      ``reset edges: source beats from E+3 not at beats 0 and 1 of u_source0``
+=====================================  ==================================================================================
+
+``test_mode`` first failed on the RTL (distortion 2,446,785 against
+2,432,493) while the plan left the read cycles of a lone pair open and
+the model took only the first six reads as back to back. The plan now
+gives the cycles, and all eight pairs agree with them. ``bist_race`` first
+hung at eight lanes because the testbench waited for the third part's
+result before sending it. The results of the cases are now split there,
+and the RTL was not at fault.
+
+6. Not run
 ==========
 
 Coverage and mutants of the extra benches, the one with the pair and
@@ -487,3 +657,14 @@ read the rate tables through a pair's cost, does not check lambda after
 a reset, and its Verilator runs do not evaluate the RTL's assertions.
 ``make gatesim-runs`` is not part of ``make signoff`` and was run once,
 on the routed netlist of r36.
+
+At eight lanes the following were not run. ``make lanes`` still runs its
+eight-lane case on a copy of the four-lane top, which gives 64 cycles and
+now fails against 32, until the target runs the derivative's testbench.
+The project's checks in ``tests/checks.mk`` take the define
+``EIGHT_LANES`` only where the derivative's level passes it. The scan
+shift testbench takes the define but needs the derivative's netlist and
+scan description, which did not exist yet, and no gate-level run, coverage
+or mutant draw was made on the derivative. The RTL assertions on offsets
+and gradient accesses are evaluated in the simulator only, and the
+testbench checks their effects at the pins and through the costs.

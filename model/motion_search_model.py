@@ -21,7 +21,6 @@ RANGE_Y        = 24
 MAX_COST       = 0xFFFFFFF
 SOURCE_BEATS   = 64
 RATE_ENTRIES   = 64
-MACROS         = 16
 
 HEADER = 0x1
 PAIR   = 0x2
@@ -33,6 +32,47 @@ STATUS = 0x9
 
 BIST_START  = 0
 BIST_STATUS = 1
+
+# ----------------------------------------------------------------------
+# Lane counts
+# ----------------------------------------------------------------------
+
+# Wrapper instances in the order of the BIST pass flags. Two and four
+# lanes share the four-lane unit's memories, and eight lanes is the
+# derivative motion_search_x8 with its wider set.
+REFERENCE_MACROS = [f"u_ref{reference}_tile{tile}_{bank}" for reference in range(2) for tile in range(2)
+                    for bank in ("even", "odd")]
+MACRO_NAMES = {
+    4: REFERENCE_MACROS + ["u_grad0", "u_grad1"] + [f"u_source{entry}" for entry in range(4)]
+       + ["u_rate0", "u_rate1"],
+    8: REFERENCE_MACROS + [f"u_grad{slot}_{half}" for slot in range(2) for half in ("low", "high")]
+       + [f"u_source{entry}_{half}" for entry in range(4) for half in ("low", "high")] + ["u_rate0", "u_rate1"],
+}
+
+
+class Layout:
+    """Reference words, buffer words and pass flags at one lane count."""
+
+    def __init__(self, lanes):
+        if lanes not in (2, 4, 8):
+            raise ValueError(f"lane count {lanes} is not one of 2, 4 and 8")
+        wide = lanes == 8
+        self.lanes = lanes
+        self.word_samples = 24 if wide else 12
+        self.word_bits = 256 if wide else 128
+        self.word_index_bits = 8 if wide else 9
+        self.row_words = WINDOW_COLUMNS // self.word_samples
+        self.words = WINDOW_ROWS * self.row_words
+        self.macros = MACRO_NAMES[8 if wide else 4]
+        self.pair_interval = 256 // lanes
+        self.pair_words = 32 if wide else 64
+
+    def flag(self, name):
+        return self.macros.index(name)
+
+
+def pair_interval(lanes):
+    return Layout(lanes).pair_interval
 
 # ----------------------------------------------------------------------
 # Field helpers
@@ -105,16 +145,23 @@ def status_packet(done, running, passed, cycles, fault_seen=False):
 # ----------------------------------------------------------------------
 
 
-def window_word(window, word):
-    row, column = divmod(word, 6)
+def window_word(window, word, lanes=4):
+    """Word ``row * row_words + n``: columns ``word_samples * n`` on, sample i in bits 10i+9:10i."""
+    layout = Layout(lanes)
+    row, column = divmod(word, layout.row_words)
     data = 0
-    for i in range(WORD_SAMPLES):
-        data |= int(window[row][12 * column + i]) << (10 * i)
+    for i in range(layout.word_samples):
+        data |= int(window[row][layout.word_samples * column + i]) << (10 * i)
     return data
 
 
-def unpack_window_word(data):
-    return [(data >> (10 * i)) & 0x3FF for i in range(WORD_SAMPLES)]
+def unpack_window_word(data, lanes=4):
+    return [(data >> (10 * i)) & 0x3FF for i in range(Layout(lanes).word_samples)]
+
+
+def bank_place(word):
+    """Bank (0 even, 1 odd) and bank address of a window word, at every lane count."""
+    return word & 1, word >> 1
 
 
 def source_beat(samples, weights, beat):
@@ -124,6 +171,29 @@ def source_beat(samples, weights, beat):
         column = 4 * quarter + i
         data |= ((int(weights[row][column]) << 10) | int(samples[row][column])) << (16 * i)
     return data
+
+
+def source_place(beat, lanes=4):
+    """Macro half (None for the single macro of an entry) and word of source beat b."""
+    if lanes != 8:
+        return None, beat
+    row, quarter = divmod(beat, 4)
+    return ("low", "high")[quarter & 1], 2 * row + quarter // 2
+
+
+def gradient_place(x, y, lanes=4):
+    """Macro half (None for the single macro of a slot), word and pixel slot of block pixel (x, y)."""
+    if lanes != 8:
+        return None, 32 * (x // 8) + 2 * y + (x % 8) // 4, x % 4
+    return ("low", "high")[(x % 8) // 4], 2 * y + x // 8, x % 4
+
+
+def pass_order(lanes=4):
+    """Pixels of each pass-1 cycle, which pass 2 reads back in the same order."""
+    if lanes != 8:
+        return [[(8 * strip + 4 * group + i, row) for i in range(4)]
+                for strip in range(2) for row in range(16) for group in range(2)]
+    return [[(8 * half + i, row) for i in range(8)] for row in range(16) for half in range(2)]
 
 # ----------------------------------------------------------------------
 # Pass 1: predictions, gradients, sums, solve
@@ -198,8 +268,11 @@ def refine(terms):
     return np.clip(refined_sum(terms), 0, 1023)
 
 
-def pair_sad(windows, source_samples, source_weights, vectors, wrap=False):
-    refined = refine(pair_terms(windows, vectors, wrap))
+def pair_sad(windows, source_samples, source_weights, vectors, wrap=False, offsets=None):
+    terms = pair_terms(windows, vectors, wrap)
+    if offsets is not None:
+        terms["offsets"] = offsets
+    refined = refine(terms)
     samples = np.asarray(source_samples, dtype=np.int64)
     weights = np.asarray(source_weights, dtype=np.int64)
     return int((weights * np.abs(refined - samples)).sum())
@@ -347,6 +420,91 @@ def test_pair_rate(rate_entry, vectors, predictors):
     return total
 
 # ----------------------------------------------------------------------
+# Test mode at eight lanes
+# ----------------------------------------------------------------------
+
+# Cycles of a pair's 18 reads at eight lanes, counted from its first read
+WIDE_READ_CYCLES = [*range(0, 10), *range(11, 26, 2)]
+WIDE_FOLLOWED = frozenset(read for read in range(17) if WIDE_READ_CYCLES[read + 1] == WIDE_READ_CYCLES[read] + 1)
+
+
+def wide_segment(vector, read):
+    """First word, offset in it, and even and odd bank addresses of read k (row k - 1) at eight lanes."""
+    x, y = vector
+    start = ANCHOR_COLUMN - 1 + x
+    word = min(start // 24, 1)
+    first = 3 * (ANCHOR_ROW - 1 + y + read) + word
+    even, odd = (first, first + 1) if first % 2 == 0 else (first + 1, first)
+    return first, start - 24 * word, even // 2, odd // 2
+
+
+def wide_test_footprints(tile_data, vectors):
+    """The footprint that the lanes see in test mode, index [reference][y + 1][x + 1].
+
+    Read 17 takes the key of a read of row 17, three words further on.
+    """
+    samples = unpack_window_word(tile_data, 8)
+    footprints = np.zeros((2, 18, 18), dtype=np.int64)
+    for reference in range(2):
+        vector = vectors[2 * reference:2 * reference + 2]
+        for read in range(18):
+            enable = int(read in WIDE_FOLLOWED)
+            first, offset, _, _ = wide_segment(vector, read)
+            _, _, even, odd = wide_segment(vector, read + 1)
+            keys = [fold(0, address, 0, enable, 8, 10) for address in (even, odd)]
+            low = [sample ^ keys[first & 1] for sample in samples]
+            high = [sample ^ keys[1 - (first & 1)] for sample in samples]
+            footprints[reference, read] = (low + high)[offset:offset + 18]
+    return footprints
+
+
+def wide_gradient_word(terms, word, half):
+    """Word k of a gradient macro at eight lanes: row k / 2, columns 8 (k mod 2) + 4 half + i."""
+    row, h = divmod(word, 2)
+    data = 0
+    for lane in range(4):
+        x = 8 * h + 4 * half + lane
+        pixel = 0
+        for (low, bits, _), name in zip(GRADIENT_FIELDS, ("p0", "p1", "gx0", "gy0", "gx1", "gy1")):
+            pixel |= (int(terms[name][row, x]) & ((1 << bits) - 1)) << low
+        data |= pixel << (64 * lane)
+    return data
+
+
+def wide_test_pair_sad(terms, source_data):
+    """Pass 2 in test mode: each macro returns its word 31 and the last source beat, folded."""
+    last = [wide_gradient_word(terms, 31, half) for half in range(2)]
+    sad = 0
+    for beat in range(32):
+        enable = int(beat < 31)
+        following = beat + 1 if enable else 0
+        source = fold(source_data, following, 0, enable, 7, 64)
+        row, h = divmod(beat, 2)
+        for half in range(2):
+            grad = fold(last[half], following, 0, enable, 6, 256)
+            for lane in range(4):
+                x = 8 * h + 4 * half + lane
+                values = [signed(grad >> (64 * lane + low), bits) if is_signed
+                          else (grad >> (64 * lane + low)) & 0x3FF
+                          for low, bits, is_signed in GRADIENT_FIELDS]
+                p0, p1, gx0, gy0, gx1, gy1 = values
+                vx, vy = (int(v) for v in terms["offsets"][row // 4, x // 4])
+                refined = clip3(0, 1023, (((p0 + p1) << 5) + vx * (gx0 - gx1) + vy * (gy0 - gy1) + 32) >> 6)
+                pixel = (source >> (16 * lane)) & 0xFFFF
+                sad += (pixel >> 10) * abs(refined - (pixel & 0x3FF))
+    return sad
+
+
+def test_pair_sad_of(tile_data, source_data, vectors, lanes=4):
+    """A pair's distortion in test mode at either memory set."""
+    if lanes != 8:
+        return test_pair_sad(test_pair_terms(tile_data, vectors), source_data)
+    footprints = wide_test_footprints(tile_data, vectors)
+    p0, gx0, gy0 = gradients(footprints[0])
+    p1, gx1, gy1 = gradients(footprints[1])
+    return wide_test_pair_sad(flow_terms(p0, p1, gx0, gy0, gx1, gy1), source_data)
+
+# ----------------------------------------------------------------------
 # Whole unit
 # ----------------------------------------------------------------------
 
@@ -378,20 +536,24 @@ class MotionSearch:
         "bist_keeps_rates",
         "reset_keeps_lambda",
         "reset_clears_rates",
+        "offsets_zero",      # pass 2 reads every offset before the solve
+        "offsets_stale",     # pass 2 reads the offsets of the pair two before
     }
 
-    def __init__(self, variants=(), test_mode=False):
+    def __init__(self, variants=(), test_mode=False, lanes=4):
         unknown = set(variants) - self.VARIANTS
         if unknown:
             raise ValueError(f"unknown variants {sorted(unknown)}")
         self.variants = set(variants)
         self.test_mode = test_mode
+        self.layout = Layout(lanes)
         self.last_ref_data = None
         self.last_src_data = None
         self.last_rate_entry = None
         self.rate_tables = [[None] * RATE_ENTRIES for _ in range(2)]
         self.faults = set()
         self.results = []
+        self.solved = []
         self.statuses = []
         self.block_log = []
         self.reset()
@@ -423,23 +585,27 @@ class MotionSearch:
 
     def ref_word(self, side, word, data, last):
         self.last_ref_data = data
-        if word < WORDS:
+        layout = self.layout
+        if word < layout.words:
             self.tile_words[side][word] = data
         if last:
             windows = []
             for side_words in self.tile_words:
                 window = np.zeros((WINDOW_ROWS, WINDOW_COLUMNS), dtype=np.int64)
                 for index, value in side_words.items():
-                    row, column = divmod(index, 6)
-                    window[row, 12 * column:12 * column + 12] = unpack_window_word(value)
+                    row, column = divmod(index, layout.row_words)
+                    first = layout.word_samples * column
+                    window[row, first:first + layout.word_samples] = unpack_window_word(value, layout.lanes)
                 windows.append(window)
             self.tiles.append(windows)
             self.tile_words = [dict(), dict()]
 
     def load_tile(self, windows):
+        words = self.layout.words
         for side in range(2):
-            for word in range(WORDS):
-                self.ref_word(side, word, window_word(windows[side], word), side == 1 and word == WORDS - 1)
+            for word in range(words):
+                self.ref_word(side, word, window_word(windows[side], word, self.layout.lanes),
+                              side == 1 and word == words - 1)
 
     def src_beat(self, data, last):
         self.last_src_data = data
@@ -552,6 +718,12 @@ class MotionSearch:
         block["windows"] = self.tiles.popleft()
         block["source"] = self.sources.popleft()
         block["index"] = len(self.results)
+        for pair in block["pairs"] if "offsets_stale" in self.variants else []:
+            solved = np.zeros((4, 4, 2), dtype=np.int64)
+            if pair["legal"]:
+                solved = pair_terms(block["windows"], pair["vectors"])["offsets"]
+            pair["stale"] = self.solved[-2] if len(self.solved) > 1 else np.zeros((4, 4, 2), dtype=np.int64)
+            self.solved.append(solved)
         self.block_log.append(block)
         self.pairs_since_close = 0
         self.results.append(self._result(block))
@@ -567,10 +739,15 @@ class MotionSearch:
                 continue
             if self.test_mode:
                 tile_data, source_data, _ = pair["folded"]
-                pair["sad"] = test_pair_sad(test_pair_terms(tile_data, pair["vectors"]), source_data)
+                pair["sad"] = test_pair_sad_of(tile_data, source_data, pair["vectors"], self.layout.lanes)
             else:
+                offsets = None
+                if "offsets_zero" in self.variants:
+                    offsets = np.zeros((4, 4, 2), dtype=np.int64)
+                elif "offsets_stale" in self.variants:
+                    offsets = pair["stale"]
                 pair["sad"] = pair_sad(block["windows"], block["source"][0], block["source"][1], pair["vectors"],
-                                       wrap)
+                                       wrap, offsets)
             pair["cost"] = pair_cost(pair["sad"], pair["lambda_value"], pair["rate"])
             costs.append(pair["cost"])
         block["costs"] = costs
@@ -605,5 +782,5 @@ class MotionSearch:
         if "bist_keeps_rates" not in self.variants:
             self.rate_tables = [[0] * RATE_ENTRIES for _ in range(2)]
         self.bist_done = True
-        self.pass_flags = ((1 << MACROS) - 1) & ~sum(1 << macro for macro in self.faults)
+        self.pass_flags = ((1 << len(self.layout.macros)) - 1) & ~sum(1 << macro for macro in self.faults)
         self.fault_seen = self.fault_seen or bool(self.faults)

@@ -9,8 +9,9 @@ from pathlib import Path
 
 
 def specified_interval(lanes):
-    # The macro words carry four pixels, so eight lanes run as four.
-    return 256 // min(lanes, 4)
+    # One pair per 256/LANES cycles. Eight lanes need the derivative's
+    # memories, which the four-lane top does not have.
+    return 256 // lanes
 
 
 def main():

@@ -7,14 +7,26 @@ package macro_clock;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // Wrapper instances in the order of the BIST pass flags
+`ifdef EIGHT_LANES
+  localparam int MACROS = 22;
+
+  string names [MACROS] = '{
+    "u_ref0_tile0_even", "u_ref0_tile0_odd", "u_ref0_tile1_even", "u_ref0_tile1_odd",
+    "u_ref1_tile0_even", "u_ref1_tile0_odd", "u_ref1_tile1_even", "u_ref1_tile1_odd",
+    "u_grad0_low", "u_grad0_high", "u_grad1_low", "u_grad1_high",
+    "u_source0_low", "u_source0_high", "u_source1_low", "u_source1_high",
+    "u_source2_low", "u_source2_high", "u_source3_low", "u_source3_high", "u_rate0", "u_rate1"
+  };
+`else
   localparam int MACROS = 16;
 
-  // Wrapper instances in the order of the BIST pass flags
   string names [MACROS] = '{
     "u_ref0_tile0_even", "u_ref0_tile0_odd", "u_ref0_tile1_even", "u_ref0_tile1_odd",
     "u_ref1_tile0_even", "u_ref1_tile0_odd", "u_ref1_tile1_even", "u_ref1_tile1_odd",
     "u_grad0", "u_grad1", "u_source0", "u_source1", "u_source2", "u_source3", "u_rate0", "u_rate1"
   };
+`endif
 
   // Sample point, set by the monitor before each event
   event   sample;
@@ -223,12 +235,20 @@ module macro_clock_monitor (
 endmodule
 
 // The macro models stay whole in a flat netlist, so the probes do too
+`ifdef EIGHT_LANES
+bind fakeram7_256x256 macro_clock_probe u_macro_clock_probe (.clk (clk), .ce_in (ce_in));
+`else
 bind fakeram_256x128 macro_clock_probe u_macro_clock_probe (.clk (clk), .ce_in (ce_in));
+`endif
 bind fakeram7_64x256 macro_clock_probe u_macro_clock_probe (.clk (clk), .ce_in (ce_in));
 bind fakeram7_128x64 macro_clock_probe u_macro_clock_probe (.clk (clk), .ce_in (ce_in));
 bind fakeram7_64x28  macro_clock_probe u_macro_clock_probe (.clk (clk), .ce_in (ce_in));
 
+`ifdef EIGHT_LANES
+bind motion_search_x8 macro_clock_monitor u_macro_clock_monitor (
+`else
 bind motion_search macro_clock_monitor u_macro_clock_monitor (
+`endif
   .clk     (clk),
   .rst_n   (rst_n),
   .scan_en (scan_en)

@@ -7,20 +7,32 @@ package macro_words;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Macros copied, by wrapper instance
+  // Macros copied, by wrapper instance. The derivative's first source
+  // entry is two macros, low and high.
   localparam int RATE0  = 0;
   localparam int RATE1  = 1;
   localparam int TILE0  = 2;
   localparam int SOURCE = 6;
+`ifdef EIGHT_LANES
+  localparam int COPIED = 8;
+  localparam int WIDTH  = 256;
+
+  string names [COPIED] = '{
+    "u_rate0", "u_rate1", "u_ref0_tile0_even", "u_ref0_tile0_odd", "u_ref1_tile0_even",
+    "u_ref1_tile0_odd", "u_source0_low", "u_source0_high"
+  };
+`else
   localparam int COPIED = 7;
+  localparam int WIDTH  = 128;
 
   string names [COPIED] = '{
     "u_rate0", "u_rate1", "u_ref0_tile0_even", "u_ref0_tile0_odd", "u_ref1_tile0_even",
     "u_ref1_tile0_odd", "u_source0"
   };
+`endif
 
-  // Words as each macro last stored them, 128 bits wide for all
-  logic [127:0] words [COPIED][256];
+  // Words as each macro last stored them, as wide as the widest copied
+  logic [WIDTH-1:0] words [COPIED][256];
   int           probes [COPIED] = '{default: 0};
 
   // A flat netlist keeps the wrapper's name inside an escaped instance
@@ -97,7 +109,7 @@ module macro_word_probe #(
   always @(posedge clk) begin
     if (index >= 0 && ce_in === 1'b1) begin
       if (we_in === 1'b1) begin
-        macro_words::words[index][addr_in] = 128'(wd_in);
+        macro_words::words[index][addr_in] = macro_words::WIDTH'(wd_in);
       end else if (we_in !== 1'b0) begin
         macro_words::words[index][addr_in] = 'x;
       end
@@ -114,6 +126,15 @@ bind fakeram7_64x28 macro_word_probe #(.WIDTH(28)) u_word_probe (
   .wd_in   (wd_in)
 );
 
+`ifdef EIGHT_LANES
+bind fakeram7_256x256 macro_word_probe #(.WIDTH(256)) u_word_probe (
+  .clk     (clk),
+  .ce_in   (ce_in),
+  .we_in   (we_in),
+  .addr_in (addr_in),
+  .wd_in   (wd_in)
+);
+`else
 bind fakeram_256x128 macro_word_probe #(.WIDTH(128)) u_word_probe (
   .clk     (clk),
   .ce_in   (ce_in),
@@ -121,6 +142,7 @@ bind fakeram_256x128 macro_word_probe #(.WIDTH(128)) u_word_probe (
   .addr_in (addr_in),
   .wd_in   (wd_in)
 );
+`endif
 
 bind fakeram7_128x64 macro_word_probe #(.WIDTH(64)) u_word_probe (
   .clk     (clk),

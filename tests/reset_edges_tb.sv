@@ -31,6 +31,20 @@ module reset_edges_tb;
   localparam int  RUN_LIMIT   = 60000;
   localparam int  PORT_WAIT   = 40;
 
+  // Reference port and pass flags of the eight-lane derivative
+`ifdef EIGHT_LANES
+  localparam int  REF_BITS     = 256;
+  localparam int  WORD_BITS    = 8;
+  localparam int  WINDOW_WORDS = 198;
+  localparam int  FLAGS        = 22;
+`else
+  localparam int  REF_BITS     = 128;
+  localparam int  WORD_BITS    = 9;
+  localparam int  WINDOW_WORDS = 396;
+  localparam int  FLAGS        = 16;
+`endif
+  localparam int  TILE_BEATS   = 2 * WINDOW_WORDS;
+
   // -------------------------------------------------------------------
   // Device under test
   // -------------------------------------------------------------------
@@ -43,8 +57,8 @@ module reset_edges_tb;
   logic [15:0]  scan_out;
   logic         ref_valid;
   logic         ref_ready;
-  logic [127:0] ref_data;
-  logic [8:0]   ref_word;
+  logic [REF_BITS-1:0]  ref_data;
+  logic [WORD_BITS-1:0] ref_word;
   logic         ref_side;
   logic         ref_last;
   logic         src_valid;
@@ -58,7 +72,11 @@ module reset_edges_tb;
   logic         res_ready;
   logic [63:0]  res_data;
 
+`ifdef EIGHT_LANES
+  motion_search_x8 dut (
+`else
   motion_search dut (
+`endif
     .clk,
     .rst_n,
     .test_mode,
@@ -171,8 +189,15 @@ module reset_edges_tb;
   int          length_most = 3;
   int          pair_count  = 4;
 
-  function automatic logic [127:0] ref_payload(input int n);
-    return {16'hACE0, 16'(scenario), 32'(n), 32'h0F0F_1234 ^ 32'(n * 977), 32'(scenario * 131 + n)};
+  // The derivative stores the 240 bits of its 24 samples
+  function automatic logic [REF_BITS-1:0] ref_payload(input int n);
+    logic [127:0] pattern;
+    pattern = {16'hACE0, 16'(scenario), 32'(n), 32'h0F0F_1234 ^ 32'(n * 977), 32'(scenario * 131 + n)};
+`ifdef EIGHT_LANES
+    return {16'd0, ~pattern[111:0], pattern};
+`else
+    return pattern;
+`endif
   endfunction
 
   function automatic logic [63:0] src_payload(input int n);
@@ -208,14 +233,19 @@ module reset_edges_tb;
   endfunction
 
   // Buffer 0 of each reference, even and odd banks
-  function automatic logic [127:0] tile0_word(input int side, input int word);
+  function automatic logic [REF_BITS-1:0] tile0_word(input int side, input int word);
     int address;
     address = word / 2;
-    return macro_words::words[macro_words::TILE0 + 2 * side[0] + word[0]][address];
+    return REF_BITS'(macro_words::words[macro_words::TILE0 + 2 * side[0] + word[0]][address]);
   endfunction
 
+  // The derivative's beat b goes to the low or high macro of the entry
   function automatic logic [63:0] source0_word(input int beat);
+`ifdef EIGHT_LANES
+    return 64'(macro_words::words[macro_words::SOURCE + (beat % 4) % 2][2 * (beat / 4) + (beat % 4) / 2]);
+`else
     return 64'(macro_words::words[macro_words::SOURCE][beat]);
+`endif
   endfunction
 
   // -------------------------------------------------------------------
@@ -242,9 +272,9 @@ module reset_edges_tb;
     int n;
     n = ref_base + ref_sent;
     ref_valid = port_on[REF] && (ref_limit < 0 || ref_sent < ref_limit);
-    ref_side = 1'((n / 396) % 2);
-    ref_word = 9'(n % 396);
-    ref_last = ref_tiles && (n % 792 == 791);
+    ref_side = 1'((n / WINDOW_WORDS) % 2);
+    ref_word = WORD_BITS'(n % WINDOW_WORDS);
+    ref_last = ref_tiles && (n % TILE_BEATS == TILE_BEATS - 1);
     ref_data = ref_payload(n);
     src_valid = port_on[SRC] && (src_limit < 0 || src_sent < src_limit);
     src_last = src_blocks && (src_sent % 64 == 63);
@@ -915,7 +945,7 @@ module reset_edges_tb;
       step();
     end
     poll_status(what, status);
-    if (status !== {TYPE_STATUS, 1'b1, 1'b0, 1'b0, 9'd0, 16'hFFFF, 8'd0, 24'(BIST_LENGTH)}) begin
+    if (status !== {TYPE_STATUS, 1'b1, 1'b0, 1'b0, (25 - FLAGS)'(0), {FLAGS{1'b1}}, 8'd0, 24'(BIST_LENGTH)}) begin
       fail($sformatf("reset edges: status %h after a whole test, expected done, every macro passed, %0d cycles (%s)",
                      status, BIST_LENGTH, what));
     end
@@ -992,7 +1022,7 @@ module reset_edges_tb;
     steps(2);
     plan_rst_n = 1'b0;
     step();
-    ref_base = side * 396 + word;
+    ref_base = side * WINDOW_WORDS + word;
     ref_limit = 2;
     src_limit = 2;
     port_on = '{1, 1, 1};
@@ -1058,7 +1088,7 @@ module reset_edges_tb;
     cand_queue.push_back(lambda_packet(900 + delay));
     cand_queue.push_back(BIST_STATUS);
     header_edge = -1;
-    while (ref_sent < 792 || src_sent < 64) begin
+    while (ref_sent < TILE_BEATS || src_sent < 64) begin
       step();
       if (cycle > scenario_first + 2000) begin
         fail($sformatf("reset edges: tile pair or source block not taken (%s)", what));

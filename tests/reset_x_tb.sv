@@ -7,7 +7,11 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef EIGHT_LANES
+  localparam real PERIOD        = 1.0;
+`else
   localparam real PERIOD        = 0.909;
+`endif
   localparam int  RESET_CYCLES  = 4;
   localparam int  CHECK_CYCLES  = 64;
 
@@ -23,8 +27,13 @@ module reset_x_tb;
   logic [15:0]  scan_out;
   logic         ref_valid;
   logic         ref_ready;
+`ifdef EIGHT_LANES
+  logic [255:0] ref_data;
+  logic [7:0]   ref_word;
+`else
   logic [127:0] ref_data;
   logic [8:0]   ref_word;
+`endif
   logic         ref_side;
   logic         ref_last;
   logic         src_valid;
@@ -38,7 +47,11 @@ module reset_x_tb;
   logic         res_ready;
   logic [63:0]  res_data;
 
+`ifdef EIGHT_LANES
+  motion_search_x8 dut (
+`else
   motion_search dut (
+`endif
     .clk,
     .rst_n,
     .test_mode,

@@ -22,7 +22,12 @@ module scan_collar_tb;
   // One case per wrapper type
   // -------------------------------------------------------------------
 
+  // The derivative's reference bank is the 256-bit wide_tile_ram
+`ifdef EIGHT_LANES
+  collar_case #(.KIND(0), .DATA_WIDTH(256), .ADDR_WIDTH(8), .SEED(11)) u_ref_tile (
+`else
   collar_case #(.KIND(0), .DATA_WIDTH(128), .ADDR_WIDTH(8), .SEED(11)) u_ref_tile (
+`endif
     .clk, .errors(errors[0]), .finished(finished[0]));
   collar_case #(.KIND(1), .DATA_WIDTH(256), .ADDR_WIDTH(6), .SEED(23)) u_grad (
     .clk, .errors(errors[1]), .finished(finished[1]));
@@ -65,7 +70,11 @@ module collar_case #(
   localparam int  CYCLES    = 2000;
   localparam int  KEY_WIDTH = ADDR_WIDTH + 2;
 
+`ifdef EIGHT_LANES
+  localparam string NAMES [4] = '{"wide_tile_ram", "grad_ram", "source_ram", "rate_ram"};
+`else
   localparam string NAMES [4] = '{"ref_tile_ram", "grad_ram", "source_ram", "rate_ram"};
+`endif
 
   logic                  test_mode;
   logic                  scan_en;
@@ -93,7 +102,11 @@ module collar_case #(
   // -------------------------------------------------------------------
 
   if (KIND == 0) begin : g_wrapper
+`ifdef EIGHT_LANES
+    wide_tile_ram u_wrapper (
+`else
     ref_tile_ram u_wrapper (
+`endif
       .clk, .rst_n(1'b1), .test_mode, .scan_en, .bist_active, .bist_ce, .bist_we, .bist_addr, .bist_data, .bist_check,
       .bist_expect, .bist_clear, .bist_fail, .func_ce, .func_we, .func_addr, .func_wdata,
       .read_data, .bypass_data);

@@ -23,8 +23,13 @@ module scan_shift_tb;
   logic [15:0]  scan_out;
   logic         ref_valid;
   logic         ref_ready;
+`ifdef EIGHT_LANES
+  logic [255:0] ref_data;
+  logic [7:0]   ref_word;
+`else
   logic [127:0] ref_data;
   logic [8:0]   ref_word;
+`endif
   logic         ref_side;
   logic         ref_last;
   logic         src_valid;
@@ -38,7 +43,11 @@ module scan_shift_tb;
   logic         res_ready;
   logic [63:0]  res_data;
 
+`ifdef EIGHT_LANES
+  motion_search_x8 dut (
+`else
   motion_search dut (
+`endif
     .clk,
     .rst_n,
     .test_mode,
@@ -203,8 +212,8 @@ module scan_shift_tb;
     check_cells(0, 2 * longest);
     scan_en    = 1'b0;
     ref_valid  = 1'b1;
-    ref_data   = {4{32'hA5C3_0F96}};
-    ref_word   = 9'd137;
+    ref_data   = {($bits(ref_data) / 32){32'hA5C3_0F96}};
+    ref_word   = 137;
     ref_side   = 1'b1;
     src_valid  = 1'b1;
     src_data   = {2{32'h3C5A_F00F}};

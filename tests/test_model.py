@@ -234,6 +234,83 @@ def test_fault_seen():
                              model.status_packet(True, False, 0xFFFF, 0)]
 
 
+# ----------------------------------------------------------------------
+# Eight lanes
+# ----------------------------------------------------------------------
+
+
+def test_lane_layouts():
+    assert [model.pair_interval(lanes) for lanes in (2, 4, 8)] == [128, 64, 32]
+    four, eight = model.Layout(4), model.Layout(8)
+    assert (four.words, four.word_samples, four.word_bits, len(four.macros)) == (396, 12, 128, 16)
+    assert (eight.words, eight.word_samples, eight.word_bits, len(eight.macros)) == (198, 24, 256, 22)
+    assert eight.flag("u_grad0_low") == 8 and eight.flag("u_source3_high") == 19 and eight.flag("u_rate1") == 21
+    assert four.flag("u_grad1") == 9 and four.flag("u_source2") == 12 and four.flag("u_rate0") == 14
+
+
+def test_wide_window_words():
+    window = np.arange(66 * 72).reshape(66, 72) % 1024
+    word = model.window_word(window, 4, lanes=8)
+    assert model.unpack_window_word(word, lanes=8) == list(window[1, 24:48])
+    assert word >> 240 == 0
+    assert [model.bank_place(index) for index in range(6)] == [(0, 0), (1, 0), (0, 1), (1, 1), (0, 2), (1, 2)]
+    assert model.bank_place(197) == (1, 98)
+
+
+def test_wide_segments():
+    # window column 27 + x: 0 reads words 0 and 1, 24 to 30 lie in word 1 and read words 1 and 2
+    assert model.wide_segment((-27, 0), 0)[:2] == (3 * 24, 0)
+    assert model.wide_segment((0, 0), 0)[:2] == (3 * 24 + 1, 3)
+    assert model.wide_segment((3, 0), 0)[:2] == (3 * 24 + 1, 6)
+    assert model.wide_segment((27, 0), 0)[:2] == (3 * 24 + 1, 30)
+    first, _, even, odd = model.wide_segment((0, 0), 1)
+    assert (first, even, odd) == (76, 38, 38)
+
+
+def test_wide_buffer_places():
+    assert [model.source_place(beat, 8) for beat in range(5)] == [("low", 0), ("high", 0), ("low", 1), ("high", 1),
+                                                                  ("low", 2)]
+    assert model.gradient_place(5, 3, 8) == ("high", 6, 1)
+    assert model.gradient_place(12, 3, 8) == ("high", 7, 0)
+    assert model.gradient_place(12, 3, 4) == (None, 32 + 6 + 1, 0)
+    # pass 2 reads gradient word k beside source word k of the same half
+    for lanes in (4, 8):
+        for cycle, pixels in enumerate(model.pass_order(lanes)):
+            for x, y in pixels:
+                half, word, _ = model.gradient_place(x, y, lanes)
+                assert word == cycle
+                if lanes == 8:
+                    assert model.source_place(4 * y + x // 4, 8) == (half, cycle)
+    assert sorted(p for pixels in model.pass_order(8) for p in pixels) == [(x, y) for x in range(16) for y in range(16)]
+
+
+def test_costs_do_not_depend_on_lanes():
+    generator = random.Random(3)
+    windows = [np.array([[generator.randrange(1024) for _ in range(72)] for _ in range(66)]) for _ in range(2)]
+    samples = np.array([[generator.randrange(1024) for _ in range(16)] for _ in range(16)])
+    weights = np.array([[generator.randrange(64) for _ in range(16)] for _ in range(16)])
+    results = []
+    for lanes in (4, 8):
+        unit = flag_unit()
+        unit.layout = model.Layout(lanes)
+        unit.cand(model.lambda_packet(300))
+        unit.load_tile(windows)
+        unit.load_source(samples, weights)
+        unit.cand(model.header_packet(0x88, 3, (1, 2, 3, 4)))
+        for pair in ((1, 2, 3, 4), (-5, 6, 7, -8), (27, -24, 0, 28)):
+            unit.cand(model.pair_packet(pair))
+        results.append((unit.results, [item["cost"] for item in unit.pair_costs()]))
+    assert results[0] == results[1]
+
+
+def test_wide_pass_flags():
+    unit = model.MotionSearch(lanes=8)
+    unit.faults = {19}
+    unit.cand(model.bist_packet(model.BIST_START))
+    unit.cand(model.bist_packet(model.BIST_STATUS))
+    assert unit.statuses == [model.status_packet(True, False, 0x3FFFFF & ~(1 << 19), 0, fault_seen=True)]
+
+
 if __name__ == "__main__":
     checks = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
