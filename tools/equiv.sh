@@ -10,9 +10,10 @@ synth_dir=$2
 out_dir=$3
 threads=$4
 budget=$5
+design=${6:-design.json}
 
-top=$(jq -r .top design.json)
-mapfile -t rtl_files < <(jq -r '.files[]' design.json)
+top=$(jq -r .top "$design")
+mapfile -t rtl_files < <(jq -r '.files[]' "$design")
 mapfile -t libraries < "$synth_dir/libraries.txt"
 
 # eqcheck refuses paths through links and inputs in its own folder.

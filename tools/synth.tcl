@@ -2,7 +2,10 @@
 # synth.tcl   gatesyn synthesis of the motion search unit
 # ----------------------------------------------------------------------
 
-lassign $argv out_dir threads
+lassign $argv out_dir threads design_file
+if {$design_file eq ""} {
+    set design_file design.json
+}
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -11,15 +14,19 @@ set_thread_count $threads
 # ----------------------------------------------------------------------
 
 # The bench's object holds a second "files" list, so it is cut first.
-set fh [open design.json]
+set fh [open $design_file]
 set design [read $fh]
 close $fh
 regsub {"bench"\s*:\s*\{[^\}]*\}} $design {} design
 regexp {"top"\s*:\s*"([^"]+)"} $design -> top
 regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list
 regexp {"macros"\s*:\s*\[([^\]]*)\]} $design -> macro_list
+regexp {"sdc"\s*:\s*\[([^\]]*)\]} $design -> sdc_list
 set rtl_files [regexp -all -inline {[^",\s]+} $file_list]
 set macros    [regexp -all -inline {[^",\s]+} $macro_list]
+
+# Synthesis times the first mode of the flow, the functional one.
+set sdc_file  [lindex [regexp -all -inline {[^",\s]+} $sdc_list] 0]
 
 # ----------------------------------------------------------------------
 # Libraries
@@ -95,7 +102,7 @@ foreach cell [get_cells -hierarchical *] {
     }
 }
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # Port budgets count from the mean clock arrival at the registers, while
 # synthesis would count them from the clock port and move them by its

@@ -18,8 +18,13 @@ EQUIV_BUDGET  := 1800
 
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
-# $(call synth_run,OUT_DIR): netlist TOP.v, libraries.txt, stages/ and reports
-synth_run = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS)
+# $(call synth_run,OUT_DIR,DESIGN_JSON): netlist TOP.v, libraries.txt,
+# stages/ and reports of the level that the design description names
+synth_run = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS) $(2)
+
+# $(call release_synth_run,CHECKOUT): a release's own synthesis script in
+# its checkout, with the netlist, libraries.txt and stages/ in synth/
+release_synth_run = cd $(1) && gatesyn tools/synth.tcl synth $(SYNTH_THREADS)
 
 # ----------------------------------------------------------------------
 # Place and route
@@ -67,5 +72,6 @@ sim_gate_run = poppy sim --threads $(SIM_THREADS) -nospecify --top $(1) $(2) $(3
 
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-# $(call equiv_run,NETLIST,SYNTH_DIR,OUT_DIR): exit 0 only when proved
-equiv_run = tools/equiv.sh $(1) $(2) $(3) $(EQUIV_THREADS) $(EQUIV_BUDGET)
+# $(call equiv_run,NETLIST,SYNTH_DIR,OUT_DIR,DESIGN_JSON): exit 0 only
+# when proved
+equiv_run = $(CURDIR)/tools/equiv.sh $(1) $(2) $(3) $(EQUIV_THREADS) $(EQUIV_BUDGET) $(4)
