@@ -11,18 +11,31 @@ SHELL       := /bin/bash
 FLOW_HOME     ?= /opt/orfs/flow
 export FLOW_HOME
 
-TOP           := $(shell jq -r .top design.json)
-BUILD         := build/$(TOP)
+# The level that a call builds: the four-lane product by default, or
+# DESIGN=motion_search_x8 for the eight-lane derivative. Each level has
+# its own design description, constraints, flow settings and build folder.
+DESIGN        ?= motion_search
 
-# The 1.1 GHz grade's configuration. The 1.0 GHz limits stay beside it
-# for the releases built from their own commits.
-DESIGN_JSON   := design.json
-SIGNOFF       := signoff/$(TOP)_1g1.toml
+# The four-lane product builds as the 1.1 GHz grade. The 1.0 GHz limits
+# stay beside it for the releases built from their own commits.
+ifeq ($(DESIGN),motion_search)
+DESIGN_JSON   ?= design.json
+SIGNOFF       := signoff/motion_search_1g1.toml
+SDC_DIR       := constraints
+SDC_FILES     := $(wildcard constraints/*.sdc)
+else
+DESIGN_JSON   ?= designs/$(DESIGN).json
+SIGNOFF       := signoff/$(DESIGN).toml
+SDC_DIR       := constraints/$(DESIGN)
+SDC_FILES     := $(wildcard $(SDC_DIR)/*.sdc) constraints/clock.sdc constraints/ports.sdc
+endif
+
+TOP           := $(shell jq -r .top $(DESIGN_JSON))
+BUILD         := build/$(TOP)
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
 RTL_FILES     := $(shell jq -r '.files[]' $(DESIGN_JSON))
-SDC_FILES     := $(wildcard constraints/*.sdc)
 
 # ----------------------------------------------------------------------
 # Content hashes
@@ -49,13 +62,13 @@ include tools/tools.mk
 
 SYNTH_DIR    := $(BUILD)/synth
 SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS := design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call record_inputs,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_THREADS))
 
 $(SYNTH_NET): $(SYNTH_DIR)/inputs.sha
-	$(call synth_run,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(call synth_run,$(SYNTH_DIR),$(DESIGN_JSON)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/summary.txt
 
@@ -74,7 +87,7 @@ include flow/flow.mk
 
 BENCH_DIR    := $(BUILD)/bench
 BENCH_TOP    := $(shell jq -r .bench.top $(DESIGN_JSON))
-BENCH_FILES  := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
+BENCH_FILES  := $(shell jq -r '.bench.files // [] | .[]' $(DESIGN_JSON))
 BENCH_PERIOD := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
 BENCH_DEFINES := $(shell jq -r '.bench.defines // {} | to_entries[] | "+define+\(.key)=\(.value)"' $(DESIGN_JSON))
 
@@ -127,7 +140,7 @@ bench: $(BENCH_DIR)/obj/bench
 # binds a monitor into the design, so it stands apart from the portable
 # bench, with its files as the sign-off configuration lists them.
 PAIR_BENCH_FILES := $(shell python3 -c "import tomllib; \
-    print(' '.join(tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]['files']))")
+    print(' '.join(tomllib.load(open('$(SIGNOFF)', 'rb')).get('extra_bench', [{}])[0].get('files', [])))")
 
 .PHONY: bench-pairs
 bench-pairs:
@@ -152,10 +165,10 @@ EQUIV_DIR := $(BUILD)/equiv
 
 .PHONY: equiv equiv-synth
 equiv: $(PLACE_NETLIST) $(SYNTH_NET)
-	$(call equiv_run,$(PLACE_NETLIST),$(SYNTH_DIR),$(EQUIV_DIR)/place)
+	$(call equiv_run,$(PLACE_NETLIST),$(SYNTH_DIR),$(EQUIV_DIR)/place,$(DESIGN_JSON))
 
 equiv-synth: $(SYNTH_NET)
-	$(call equiv_run,$(SYNTH_NET),$(SYNTH_DIR),$(EQUIV_DIR)/synth)
+	$(call equiv_run,$(SYNTH_NET),$(SYNTH_DIR),$(EQUIV_DIR)/synth,$(DESIGN_JSON))
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -206,17 +219,43 @@ power-limit:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: ci ci-function
-ci-function:
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+# Coverage joins a level's checks from its RTL freeze on, and the
+# derivative's RTL is not frozen yet.
+ifeq ($(DESIGN),motion_search)
+CI_CHECKS := lock,design,bench,coverage,mutants
+else
+CI_CHECKS := lock,design,bench,mutants
+endif
 
-ci: ci-function
+.PHONY: ci ci-function ci-product ci-derivative
+ci-function:
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(BUILD)/ci/function
+
+ci-product: ci-function
 	$(MAKE) bench-pairs
 	$(MAKE) reset-edges
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) layout-check
+
+# The derivative's function checks and its flow are independent until its
+# RTL freeze, so each step runs even after another fails.
+ci-derivative:
+	status=0; \
+	$(MAKE) DESIGN=motion_search_x8 ci-function || status=1; \
+	$(MAKE) DESIGN=motion_search_x8 place || status=1; \
+	$(MAKE) DESIGN=motion_search_x8 equiv || status=1; \
+	$(MAKE) DESIGN=motion_search_x8 early || status=1; \
+	$(MAKE) DESIGN=motion_search_x8 layout-check || status=1; \
+	exit $$status
+
+# Both levels run even when one fails, so that one run lists every miss.
+ci:
+	status=0; \
+	$(MAKE) ci-product || status=1; \
+	$(MAKE) ci-derivative || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Hand-off views

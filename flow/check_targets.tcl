@@ -7,6 +7,12 @@ set limit_skew        80.0
 set limit_slvt        35.0
 set limit_margin      40.0
 
+# A trial clock tree is held to the clock targets alone.
+set targets {clock slvt margin}
+if {[info exists ::env(CHECK_TARGETS)] && $::env(CHECK_TARGETS) ne ""} {
+  set targets $::env(CHECK_TARGETS)
+}
+
 # ----------------------------------------------------------------------
 # Layout, slow corner and functional constraints
 # ----------------------------------------------------------------------
@@ -107,94 +113,98 @@ figure clock_skew_ps [expr {[lindex $latest 0] - [lindex $earliest 0]}] $limit_s
 # SLVT share of the cells
 # ----------------------------------------------------------------------
 
-# Fill, taps and decaps carry no logic and are not counted. Spare cells
-# are counted, and shown apart.
-set cells 0
-set slvt 0
-set spares 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP CORE_ANTENNACELL}} {
-    continue
+if {"slvt" in $targets} {
+  # Fill, taps and decaps carry no logic and are not counted. Spare cells
+  # are counted, and shown apart.
+  set cells 0
+  set slvt 0
+  set spares 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP CORE_ANTENNACELL}} {
+      continue
+    }
+    if {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
   }
-  if {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
-    continue
-  }
-  incr cells
-  if {[string match spare_* [$inst getName]]} {
-    incr spares
-  }
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
+  puts "check_targets: $slvt SLVT cells of $cells, counting $spares spare and tie cells"
+  figure slvt_share_pct [expr {100.0 * $slvt / $cells}] $limit_slvt
 }
-puts "check_targets: $slvt SLVT cells of $cells, counting $spares spare and tie cells"
-figure slvt_share_pct [expr {100.0 * $slvt / $cells}] $limit_slvt
 
 # ----------------------------------------------------------------------
 # Setup margin into and out of the macros
 # ----------------------------------------------------------------------
 
-# Paths into a macro end at its inputs; paths out of it pass its read
-# data outputs. The mode's constraints hold, so this is the slack that
-# sign-off sees.
-set into_worst ""
-set out_worst ""
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+if {"margin" in $targets} {
+  # Paths into a macro end at its inputs; paths out of it pass its read
+  # data outputs. The mode's constraints hold, so this is the slack that
+  # sign-off sees.
+  set into_worst ""
+  set out_worst ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getName] eq "clk"} {
+        continue
+      }
+      set slack [get_property [get_pins $name] slack_max]
+      if {$slack eq "" || $slack eq "INF"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {$out_worst eq "" || $slack < [lindex $out_worst 0]} {
+          set out_worst [list $slack $name]
+        }
+      } elseif {$into_worst eq "" || $slack < [lindex $into_worst 0]} {
+        set into_worst [list $slack $name]
+      }
+    }
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+  # The macro clock gates latch the chip enables, so their enable pins end
+  # paths into the macros too.
+  set macro_gates 0
+  foreach inst [$block getInsts] {
+    if {![string match *u_macro_gate* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    set name [$inst getName]/[[$iterm getMTerm] getName]
-    if {[[$iterm getMTerm] getName] eq "clk"} {
-      continue
-    }
+    incr macro_gates
+    set name [$inst getName]/ENA
     set slack [get_property [get_pins $name] slack_max]
     if {$slack eq "" || $slack eq "INF"} {
+      lappend misses "macro clock gate enable $name is not timed"
       continue
     }
-    if {[$iterm isOutputSignal]} {
-      if {$out_worst eq "" || $slack < [lindex $out_worst 0]} {
-        set out_worst [list $slack $name]
-      }
-    } elseif {$into_worst eq "" || $slack < [lindex $into_worst 0]} {
+    if {$into_worst eq "" || $slack < [lindex $into_worst 0]} {
       set into_worst [list $slack $name]
     }
   }
-}
-# The macro clock gates latch the chip enables, so their enable pins end
-# paths into the macros too.
-set macro_gates 0
-foreach inst [$block getInsts] {
-  if {![string match *u_macro_gate* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {$macro_gates != $::env(MACRO_COUNT)} {
+    lappend misses "$macro_gates macro clock gates, not $::env(MACRO_COUNT)"
   }
-  incr macro_gates
-  set name [$inst getName]/ENA
-  set slack [get_property [get_pins $name] slack_max]
-  if {$slack eq "" || $slack eq "INF"} {
-    lappend misses "macro clock gate enable $name is not timed"
-    continue
-  }
-  if {$into_worst eq "" || $slack < [lindex $into_worst 0]} {
-    set into_worst [list $slack $name]
-  }
-}
-if {$macro_gates != 16} {
-  lappend misses "$macro_gates macro clock gates, not 16"
-}
-puts "check_targets: $macro_gates macro clock gate enables among the paths into the macros"
+  puts "check_targets: $macro_gates macro clock gate enables among the paths into the macros"
 
-if {$into_worst eq "" || $out_worst eq ""} {
-  lappend misses "no timed path into or out of the macros"
-} else {
-  puts [format "check_targets: worst path into a macro ends at %s" [lindex $into_worst 1]]
-  puts [format "check_targets: worst path out of a macro leaves %s" [lindex $out_worst 1]]
-  floor_figure macro_setup_margin_in_ps [lindex $into_worst 0] $limit_margin
-  floor_figure macro_setup_margin_out_ps [lindex $out_worst 0] $limit_margin
+  if {$into_worst eq "" || $out_worst eq ""} {
+    lappend misses "no timed path into or out of the macros"
+  } else {
+    puts [format "check_targets: worst path into a macro ends at %s" [lindex $into_worst 1]]
+    puts [format "check_targets: worst path out of a macro leaves %s" [lindex $out_worst 1]]
+    floor_figure macro_setup_margin_in_ps [lindex $into_worst 0] $limit_margin
+    floor_figure macro_setup_margin_out_ps [lindex $out_worst 0] $limit_margin
+  }
 }
 
 # ----------------------------------------------------------------------

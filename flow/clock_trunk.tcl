@@ -66,8 +66,8 @@ foreach inst [$block getInsts] {
   $gate_clock disconnect
   lappend ::macro_clock_gates [list [$gate getName] [$inst getName]]
 }
-if {[llength $::macro_clock_gates] != 16} {
-  error "clock_trunk: [llength $::macro_clock_gates] macro clock gates, not 16"
+if {[llength $::macro_clock_gates] != $::env(MACRO_COUNT)} {
+  error "clock_trunk: [llength $::macro_clock_gates] macro clock gates, not $::env(MACRO_COUNT)"
 }
 
 # ----------------------------------------------------------------------

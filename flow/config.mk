@@ -35,6 +35,7 @@ export SETUP_SLACK_MARGIN   = 40
 export HOLD_SLACK_MARGIN    = 20
 
 MACRO_MASTERS               = fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram7_64x28
+export MACRO_COUNT          = 16
 export ADDITIONAL_LEFS      = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 export ADDITIONAL_LIBS      = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
 
@@ -60,6 +61,7 @@ export SKIP_REPORT_METRICS  = 1
 # (20,946 um2) take 52.9% of the core.
 export DIE_AREA             = 0 0 286.2 143.1
 export CORE_AREA            = 1.62 1.62 284.58 141.48
+export DIE_AREA_LIMIT       = 41224
 
 export REMOVE_ABC_BUFFERS   = 0
 export FOOTPRINT_TCL        = $(FLOW_DIR)/floorplan.tcl
@@ -75,8 +77,11 @@ export MACRO_ROWS_HALO_Y    = 2
 export MACRO_CHANNEL        = 14
 export MACRO_GROUP_GAP      = 36
 export MACRO_STACK_GAP      = 2.16
+export MACRO_RULES_TCL      = $(FLOW_DIR)/macro_rules.tcl
 
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export PDN_LARGE_MACROS     = fakeram_256x128 fakeram7_64x256
+export PDN_SMALL_MACROS     = fakeram7_128x64 fakeram7_64x28
 
 # ----------------------------------------------------------------------
 # Placement

@@ -6,7 +6,7 @@ ifeq ($(origin PNR_EXE),undefined)
 include tools/tools.mk
 endif
 
-LAYOUT_DESIGN   := motion_search
+LAYOUT_DESIGN   := $(or $(TOP),motion_search)
 LAYOUT_BUILD    ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST  ?= $(LAYOUT_BUILD)/synth/$(LAYOUT_DESIGN).v
 LAYOUT_THREADS  := 4
@@ -15,8 +15,8 @@ ROUTE_STAGES    := grt route final eco
 LAYOUT_VIEWER   ?= openroad
 LAYOUT_STREAMER ?= klayout
 
-LAYOUT_SDC_DIR  ?= constraints
-LAYOUT_SDCS     := $(wildcard $(LAYOUT_SDC_DIR)/*.sdc)
+LAYOUT_SDC_DIR  ?= $(or $(SDC_DIR),constraints)
+LAYOUT_SDCS     := $(or $(SDC_FILES),$(wildcard $(LAYOUT_SDC_DIR)/*.sdc))
 LAYOUT_MODES    := func bist shift
 
 # The flow repairs against the bist mode, which times every functional
@@ -30,6 +30,11 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Extra settings for a trial run, such as an outline of another size
 LAYOUT_ARGS     ?=
 
+# A level's own settings and scripts stand in flow/LEVEL/ and replace
+# those of the same name in flow/.
+layout_script   = $(firstword $(wildcard flow/$(LAYOUT_DESIGN)/$(1)) flow/$(1))
+LAYOUT_CONFIG   := $(call layout_script,config.mk)
+
 # The stage whose database is handed off: the hold ECO on the routed block
 HANDOFF_STAGE   := eco
 
@@ -40,7 +45,7 @@ HANDOFF_STAGE   := eco
 layout_dir = $(abspath $(LAYOUT_BUILD))/$(1)
 
 layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(if $(filter $(ROUTE_STAGES),$(1)),$(ROUTE_THREADS),$(LAYOUT_THREADS)) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
@@ -61,7 +66,7 @@ config_sections = awk -v sections='$(1)' ' \
   /^\# -+$$/ { rule = 1; next } \
   rule && /^\# / { title = substr($$0, 3); rule = 0; next } \
   { rule = 0 } \
-  title == "" || title ~ "^(" sections ")$$" { print }' flow/config.mk
+  title == "" || title ~ "^(" sections ")$$" { print }' $(LAYOUT_CONFIG)
 
 # A stage runs again only when the hash of its inputs, settings and
 # options changes; the stamp keeps its date otherwise.
@@ -82,7 +87,7 @@ layout-always:
 # ----------------------------------------------------------------------
 
 floorplan_inputs := $(LAYOUT_NETLIST) $(LAYOUT_SDCS) $(PNR_SETTINGS_TCL) \
-  $(addprefix flow/,floorplan.tcl pins.tcl scan_swap.tcl pdn.tcl layer_rc.tcl)
+  $(foreach script,floorplan.tcl pins.tcl scan_swap.tcl pdn.tcl layer_rc.tcl,$(call layout_script,$(script)))
 
 $(eval $(call layout_stamp,floorplan,$(floorplan_inputs),Design|Corners and parasitics|Floorplan))
 
@@ -97,7 +102,8 @@ $(LAYOUT_BUILD)/floorplan/2_floorplan.odb: $(LAYOUT_BUILD)/floorplan/inputs.sha2
 # ----------------------------------------------------------------------
 
 place_inputs := $(LAYOUT_BUILD)/floorplan/2_floorplan.odb $(LAYOUT_SDCS) \
-  $(addprefix flow/,global_place_hook.tcl reset_place.tcl scan_stitch.tcl spare_plan.tcl spares.tcl place_checks.tcl path_classes.tcl picture.tcl)
+  $(foreach script,global_place_hook.tcl reset_place.tcl scan_stitch.tcl spare_plan.tcl spares.tcl place_checks.tcl \
+  path_classes.tcl picture.tcl,$(call layout_script,$(script)))
 
 $(eval $(call layout_stamp,place,$(place_inputs),Design|Corners and parasitics|Placement))
 
@@ -124,7 +130,7 @@ $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def: $(LAYOUT_BUILD)/place/inputs.sha256
 # ----------------------------------------------------------------------
 
 cts_inputs := $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def $(LAYOUT_SDCS) \
-  $(addprefix flow/,clock_trunk.tcl post_cts.tcl layout.sdc layer_rc.tcl timing_summary.tcl path_classes.tcl)
+  $(foreach script,clock_trunk.tcl post_cts.tcl layout.sdc layer_rc.tcl timing_summary.tcl path_classes.tcl,$(call layout_script,$(script)))
 
 $(eval $(call layout_stamp,cts,$(cts_inputs),Design|Corners and parasitics|Clock tree))
 
@@ -132,6 +138,29 @@ $(LAYOUT_BUILD)/cts/4_cts.odb: $(LAYOUT_BUILD)/cts/inputs.sha256
 	rm -f $@ $(@D)/reports/timing_summary.txt
 	cp $(LAYOUT_BUILD)/place/3_place.odb $(LAYOUT_BUILD)/place/3_place.sdc $(@D)/
 	$(call layout_make,cts) do-cts
+
+# ----------------------------------------------------------------------
+# Trial clock tree
+# ----------------------------------------------------------------------
+
+# The planned trunk and the tree on the placed design, without the port
+# buffers and repair of the clock tree stage, held to the insertion delay
+# and skew targets at every sink, macros included. TRIAL_DB names another
+# database to measure.
+TRIAL_DIR := $(LAYOUT_BUILD)/cts_trial
+TRIAL_DB  ?= $(TRIAL_DIR)/4_cts.odb
+
+.PHONY: clock-trial clock-trial-tree
+clock-trial-tree: $(LAYOUT_BUILD)/place/$(LAYOUT_DESIGN).def
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)
+	cp $(LAYOUT_BUILD)/place/3_place.odb $(LAYOUT_BUILD)/place/3_place.sdc $(TRIAL_DIR)/
+	$(call layout_make,cts_trial) do-cts CLOCK_TRIAL=1
+
+clock-trial: $(if $(filter $(TRIAL_DIR)/4_cts.odb,$(TRIAL_DB)),clock-trial-tree)
+	$(call layout_make,check) run RUN_SCRIPT=$(abspath flow/check_targets.tcl) \
+	  RUN_LOG_NAME_STEM=clock_trial CHECK_DEF=$(abspath $(TRIAL_DB)) CHECK_SPEF= \
+	  CHECK_SDC=$(abspath $(LAYOUT_SDC_DIR)/func.sdc) CHECK_TARGETS=clock
 
 # ----------------------------------------------------------------------
 # Global route

@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M5 straps over each macro reach its M4 supply pins. The offset keeps
 # the outer straps clear of both macro edges, where the vias would not
 # fit on the pins.
-define_pdn_grid -name large_macros -macro -cells {fakeram_256x128 fakeram7_64x256} \
+define_pdn_grid -name large_macros -macro -cells $::env(PDN_LARGE_MACROS) \
   -voltage_domains CORE -halo {0 0 0 0}
 
 add_pdn_stripe -grid large_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
@@ -49,7 +49,7 @@ add_pdn_connect -grid large_macros -layers {M6 M7} -cut_pitch 0.078
 # fraction of its area. Their drop accrued along the M6 straps to the
 # nearest M7 strap and along the thin M4 pins between vias, so their own
 # grid has M5 at twice the density and M6 at twice the core's.
-define_pdn_grid -name small_macros -macro -cells {fakeram7_128x64 fakeram7_64x28} \
+define_pdn_grid -name small_macros -macro -cells $::env(PDN_SMALL_MACROS) \
   -voltage_domains CORE -halo {0 0 0 0}
 
 add_pdn_stripe -grid small_macros -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.5

@@ -55,8 +55,8 @@ if {$::env(PLACE_CHECK_LAYOUT)} {
       }
     }
   }
-  if {[llength $macros] != 16} {
-    lappend faults "[llength $macros] macros in the design, not 16"
+  if {[llength $macros] != $::env(MACRO_COUNT)} {
+    lappend faults "[llength $macros] macros in the design, not $::env(MACRO_COUNT)"
   }
 
   # --------------------------------------------------------------------

@@ -165,7 +165,7 @@ foreach pair $::macro_clock_gates {
   set choice ""
   set feed [pin_net $nearest 0]
   set gate_clock [$gate findITerm CLK]
-  while {$feed ne "NULL"} {
+  while {$feed ne "NULL" && ![$feed isDoNotTouch]} {
     $gate_clock connect $feed
     estimate_parasitics -placement
     set value [arrival $inst_name/clk]
@@ -238,7 +238,7 @@ foreach inst [tree_buffers $root_net] {
   set slew [get_property [get_pins [$inst getName]/Y] slew_max]
   puts [format "post_cts: %s %s drives %d buffers and gates, %.1f ps" [$inst getName] \
     [[$inst getMaster] getName] $loads $slew]
-  if {$slew > $::env(CLOCK_BRANCH_SLEW)} {
+  if {$slew > $::env(CLOCK_BRANCH_SLEW) && ![$inst isDoNotTouch]} {
     $inst swapMaster $larger
     estimate_parasitics -placement
     puts [format "post_cts: %s now %s, %.1f ps" [$inst getName] [$larger getName] \
@@ -247,6 +247,11 @@ foreach inst [tree_buffers $root_net] {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# A trial tree is measured as built, before port buffers and repair.
+if {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL)} {
+  return
+}
 
 # ----------------------------------------------------------------------
 # Port buffers

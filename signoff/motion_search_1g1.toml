@@ -233,9 +233,9 @@ release = true
 
 [[fault]]
 name    = "lanes_beat_count"
-patch   = "tests/faults/beats_from_lanes.patch"
+patch   = "tests/faults/beats_fixed.patch"
 command = "make lanes"
-says    = "lanes 8: FAIL"
+says    = "lanes 2: FAIL"
 release = true
 
 [[fault]]

@@ -117,28 +117,41 @@ scan-collar:
 # Workload at other lane counts
 # ----------------------------------------------------------------------
 
-# The testbench may not override the design's parameters, so each run
-# takes a copy of the top with another default for LANES, and +lanes sets
-# the interval and latency that the testbench holds it to.
-LANES_VALUES ?= 2 8
-LANES_FILES  ?= $(RTL_FILES)
-LANES_TOP    := $(filter %/motion_search.sv,$(LANES_FILES))
-LANES_DIR    := $(CHECK_DIR)/lanes
+# The testbench may not override the design's parameters, so a run at
+# two lanes takes a copy of the four-lane top with another default for
+# LANES. Eight lanes are the derivative, whose own top and description
+# run. +lanes sets the interval and latency that the testbench holds each
+# run to, one pair per 256/LANES cycles.
+LANES_VALUES     ?= 2 8
+LANES_FILES      ?= $(shell jq -r '.files[]' design.json)
+LANES_TOP        := $(filter %/motion_search.sv,$(LANES_FILES))
+LANES_DERIVATIVE := designs/motion_search_x8.json
+LANES_DIR        := $(CHECK_DIR)/lanes
 
 lanes:
 	@verdict=0; \
 	for lanes in $(LANES_VALUES); do \
 	    dir=$(LANES_DIR)/$$lanes; \
 	    mkdir -p $$dir; \
-	    sed -E "s/^(\s*parameter\s+int\s+LANES\s*=\s*)[0-9]+/\1$$lanes/" $(LANES_TOP) > $$dir/motion_search.sv; \
-	    if ! grep -qE "^\s*parameter\s+int\s+LANES\s*=\s*$$lanes\b" $$dir/motion_search.sv \
-	       || [ $$(diff $(LANES_TOP) $$dir/motion_search.sv | grep -c '^>') -gt 1 ]; then \
-	        echo "lanes $$lanes: FAIL, the default of LANES was not found in $(LANES_TOP)"; \
-	        verdict=1; continue; \
+	    if [ $$lanes = 8 ]; then \
+	        files=$$(jq -r '.files[]' $(LANES_DERIVATIVE)); \
+	        defines=$$(jq -r '.bench.defines // {} | to_entries[] | "+define+\(.key)=\(.value)"' $(LANES_DERIVATIVE)); \
+	        bench=$$(jq -r '.bench.files[]' $(LANES_DERIVATIVE)); \
+	        period=$$(jq -r '.clocks[0].period_ns' $(LANES_DERIVATIVE)); \
+	    else \
+	        sed -E "s/^(\s*parameter\s+int\s+LANES\s*=\s*)[0-9]+/\1$$lanes/" $(LANES_TOP) > $$dir/motion_search.sv; \
+	        if ! grep -qE "^\s*parameter\s+int\s+LANES\s*=\s*$$lanes\b" $$dir/motion_search.sv \
+	           || [ $$(diff $(LANES_TOP) $$dir/motion_search.sv | grep -c '^>') -gt 1 ]; then \
+	            echo "lanes $$lanes: FAIL, the default of LANES was not found in $(LANES_TOP)"; \
+	            verdict=1; continue; \
+	        fi; \
+	        files="$(patsubst $(LANES_TOP),$$dir/motion_search.sv,$(LANES_FILES))"; \
+	        defines='$(shell jq -r '.bench.defines // {} | to_entries[] | "+define+\(.key)=\(.value)"' design.json)'; \
+	        bench="$(shell jq -r '.bench.files[]' design.json)"; \
+	        period=$(shell jq -r '.clocks[0].period_ns' design.json); \
 	    fi; \
-	    $(call sim_run,$(BENCH_TOP),'$(BENCH_DEFINES)' $(RTL_MODELS) \
-	        $(patsubst $(LANES_TOP),$$dir/motion_search.sv,$(LANES_FILES)) $(BENCH_FILES),+test=workload +lanes=$$lanes +period_ns=$(BENCH_PERIOD)) > $$dir/workload.log 2>&1 \
-	        && status=0 || status=$$?; \
+	    $(call sim_run,$(BENCH_TOP),"$$defines" $(RTL_MODELS) $$files $$bench,+test=workload +lanes=$$lanes +period_ns=$$period) \
+	        > $$dir/workload.log 2>&1 && status=0 || status=$$?; \
 	    python3 tests/lanes_report.py $$lanes $$dir/workload.log $$status || verdict=1; \
 	done; \
 	if [ $$verdict = 0 ]; then echo "lanes: pass"; else echo "lanes: FAIL, see $(LANES_DIR)"; exit 1; fi
@@ -221,3 +234,37 @@ gatesim-runs: $(GATESIM_NETLIST) $(CELL_FLAVOURS)
 	    $(call bench_verdict,netlist in the simulator) || verdict=1; \
 	done; \
 	if [ $$verdict = 0 ]; then echo "gatesim-runs: pass"; else echo "gatesim-runs: FAIL, see $(GATESIM_DIR)"; exit 1; fi
+
+# ----------------------------------------------------------------------
+# Four-lane RTL against release 2.2
+# ----------------------------------------------------------------------
+
+# At LANES = 4 the RTL must stay equal to release 2.2's. The release's
+# sources and synthesis script come from the history into the build
+# folder, and a missing commit fails the check. Each side's netlist, from
+# its own synthesis script, is proved against the other side's RTL.
+RELEASE_COMMIT := 43e89b6
+RELEASE_EQUIV  := $(CHECK_DIR)/release_equiv
+
+.PHONY: release-equiv
+checks: release-equiv
+release-equiv: $(SYNTH_NET)
+	@if [ "$(TOP)" != motion_search ]; then \
+	    echo "release-equiv: FAIL, the check compares the four-lane product, not $(TOP)"; exit 1; \
+	fi
+	@if ! git cat-file -e '$(RELEASE_COMMIT)^{commit}' 2> /dev/null; then \
+	    echo "release-equiv: FAIL, commit $(RELEASE_COMMIT) of release 2.2 is not in the history"; exit 1; \
+	fi
+	rm -rf $(RELEASE_EQUIV)
+	mkdir -p $(RELEASE_EQUIV)/release
+	git archive $(RELEASE_COMMIT) design.json rtl constraints tools | tar -x -C $(RELEASE_EQUIV)/release
+	($(call release_synth_run,$(RELEASE_EQUIV)/release)) > $(RELEASE_EQUIV)/release_synth.log 2>&1 \
+	    || { tail -n 20 $(RELEASE_EQUIV)/release_synth.log; echo "release-equiv: FAIL, release synthesis"; exit 1; }
+	@status=0; \
+	$(call equiv_run,$(RELEASE_EQUIV)/release/synth/motion_search.v,$(RELEASE_EQUIV)/release/synth,$(RELEASE_EQUIV)/against_current,$(DESIGN_JSON)) \
+	    > $(RELEASE_EQUIV)/against_current.log 2>&1 || status=1; \
+	tail -n 1 $(RELEASE_EQUIV)/against_current.log; \
+	(cd $(RELEASE_EQUIV)/release && $(call equiv_run,$(abspath $(SYNTH_NET)),$(abspath $(SYNTH_DIR)),$(abspath $(RELEASE_EQUIV))/against_release,design.json)) \
+	    > $(RELEASE_EQUIV)/against_release.log 2>&1 || status=1; \
+	tail -n 1 $(RELEASE_EQUIV)/against_release.log; \
+	if [ $$status = 0 ]; then echo "release-equiv: pass"; else echo "release-equiv: FAIL, see $(RELEASE_EQUIV)"; exit 1; fi

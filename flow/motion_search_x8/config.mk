@@ -1,0 +1,155 @@
+# ======================================================================
+# config.mk   Layout flow settings, eight-lane derivative
+# ======================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+LEVEL_DIR   := $(FLOW_DIR)/motion_search_x8
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME          = motion_search_x8
+export DESIGN_NICKNAME      = motion_search_x8
+export PLATFORM             = asap7
+export ASAP7_USE_VT         = LVT RVT SLVT
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/motion_search_x8/synth/motion_search_x8.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/motion_search_x8/bist.sdc
+export MODE_SDC_FILES      ?= $(foreach mode,func bist shift,$(PROJECT_DIR)/constraints/motion_search_x8/$(mode).sdc)
+
+# The flow unsets SDC_FILE after synthesis, so the clock tree hook reads this one.
+export FLOW_SDC_FILE        = $(SDC_FILE)
+
+# Signals on M2 to M7 over the cells' M1; M8 and M9 carry the supplies.
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# Repair margins of the four-lane flow
+export SETUP_SLACK_MARGIN   = 40
+export HOLD_SLACK_MARGIN    = 20
+
+MACRO_MASTERS               = fakeram7_256x256 fakeram7_64x256 fakeram7_128x64 fakeram7_64x28
+export MACRO_COUNT          = 22
+export ADDITIONAL_LEFS      = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS      = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+# ----------------------------------------------------------------------
+# Corners and parasitics
+# ----------------------------------------------------------------------
+
+# The macros have a typical view only, which stands in at both corners.
+export CORNER               = WC
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export SKIP_REPORT_METRICS  = 1
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# A 2:1 die of 7,320 sites by 732 rows, long side east-west, with a core
+# six rows in from every edge. The first synthesis's cells (8,768.7 um2)
+# and the macros (31,633 um2) take 53.0% of the core.
+export DIE_AREA             = 0 0 395.28 197.64
+export CORE_AREA            = 1.62 1.62 393.66 196.02
+export DIE_AREA_LIMIT       = 78124
+
+export REMOVE_ABC_BUFFERS   = 0
+export FOOTPRINT_TCL        = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS       = $(LEVEL_DIR)/pins.tcl
+
+# Macro halos, pin channels, the gap between the reference groups under
+# the reference pins and the gap between macros stacked in a column. Rows
+# narrower than a channel get no taps; the stack gap lies inside the
+# halos and cuts no row.
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export MACRO_CHANNEL        = 14
+export MACRO_GROUP_GAP      = 36
+export MACRO_STACK_GAP      = 2.16
+export MACRO_RULES_TCL      = $(LEVEL_DIR)/macro_rules.tcl
+
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export PDN_LARGE_MACROS     = fakeram7_256x256 fakeram7_64x256
+export PDN_SMALL_MACROS     = fakeram7_128x64 fakeram7_64x28
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.62
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS          = 16
+
+# Reset registers and spare clusters as in the four-lane flow. A grid of
+# 13 by 6 over the core keeps cells of about 30 by 33 um, so that every
+# register has a cluster within 30 um.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hook.tcl
+export SPARE_COLUMNS        = 13
+export SPARE_ROWS           = 6
+export SPARE_TIE            = TIELOx1_ASAP7_75t_R L
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The trunk runs from the clock pin at the southwest corner to a split in
+# the middle of the core, and a north and a south branch end in a west
+# and an east tap each, so that no leaf tree spans more than in the
+# four-lane die.
+export PRE_CTS_TCL          = $(LEVEL_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER   = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_SPAN     = 120
+export CLOCK_TREE_BUFFERS   = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELLS     = ICGx*
+export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_SL
+export PORT_BUFFER          = BUFx2_ASAP7_75t_L
+export CLOCK_BRANCH_SLEW    = 50
+CLOCK_TREE_TOOL_ARGS       ?=
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list "$(CLOCK_TREE_BUFFERS)" \
+                              $(CLOCK_TREE_TOOL_ARGS)
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
+export LAYOUT_EXTRA_SDC     = $(FLOW_DIR)/layout.sdc
+export SHIFT_SDC_FILE       = $(filter %/shift.sdc,$(MODE_SDC_FILES))
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+export SLEW_MARGIN          = 10
+export CAP_MARGIN           = 10
+
+export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_checks.tcl
+export ROUTE_SETUP_FLOOR    = -50
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+export POST_FILLCELL_TCL    = $(FLOW_DIR)/route_checks.tcl
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+
+export GDS_ALLOW_EMPTY      = fakeram.*
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# ----------------------------------------------------------------------
+# Hold ECO
+# ----------------------------------------------------------------------
+
+export ECO_HOLD_MARGIN      = 20
+export VT_SWAP_SLACK        = 100
