@@ -1211,35 +1211,35 @@ figure that depends on a macro is an estimate.
 13.7 Sizes
 ----------
 
-The cell count is estimated by unit from the count by unit of the first
+The cell count was estimated by unit from the count by unit of the first
 synthesis of ``motion_search`` (run r01, 32,931 cells), with the changes up
 to release 2.2 (33,281 cells) in one row. Units that work on every pixel of
 a cycle double, and the BIST collars and bypass scale with the macro data
-bits (3,640 against 1,848). The estimate is below, before the tree, repair
-and hold buffers.
+bits (3,640 against 1,848). The estimate and the first synthesis of the
+derivative (run r39) are compared below, before the tree, repair and hold
+buffers. The wrappers' collar logic is merged with the top level by
+synthesis, so the last row of the first synthesis holds the BIST
+controller, the wrappers, the reset stages and the top level.
 
-==========================================  ===========  =========================================  ==========
-Part                                        Basis        Scaling                                    Eight lanes
-==========================================  ===========  =========================================  ==========
-gradient lanes and correlation sums         7,324        eight lanes, two subblocks a cycle         14,600
-flow solver                                 1,364        one solver and its queue                   1,800
-tile fetch and alignment                    7,573        256-bit captures, 18-sample segments       15,100
-refinement lanes and distortion             3,889        eight lanes                                7,800
-packet decode, loaders, rate and argmin     3,565        256-bit port and write registers           4,300
-pass sequencer                              2,296        32-word addresses                          2,300
-BIST controller, wrappers and collars       6,920        data bits of the macros                    13,600
+==========================================  ===========  =========================================  ==========  ==========
+Part                                        Basis        Scaling                                    Estimate    Run r39
+==========================================  ===========  =========================================  ==========  ==========
+gradient lanes and correlation sums         7,324        eight lanes, two subblocks a cycle         14,600      14,817
+flow solver                                 1,364        one solver and its queue                   1,800       1,688
+tile fetch and alignment                    7,573        256-bit captures, 18-sample segments       15,100      14,544
+refinement lanes and distortion             3,889        eight lanes                                7,800       7,664
+packet decode, loaders, rate and argmin     3,565        256-bit port and write registers           4,300       3,460
+pass sequencer                              2,296        32-word addresses                          2,300       3,761
+BIST controller, wrappers and collars       6,920        data bits of the macros                    13,600      12,679
 changes since run r01                       350          22 macro clock gates                       400
-total after synthesis                       33,281                                                  59,900
-==========================================  ===========  =========================================  ==========
+total after synthesis                       33,281                                                  59,900      58,613
+==========================================  ===========  =========================================  ==========  ==========
 
-At release 2.2's 0.150 um2 a cell, 59,900 cells are about 9,000 um2. The
-outline takes 9,500 um2, 1.9 times release 2.2's 4,977.7 um2, because
-the wider captures and queues raise the share of registers, which are the
-larger cells. With release 2.2's growth from synthesis to layout (33,281 to
-42,026 cells), about 75,700 cells are placed, within the limits' ceiling of
-100,000. The count by unit, the area and the placed count are to be set
-from the first synthesis, which corrects this table as run r01 corrected
-the four-lane one.
+The first synthesis gave 58,613 cells and 8,768.7 um2, 2% and 8% under
+the estimate, with 11,796 registers and 6.0% SLVT cells. The pass
+sequencer is over its estimate because it looks up two offsets for each
+pass-2 beat. The first placement (run r40) holds 66,476 cells besides the
+taps and macros, within the limits' ceiling of 100,000 cells.
 
 13.8 Outline
 ------------
@@ -1248,23 +1248,22 @@ The outline is a 2:1 rectangle with the long side east-west, at 53%
 starting utilization, with the core six rows (1.62 um) in from every edge
 as in section 7.1. A die of W x W/2 has a core of
 (W - 3.24) x (W/2 - 3.24) um, which must be (A + 31,633.2) / 0.53 um2 for
-a cell area A. At the estimate of 9,500 um2 the core is 77,610 um2 and
-W = 398.8 um. The nearest die on the kit's grid in the 2:1 shape is listed
-below.
+a cell area A. The first synthesis's 8,768.7 um2 (run r39) give a core of
+76,230 um2 and W = 395.32 um. The die on the kit's grid, 7,320 sites of
+0.054 um by 732 rows of 0.27 um, is listed below.
 
 ==================================  ===========================================
-Item                                Value, at 9,500 um2 of cells (estimate)
+Item                                Value, from run r39
 ==================================  ===========================================
-die                                 399.06 x 199.53 um (7,390 sites by 739 rows)
-die area                            79,624 um2
-core                                395.82 x 196.29 um
-core area                           77,696 um2
-starting utilization                52.9%
+die                                 395.28 x 197.64 um (7,320 sites by 732 rows)
+die area                            78,123 um2
+core                                392.04 x 194.40 um
+core area                           76,213 um2
+starting utilization                53.0%
 ==================================  ===========================================
 
-The die is about 400 x 200 um. Its exact size is set from the first
-synthesis's cell area with this formula, and joins the limits as a die-area
-goal at the derivative's RTL freeze.
+The die is set from the frozen netlist's cell area with this formula at
+the derivative's RTL freeze, and then joins the limits as a die-area goal.
 
 13.9 Floorplan
 --------------
@@ -1300,34 +1299,32 @@ would send its 512 data nets around the other (design review X-2). Each
 buffer's two macros are therefore stacked under one bank, whose width they
 share (33.25 um). In reference 0's group the inner middle bank is the third
 from the west, and in reference 1's group the second. Both columns then
-face the lanes between them. The sizes of the north band and the columns, in
-the core of section 13.8, are checked below.
+face the lanes between them. The sizes of the north band and the columns,
+in the core of section 13.8 and as the first placement (run r40) has them,
+are checked below.
 
 ==========================================  ==========================================
 Item                                        Value
 ==========================================  ==========================================
 reference group, 4 x 33.25 + 2 x 14         161.0 um
-two groups and the gap                      358.0 um of the 395.82 um core width
-strip west of reference 0                   37.82 um, more than 14 um
+two groups and the gap                      358.0 um of the 392.04 um core width
+strip west of reference 0                   33.97 um, more than 14 um
 ``ref_`` pins, 268 at 0.096 um              25.7 um, within the 36 um gap
 lanes between the two columns               130.5 um
-column, 84 + 2 x 46.8                       177.6 um in the 196.29 um core height
-column with two 2.16 um stack gaps          181.9 um, leaving 14.4 um at the south
+column, bank over ``_low`` over ``_high``   179.8 um with one 2.16 um gap, in the
+                                            194.40 um core height
+column's foot                               14.6 um above the core's south edge
 source columns, 4 x 21.6 + 3 x 2.16         92.9 um tall, 33.44 um wide
 ==========================================  ==========================================
 
-The column leaves 18.7 um at the south edge of the core. The 14 um rule of
-section 7.2 applies in the row direction, and ``motion_search`` leaves
-9.1 um under its gradient buffers. Every macro has its lowest pin 48 nm
-above its lower edge, on its pin edge. Where two macros of the column share
-a pin edge, the lower one stands back from that edge by two sites, as the
-four-lane buffers stand back from the middle banks' pin edges, or keeps the
-2.16 um gap of the source columns. The column fits either way for any
-core from 181.9 um tall, which at 53% needs about 3,800 um2 of cells. The
-rate tables stand on the west edge one channel above the source columns,
-106.9 to 121.0 um above the core's south edge. That is beside the north
-band's lower edge (112.3 um), in the strip west of reference 0's banks and
-23.2 um from the nearest one.
+The 14 um rule of section 7.2 applies in the row direction, and
+``motion_search`` leaves 9.1 um under its gradient buffers. Every macro has
+its lowest pin 48 nm above its lower edge, on its pin edge. The ``_low``
+macro abuts the bank above it, whose pins face the other way, and the
+``_high`` macro keeps the 2.16 um gap of the source columns below the
+``_low`` one, whose pin edge it shares. The rate tables stand on the west
+edge one channel above the source columns, from 106.9 to 121.1 um above
+the core's south edge, in the strip west of reference 0's banks.
 
 13.10 Clock
 -----------
@@ -1358,9 +1355,20 @@ root's span and delay are measured at the trial tree.
 
 The limits of 350 ps insertion delay and 80 ps skew at SS hold at every
 sink, macro clock pins and clock gates included, as the project's clock
-script measures them. A trial tree on the first placement must show every
-sink within 330 ps, 20 ps under the limit, before the outline is frozen,
-and the result goes into a run record.
+script measures them. A trial tree on the first placement was to show
+every sink within 330 ps, 20 ps under the limit, before the outline is
+frozen.
+
+The trial trees of run r41 did not meet that bar. The tree builder
+balances the sinks of one tree but not one tap's tree against another's,
+so the planned trunk with a north and a south branch and four taps
+reached its sinks from 303.4 to 401.8 ps. The four-lane unit's single
+trunk to one root at the centre of the sinks, with the builder's slew aim
+lowered to 45 ps, reached them from 293.5 to 347.0 ps, within the
+specification's limits by 3.0 ps and 26.4 ps. The full pass builds that
+tree, and the outline is frozen on its measured tree at the RTL freeze.
+Taps balanced in delay by the trunk script remain the way to the plan's
+margin.
 
 13.11 Power and IR drop
 -----------------------

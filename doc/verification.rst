@@ -304,8 +304,8 @@ Check                     What passes                                 Bad input 
                           timing model                                missing view, a view with an unparsed line
 ``make scan-collar``      every collar's fail flag known and right    comparator on the raw macro data (DR-13)
                           in test mode with the macro returning X
-``make lanes``            interval 256/LANES: 128 at two lanes, and   a wrong beat count; the four-lane top at eight
-                          32 at eight lanes, which only the           lanes (64 cycles)
+``make lanes``            interval 256/LANES: 128 at two lanes, and   a beat count fixed at 64; the four-lane top at
+                          32 at eight lanes, which only the           eight lanes (64 cycles)
                           derivative meets (section 5)
 ``make gatesim-bist``     flags read back by packet on a netlist      one open read-data bit
 ``make gatesim-runs``     the twelve testbench runs on a netlist in   one open read-data bit
@@ -390,7 +390,7 @@ on it: a turned reference bank and a moved spare cluster (layout check),
 every RVT cell made SLVT (layout targets), a dropped inversion mark in
 the hand-off STIL (scan shift), ``res_valid``'s register fed from its own
 output (reset check), the collar comparing the raw macro data (scan
-collar), a beat count taken from the lane count (lane counts), an open
+collar), a beat count fixed at 64 (lane counts, at two lanes), an open
 read-data bit of ``u_grad0`` (gate-level BIST), one pair's expected cost
 raised by one (pair monitor), the gate of every reference bank held open
 and the gate of every source buffer held shut (macro clock monitor), an

@@ -55,6 +55,9 @@ r35    518d43f  sign-off     45.5      0.0       18.5    0         0      6352.8
 r36    fb51d04  sign-off     47.5      0.0       18.4    0         0      6287.0     r36_record_2_2.rst
 r37    78b6a52  release      47.5      0.0       18.4    0         0      6287.0     r37_release_fault_text.rst
 r38    43e89b6  release      47.5      0.0       18.4    0         0      6287.0     r38_release_2_2.rst
+r39    046d190  synthesis    -331.4    -16198.1  n/a     n/a       n/a    8768.7     r39_x8_first_synthesis.rst
+r40    69eba3e  placement    -33.1     -453.6    7.8     0.099     n/a    10251.2    r40_x8_first_placement.rst
+r41    69eba3e  trial tree   n/a       n/a       n/a     n/a       n/a    n/a        r41_x8_trial_clock_tree.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -99,3 +102,11 @@ record run after the first stage's input gates were placed beside the
 pin. The release run r37 failed only on the planted fault of the
 reset-edge testbench, whose patch did not say that it is a deliberate
 test bug, and r38 is the release run of release 2.2.
+
+Runs r39 to r41 are of the eight-lane derivative ``motion_search_x8`` at
+1.0 GHz, in its own build folder. r39 is its first synthesis, whose
+slacks are the synthesis report's ideal clocks and wires. r40 is its
+first placement, with the worst setup slack over the ``func`` and
+``bist`` modes before any timing repair, the hold slack of the ``shift``
+mode, and the movable cells' area. r41 built trial clock trees on r40's
+placement, whose insertion delay and skew the record gives.
