@@ -642,6 +642,49 @@ hung at eight lanes because the testbench waited for the third part's
 result before sending it. The results of the cases are now split there,
 and the RTL was not at fault.
 
+5.4 Coverage and mutants
+------------------------
+
+The sign-off command's coverage check (``--only design,bench,coverage``
+on ``signoff/motion_search_x8.toml``, with the RTL and testbenches of
+commit a8c8363) gave the figures below. The design's own testbench alone
+reached the same figures as all benches together. The four-lane
+configuration reaches 99.3% of lines and 99.3% of branches with no
+exclusion.
+
+==========================  ====================  ====================
+Figure                      Before exclusion      After exclusion
+==========================  ====================  ====================
+lines                       866 of 872, 99.3%     866 of 866, 100%
+branches                    317 of 319, 99.4%     315 of 315, 100%
+==========================  ====================  ====================
+
+The two branches not reached are the ones of the four-lane unit. They fill
+and pop the second entry of the fetch queue in ``wide_pass_sequencer``
+(lines 138 and 146, with the four lines under them). The fetch issues a
+pair's last tile read 26 cycles after the sequencer takes the pair, and
+pairs are taken at least 32 cycles apart, so no input fills that entry.
+The property proof ``tb/formal/fetch_queue.sby`` of the sequencer and the
+fetch together, with every input free after a reset, shows that no pair is
+taken while another pair's reads are owed, that no pop comes with two
+pairs owed, and that every last read comes 26 cycles after its take. The
+proof takes under five minutes, and its cover task reaches a last read and
+two takes 32 cycles apart. The three properties failed on a copy of the
+sequencer that takes pairs 26 cycles apart, and the timing property failed
+on a copy of the fetch with a four-slot row queue. Both branches are
+excluded in the sign-off configuration with this reason. The exclusion
+takes the two arms of each branch, so the two else arms, which were
+reached, drop out of the count as well.
+
+In a second run with ``mutants`` added, the benches caught 30 of 30
+mutants over all modules and 20 of 20 in control logic, where one more
+was proved equivalent (the fetch's ``read_buffer`` loaded in every
+cycle). The reset-edge testbench's ``bist`` run alone catches
+``marching`` stuck at 1 under reset in the BIST controller, as on
+release 2.2, because a BIST start taken at R with a one-cycle reset then
+clears word 0 of rate table 0. The design's own testbench alone catches
+19 of the 20.
+
 6. Not run
 ==========
 
@@ -664,7 +707,8 @@ now fails against 32, until the target runs the derivative's testbench.
 The project's checks in ``tests/checks.mk`` take the define
 ``EIGHT_LANES`` only where the derivative's level passes it. The scan
 shift testbench takes the define but needs the derivative's netlist and
-scan description, which did not exist yet, and no gate-level run, coverage
-or mutant draw was made on the derivative. The RTL assertions on offsets
+scan description, which did not exist yet, and no gate-level run was made
+on the derivative. The property proof of the fetch queue is run by hand
+and is not part of the project's checks. The RTL assertions on offsets
 and gradient accesses are evaluated in the simulator only, and the
 testbench checks their effects at the pins and through the costs.

@@ -156,3 +156,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+# The fetch's last read of a pair is issued 26 cycles after the pair is
+# taken, and pairs are taken at least 32 cycles apart, so the fetch queue
+# of the pass sequencer never holds a second pair. A property proof of the
+# sequencer and the fetch together (tb/formal/fetch_queue.sby) shows this
+# for every input sequence.
+[[coverage.exclude]]
+module = "wide_pass_sequencer"
+text   = ["if (fetch_pop && fetch_count_q == 2'd2) begin", "if (start_next && fetch_after_pop == 2'd1) begin"]
+reason = "the fetch queue's second entry is never filled, since a pair's last tile read is issued 26 cycles after the pair is taken and pairs are taken at least 32 cycles apart (property proof tb/formal/fetch_queue.sby)"
