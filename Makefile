@@ -195,16 +195,24 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NET)
 
 # Power of a sign-off run by group and unit, with the registers that
 # stand behind clock gates in the layout that it judged. Release 2.1's
-# logic must draw 10% less than release 2.0's 19.24 mW (run r27).
-SIGNOFF_OUT        ?= build/signoff/$(TOP)_1g1
+# logic must draw 10% less than release 2.0's 19.24 mW (run r27). That
+# limit is the four-lane product's, so the derivative's groups are
+# reported without one.
+SIGNOFF_OUT    ?= build/signoff/$(basename $(notdir $(SIGNOFF)))
+SIGNOFF_LIMITS := $(SIGNOFF:.toml=.limits.toml)
+
+ifeq ($(DESIGN),motion_search)
 LOGIC_POWER_MAX_MW := 17.32
+else
+LOGIC_POWER_MAX_MW :=
+endif
 
 .PHONY: power-groups
 power-groups:
 	GATING_DB=$(LAYOUT_BUILD)/$(HANDOFF_STAGE)/6_final.odb GATING_OUT=$(SIGNOFF_OUT)/power/gating.tsv \
 	    $(call pnr_run,runs/clock_gating.tcl,$(SIGNOFF_OUT)/power/gating.log) > /dev/null
 	python3 runs/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/power/gating.tsv \
-	    signoff/$(TOP)_1g1.limits.toml $(LOGIC_POWER_MAX_MW)
+	    $(SIGNOFF_LIMITS) $(LOGIC_POWER_MAX_MW)
 
 # The same limit on a small instance table of tests/cases, which the
 # planted fault of the check raises over it.
@@ -212,8 +220,11 @@ POWER_CASE ?= tests/cases/power
 
 .PHONY: power-limit
 power-limit:
+	@if [ -z "$(LOGIC_POWER_MAX_MW)" ]; then \
+	    echo "power-limit: FAIL, $(TOP) has no logic power limit"; exit 1; \
+	fi
 	python3 runs/power_groups.py $(POWER_CASE)/instances.tsv $(POWER_CASE)/gating.tsv \
-	    signoff/$(TOP)_1g1.limits.toml $(LOGIC_POWER_MAX_MW)
+	    $(SIGNOFF_LIMITS) $(LOGIC_POWER_MAX_MW)
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -62,6 +62,17 @@ def net_name(items):
     return None
 
 
+def top_module(path):
+    """The one module of a netlist that no other module instantiates."""
+    text = Path(path).read_text()
+    defined = re.findall(r"^\s*module\s+(\w+)", text, re.M)
+    tops = [name for name in defined
+            if not re.search(rf"^\s*{name}\s+(#\s*\(|\\?[\w$\[\].]+\s*\()", text, re.M)]
+    if len(tops) != 1:
+        sys.exit(f"scan_description: {path} has {len(tops)} top modules ({', '.join(tops)}), name one with --top")
+    return tops[0]
+
+
 class Netlist:
     def __init__(self, path, top):
         self.instances = {}
@@ -344,7 +355,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("stil")
     parser.add_argument("models", nargs="+")
-    parser.add_argument("--top", default="motion_search")
+    parser.add_argument("--top", help="top module, by default the one that no module instantiates")
     parser.add_argument("--chains", type=int, default=16)
     arguments = parser.parse_args()
 
@@ -353,8 +364,9 @@ def main():
         if name.endswith("_ASAP7_75t_R"):
             for flavour in ("L", "SL"):
                 outputs.setdefault(name[:-1] + flavour, pins)
-    netlist = Netlist(arguments.netlist, arguments.top)
-    netlist.top = arguments.top
+    top = arguments.top or top_module(arguments.netlist)
+    netlist = Netlist(arguments.netlist, top)
+    netlist.top = top
     drivers = drivers_of(netlist, outputs)
 
     chains = []

@@ -92,6 +92,15 @@ def main():
     if rows == 0:
         sys.exit("power_groups: no instance in %s" % sys.argv[1])
 
+    # Every macro of the layout needs its figure from the limits, or its
+    # power would go missing from the total.
+    unlisted = sorted(cell for cell in macro_cells if cell not in spec_mw)
+    if unlisted:
+        sys.exit("power_groups: no figure in %s for the macros %s" % (sys.argv[3], ", ".join(unlisted)))
+    counted = sum(count for count, _ in macro_cells.values())
+    if counted != len(macros):
+        sys.exit("power_groups: %d macros in the gating table, %d in the instance table" % (len(macros), counted))
+
     spec_total = sum(spec_mw.get(cell, 0.0) * count for cell, (count, _) in macro_cells.items())
     total = sum(sum(values) for values in groups.values()) + spec_total
     print("%-26s %9s %9s %9s %9s" % ("group", "internal", "switching", "leakage", "total mW"))
@@ -102,9 +111,10 @@ def main():
     logic = total - spec_total - sum(groups["macro"])
     print("%-26s %39.2f" % ("logic, total less macros", logic))
     print()
-    print("%-26s %5s %12s" % ("macro views", "count", "mW"))
+    print("%-26s %5s %12s %12s" % ("macro views", "count", "mW", "figure mW"))
     for cell, (count, value) in sorted(macro_cells.items()):
-        print("%-26s %5d %12.2f" % (cell, count, value))
+        print("%-26s %5d %12.2f %12.2f" % (cell, count, value, spec_mw[cell] * count))
+    print("%-26s %5d" % ("macros", counted))
     print()
     print("leakage by flavour: " + ", ".join("%s %.2f mW" % item for item in sorted(leakage.items())))
     print("registers: behind a gate %.2f mW, clocked free %.2f mW" % (register_split["gated"], register_split["free"]))
@@ -115,7 +125,9 @@ def main():
 
     print()
     print("FIGURE logic_power_mw %.2f" % logic)
-    if len(sys.argv) == 5:
+    if len(sys.argv) == 4:
+        print("power_groups: reported, no logic power limit given")
+    else:
         limit = float(sys.argv[4])
         if logic > limit:
             print("MISS logic_power_mw %.2f over %.2f" % (logic, limit))

@@ -33,6 +33,10 @@ $(CELL_FLAVOURS): tests/cell_flavours.py $(KIT_CELLS)
 	@mkdir -p $(@D)
 	python3 tests/cell_flavours.py $@ $(KIT_CELLS)
 
+# The level's bench defines select its top in the project's benches
+# (EIGHT_LANES for the derivative).
+CHECK_DEFINES := '$(BENCH_DEFINES)'
+
 # $(call check_verdict,NAME,LOG,PASS_LINE): after a run that set $$status
 check_verdict = \
     if [ $$status = 0 ] && grep -q '^$(3)' $(2) && ! grep -qE 'FAIL' $(2); then \
@@ -59,13 +63,13 @@ SCAN_STIL    ?= $(SCAN_DIR)/$(TOP).stil
 
 $(SCAN_DIR)/$(TOP).stil: $(SCAN_NETLIST) flow/scan_description.py
 	@mkdir -p $(@D)
-	python3 flow/scan_description.py $(SCAN_NETLIST) $@ $(KIT_CELLS)
+	python3 flow/scan_description.py --top $(TOP) $(SCAN_NETLIST) $@ $(KIT_CELLS)
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_STIL) $(CELL_FLAVOURS)
 	@mkdir -p $(SCAN_DIR)
 	python3 tests/scan_chains.py $(SCAN_STIL) $(SCAN_DIR)/scan_chain_pkg.sv $(SCAN_DIR)/scan_cell_probe.sv \
 	    --list $(SCAN_DIR)/chains.txt
-	$(call sim_gate_run,scan_shift_tb,$(GATE_MODELS) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chain_pkg.sv \
+	$(call sim_gate_run,scan_shift_tb,$(CHECK_DEFINES) $(GATE_MODELS) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chain_pkg.sv \
 	    $(SCAN_DIR)/scan_cell_probe.sv tests/scan_shift_tb.sv) > $(SCAN_DIR)/shift.log 2>&1 && status=0 || status=$$?; \
 	grep -E '^(chain|load|cells|shift|capture|SCAN)' $(SCAN_DIR)/shift.log | head -n 60 || true; \
 	if grep -q '^unknown after capture' $(SCAN_DIR)/shift.log; then \
@@ -87,10 +91,10 @@ RESET_X_FILES   ?= $(RTL_FILES)
 RESET_X_DIR     := $(CHECK_DIR)/reset_x
 
 ifeq ($(RESET_X_NETLIST),)
-reset_x_run = $(call sim_run,reset_x_tb,$(RTL_MODELS) $(RESET_X_FILES) tests/reset_x_tb.sv)
+reset_x_run = $(call sim_run,reset_x_tb,$(CHECK_DEFINES) $(RTL_MODELS) $(RESET_X_FILES) tests/reset_x_tb.sv)
 reset-x:
 else
-reset_x_run = $(call sim_gate_run,reset_x_tb,$(GATE_MODELS) $(RESET_X_NETLIST) tests/reset_x_tb.sv)
+reset_x_run = $(call sim_gate_run,reset_x_tb,$(CHECK_DEFINES) $(GATE_MODELS) $(RESET_X_NETLIST) tests/reset_x_tb.sv)
 reset-x: $(RESET_X_NETLIST) $(CELL_FLAVOURS)
 endif
 	@mkdir -p $(RESET_X_DIR)
@@ -102,13 +106,13 @@ endif
 # Collar comparators in test mode
 # ----------------------------------------------------------------------
 
-COLLAR_FILES ?= $(filter %/clock_gate.sv %/sram_collar.sv %/ref_tile_ram.sv %/grad_ram.sv %/source_ram.sv \
-                         %/rate_ram.sv, $(RTL_FILES))
+COLLAR_FILES ?= $(filter %/clock_gate.sv %/sram_collar.sv %/ref_tile_ram.sv %/wide_tile_ram.sv %/grad_ram.sv \
+                         %/source_ram.sv %/rate_ram.sv, $(RTL_FILES))
 COLLAR_DIR   := $(CHECK_DIR)/scan_collar
 
 scan-collar:
 	@mkdir -p $(COLLAR_DIR)
-	$(call sim_run,scan_collar_tb,$(RTL_MODELS) $(COLLAR_FILES) tests/scan_collar_tb.sv) \
+	$(call sim_run,scan_collar_tb,$(CHECK_DEFINES) $(RTL_MODELS) $(COLLAR_FILES) tests/scan_collar_tb.sv) \
 	    > $(COLLAR_DIR)/collar.log 2>&1 && status=0 || status=$$?; \
 	grep -vE 'warning' $(COLLAR_DIR)/collar.log | head -n 30 || true; \
 	$(call check_verdict,scan-collar,$(COLLAR_DIR)/collar.log,SCAN COLLAR PASS)
@@ -165,7 +169,7 @@ BIST_DIR     := $(CHECK_DIR)/gatesim_bist
 
 gatesim-bist: $(BIST_NETLIST) $(CELL_FLAVOURS)
 	@mkdir -p $(BIST_DIR)
-	$(call sim_gate_run,$(BENCH_TOP),'$(BENCH_DEFINES)' $(GATE_MODELS) $(BIST_NETLIST) $(BENCH_FILES) \
+	$(call sim_gate_run,$(BENCH_TOP),$(CHECK_DEFINES) $(GATE_MODELS) $(BIST_NETLIST) $(BENCH_FILES) \
 	    tests/bist_status_monitor.sv, \
 	    +test=bist +period_ns=$(BENCH_PERIOD)) > $(BIST_DIR)/bist.log 2>&1 && status=0 || status=$$?; \
 	grep -E '^(status packet|FIGURE|bist:|BENCH|cycle)' $(BIST_DIR)/bist.log | head -n 30 || true; \
@@ -196,7 +200,7 @@ reset-edges:
 	@rm -rf $(RESET_EDGES_DIR)/obj
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-MODDUP -Wno-TIMESCALEMOD --top-module reset_edges_tb -o bench \
-	    --Mdir $(RESET_EDGES_DIR)/obj -j 4 $(RTL_MODELS) $(RESET_EDGES_FILES) $(RESET_EDGES_BENCH) \
+	    --Mdir $(RESET_EDGES_DIR)/obj -j 4 $(CHECK_DEFINES) $(RTL_MODELS) $(RESET_EDGES_FILES) $(RESET_EDGES_BENCH) \
 	    > $(RESET_EDGES_DIR)/build.log 2>&1 \
 	    || { grep -m 5 '%Error' $(RESET_EDGES_DIR)/build.log; exit 1; }
 	@verdict=0; \
@@ -205,7 +209,7 @@ reset-edges:
 	    $(RESET_EDGES_DIR)/obj/bench +case=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && status=0 || status=$$?; \
 	    $(call reset_edges_verdict,Verilator); \
 	    log=$(RESET_EDGES_DIR)/simulator.$$run.log; \
-	    $(call sim_run,reset_edges_tb,$(RTL_MODELS) $(RESET_EDGES_FILES) $(RESET_EDGES_BENCH),+case=$$run \
+	    $(call sim_run,reset_edges_tb,$(CHECK_DEFINES) $(RTL_MODELS) $(RESET_EDGES_FILES) $(RESET_EDGES_BENCH),+case=$$run \
 	        +period_ns=$(BENCH_PERIOD)) > $$log 2>&1 && status=0 || status=$$?; \
 	    $(call reset_edges_verdict,simulator); \
 	done; \
@@ -229,7 +233,7 @@ gatesim-runs: $(GATESIM_NETLIST) $(CELL_FLAVOURS)
 	    args=$$(echo "$$args" | tr '#' ' '); \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' /' ',_'); \
 	    log=$(GATESIM_DIR)/$$name.log; \
-	    $(call sim_gate_run,$(BENCH_TOP),'$(BENCH_DEFINES)' $(GATE_MODELS) $(GATESIM_NETLIST) $(BENCH_FILES), \
+	    $(call sim_gate_run,$(BENCH_TOP),$(CHECK_DEFINES) $(GATE_MODELS) $(GATESIM_NETLIST) $(BENCH_FILES), \
 	        $$args +period_ns=$(BENCH_PERIOD)) > $$log 2>&1 && status=0 || status=$$?; \
 	    $(call bench_verdict,netlist in the simulator) || verdict=1; \
 	done; \
@@ -246,8 +250,11 @@ gatesim-runs: $(GATESIM_NETLIST) $(CELL_FLAVOURS)
 RELEASE_COMMIT := 43e89b6
 RELEASE_EQUIV  := $(CHECK_DIR)/release_equiv
 
+# The derivative has no release of its own to compare with.
 .PHONY: release-equiv
+ifeq ($(TOP),motion_search)
 checks: release-equiv
+endif
 release-equiv: $(SYNTH_NET)
 	@if [ "$(TOP)" != motion_search ]; then \
 	    echo "release-equiv: FAIL, the check compares the four-lane product, not $(TOP)"; exit 1; \

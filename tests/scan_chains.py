@@ -89,6 +89,8 @@ def main():
     parser.add_argument("package")
     parser.add_argument("probe")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--balance", type=float, default=0.02,
+                        help="largest difference of chain lengths as a share of the longest")
     parser.add_argument("--list", help="file for the cells of every chain")
     arguments = parser.parse_args()
 
@@ -126,6 +128,12 @@ def main():
         sources.append(chain["source"])
         print(f"{index:>5}  {lengths[-1]:>5}  {inverts[-1]:>7}  {chain['ScanIn']}")
     print(f"scan_chains: {sum(lengths)} cells, chains of {min(lengths)} to {max(lengths)}")
+    spread = max(lengths) - min(lengths)
+    if spread > arguments.balance * max(lengths):
+        fail(f"chains of {min(lengths)} to {max(lengths)} cells differ by {100 * spread / max(lengths):.2f}%, "
+             f"more than {100 * arguments.balance:g}%")
+    print(f"scan_chains: lengths within {100 * spread / max(lengths):.2f}% of the longest, "
+          f"balanced within {100 * arguments.balance:g}%")
 
     def values(items):
         return ", ".join(str(int(item)) for item in items)
