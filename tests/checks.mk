@@ -275,3 +275,28 @@ release-equiv: $(SYNTH_NET)
 	    > $(RELEASE_EQUIV)/against_release.log 2>&1 || status=1; \
 	tail -n 1 $(RELEASE_EQUIV)/against_release.log; \
 	if [ $$status = 0 ]; then echo "release-equiv: pass"; else echo "release-equiv: FAIL, see $(RELEASE_EQUIV)"; exit 1; fi
+
+# ----------------------------------------------------------------------
+# Fetch queue of the derivative
+# ----------------------------------------------------------------------
+
+# The property proof behind the derivative's coverage exclusion in the
+# eight-lane pass sequencer. Only a finished proof passes: a
+# counterexample, an undecided engine or the time-out fails.
+FETCH_PROOF_DIR := $(CHECK_DIR)/fetch_queue
+
+.PHONY: fetch-queue-proof
+ifeq ($(TOP),motion_search_x8)
+checks: fetch-queue-proof
+endif
+fetch-queue-proof:
+	@rm -rf $(FETCH_PROOF_DIR)
+	@mkdir -p $(dir $(FETCH_PROOF_DIR))
+	@timeout 1200 sby -f -d $(FETCH_PROOF_DIR) tb/formal/fetch_queue.sby prove \
+	    > $(FETCH_PROOF_DIR).log 2>&1 && status=0 || status=$$?; \
+	tail -n 3 $(FETCH_PROOF_DIR).log; \
+	if [ $$status = 0 ] && grep -q 'DONE (PASS, rc=0)' $(FETCH_PROOF_DIR).log; then \
+	    echo "fetch-queue-proof: pass"; \
+	else \
+	    echo "fetch-queue-proof: FAIL, see $(FETCH_PROOF_DIR).log"; exit 1; \
+	fi
