@@ -43,6 +43,13 @@ pnr_run = $(PNR_EXE) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2)
 # spread was 30 ps (run r20).
 PNR_CTS_OPTIONS := -max_skew 20
 
+# The eight-lane derivative's tree spans a die twice the size. With
+# laypnr's slew aim lowered to 45 ps it buffers long nets more often, and
+# the latest sink came from 439.5 to 347.0 ps (run r41).
+ifeq ($(DESIGN),motion_search_x8)
+PNR_CTS_OPTIONS += -max_slew 45
+endif
+
 # Settings of laypnr's repairs, which the floorplan stores in the
 # database for every later stage (tools/layout_settings.tcl).
 PNR_SETTINGS_TCL := tools/layout_settings.tcl
