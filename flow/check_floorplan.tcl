@@ -309,7 +309,8 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------
 
 # Follows a chain through the buffers and inverters that repair added,
-# and through the test_mode gate in front of each scan output.
+# clock inverters among them, and through the test_mode gate in front of
+# each scan output.
 proc next_stage {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -320,7 +321,7 @@ proc next_stage {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
               || [string match scan_out_gate_* [$inst getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

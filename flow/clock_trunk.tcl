@@ -170,6 +170,18 @@ foreach net [lrange $trunk_nets 0 end-1] {
   set_dont_touch [get_nets [$net getName]]
 }
 
+# Wide trunk wires
+# Where CLOCK_TRUNK_WIDTH is set, the trunk's nets up to the root take
+# wires of that width on CLOCK_TRUNK_LAYERS, which cuts their resistance
+# and the trunk's share of the insertion delay on a long trunk.
+if {[info exists ::env(CLOCK_TRUNK_WIDTH)] && $::env(CLOCK_TRUNK_WIDTH) ne ""} {
+  create_ndr -name clock_trunk_rule -width [list $::env(CLOCK_TRUNK_LAYERS) $::env(CLOCK_TRUNK_WIDTH)] \
+    -spacing [list $::env(CLOCK_TRUNK_LAYERS) $::env(CLOCK_TRUNK_SPACING)]
+  foreach net [lrange $trunk_nets 0 end-1] {
+    assign_ndr -ndr clock_trunk_rule -net [$net getName]
+  }
+}
+
 puts [format "clock_trunk: %d buffers from (%.1f, %.1f) to the root at (%.1f, %.1f) um, %d sinks" \
   $stages [expr {$start_x / double($dbu)}] [expr {$start_y / double($dbu)}] \
   [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] $sinks]

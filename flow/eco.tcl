@@ -206,6 +206,38 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
 }
+# Back where a cell's output slew loses the margin. A higher threshold
+# voltage drives more weakly, and the timing rounds above do not see
+# slew: a swapped inverter on one 170 um write data net of four banks
+# reached 331 ps against a limit of 320 ps. Where VT_SWAP_SLEW_MARGIN is
+# set, a swapped cell that drives a pin within that share of its limit
+# takes its old flavour again.
+if {[info exists ::env(VT_SWAP_SLEW_MARGIN)]} {
+  set share [expr {1.0 - $::env(VT_SWAP_SLEW_MARGIN) / 100.0}]
+  for {set round 0} {$round < 10} {incr round} {
+    tee -quiet -variable report {report_check_types -max_slew -max_count 2000 -digits 1}
+    set restored 0
+    foreach {match pin limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $report] {
+      if {$slew <= $share * $limit} {
+        continue
+      }
+      set net [get_nets -of_objects [get_pins $pin]]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {[dict exists $swapped $name]} {
+          [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
+          dict unset swapped $name
+          incr restored
+        }
+      }
+    }
+    puts "eco: slew round $round, $restored cells back to their threshold voltage"
+    if {$restored == 0} {
+      break
+    }
+  }
+}
+
 set flavours {}
 foreach name [dict keys $swapped] {
   set master [[[$block findInst $name] getMaster] getName]

@@ -193,6 +193,146 @@ foreach pair $::macro_clock_gates {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Macro clock pins, chosen again
+# ----------------------------------------------------------------------
+
+# Each gate above was hung on its net alone, and the gates after it load
+# the same nets. On the eight-lane die three far gates on one leaf's net
+# made every register below it 60 ps later. Where MACRO_CLOCK_SWEEPS is
+# set, each gate is chosen again that many times with all others in
+# place, directly or through a buffer of its own, and a choice that makes
+# the latest sink of the tree later pays twice for each picosecond.
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e6 && $value > $latest} {
+      set latest $value
+    }
+  }
+  return $latest
+}
+
+if {[info exists ::env(MACRO_CLOCK_SWEEPS)] && $::env(MACRO_CLOCK_SWEEPS) > 0} {
+  set sink_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend sink_pins [get_pins [$inst getName]/clk]
+    } elseif {[$master isSequential] && ![string match $::env(CLOCK_GATE_CELLS) [$master getName]]} {
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock ne "NULL" && [$clock getSigType] eq "CLOCK"} {
+        lappend sink_pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+
+  set feed_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
+  for {set sweep 1} {$sweep <= $::env(MACRO_CLOCK_SWEEPS)} {incr sweep} {
+    foreach pair $::macro_clock_gates {
+      lassign $pair gate_name inst_name
+      set gate [$block findInst $gate_name]
+      lassign [[[$block findInst $inst_name] findITerm clk] getAvgXY] found pin_x pin_y
+      lassign [inst_centre $gate] gate_x gate_y
+
+      set nearest ""
+      set best 0
+      foreach leaf $leaves {
+        lassign [inst_centre $leaf] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $leaf
+          set best $distance
+        }
+      }
+
+      # A far feed is reached through a buffer of its own, so that the
+      # long wire loads that buffer and not the tree's net.
+      set name [string map {. _} $inst_name]_clock_feed
+      set feed_buffer [$block findInst $name]
+      if {$feed_buffer eq "NULL"} {
+        set feed_buffer [odb::dbInst_create $block $feed_master $name]
+        set feed_net [odb::dbNet_create $block ${name}_net]
+        $feed_net setSigType CLOCK
+        [$feed_buffer findITerm Y] connect $feed_net
+      }
+      set feed_net [[$feed_buffer findITerm Y] getNet]
+      set feed_input [$feed_buffer findITerm A]
+      set gate_clock [$gate findITerm CLK]
+      $gate_clock disconnect
+      $feed_input disconnect
+      estimate_parasitics -placement
+      set before [latest_arrival $sink_pins]
+
+      set choice ""
+      set feed [pin_net $nearest 0]
+      while {$feed ne "NULL" && ![$feed isDoNotTouch]} {
+        set tap ""
+        set tap_distance 0
+        foreach term [$feed getITerms] {
+          lassign [inst_centre [$term getInst]] x y
+          set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+          if {$tap eq "" || $distance < $tap_distance} {
+            set tap [list $x $y]
+            set tap_distance $distance
+          }
+        }
+        foreach buffered {0 1} {
+          if {$buffered} {
+            $feed_input connect $feed
+            $gate_clock connect $feed_net
+            $feed_buffer setLocation [lindex $tap 0] [lindex $tap 1]
+            $feed_buffer setPlacementStatus PLACED
+          } else {
+            $gate_clock connect $feed
+          }
+          estimate_parasitics -placement
+          set value [arrival $inst_name/clk]
+          set latest [latest_arrival $sink_pins]
+          set score [expr {abs($value - $target) + 2.0 * max(0.0, $latest - $before)}]
+          if {$choice eq "" || $score < [lindex $choice 2]} {
+            set choice [list $feed $value $score $latest $buffered $tap]
+          }
+          $gate_clock disconnect
+          $feed_input disconnect
+        }
+        if {[$feed getName] eq [$root_net getName]} {
+          break
+        }
+        set driver ""
+        foreach term [$feed getITerms] {
+          if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+          break
+        }
+        set feed [pin_net $driver 0]
+      }
+
+      lassign $choice feed value score latest buffered tap
+      if {$buffered} {
+        $feed_input connect $feed
+        $gate_clock connect $feed_net
+        $feed_buffer setLocation [lindex $tap 0] [lindex $tap 1]
+        $feed_buffer setPlacementStatus PLACED
+      } else {
+        $gate_clock connect $feed
+        odb::dbInst_destroy $feed_buffer
+        odb::dbNet_destroy $feed_net
+      }
+      puts [format "post_cts: sweep %d, %s/clk from %s%s, %.1f ps, latest sink %.1f ps" $sweep $inst_name \
+        [$feed getName] [expr {$buffered ? " through a buffer" : ""}] $value $latest]
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "post_cts: latest sink %.1f ps after the sweeps" [latest_arrival $sink_pins]]
+}
 report_clock_skew -setup
 report_clock_skew -hold
 

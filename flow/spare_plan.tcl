@@ -18,9 +18,10 @@ set ::spare_contents {
 
 # Cluster places in dbu, as {column row x y}. The core is cut into
 # SPARE_COLUMNS by SPARE_ROWS equal cells and a cluster goes to the
-# centre of each. A centre that falls on a macro or its halo moves to
-# the nearest free point within half a cell; with none, the cell gets no
-# cluster, since it holds no registers either.
+# centre of each. A centre that falls on a macro, its halo or a hard
+# placement blockage moves to the nearest free point within half a cell;
+# with none, the cell gets no cluster, since it holds no registers
+# either.
 proc spare_places {block} {
   set dbu     [$block getDbUnitsPerMicron]
   set core    [$block getCoreArea]
@@ -42,6 +43,13 @@ proc spare_places {block} {
       set halo_y [expr {$halo eq "NULL" ? 0 : max([$halo yMin], [$halo yMax])}]
       lappend keepouts [list [expr {[$box xMin] - $halo_x - $margin_x}] [expr {[$box yMin] - $halo_y - $margin_y}] \
         [expr {[$box xMax] + $halo_x + $margin_x}] [expr {[$box yMax] + $halo_y + $margin_y}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+        [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
     }
   }
   set x_low  [expr {[$core xMin] + $margin_x}]

@@ -75,6 +75,12 @@ export MACRO_GROUP_GAP      = 36
 export MACRO_STACK_GAP      = 2.16
 export MACRO_RULES_TCL      = $(LEVEL_DIR)/macro_rules.tcl
 
+# Reference channels are kept clear of cells from their feet up to the
+# highest pin of these buses of their banks, where the 512 read nets of
+# a pair leave. Cleared up to the write pins as well, the channels lost
+# the spare clusters that the banks' clock gates need within 30 um.
+export MACRO_CHANNEL_CLEAR  = rd_out
+
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export PDN_LARGE_MACROS     = fakeram7_256x256 fakeram7_64x256
 export PDN_SMALL_MACROS     = fakeram7_128x64 fakeram7_64x28
@@ -86,6 +92,15 @@ export PDN_SMALL_MACROS     = fakeram7_128x64 fakeram7_64x28
 export PLACE_DENSITY        = 0.62
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# The feet of the reference channels and the gradient columns' pin edges
+# take all of a reference's 1,024 read nets, with M6 the only horizontal
+# layer over the banks and columns. Cells there are swollen until the
+# routes use 90% of what the layers offer, not the default 100%. On the
+# first tree that cut the tracks taken from the global route's reserve
+# from 433 to 108.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS          = 16
 
@@ -101,18 +116,36 @@ export SPARE_TIE            = TIELOx1_ASAP7_75t_R L
 # Clock tree
 # ----------------------------------------------------------------------
 
-# The trunk runs from the clock pin at the southwest corner to a split in
-# the middle of the core, and a north and a south branch end in a west
-# and an east tap each, so that no leaf tree spans more than in the
-# four-lane die.
-export PRE_CTS_TCL          = $(LEVEL_DIR)/clock_trunk.tcl
+# The four-lane trunk from the clock pin at the southwest corner to the
+# centre of the sinks, with one tree below its root. A trunk split into a
+# north and a south branch with four taps missed the insertion delay and
+# skew, because the tree builder does not balance one tap's tree against
+# another's (run r41).
+export PRE_CTS_TCL          = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_BUFFER   = BUFx24_ASAP7_75t_SL
-export CLOCK_TRUNK_SPAN     = 120
+
+# The root lies about 240 um from the pin, against 180 um in the
+# four-lane die. A span of 120 um gave that trunk a fourth buffer and
+# every sink 20 ps more, so the span is 130 um and the trunk keeps three.
+export CLOCK_TRUNK_SPAN     = 130
+
+# The trunk's two nets run some 240 um on M6 and M7 in 0.16 um wires, a
+# width of the layers' width table. On one placement that took the
+# latest sink of the extracted layout from 351.7 to 338.1 ps.
+export CLOCK_TRUNK_WIDTH    = 0.16
+export CLOCK_TRUNK_SPACING  = 0.072
+export CLOCK_TRUNK_LAYERS   = M6:M7
 export CLOCK_TREE_BUFFERS   = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_CELLS     = ICGx*
 export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_SL
 export PORT_BUFFER          = BUFx2_ASAP7_75t_L
 export CLOCK_BRANCH_SLEW    = 50
+
+# The north band's macro clock gates hang 150 um and more from the tree's
+# nets, and chosen one at a time they loaded each other's nets until the
+# registers below came 60 ps late. Each is chosen again twice with all
+# others in place.
+export MACRO_CLOCK_SWEEPS   = 2
 CLOCK_TREE_TOOL_ARGS       ?=
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list "$(CLOCK_TREE_BUFFERS)" \
                               $(CLOCK_TREE_TOOL_ARGS)
@@ -153,3 +186,8 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 export ECO_HOLD_MARGIN      = 20
 export VT_SWAP_SLACK        = 100
+
+# A swapped cell keeps a tenth of its slew limit in hand, as repair does
+# (SLEW_MARGIN). Without this a write data inverter of reference 1 left
+# the eco at 331 ps against 320 ps, which sign-off failed.
+export VT_SWAP_SLEW_MARGIN  = 10

@@ -126,7 +126,7 @@ set channel   [to_dbu $::env(MACRO_CHANNEL)]
 set group_gap [to_dbu $::env(MACRO_GROUP_GAP)]
 set stack_gap [snap [to_dbu $::env(MACRO_STACK_GAP)] 0 $track_pitch up]
 set group_w   [expr {4 * $ref_w + 2 * $channel}]
-set column_h  [expr {$ref_h + 2 * $grad_h + $stack_gap}]
+set column_h  [expr {$ref_h + 2 * $grad_h + 2 * $stack_gap}]
 
 if {$column_h > $core_y1 - $core_y0} {
   error "floorplan: reference bank over two gradient macros ([expr {$column_h / double($dbu)}] um) exceeds the core height"
@@ -167,14 +167,17 @@ foreach ref {0 1} {
 
 # Both macros of a buffer stand in one column under the inner middle bank
 # of their reference (tile 1 even of reference 0, tile 0 odd of
-# reference 1), the low macro against the bank's pinless foot, and their
-# pins face the lanes between the two columns. Side by side, one of the
-# two would face away from the lanes, since all pins lie on one edge. A
-# lower macro that would leave less than a channel to the south edge
-# stands flush with it.
+# reference 1), and their pins face the lanes between the two columns.
+# Side by side, one of the two would face away from the lanes, since all
+# pins lie on one edge. The bank's pins face the lanes too, and its
+# lowest read pin lies 48 nm above its foot, so the low macro keeps the
+# stack gap under the bank as under another macro. Abutted, the wire into
+# that pin broke M4 spacing to the low macro's obstruction in both
+# columns. A lower macro that would leave less than a channel to the
+# south edge stands flush with it.
 set inner_x(0) [expr {$group_x(0) + 2 * $ref_w + $channel}]
 set inner_x(1) [expr {$group_x(1) + $ref_w + $channel}]
-set upper_y [snap [expr {$ref_y - $grad_h}] 0 $track_pitch down]
+set upper_y [snap [expr {$ref_y - $stack_gap - $grad_h}] 0 $track_pitch down]
 set lower_y [snap [expr {$upper_y - $stack_gap - $grad_h}] 0 $track_pitch down]
 if {$lower_y - $core_y0 < $channel} {
   set lower_y [snap $core_y0 0 $track_pitch up]
@@ -228,6 +231,11 @@ set halo_y [to_dbu $::env(MACRO_ROWS_HALO_Y)]
 set mouth_length [to_dbu 10]
 set mouth_depth  [to_dbu 4]
 
+# The rows in a channel end in fixed tap cells against the halos, which
+# a hard blockage must leave out.
+set end_cap  [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set end_room [expr {$halo_x + [$end_cap getWidth] + $site_width}]
+
 foreach {inst x y orient} $placements {
   odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
 
@@ -250,6 +258,32 @@ foreach {inst x y orient} $placements {
   }
   set blockage [odb::dbBlockage_create $block {*}$mouth]
   $blockage setSoft
+
+  # Reference channels carry the 256-bit read and write data of two banks.
+  # Cells placed among the pins took the channels' lower layers and sent
+  # their own nets over the next bank on M6, the one free layer there, so
+  # each channel stays clear of cells from its foot up to the highest pin
+  # of the buses that MACRO_CHANNEL_CLEAR names.
+  if {[regexp {u_ref} [$inst getName]]} {
+    set pin_top 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      regsub {\[.*} [$mterm getName] {} bus
+      if {$bus ni $::env(MACRO_CHANNEL_CLEAR)} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set pin_top [expr {max($pin_top, [$geometry yMax])}]
+        }
+      }
+    }
+    if {$orient eq "MY"} {
+      set keepout [list [expr {$x1 + $end_room}] $y0 [expr {min($x1 + $depth, $core_x1)}] [expr {$y0 + $pin_top}]]
+    } else {
+      set keepout [list [expr {max($x0 - $depth, $core_x0)}] $y0 [expr {$x0 - $end_room}] [expr {$y0 + $pin_top}]]
+    }
+    odb::dbBlockage_create $block {*}$keepout
+  }
 }
 
 puts [format "floorplan: core %.2f x %.2f um, %d macros placed, reference gap from %.2f to %.2f um" \

@@ -44,8 +44,10 @@ foreach ref {0 1} {
 }
 
 # Each gradient buffer is one column under its reference's inner middle
-# bank, the low macro abutted to the bank and the high one below it, and
-# both face the lanes between the two columns.
+# bank, the low macro one stack gap under the bank and the high one below
+# it, and both face the lanes between the two columns.
+set m4_pitch  [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set stack_gap [expr {int(ceil(round($::env(MACRO_STACK_GAP) * $dbu) / double($m4_pitch))) * $m4_pitch}]
 foreach ref {0 1} side {east west} inner {ref0.1.even ref1.0.odd} {
   if {![dict exists $macros $inner] || ![dict exists $macros grad$ref.low] || ![dict exists $macros grad$ref.high]} {
     continue
@@ -60,8 +62,8 @@ foreach ref {0 1} side {east west} inner {ref0.1.even ref1.0.odd} {
       fault "grad$ref.$half is not in the column under $inner"
     }
   }
-  if {abs($low_y1 - $bank_y0) > $flush} {
-    fault "grad$ref.low is not abutted under $inner"
+  if {abs($bank_y0 - $low_y1 - $stack_gap) > $flush} {
+    fault "grad$ref.low is not one stack gap under $inner"
   }
   if {$high_y1 > $low_y0 || abs($high_x0 - $low_x0) > $flush} {
     fault "grad$ref.high is not stacked under grad$ref.low"
