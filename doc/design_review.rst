@@ -681,7 +681,8 @@ the test or run that covers it. Bench runs at eight lanes are those of
        under the inner middle bank, pins toward the lanes (plan, section
        13.9).
      - Floorplan check of macro orientation and pin side on the first
-       placement, and the congestion map at global route.
+       placement (run r40), and the congestion map at global route (run
+       r42).
    * - X-3
      - Scaled by distance, the four-lane tree's 282.7 ps becomes about
        390 ps over the derivative's 600 um, and the trunk on M6 and M7
@@ -692,7 +693,8 @@ the test or run that covers it. Bench runs at eight lanes are those of
        is shown with margin at a trial tree before the outline is frozen
        (plan, section 13.10).
      - Trial clock tree on the first placement, insertion delay and skew
-       at every sink, macros included, by the project's clock script.
+       at every sink, macros included, by the project's clock script (run
+       r41), and the routed layout's tree (run r42).
    * - X-4
      - The status packet's 16 pass flags cannot carry 22 macros:
        ``u_source3_high`` and five others have no bit.
@@ -709,8 +711,8 @@ the test or run that covers it. Bench runs at eight lanes are those of
      - low
      - The die is derived from a stated basis and fixed from the first
        synthesis (plan, sections 13.7 and 13.8). Beat counts corrected.
-     - First synthesis's cell area by unit against the estimate, and the
-       outline derived in the plan.
+     - First synthesis's cell area by unit against the estimate (run
+       r39), and the outline derived in the plan.
    * - X-6
      - The start of pass 2 was defined by the next pair. If it meant the
        next pair's acceptance, pass 2 read words 0 to 8 of a gradient
@@ -737,11 +739,15 @@ the test or run that covers it. Bench runs at eight lanes are those of
      - Leaf trees are kept to about 160 um of span, on tiles of about
        100 x 200 um, and the rest of the distance is carried on an
        east-west trunk spine at mid-height with a branch along the north
-       band (plan, section 13.10).
+       band (plan, section 13.10). The trial showed that the tree builder
+       does not balance taps against each other (401.8 ps with four
+       taps), so the derivative is built with the single trunk at three
+       buffers on a wide wire and a 45 ps slew aim, and balanced taps
+       stay open.
      - Trial tree on the first placement: insertion delay at most
        330 ps and skew at most 80 ps at every sink, with the trunk's
        delay per micron and each leaf root's span and delay in the run
-       record.
+       record (run r41, missed, and run r42).
    * - X-8
      - The plan gave a copy's draw as 73 mW of macro figures and 28 mW
        of logic, about 160 mA, without the macro views' Liberty power,

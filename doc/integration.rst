@@ -686,3 +686,96 @@ The following items do not change, so the SoC's four sites take release
   of each mode
 * the power, 75.9 mW on the workload with 17.0 mW of logic
 * 16 scan chains balanced within 2%, and BIST in 2,564 cycles
+
+14. Eight-lane derivative
+=========================
+
+``motion_search_x8`` performs the function of ``motion_search`` at one
+pair per 32 cycles at 1.0 GHz, so two copies in the SoC take the place of
+the four copies of the four-lane unit (plan, section 13). It is in work
+and not signed off, and the figures of this section are those of its
+first routed layout (run r42), of commit d6df0b1. What changes for an SoC
+that takes it in place of release 2.2 is listed below.
+
+=========================  ==================================  ==================================
+Item                       Release 2.2                         Derivative
+=========================  ==================================  ==================================
+copies for 4K120           four                                two
+clock                      1.1 GHz (0.909 ns)                  1.0 GHz (1.000 ns)
+``ref_data``               128 bits, 12 samples a word         256 bits, 24 samples in bits
+                                                               239:0 (interface, section 8.1)
+``ref_word``               9 bits, 0 to 395                    8 bits, 0 to 197
+beats a tile pair          792                                 396
+STATUS pass flags          16, bits 47:32                      22, bits 53:32 (interface,
+                                                               section 8.4)
+outline                    286.2 x 143.1 um                    395.28 x 197.64 um, to be fixed
+                                                               at the RTL freeze
+macros                     16                                  22
+=========================  ==================================  ==================================
+
+The packets, the reset's edges, the readies, the test pins' levels in
+each mode, the scan chains' number and the BIST length are those of
+release 2.2, and the port budgets are the specification's at 1.0 GHz.
+
+14.1 Pins
+---------
+
+The pins keep the edges and the order of release 2.2, on the larger die.
+Their spans in the first routed layout are listed below.
+
+===============================================  ======  =====  ================================
+Pins                                             Edge    Layer  Span (um)
+===============================================  ======  =====  ================================
+``ref_`` (268)                                   north   M5     x 201.80 to 227.44
+``cand_`` (66)                                   west    M4     y 123.80 to 130.04
+``src_`` (67)                                    west    M4     y 49.93 to 56.27
+``clk``, ``rst_n``, ``test_mode``, ``scan_en``   west    M4     y 1.74 to 2.03
+``scan_in``, ``scan_out`` (32)                   south   M5     x 6.68 to 9.66
+``res_`` (66)                                    east    M4     y 53.72 to 59.96
+===============================================  ======  =====  ================================
+
+14.2 Macros and pass flags
+--------------------------
+
+Pass flag i, bit 32 + i of the status packet, belongs to the wrapper
+below, whose macro is its ``u_macro``. The places are the lower-left
+corners in the first routed layout, in um from the die origin.
+
+====  ==========  =======================  ===============================================  ====================  ===========
+Flag  Status bit  Wrapper                  Place                                            Lower-left (um)       Orientation
+====  ==========  =======================  ===============================================  ====================  ===========
+0     32          ``u_ref0_tile0_even``    north edge, reference 0, bank 1 from the west    35.586, 111.984       MY
+1     33          ``u_ref0_tile0_odd``     north edge, reference 0, bank 2                  82.836, 111.984       R0
+2     34          ``u_ref0_tile1_even``    north edge, reference 0, bank 3                  116.086, 111.984      MY
+3     35          ``u_ref0_tile1_odd``     north edge, reference 0, bank 4                  163.336, 111.984      R0
+4     36          ``u_ref1_tile0_even``    north edge, reference 1, bank 1                  232.632, 111.984      MY
+5     37          ``u_ref1_tile0_odd``     north edge, reference 1, bank 2                  279.882, 111.984      R0
+6     38          ``u_ref1_tile1_even``    north edge, reference 1, bank 3                  313.132, 111.984      MY
+7     39          ``u_ref1_tile1_odd``     north edge, reference 1, bank 4, at the east     360.382, 111.984      R0
+                                           edge
+8     40          ``u_grad0_low``          under reference 0's bank 3                       116.086, 63.024       MY
+9     41          ``u_grad0_high``         under ``u_grad0_low``, at the south edge         116.086, 1.632        MY
+10    42          ``u_grad1_low``          under reference 1's bank 2                       279.882, 63.024       R0
+11    43          ``u_grad1_high``         under ``u_grad1_low``, at the south edge         279.882, 1.632        R0
+12    44          ``u_source0_low``        southwest, west column, first from the south     15.660, 1.632         R0
+13    45          ``u_source0_high``       southwest, east column, first                    32.380, 1.632         MY
+14    46          ``u_source1_low``        southwest, west column, second                   15.660, 25.392        R0
+15    47          ``u_source1_high``       southwest, east column, second                   32.380, 25.392        MY
+16    48          ``u_source2_low``        southwest, west column, third                    15.660, 49.152        R0
+17    49          ``u_source2_high``       southwest, east column, third                    32.380, 49.152        MY
+18    50          ``u_source3_low``        southwest, west column, fourth                   15.660, 72.912        R0
+19    51          ``u_source3_high``       southwest, east column, fourth                   32.380, 72.912        MY
+20    52          ``u_rate0``              west edge below the ``cand_`` pins, lower        1.620, 108.528        MY
+21    53          ``u_rate1``              west edge below the ``cand_`` pins, upper        1.620, 116.688        MY
+====  ==========  =======================  ===============================================  ====================  ===========
+
+The 256x256 macros are ``fakeram7_256x256`` with a typical-only view, like
+the others, so every figure that depends on a macro is an estimate.
+
+14.3 Power
+----------
+
+A copy is estimated to draw about 131 mW at SS on the sustained workload,
+about 208 mA at 0.63 V (plan, section 13.11), so the SoC grid's share of
+the drop must carry two such copies. The figure is an estimate until the
+workload is measured on the layout.

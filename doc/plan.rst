@@ -1311,20 +1311,33 @@ two groups and the gap                      358.0 um of the 392.04 um core width
 strip west of reference 0                   33.97 um, more than 14 um
 ``ref_`` pins, 268 at 0.096 um              25.7 um, within the 36 um gap
 lanes between the two columns               130.5 um
-column, bank over ``_low`` over ``_high``   179.8 um with one 2.16 um gap, in the
-                                            194.40 um core height
-column's foot                               14.6 um above the core's south edge
+column, bank over ``_low`` over ``_high``   from the core's south edge to its north
+                                            edge, 194.40 um, with gaps of 14.6 and
+                                            2.16 um
 source columns, 4 x 21.6 + 3 x 2.16         92.9 um tall, 33.44 um wide
 ==========================================  ==========================================
 
 The 14 um rule of section 7.2 applies in the row direction, and
 ``motion_search`` leaves 9.1 um under its gradient buffers. Every macro has
-its lowest pin 48 nm above its lower edge, on its pin edge. The ``_low``
-macro abuts the bank above it, whose pins face the other way, and the
-``_high`` macro keeps the 2.16 um gap of the source columns below the
-``_low`` one, whose pin edge it shares. The rate tables stand on the west
-edge one channel above the source columns, from 106.9 to 121.1 um above
-the core's south edge, in the strip west of reference 0's banks.
+its lowest pin 48 nm above its lower edge, on its pin edge. The bank above
+each column faces the same way as the column, so the ``_low`` macro stands
+2.16 um under the bank. Abutted, the wire into the bank's ``rd_out[0]``
+broke the M4 spacing rule against the ``_low`` macro's obstruction (run
+r42). A ``_high`` macro 2.16 um under the ``_low`` one would leave 12.4 um
+to the core's south edge, less than a channel, so it stands flush with
+that edge, 14.6 um under the ``_low`` macro. The rate tables stand on the west edge one channel above the
+source columns, from 106.9 to 121.1 um above the core's south edge, in the
+strip west of reference 0's banks.
+
+The macros block M1 to M4, so M6 is the only horizontal signal layer over
+the north band and the gradient columns, and it carries the read and
+write nets of the banks. Cells placed among the bank pins of a channel
+send their own nets over the next bank on M6 and take the channel's lower
+layers from the read nets. Each reference channel is therefore kept free
+of cells over the band of its read-data pins by a hard placement
+blockage, and the placer aims at routability with a target of 0.9, which
+took the global route from 798 to 220 tracks in the router's reserve
+with no edge short of tracks (run r42).
 
 13.10 Clock
 -----------
@@ -1365,10 +1378,16 @@ so the planned trunk with a north and a south branch and four taps
 reached its sinks from 303.4 to 401.8 ps. The four-lane unit's single
 trunk to one root at the centre of the sinks, with the builder's slew aim
 lowered to 45 ps, reached them from 293.5 to 347.0 ps, within the
-specification's limits by 3.0 ps and 26.4 ps. The full pass builds that
-tree, and the outline is frozen on its measured tree at the RTL freeze.
-Taps balanced in delay by the trunk script remain the way to the plan's
-margin.
+specification's limits by 3.0 ps and 26.4 ps.
+
+The derivative is built with that tree. The trunk keeps three
+``BUFx24_ASAP7_75t_SL`` buffers, one at most every 130 um, on a 0.16 um
+wire on M6 and M7, and each macro's clock gate is hung on the register
+tree with its feed chosen once all the gates are in place. On the routed
+layout of run r42 every sink, macros included, is reached within 340.8 ps
+with 37.6 ps of skew. The tree moved by about 15 ps between placements,
+so the margin of 9.2 ps is thin, and taps balanced in delay by the trunk
+script remain the way to the plan's bar of 330 ps.
 
 13.11 Power and IR drop
 -----------------------

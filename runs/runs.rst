@@ -58,6 +58,7 @@ r38    43e89b6  release      47.5      0.0       18.4    0         0      6287.0
 r39    046d190  synthesis    -331.4    -16198.1  n/a     n/a       n/a    8768.7     r39_x8_first_synthesis.rst
 r40    69eba3e  placement    -33.1     -453.6    7.8     0.099     n/a    10251.2    r40_x8_first_placement.rst
 r41    69eba3e  trial tree   n/a       n/a       n/a     n/a       n/a    n/a        r41_x8_trial_clock_tree.rst
+r42    d6df0b1  hold ECO     39.5      0.0       17.9    220       0      10977.7    r42_x8_first_route.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -109,4 +110,8 @@ slacks are the synthesis report's ideal clocks and wires. r40 is its
 first placement, with the worst setup slack over the ``func`` and
 ``bist`` modes before any timing repair, the hold slack of the ``shift``
 mode, and the movable cells' area. r41 built trial clock trees on r40's
-placement, whose insertion delay and skew the record gives.
+placement, whose insertion delay and skew the record gives. r42 took
+the derivative through the clock tree, routing and the hold ECO, and its
+row gives the flow's slacks on the kept layout and, as overflow, the
+tracks that its global route took from the router's reserve, none of its
+gcell edges being short of tracks.
