@@ -87,8 +87,11 @@ set corner_reach 30.0
 set signal_levels {1 7}
 set supply_layers {M8 M9}
 
-# Periods by mode, in ps
-set periods {func 909 bist 909 shift 5000}
+# Periods by mode, in ps, from the level's settings
+if {![info exists ::env(VIEWS_PERIODS)] || [llength $::env(VIEWS_PERIODS)] != 6} {
+  error "check_views: FAIL no periods by mode in VIEWS_PERIODS"
+}
+set periods $::env(VIEWS_PERIODS)
 
 # Port budgets in ps, counted from the clock arrival at the block's
 # registers. The reset and the test pins take 400 ps at the functional

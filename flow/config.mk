@@ -180,3 +180,10 @@ export ECO_HOLD_MARGIN      = 20
 # 100 ps of setup slack in every mode take the next one, and paths that
 # fall under the repair margin get theirs back.
 export VT_SWAP_SLACK        = 100
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Periods by mode, in ps, that the views check holds the views' SDC to
+export VIEWS_PERIODS        = func 909 bist 909 shift 5000

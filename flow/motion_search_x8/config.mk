@@ -191,3 +191,10 @@ export VT_SWAP_SLACK        = 100
 # (SLEW_MARGIN). Without this a write data inverter of reference 1 left
 # the eco at 331 ps against 320 ps, which sign-off failed.
 export VT_SWAP_SLEW_MARGIN  = 10
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Periods by mode, in ps, that the views check holds the views' SDC to
+export VIEWS_PERIODS        = func 1000 bist 1000 shift 5000
