@@ -230,13 +230,9 @@ power-limit:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# Coverage joins a level's checks from its RTL freeze on, and the
-# derivative's RTL is not frozen yet.
-ifeq ($(DESIGN),motion_search)
+# Coverage joins a level's checks from its RTL freeze on. Both levels
+# are frozen.
 CI_CHECKS := lock,design,bench,coverage,mutants
-else
-CI_CHECKS := lock,design,bench,mutants
-endif
 
 .PHONY: ci ci-function ci-product ci-derivative
 ci-function:

@@ -1485,3 +1485,30 @@ unchanged on ``motion_search``. The sustained workload prints
 ``FIGURE bist_cycles`` over the 22 macros and reads every flag back by
 packet, and the BIST fault run plants one fault per macro type. The
 equivalence checker proves the RTL at ``LANES`` = 4 equal to release 2.2's.
+
+13.14 RTL freeze
+----------------
+
+The derivative's RTL is frozen as it stands at commit 046d190, whose RTL
+files and list no later commit changes. The first whole sign-off run on
+the routed layout (run r43) passed every check of the sign-off command but
+the record of figures, which had no row for the derivative yet, and the
+project's own checks passed on it, so it called for no change to the RTL.
+Its coverage of lines and branches is 100% with one exclusion, which a
+property proof supports (``make fetch-queue-proof``). A later change to the
+derivative's RTL needs a reason from a report, a review or a failing test.
+
+The outline is frozen with it. The frozen netlist's 8,768.7 um2 of cells
+and the 31,633.2 um2 of macros at 53% starting utilization give the die of
+section 13.8 on the kit's grid, listed below with the sizes of run r43.
+
+==================================  ===========================================
+Item                                Value
+==================================  ===========================================
+die                                 395.28 x 197.64 um (7,320 sites by 732 rows)
+die area, the outline goal          78,123.1 um2
+core                                392.04 x 194.40 um
+starting utilization                53.0%
+cells after synthesis               58,613
+cells placed and routed             74,087
+==================================  ===========================================
