@@ -701,14 +701,21 @@ a reset, and its Verilator runs do not evaluate the RTL's assertions.
 ``make gatesim-runs`` is not part of ``make signoff`` and was run once,
 on the routed netlist of r36.
 
-At eight lanes the following were not run. ``make lanes`` still runs its
-eight-lane case on a copy of the four-lane top, which gives 64 cycles and
-now fails against 32, until the target runs the derivative's testbench.
-The project's checks in ``tests/checks.mk`` take the define
-``EIGHT_LANES`` only where the derivative's level passes it. The scan
-shift testbench takes the define but needs the derivative's netlist and
-scan description, which did not exist yet, and no gate-level run was made
-on the derivative. The property proof of the fetch queue is run by hand
-and is not part of the project's checks. The RTL assertions on offsets
-and gradient accesses are evaluated in the simulator only, and the
-testbench checks their effects at the pins and through the costs.
+On the derivative, ``make lanes`` runs its eight-lane case on the
+derivative's own top, and ``make DESIGN=motion_search_x8 checks`` runs the
+collar, four-state reset, scan shift, gate-level BIST, reset-edge and
+lane checks and the fetch queue's property proof (``make
+fetch-queue-proof``). Each of them failed once on a planted fault in a
+scratch copy (the collar check on a 256x256 wrapper returning the raw
+macro data, the reset check on a source loader register left out of the
+reset, the scan shift on a dropped inversion mark and on a chain cut to
+717 cells, the gate-level BIST on an open read bit of
+``u_ref1_tile0_odd``, the reset edges on ``cand_ready`` opening an edge
+late, the proof on an expected last read moved to 25 cycles), but no
+planted fault of the derivative stands in its sign-off configuration yet.
+On the routed layout of run r42 these checks, the layout check and
+targets, the paths from inputs to outputs, the views check and the power
+groups passed (run r43), and ``make gatesim-runs`` passed all twelve runs
+on its routed netlist in the simulator. The RTL assertions on offsets and gradient accesses are evaluated in
+the simulator only, and the testbench checks their effects at the pins
+and through the costs.

@@ -59,6 +59,7 @@ r39    046d190  synthesis    -331.4    -16198.1  n/a     n/a       n/a    8768.7
 r40    69eba3e  placement    -33.1     -453.6    7.8     0.099     n/a    10251.2    r40_x8_first_placement.rst
 r41    69eba3e  trial tree   n/a       n/a       n/a     n/a       n/a    n/a        r41_x8_trial_clock_tree.rst
 r42    d6df0b1  hold ECO     39.5      0.0       17.9    220       0      10977.7    r42_x8_first_route.rst
+r43    d6df0b1  sign-off     41.9      0.0       13.6    0         0      10977.7    r43_x8_first_signoff.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -114,4 +115,5 @@ placement, whose insertion delay and skew the record gives. r42 took
 the derivative through the clock tree, routing and the hold ECO, and its
 row gives the flow's slacks on the kept layout and, as overflow, the
 tracks that its global route took from the router's reserve, none of its
-gcell edges being short of tracks.
+gcell edges being short of tracks. r43 is the sign-off command's first
+whole run on r42's layout, with its slacks at SS and FF over every mode.
