@@ -60,6 +60,7 @@ r40    69eba3e  placement    -33.1     -453.6    7.8     0.099     n/a    10251.
 r41    69eba3e  trial tree   n/a       n/a       n/a     n/a       n/a    n/a        r41_x8_trial_clock_tree.rst
 r42    d6df0b1  hold ECO     39.5      0.0       17.9    220       0      10977.7    r42_x8_first_route.rst
 r43    d6df0b1  sign-off     41.9      0.0       13.6    0         0      10977.7    r43_x8_first_signoff.rst
+r44    f525519  sign-off     41.9      0.0       13.6    0         0      10977.7    r44_x8_record.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -117,3 +118,5 @@ row gives the flow's slacks on the kept layout and, as overflow, the
 tracks that its global route took from the router's reserve, none of its
 gcell edges being short of tracks. r43 is the sign-off command's first
 whole run on r42's layout, with its slacks at SS and FF over every mode.
+r44 is the derivative's record run from a clean checkout of the commit
+that froze its RTL, which built the same layout and gave SIGNOFF PASS.
