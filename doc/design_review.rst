@@ -760,7 +760,8 @@ the test or run that covers it. Bench runs at eight lanes are those of
        and given to the SoC grid in the integration notes (plan, section
        13.11).
      - Power of the first layout's sustained workload by group, with the
-       current of a copy, in a run record.
+       current of a copy, in a run record (run r43: 127.96 mW, about
+       203 mA).
 
 The second review found the rest right: the reference port's rate at 16
 pairs a block and below, the registered reference bus and its bank write

@@ -693,8 +693,9 @@ The following items do not change, so the SoC's four sites take release
 ``motion_search_x8`` performs the function of ``motion_search`` at one
 pair per 32 cycles at 1.0 GHz, so two copies in the SoC take the place of
 the four copies of the four-lane unit (plan, section 13). It is in work
-and not signed off, and the figures of this section are those of its
-first routed layout (run r42), of commit d6df0b1. What changes for an SoC
+and has no release yet. The figures of this section are those of its
+first routed layout (run r42, of commit d6df0b1), which the record run
+r44 rebuilt and the sign-off command passed. What changes for an SoC
 that takes it in place of release 2.2 is listed below.
 
 =========================  ==================================  ==================================
@@ -775,7 +776,9 @@ the others, so every figure that depends on a macro is an estimate.
 14.3 Power
 ----------
 
-A copy is estimated to draw about 131 mW at SS on the sustained workload,
-about 208 mA at 0.63 V (plan, section 13.11), so the SoC grid's share of
-the drop must carry two such copies. The figure is an estimate until the
-workload is measured on the layout.
+A copy draws 127.96 mW at SS on the testbench's sustained workload, about
+203 mA at 0.63 V: 73.0 mW of the specification's macro figures, 25.51 mW
+of the macro views' own Liberty power and 29.45 mW of logic (run r43).
+The SoC grid's share of the drop, 1.0% per rail, must carry two such
+copies. The block's own static drop is 1.49% per rail against its share
+of 2.0%. The macro figures rest on typical-only views and are estimates.

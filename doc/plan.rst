@@ -1421,8 +1421,10 @@ clock is about 28 mW. A copy then draws about 131 mW, or about 208 mA at
 static drop keeps the shares of section 7.3. The block's share, from its
 M9 pins to its cells with ideal supplies at the pins, is 2.0% per rail
 (12.6 mV), and the SoC grid's share is 1.0% (6.3 mV), which must now carry
-two copies of about 210 mA. The integration notes give the SoC grid the
-figure of the first layout's workload.
+two copies of about 210 mA. On the first routed layout a copy drew
+127.96 mW on the workload, 25.51 mW of it in the macro views and 29.45 mW
+in the logic, about 203 mA, and the block's drop was 1.49% per rail (run
+r43). The integration notes give the SoC grid that figure.
 
 13.12 Test
 ----------
