@@ -61,6 +61,7 @@ r41    69eba3e  trial tree   n/a       n/a       n/a     n/a       n/a    n/a   
 r42    d6df0b1  hold ECO     39.5      0.0       17.9    220       0      10977.7    r42_x8_first_route.rst
 r43    d6df0b1  sign-off     41.9      0.0       13.6    0         0      10977.7    r43_x8_first_signoff.rst
 r44    f525519  sign-off     41.9      0.0       13.6    0         0      10977.7    r44_x8_record.rst
+r45    9772dc1  sign-off     47.5      0.0       18.4    0         0      6287.0     r45_four_lane_check.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -120,3 +121,6 @@ gcell edges being short of tracks. r43 is the sign-off command's first
 whole run on r42's layout, with its slacks at SS and FF over every mode.
 r44 is the derivative's record run from a clean checkout of the commit
 that froze its RTL, which built the same layout and gave SIGNOFF PASS.
+r45 rebuilt the four-lane product from a clean checkout with the flow
+that the derivative had changed, and signed it off with release 2.2's
+figures.
