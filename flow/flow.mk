@@ -162,6 +162,19 @@ clock-trial: $(if $(filter $(TRIAL_DIR)/4_cts.odb,$(TRIAL_DB)),clock-trial-tree)
 	  RUN_LOG_NAME_STEM=clock_trial CHECK_DEF=$(abspath $(TRIAL_DB)) CHECK_SPEF= \
 	  CHECK_SDC=$(abspath $(LAYOUT_SDC_DIR)/func.sdc) CHECK_TARGETS=clock
 
+# The clock path of the latest and the earliest sink, stage by stage, on
+# a layout: the hand-off database with its extraction by default, or
+# CLOCK_PATHS_DB alone with the placement's estimate.
+CLOCK_PATHS_DB   ?= $(LAYOUT_BUILD)/$(HANDOFF_STAGE)/6_final.odb
+CLOCK_PATHS_SPEF ?= $(if $(filter %/6_final.odb,$(CLOCK_PATHS_DB)),$(dir $(CLOCK_PATHS_DB))6_final.spef)
+
+.PHONY: clock-paths
+clock-paths:
+	$(call layout_make,check) run RUN_SCRIPT=$(abspath runs/clock_paths.tcl) \
+	  RUN_LOG_NAME_STEM=clock_paths CLOCK_DB=$(abspath $(CLOCK_PATHS_DB)) \
+	  CLOCK_SPEF=$(if $(CLOCK_PATHS_SPEF),$(abspath $(CLOCK_PATHS_SPEF))) \
+	  CLOCK_SDC=$(abspath $(LAYOUT_SDC_DIR)/func.sdc)
+
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
