@@ -203,7 +203,9 @@ estimate_parasitics -placement
 # made every register below it 60 ps later. Where MACRO_CLOCK_SWEEPS is
 # set, each gate is chosen again that many times with all others in
 # place, directly or through a buffer of its own, and a choice that makes
-# the latest sink of the tree later pays twice for each picosecond.
+# the latest sink of the tree later pays MACRO_CLOCK_LATE_WEIGHT times
+# each picosecond, against one for each picosecond that the macro's pin
+# lies off the registers' median.
 proc latest_arrival {pins} {
   set latest 0.0
   foreach pin $pins {
@@ -228,6 +230,19 @@ if {[info exists ::env(MACRO_CLOCK_SWEEPS)] && $::env(MACRO_CLOCK_SWEEPS) > 0} {
       }
     }
   }
+
+  # A feed buffer stands at the pin of the register tree nearest to its
+  # gate, never at another macro's gate or feed buffer. Placed beside
+  # those, the north band's feeds collected at the banks, and the 150 um
+  # wire up to them loaded a level-three net of the register tree, whose
+  # 2,543 registers then came 16 ps later than the rest (run r46).
+  set macro_feed_cells {}
+  foreach pair $::macro_clock_gates {
+    lassign $pair gate_name inst_name
+    lappend macro_feed_cells $gate_name [string map {. _} $inst_name]_clock_feed
+  }
+  set late_weight $::env(MACRO_CLOCK_LATE_WEIGHT)
+  set direct_reach [expr {$::env(MACRO_CLOCK_DIRECT_REACH) * $dbu}]
 
   set feed_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
   for {set sweep 1} {$sweep <= $::env(MACRO_CLOCK_SWEEPS)} {incr sweep} {
@@ -272,6 +287,9 @@ if {[info exists ::env(MACRO_CLOCK_SWEEPS)] && $::env(MACRO_CLOCK_SWEEPS) > 0} {
         set tap ""
         set tap_distance 0
         foreach term [$feed getITerms] {
+          if {[[$term getInst] getName] in $macro_feed_cells} {
+            continue
+          }
           lassign [inst_centre [$term getInst]] x y
           set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
           if {$tap eq "" || $distance < $tap_distance} {
@@ -279,7 +297,15 @@ if {[info exists ::env(MACRO_CLOCK_SWEEPS)] && $::env(MACRO_CLOCK_SWEEPS) > 0} {
             set tap_distance $distance
           }
         }
-        foreach buffered {0 1} {
+        # A gate farther than MACRO_CLOCK_DIRECT_REACH from the net's
+        # register tree pins is fed through its buffer alone. Joined
+        # directly, such a gate's wire slowed the whole branch below the
+        # net, though not always the branch that was latest at the time.
+        set options {0 1}
+        if {$tap_distance > $direct_reach} {
+          set options {1}
+        }
+        foreach buffered $options {
           if {$buffered} {
             $feed_input connect $feed
             $gate_clock connect $feed_net
@@ -291,7 +317,7 @@ if {[info exists ::env(MACRO_CLOCK_SWEEPS)] && $::env(MACRO_CLOCK_SWEEPS) > 0} {
           estimate_parasitics -placement
           set value [arrival $inst_name/clk]
           set latest [latest_arrival $sink_pins]
-          set score [expr {abs($value - $target) + 2.0 * max(0.0, $latest - $before)}]
+          set score [expr {abs($value - $target) + $late_weight * max(0.0, $latest - $before)}]
           if {$choice eq "" || $score < [lindex $choice 2]} {
             set choice [list $feed $value $score $latest $buffered $tap]
           }

@@ -125,14 +125,13 @@ export PRE_CTS_TCL          = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_BUFFER   = BUFx24_ASAP7_75t_SL
 
 # The root lies about 240 um from the pin, against 180 um in the
-# four-lane die. A span of 120 um gave that trunk a fourth buffer and
-# every sink 20 ps more, so the span is 130 um and the trunk keeps three.
-export CLOCK_TRUNK_SPAN     = 130
-
-# The trunk's two nets run some 240 um on M6 and M7 in 0.16 um wires, a
-# width of the layers' width table. On one placement that took the
-# latest sink of the extracted layout from 351.7 to 338.1 ps.
-export CLOCK_TRUNK_WIDTH    = 0.16
+# four-lane die. Each BUFx24 of the routed three-buffer trunk took 39 to
+# 40 ps whether it drove 56 or 118 um of its 0.16 um wire, so the
+# buffer, not the wire, set the trunk's 118 ps (run r46). A span of
+# 250 um leaves the pin's buffer and the root's, and the one net between
+# them takes the layers' next width, 0.288 um, for half the resistance.
+export CLOCK_TRUNK_SPAN     = 250
+export CLOCK_TRUNK_WIDTH    = 0.288
 export CLOCK_TRUNK_SPACING  = 0.072
 export CLOCK_TRUNK_LAYERS   = M6:M7
 export CLOCK_TREE_BUFFERS   = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
@@ -146,6 +145,14 @@ export CLOCK_BRANCH_SLEW    = 50
 # registers below came 60 ps late. Each is chosen again twice with all
 # others in place.
 export MACRO_CLOCK_SWEEPS   = 2
+
+# Hung on the register tree's nets after it was balanced, the gates made
+# a level-three net's registers 16 ps later than the rest at twice the
+# weight of a macro's distance from the median (run r46). A picosecond
+# of the latest sink now weighs ten, since the insertion delay, not a
+# macro's place in the registers' spread, is the tree's limit.
+export MACRO_CLOCK_LATE_WEIGHT = 10
+export MACRO_CLOCK_DIRECT_REACH = 30
 CLOCK_TREE_TOOL_ARGS       ?=
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list "$(CLOCK_TREE_BUFFERS)" \
                               $(CLOCK_TREE_TOOL_ARGS)
