@@ -185,5 +185,9 @@ export VT_SWAP_SLACK        = 100
 # Hand-off views
 # ----------------------------------------------------------------------
 
+# Libraries of the typical corner, which only the views use. The
+# macros' typical view is their only one.
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Periods by mode, in ps, that the views check holds the views' SDC to
 export VIEWS_PERIODS        = func 909 bist 909 shift 5000

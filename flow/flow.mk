@@ -259,11 +259,12 @@ $(LAYOUT_BUILD)/$(LAYOUT_DESIGN)_eco.png: $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).d
 
 # GDS, abstract, netlist, Liberty and SPEF of each corner, the SDC of
 # each mode as read, with its sourced files resolved, and the STIL scan
-# description. The kit's rules give one set of extraction values, so both
-# corners' SPEF are one extraction. The functional model serves func and
-# bist, and the shift model the scan pins.
+# description. The kit's rules give one set of extraction values, so every
+# corner's SPEF is one extraction. The functional model serves func and
+# bist, and the shift model the scan pins. The layout is built and
+# repaired at SS and FF alone, and TT is a corner of the views only.
 VIEWS_DIR    := $(LAYOUT_BUILD)/views
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 VIEWS        := $(addprefix $(VIEWS_DIR)/$(LAYOUT_DESIGN),.gds .lef .v .stil \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _shift_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(LAYOUT_MODES),_$(mode).sdc))
@@ -274,7 +275,9 @@ view_run = $(call layout_make,$(HANDOFF_STAGE)) NUM_CORES=$(LAYOUT_THREADS) run 
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_DATABASE=$(call layout_dir,$(HANDOFF_STAGE))/6_final.odb \
   VIEW_SPEF=$(call layout_dir,$(HANDOFF_STAGE))/6_final.spef
 
-$(VIEWS_DIR)/$(LAYOUT_DESIGN).lef: $(LAYOUT_BUILD)/$(HANDOFF_STAGE)/$(LAYOUT_DESIGN).def flow/views.tcl flow/scan_description.py
+# The views are written again when the corners or their libraries change.
+$(VIEWS_DIR)/$(LAYOUT_DESIGN).lef: $(LAYOUT_BUILD)/$(HANDOFF_STAGE)/$(LAYOUT_DESIGN).def flow/views.tcl flow/scan_description.py \
+  flow/flow.mk $(LAYOUT_CONFIG)
 	mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do \
 	  for model in func shift; do \

@@ -196,5 +196,9 @@ export VT_SWAP_SLEW_MARGIN  = 10
 # Hand-off views
 # ----------------------------------------------------------------------
 
+# Libraries of the typical corner, which only the views use. The
+# macros' typical view is their only one.
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Periods by mode, in ps, that the views check holds the views' SDC to
 export VIEWS_PERIODS        = func 1000 bist 1000 shift 5000
