@@ -335,6 +335,62 @@ if {$step eq "abstract"} {
 }
 
 # ----------------------------------------------------------------------
+# Corners against each other
+# ----------------------------------------------------------------------
+
+# The block step's records of every corner must time the same ports in
+# each mode, and the clock must reach the reference register later at
+# each slower corner, early and late. A view written with another
+# corner's libraries would break that order.
+if {$step eq "corners"} {
+  set corners $::env(VIEW_CORNERS)
+  if {[llength $corners] < 2} {
+    error "check_views: FAIL corners: [llength $corners] corners given, not two or more"
+  }
+  foreach mode [dict keys $periods] {
+    set records {}
+    foreach corner $corners {
+      dict set records $corner [block_record $corner $mode]
+    }
+    set first [lindex $corners 0]
+    set ports [dict get $records $first ports]
+    foreach corner [lrange $corners 1 end] {
+      set other [dict get $records $corner ports]
+      dict for {name sides} $ports {
+        if {![dict exists $other $name]} {
+          fault "$mode: port recorded at $first, not at $corner" $name
+        } elseif {[dict get $other $name] ne $sides} {
+          fault "$mode: timed otherwise at $corner than at $first" $name
+        }
+      }
+      dict for {name sides} $other {
+        if {![dict exists $ports $name]} {
+          fault "$mode: port recorded at $corner, not at $first" $name
+        }
+      }
+    }
+
+    set arrivals {}
+    foreach corner $corners {
+      lassign [dict get $records $corner origin] early late
+      lappend arrivals [format "%s %.1f to %.1f ps" $corner $early $late]
+    }
+    puts "corners $mode: reference arrival [join $arrivals {, }]"
+    foreach slower [lrange $corners 0 end-1] faster [lrange $corners 1 end] {
+      foreach side {early late} slow_arrival [dict get $records $slower origin] \
+          fast_arrival [dict get $records $faster origin] {
+        if {$fast_arrival >= $slow_arrival} {
+          fault [format "%s: %s reference arrival %.1f ps at %s, not under the %.1f ps at %s" \
+            $mode $side $fast_arrival $faster $slow_arrival $slower]
+        }
+      }
+    }
+  }
+  verdict
+  exit
+}
+
+# ----------------------------------------------------------------------
 # Flat views of one corner and mode
 # ----------------------------------------------------------------------
 

@@ -262,7 +262,9 @@ $(LAYOUT_BUILD)/$(LAYOUT_DESIGN)_eco.png: $(LAYOUT_BUILD)/eco/$(LAYOUT_DESIGN).d
 # description. The kit's rules give one set of extraction values, so every
 # corner's SPEF is one extraction. The functional model serves func and
 # bist, and the shift model the scan pins. The layout is built and
-# repaired at SS and FF alone, and TT is a corner of the views only.
+# repaired at SS and FF alone, and TT is a corner of the views only. The
+# corners run from the slowest to the fastest, the order in which the
+# views check holds their clock arrivals.
 VIEWS_DIR    := $(LAYOUT_BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEWS        := $(addprefix $(VIEWS_DIR)/$(LAYOUT_DESIGN),.gds .lef .v .stil \
@@ -297,8 +299,9 @@ $(filter-out %.lef,$(VIEWS)): $(VIEWS_DIR)/$(LAYOUT_DESIGN).lef
 # The views are read back in fresh sessions: the abstract against the
 # die and the netlist, the netlist, SPEF and SDC of every corner and
 # mode timed flat, alone and against the SoC side of the ports, each
-# timing model against the port budgets and the flat slacks, and the
-# GDS against the abstract's pins. Every step runs even after a failure.
+# timing model against the port budgets and the flat slacks, the corners
+# against each other, and the GDS against the abstract's pins. Every
+# step runs even after a failure.
 VIEWS_CHECK_DIR := $(LAYOUT_BUILD)/views_check
 
 views_check_run = $(call layout_make,check) run RUN_SCRIPT=$(abspath flow/check_views.tcl) \
@@ -320,6 +323,7 @@ views-check: $(VIEWS)
 	    $(call views_check_run,model,model_$${model}_$$corner) VIEW_CORNER=$$corner VIEW_MODEL=$$model || status=1; \
 	  done; \
 	done; \
+	$(call views_check_run,corners,corners) VIEW_CORNERS='$(VIEW_CORNERS)' || status=1; \
 	$(LAYOUT_STREAMER) -b -r flow/check_views_gds.py -rd design=$(LAYOUT_DESIGN) -rd gds=$(VIEWS_DIR)/$(LAYOUT_DESIGN).gds \
 	  -rd lef=$(VIEWS_DIR)/$(LAYOUT_DESIGN).lef -rd tech=$(LAYOUT_BUILD)/$(HANDOFF_STAGE)/objects/klayout.lyt || status=1; \
 	if [ $$status = 0 ]; then echo "views-check: pass"; else echo "views-check: FAIL, see $(VIEWS_CHECK_DIR)"; exit 1; fi
