@@ -47,6 +47,12 @@ File                                Contents
 ``motion_search.stil``              scan description, section 7
 ==================================  =================================================
 
+Release 2.2 was delivered with the views above. The flow now also writes a
+functional and a shift model at TT (0.70 V, 25 C) and the TT copy of the
+SPEF (``motion_search_typical.lib``, ``motion_search_shift_typical.lib``
+and ``motion_search_typical.spef``) in the same way, as section 14.1
+gives them for the derivative.
+
 Each timing model is written in a session with its corner alone, from
 constraints without the driving cell of the ports, so that the model does
 not count the port driver twice. The model writer applies the
@@ -115,12 +121,15 @@ items below. ``make signoff`` runs it with the project's other checks.
   output, that a mode it serves times. Placed in a host netlist with a
   BUFx2 on every input and 10 fF on every output, and with the SoC's
   registers clocked as in section 2.1, every port meets its budget of
-  section 5 with the specification's uncertainty, at both corners.
+  section 5 with the specification's uncertainty, at every corner.
 * In the same host, every port's setup and hold slack is timed once with
-  each model and once with the netlist and SPEF, at SS and at FF. A port
+  each model and once with the netlist and SPEF, at each corner. A port
   whose slack with the model is more than 1 ps above the flat slack fails
   the check, and the largest optimism and pessimism of each model are
   printed.
+* Every corner times the same ports in each mode, and the clock reaches
+  the reference register of the SDC views later at each slower corner,
+  early and late.
 
 3. Pins and supplies
 ====================
@@ -692,37 +701,108 @@ The following items do not change, so the SoC's four sites take release
 
 ``motion_search_x8`` performs the function of ``motion_search`` at one
 pair per 32 cycles at 1.0 GHz, so two copies in the SoC take the place of
-the four copies of the four-lane unit (plan, section 13). It is in work
-and has no release yet. The figures of this section are those of its
-first routed layout (run r42, of commit d6df0b1), which the record run
-r44 rebuilt and the sign-off command passed. What changes for an SoC
-that takes it in place of release 2.2 is listed below.
+the four copies of the four-lane unit (plan, section 13). Its RTL and its
+outline are frozen (commit 046d190, plan section 13.14), and it has no
+release yet. The block is the routed layout of run r42 (commit d6df0b1),
+which the record run r44 of commit f525519 rebuilt byte for byte and the
+sign-off command passed. Sign-off figures come from run r43 on that
+layout. Figures measured on the hand-off views come from the views
+written from r44's rebuild of that layout, and they say so. Every figure
+that depends on a macro rests on the macros' typical-only views and is an
+estimate (section 10).
 
-=========================  ==================================  ==================================
-Item                       Release 2.2                         Derivative
-=========================  ==================================  ==================================
-copies for 4K120           four                                two
-clock                      1.1 GHz (0.909 ns)                  1.0 GHz (1.000 ns)
-``ref_data``               128 bits, 12 samples a word         256 bits, 24 samples in bits
-                                                               239:0 (interface, section 8.1)
-``ref_word``               9 bits, 0 to 395                    8 bits, 0 to 197
-beats a tile pair          792                                 396
-STATUS pass flags          16, bits 47:32                      22, bits 53:32 (interface,
-                                                               section 8.4)
-outline                    286.2 x 143.1 um                    395.28 x 197.64 um, to be fixed
-                                                               at the RTL freeze
-macros                     16                                  22
-=========================  ==================================  ==================================
+The candidate and result packets apart from the status flags, the
+readies, the reset's edges, the test pins' levels in each mode, the
+number of scan chains and the BIST length are those of release 2.2.
+Section 14.10 lists what changes for an SoC that takes the derivative in
+place of release 2.2.
 
-The packets, the reset's edges, the readies, the test pins' levels in
-each mode, the scan chains' number and the BIST length are those of
-release 2.2, and the port budgets are the specification's at 1.0 GHz.
+14.1 Hand-off views
+-------------------
 
-14.1 Pins
+``make DESIGN=motion_search_x8 views`` writes the views below into
+``build/motion_search_x8/views`` from the routed database after the hold
+ECO. The ``func`` and ``bist`` views are timed at 1.000 ns and the
+``shift`` views at 5 ns.
+
+=======================================  ============================================================
+File                                     Contents
+=======================================  ============================================================
+``motion_search_x8.gds``                 merged layout, pins on the metal layers
+``motion_search_x8.lef``                 abstract with pins and obstructions (section 14.3)
+``motion_search_x8.v``                   routed netlist, scan stitched
+``motion_search_x8_slow.lib``            timing model at SS (0.63 V, 100 C), ``func`` and ``bist``
+``motion_search_x8_typical.lib``         timing model at TT (0.70 V, 25 C), ``func`` and ``bist``
+``motion_search_x8_fast.lib``            timing model at FF (0.77 V, 0 C), ``func`` and ``bist``
+``motion_search_x8_shift_slow.lib``      timing model at SS, scan shift and capture
+``motion_search_x8_shift_typical.lib``   timing model at TT, scan shift and capture
+``motion_search_x8_shift_fast.lib``      timing model at FF, scan shift and capture
+``motion_search_x8_slow.spef``           parasitics of the routed block
+``motion_search_x8_typical.spef``        the same extraction (the kit has one RC set)
+``motion_search_x8_fast.spef``           the same extraction
+``motion_search_x8_func.sdc``            constraints of the ``func`` mode
+``motion_search_x8_bist.sdc``            constraints of the ``bist`` mode
+``motion_search_x8_shift.sdc``           constraints of the ``shift`` mode
+``motion_search_x8.stil``                scan description (section 14.9)
+=======================================  ============================================================
+
+The kit's macros have no layout, so the GDS holds the four macro masters
+(``fakeram7_256x256``, ``fakeram7_64x256``, ``fakeram7_128x64`` and
+``fakeram7_64x28``) as empty cells of those names, placed as in section
+14.5. The SoC's final merge must supply their layouts.
+
+The timing models are written as section 2 describes, each in a session
+with one corner's libraries alone and with the constraints' driving cell
+held back, and with their delay arcs derated by the constraints' 5% OCV.
+The SoC must not derate the model instance again. The functional models
+come from the ``func`` constraints and have no arc on ``scan_en`` or the
+scan outputs, and the shift models come from the ``shift`` constraints.
+The models hold for the specification's SoC side, a
+``BUFx2_ASAP7_75t_R`` on every input and on ``clk`` and 10 fF on every
+output. Each data input's early capacitance is set for that driver on the
+extracted wire, so a weaker driver makes hold of the inputs with long
+wires optimistic (section 2). That effect was not measured on the
+derivative. The layout was built and repaired at SS and FF, and sign-off
+judges those corners. TT is a corner of the views alone, for the SoC's
+typical runs, and carries no sign-off figure.
+
+Each model states the minimum period of the block's own paths. The views
+check times each functional model in a host netlist against that SoC
+side in the ``func`` mode, with the SoC's registers clocked as in section
+14.7, and compares every port's slack with the flat netlist and SPEF of
+the same corner. Both are listed below for the views written from r44's
+rebuild of the layout of run r42.
+
+=========================================  =============================  =============================  =============================
+Figure                                     SS                             TT                             FF
+=========================================  =============================  =============================  =============================
+minimum period, functional model           960.5 ps                       703.4 ps                       611.4 ps
+minimum period, shift model                1,572.7 ps                     1,053.1 ps                     772.3 ps
+worst port setup slack                     +57.4 ps (``res_data[2]``)     +188.6 ps (``res_data[60]``)   +244.5 ps (``ref_ready``)
+worst port hold slack                      +63.8 ps (``ref_word[6]``)     +38.1 ps (``ref_data[70]``)    +22.0 ps (``ref_data[77]``)
+model optimism against the flat netlist    +0.0 ps                        +0.1 ps                        +0.1 ps
+model pessimism against the flat netlist   0.8 ps                         0.8 ps                         0.7 ps
+=========================================  =============================  =============================  =============================
+
+``make DESIGN=motion_search_x8 views-check`` reads the TT views back in
+the same steps as the SS and FF ones (section 2.2). The netlist, SPEF and
+SDC of each mode are timed flat at TT, each TT model must carry the arcs
+that its modes time and meet every port budget in the host, and no port
+may be more than 1 ps better with the model than flat. The check also
+fails unless every corner times the same ports in each mode and the
+clock reaches the reference register later at each slower corner, SS
+after TT after FF. ``make DESIGN=motion_search_x8 port-paths`` reads the
+TT models for arcs from an input to an output as well. Both passed on the
+views above.
+
+14.2 Pins
 ---------
 
-The pins keep the edges and the order of release 2.2, on the larger die.
-Their spans in the first routed layout are listed below.
+The pins keep the edges and the order of release 2.2 on the larger die.
+Signal pins are 84 nm stubs at the outline on a 0.096 um pitch, on M4 on
+the west and east edges and on M5 on the north and south edges, and
+signals use M1 to M7 inside the block. The spans below are measured
+between pin centres in the abstract.
 
 ===============================================  ======  =====  ================================
 Pins                                             Edge    Layer  Span (um)
@@ -735,12 +815,81 @@ Pins                                             Edge    Layer  Span (um)
 ``res_`` (66)                                    east    M4     y 53.72 to 59.96
 ===============================================  ======  =====  ================================
 
-14.2 Macros and pass flags
---------------------------
+14.3 Abstract, supplies and placement
+-------------------------------------
+
+The abstract is a ``BLOCK`` of 395.28 x 197.64 um with the 503 signal pins
+of section 14.2 and the supply pins ``VDD`` and ``VSS``. It obstructs M1
+to M9 and the threshold-voltage layers over the whole die, apart from the
+pins, so no SoC wire crosses a copy and each pin is reached from outside
+its edge.
+
+``VDD`` and ``VSS`` are pins on the M8 and M9 straps of the block's grid
+and nowhere else. The straps are 1.6 um wide at a pitch of 17.28 um, with
+1.0 um between the two straps of a pair, and they end at the core edge.
+Their positions in the abstract, measured from the die origin, are listed
+below.
+
+=====  ==========  ================================  ================================  ==================
+Layer  Direction   ``VSS`` centres (um)              ``VDD`` centres (um)              Extent (um)
+=====  ==========  ================================  ================================  ==================
+M9     vertical    x = 5.62 + 17.28 k, k = 0 to 22   x = 8.22 + 17.28 k, k = 0 to 22   y 1.61 to 196.03
+M8     horizontal  y = 5.62 + 17.28 k, k = 0 to 11   y = 8.22 + 17.28 k, k = 0 to 10   x 1.62 to 393.66
+=====  ==========  ================================  ================================  ==================
+
+The straps keep release 2.2's offsets and pitch, so the SoC's M8 and M9
+grid joins each copy as section 3.1 describes. Each copy is placed in R0
+with its origin on the 17.28 um grid of section 4.1, for the same
+reasons. Copies side by side east-west face the 66 result pins of one with
+the 137 west-edge pins of the next, and the gap between them is
+17.28 n - 395.28 um. At n = 23 the gap of 2.16 um holds 45 M5 and 33 M7
+tracks, fewer than the 203 nets, so the copy pitch must be at least
+414.72 um (n = 24), which leaves a gap of 19.44 um. The 268 ``ref_`` pins
+can be joined straight across the gap to the cache's pins above when all
+lie above them in the same order. Otherwise the nets jog on M4 and M6,
+which needs 268 horizontal tracks and a gap of at least 7.4 um.
+
+14.4 Reference port
+-------------------
+
+A reference window of 72 columns by 66 rows arrives as 198 words of 24
+samples, and a tile pair as 396 words, 198 for each value of
+``ref_side``. The fields of a word are listed below. The even and odd
+banks, and the address of each word in them, are given in the interface
+description (section 8.2).
+
+=============================  ==================================================================
+Field                          Contents
+=============================  ==================================================================
+``ref_data[10 i + 9:10 i]``    sample i (i = 0 to 23), column ``24 n + i`` of the word's row
+``ref_data[255:240]``          ignored
+``ref_word``                   ``3 * row + n``, 0 to 197, where n = 0 to 2 picks columns
+                               ``24 n`` to ``24 n + 23`` of the row
+``ref_word`` 198 to 255        accepted and discarded
+``ref_side``                   0 for reference 0, 1 for reference 1
+``ref_last``                   marks the word that completes the tile pair, in any word order
+=============================  ==================================================================
+
+The port takes a tile pair within the 512 cycles of a 16-pair block, and
+``ref_ready`` is low while the buffer to be written is still in use, as in
+release 2.2.
+
+14.5 Status packet, pass flags and macros
+-----------------------------------------
+
+The STATUS packet carries 22 pass flags, one per macro. Its fields are
+listed below, and bits 56:54 and the other unused bits are 0.
+
+===========  =========  ==============================================================
+Type         Code       Fields
+===========  =========  ==============================================================
+STATUS       ``4'h9``   done [59], running [58], fault seen [57], pass flags [53:32],
+                        cycles [23:0]
+===========  =========  ==============================================================
 
 Pass flag i, bit 32 + i of the status packet, belongs to the wrapper
 below, whose macro is its ``u_macro``. The places are the lower-left
-corners in the first routed layout, in um from the die origin.
+corners in the layout of run r42, in um from the die origin.
 
 ====  ==========  =======================  ===============================================  ====================  ===========
 Flag  Status bit  Wrapper                  Place                                            Lower-left (um)       Orientation
@@ -770,15 +919,202 @@ Flag  Status bit  Wrapper                  Place                                
 21    53          ``u_rate1``              west edge below the ``cand_`` pins, upper        1.620, 116.688        MY
 ====  ==========  =======================  ===============================================  ====================  ===========
 
-The 256x256 macros are ``fakeram7_256x256`` with a typical-only view, like
-the others, so every figure that depends on a macro is an estimate.
+The 256x256 macros are ``fakeram7_256x256`` with a typical-only view,
+like the others. The rules of the status requests and of a failing macro
+are those of sections 8.1 and 8.3, over 22 flags.
 
-14.3 Power
-----------
+14.6 Reset and test pins
+------------------------
 
-A copy draws 127.96 mW at SS on the testbench's sustained workload, about
-203 mA at 0.63 V: 73.0 mW of the specification's macro figures, 25.51 mW
-of the macro views' own Liberty power and 29.45 mW of logic (run r43).
-The SoC grid's share of the drop, 1.0% per rail, must carry two such
-copies. The block's own static drop is 1.49% per rail against its share
-of 2.0%. The macro figures rest on typical-only views and are estimates.
+``rst_n`` is registered at its pin as in release 2.2. In the layout of
+run r42 it reaches only the two registers of the first reset stage
+(``u_reset_stages.pin_q`` and ``u_reset_stages.open_q``), whose data pins
+lie within 3.6 um of it. It must come from a register of the SoC's reset
+synchronizer on the block's clock, within 400 ps outside the block in the
+``func`` and ``bist`` modes and 2 ns in ``shift``. The ports behave as
+below around a reset, where R is the first edge that samples ``rst_n``
+low and E the first that samples it high again (interface description,
+section 3).
+
+==============  ===================================================================
+Edges           Ports
+==============  ===================================================================
+up to R         as in normal operation, so a transfer can be made at R
+R + 1 to E + 2  ``ref_ready``, ``src_ready`` and ``cand_ready`` low, no transfer
+R + 1 on        ``res_valid`` low until a packet requested after the reset
+E + 3           first edge at which ``ref_``, ``src_`` or ``cand_`` can accept
+==============  ===================================================================
+
+The logic holds its reset values at the edges R + 2 to E + 1, a transfer
+taken at R is discarded, and every pass flag reads 0 after a reset. The
+test pins keep the budgets and the levels by mode of section 6.
+
+14.7 Clock and timing at the ports
+----------------------------------
+
+The clock enters at ``clk`` at the southwest corner and runs on a trunk of
+three ``BUFx24_ASAP7_75t_SL`` buffers on a 0.16 um wire on M6 and M7 to
+the root of one tree (plan, section 13.10). The port budgets count from
+the clock arrival at the block's registers, taken at the register that
+the SDC views name as reference pin, as section 2.1 describes. The
+registers of the SoC that drive and receive the block's ports must see
+the clock that much later than the block's ``clk`` pin. The clock figures
+are listed below. The insertion delay and skew count every sink, macros
+included, at SS. The reference arrivals include the ``BUFx2_ASAP7_75t_R``
+that drives ``clk``, and the clock tree paths are the models' rise values
+at a 0 ps transition on ``clk``.
+
+==============================================  ================================  ==========================
+Figure                                          Value                             Source
+==============================================  ================================  ==========================
+insertion delay, latest sink, SS                340.8 ps (limit 350 ps)           run r42
+skew over all 11,818 sinks, SS                  37.6 ps (limit 80 ps)             run r42
+reference register of the SDC views             ``g_gradient[1].``                views of r44's rebuild
+                                                ``u_gradient_lane.word_1[58]``
+reference arrival, early and late, SS           280.5 ps, 325.3 ps                views of r44's rebuild
+reference arrival, early and late, TT           220.8 ps, 254.8 ps                views of r44's rebuild
+reference arrival, early and late, FF           189.5 ps, 217.8 ps                views of r44's rebuild
+model clock tree path, min and max, SS          249.2 ps, 324.2 ps                views of r44's rebuild
+model clock tree path, min and max, TT          200.9 ps, 254.0 ps                views of r44's rebuild
+model clock tree path, min and max, FF          173.5 ps, 220.0 ps                views of r44's rebuild
+==============================================  ================================  ==========================
+
+The model must be timed with a propagated clock (section 2.1). The
+limits leave 9.2 ps of insertion delay in hand, and the tree moved by
+about 15 ps between placements (run r42), so a later layout can change
+every figure of the table and the views with it.
+
+The port budgets keep the specification's external delays, 500 ps on
+``ref_``, 400 ps on ``src_`` and ``cand_`` and 450 ps on ``res_``, so at
+1.000 ns the block has 500, 600 and 550 ps of each port cycle before the
+30 ps of setup uncertainty. The sign-off figures at the ports of run r43
+are listed below.
+
+===========================================  ==========================
+Figure                                       Run r43
+===========================================  ==========================
+setup slack at SS, ``func`` and ``bist``     +41.9 ps
+setup slack at SS, ``shift``                 +940.2 ps
+hold slack at FF, every mode                 +13.6 ps
+port skew at the port registers              14.3 ps (limit 45 ps)
+===========================================  ==========================
+
+No input reaches an output in the same cycle in any mode, and the
+timing models have no arc from an input to an output at any corner
+(``make DESIGN=motion_search_x8 port-paths`` on the views of section
+14.1).
+
+14.8 Power and IR drop
+----------------------
+
+A copy draws 127.96 mW at SS on the testbench's sustained workload (the
+run ``workload``, one pair per 32 cycles at 1.0 GHz in the ``func``
+mode), about 203 mA at 0.63 V (run r43). The parts are listed below, and
+the macro figures are estimates.
+
+=====================================================  ==========
+Part                                                   Power
+=====================================================  ==========
+macros, the specification's figures (plan, 13.11)      73.00 mW
+macros, their views' own Liberty power                 25.51 mW
+logic, the total less the macro group                  29.45 mW
+total                                                  127.96 mW
+=====================================================  ==========
+
+The logic's share holds 13.85 mW of combinational cells, 10.92 mW of
+registers and 4.58 mW of clock tree. The static drop keeps the shares of
+section 3.2, which are listed below with the derivative's drop.
+
+================================  ======  ========  ============================================
+Level                             Share   Drop      Derivative
+================================  ======  ========  ============================================
+block, M9 pins to cells           2.0%    12.6 mV   1.49% (9.41 mV) on the worse rail, run r43
+SoC grid, supply to the M9 pins   1.0%    6.3 mV    left to the SoC
+================================  ======  ========  ============================================
+
+The SoC grid must hold its drop to the M9 pins of each copy within
+6.3 mV per rail with both copies drawing about 203 mA each. The two
+copies draw 255.9 mW together, against 303.7 mW for the four copies of
+release 2.2.
+
+14.9 Scan and BIST
+------------------
+
+Scan works as section 7 describes, with 16 chains from ``scan_in[i]`` to
+``scan_out[i]``, ``test_mode`` = 1 and shift at up to 200 MHz. The 16
+chains hold all 11,796 registers of the design, and the chains of the
+layout of run r42 are listed below.
+
+===================================  ========  ===========
+Chains                               Flops     Inverting
+===================================  ========  ===========
+0 to 2, 4 to 6, 8 to 10, 12 to 14    737       yes
+3, 7, 11, 15                         738       no
+===================================  ========  ===========
+
+``motion_search_x8.stil`` has the form, procedures and 5 ns waveform
+tables of section 7.1. The spare cells of section 9 stand in 64 clusters
+of the same 14 cells on a grid of 13 by 6 over the core, every register
+within 21.9 um of one (run r42), and their flops are on no chain.
+
+The memory BIST runs March C- over all 22 macros in parallel in 2,564
+cycles, 2.564 us at 1.0 GHz, with the packets and steps of section 8.1.
+After a passing test the status packet shows all 22 flags at 1
+(``22'h3FFFFF`` in bits 53:32) and ``cycles`` at 2,564. The testbench's
+``bist`` run passed on the routed netlist in the simulator, with the flags
+read back by packet (``make DESIGN=motion_search_x8 gatesim-bist``, runs
+r43 and r44), and scan shift passed through all 16 chains of the STIL
+description on the same netlist.
+
+14.10 Changes from release 2.2
+------------------------------
+
+The items that change for the SoC are listed below, with release 2.2's
+figures from its record run r36 and the derivative's from the runs and
+views named in the sections given.
+
+==================================================  ==================================  ==================================
+Item                                                Release 2.2                         Derivative
+==================================================  ==================================  ==================================
+copies for 4K120                                    four                                two
+pair interval, latency                              64 cycles, 162 cycles               32 cycles, 90 cycles
+clock, ``func`` and ``bist``                        1.1 GHz (0.909 ns)                  1.0 GHz (1.000 ns)
+block's share of the port cycle (``ref_``,          409, 509 and 459 ps                 500, 600 and 550 ps
+``src_`` and ``cand_``, ``res_``)
+``ref_data``                                        128 bits, 12 samples                256 bits, 24 samples (14.4)
+``ref_word``                                        9 bits, 0 to 395                    8 bits, 0 to 197
+words a tile pair                                   792                                 396
+STATUS pass flags                                   16, bits 47:32                      22, bits 53:32 (14.5)
+outline                                             286.2 x 143.1 um                    395.28 x 197.64 um
+``ref_`` pins                                       141, x 159.66 to 173.10             268, x 201.80 to 227.44
+other pin spans                                     section 3                           section 14.2
+supply straps on M9, ``VSS`` and ``VDD``            17 and 16                           23 and 23
+supply straps on M8, ``VSS`` and ``VDD``            8 and 8                             12 and 11
+smallest copy pitch east-west                       293.76 um                           414.72 um
+macros                                              16                                  22
+timing model corners                                SS, FF                              SS, TT, FF
+clock insertion, skew and reference arrivals        282.7 ps, 24.8 ps, section 2.1      section 14.7
+setup slack at SS                                   +47.5 ps                            +41.9 ps
+hold slack at FF                                    +18.4 ps                            +13.6 ps
+port skew                                           13.7 ps                             14.3 ps
+power at SS, ``workload``, one copy                 75.9 mW                             127.96 mW
+current at 0.63 V, one copy                         about 120 mA                        about 203 mA
+IR drop, worse rail                                 0.42%                               1.49%
+registers, scan chains                              7,093, 443 to 444 flops             11,796, 737 to 738 flops
+spare cells                                         420 in 30 clusters                  896 in 64 clusters
+BIST                                                2,564 cycles at 1.1 GHz             2,564 cycles at 1.0 GHz
+==================================================  ==================================  ==================================
+
+The following items do not change:
+
+* the pins' edges and order, their layers and pitch, and the supply
+  straps' width, pitch and offsets
+* the orientation R0 and the 17.28 um placement grid
+* the candidate packets, the RESULT packet and every port's behaviour
+  apart from the wider reference word and the status flags
+* the reset's edges and its budget, the test pins' budgets and levels,
+  and the port budgets' external delays
+* 16 scan chains balanced within 2%, the STIL form, and BIST in 2,564
+  cycles
+* the SoC side that the timing models assume, a ``BUFx2_ASAP7_75t_R`` on
+  every input and 10 fF on every output
