@@ -536,6 +536,7 @@ class MotionSearch:
         "bist_keeps_rates",
         "reset_keeps_lambda",
         "reset_clears_rates",
+        "reset_start_writes",  # a BIST start taken at R writes word 0 of the rate tables
         "offsets_zero",      # pass 2 reads every offset before the solve
         "offsets_stale",     # pass 2 reads the offsets of the pair two before
     }
@@ -562,7 +563,11 @@ class MotionSearch:
     # Reset
     # ------------------------------------------------------------------
 
-    def reset(self):
+    def reset(self, taken=()):
+        """Reset. ``taken`` lists the packets that cand_ took at edge R, which have no effect."""
+        if "reset_start_writes" in self.variants and bist_packet(BIST_START) in taken:
+            for table in self.rate_tables:
+                table[0] = 0
         self.tiles = deque()
         self.tile_words = [dict(), dict()]
         self.sources = deque()
