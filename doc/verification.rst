@@ -45,7 +45,9 @@ Run                What it checks
 ``backpressure``   random gaps on every port, ``res_ready`` low for about 3,000
                    cycles (DR-7), 257 status requests on a stalled port
 ``reset``          reset in mid-traffic and in mid-test, a transfer offered on every
-                   port in the first cycle after reset
+                   port in the first cycle after reset, a BIST start taken at the
+                   edge of a one-cycle reset, then two one-pair blocks that read
+                   word 0 of each rate table (section 2)
 ``bist``           March C- over all 16 macros, flags and test length read back by
                    packet, then a reload and a checked block (DR-4)
 ``bist_fault``     a stuck bit in one macro model, whose flag alone fails
@@ -116,7 +118,7 @@ Run                Pairs compared               Note
 ``blocks``         43                           3 pairs out of range, by cost and flag only
 ``ranges``         79                           28 pairs out of range
 ``backpressure``   38
-``reset``          26                           3 of the 16 pairs of the block cut short
+``reset``          28                           3 of the 16 pairs of the block cut short
 ``bist``           7
 ``bist_fault``     0                            no pairs
 ``bist_race``      5
@@ -245,9 +247,9 @@ apart.
 On release 2.2's RTL (record run r36) the draw caught 30 of 30 and 20 of
 20, one mutant in each set proved equivalent. Two of the draw fell in
 ``reset_stages``, a region register inverted, and ``bist_race`` caught
-both. The ``marching`` survivor below is caught by the reset-edge
+both. The ``marching`` mutant below was caught only by the reset-edge
 testbench's ``bist`` run, which the sign-off command counts outside a
-release. The design's own testbench alone catches 19 of the 20 as
+release, so the design's own testbench alone caught 19 of the 20 as
 before, which is what a release counts. Further draws (``--seed 2`` and
 ``3``, on the RTL and testbenches of commit 518d43f) gave 26 and 28 of 30 and 19 and
 16 of 20, and passed the bars. A mutant of the new logic in them, the
@@ -259,26 +261,58 @@ registers keep their values through a reset, but every one of them is
 loaded at the next launch before a collar uses it, so no output changes.
 It is release 2.1's logic and is left as it is.
 
-=========================================  ===================================================
-Survivor                                   Reason
-=========================================  ===================================================
-``bist_controller`` ``marching`` stuck at  equivalent at the ports, though the proof does not
-1 under reset                              finish in time. The chip enable of the test rises
-                                           in three places where ``marching`` is low. In the
-                                           first cycle of a test it writes zero to word 0 a
-                                           cycle ahead of March C-'s own write (after a
-                                           reset) or reads word 3 unchecked (after a test).
-                                           In the three drain cycles it reads words 0 to 2
-                                           unchecked. After the test ``bist_active`` is low,
-                                           so no collar selects it. In test mode the fold
-                                           carries the drain's chip enable into the last
-                                           compare, but every collar has already failed at
-                                           the first read of element 1 there. Every run
-                                           passes with the mutant, and with ``test_mode``
-                                           held high a copy of the RTL with it gave the
-                                           status packets of the RTL in ``reset``,
-                                           ``bist_race`` and ``bist_fault``
-=========================================  ===================================================
+The ``marching`` mutant loads the chip enable register of the test
+(``step_ce`` in ``bist_controller``) with 1 in place of ``marching``
+outside a reset. It was first recorded as equivalent at the ports, which is
+wrong. A BIST start taken at edge R reaches the controller at R + 1, one
+edge before the logic's reset at R + 2, so the test is active for one
+cycle. With the mutant the chip enable is high in that cycle, with the
+write of element 0 at word 0, and every macro writes zero to word 0 at
+R + 2. The rate tables keep their contents through a reset, so a later pair
+that reads word 0 of either table gets a lower rate. The interface
+description, section 3, says that such a start writes no macro. The
+``reset`` run now ends with the case below, at both lane counts.
+
+=====================  ==============================================================
+Step                   Check
+=====================  ==============================================================
+RATE packets           word 0 of table 0 and of table 1 written with known entries
+BIST start at R        offered on ``cand_``, with ``rst_n`` low for exactly the edge
+                       that takes it (a one-cycle reset)
+status request         the status packet after the reset is 0, no test done or running
+block ``5005``         lambda 2,900, one pair that reads word 0 of rate table 0 alone
+block ``5006``         one pair that reads word 0 of rate table 1 alone
+=====================  ==============================================================
+
+The case generator stops unless the two results differ from those of a
+model whose start at R clears word 0 of both tables. On a copy of the RTL
+with the mutant, ``reset`` failed in both simulators at four lanes on
+block ``5005`` (``result 3 is 850050000000730e, expected
+850050000000eef5``), and the simulator, which goes on after an error, on
+block ``5006`` as well. At eight lanes the macro access check failed
+first, at word 0 of every macro (``u_ref0_tile0_even written at 0 with no
+word waiting``), and then both results. The other eleven runs pass with
+the mutant.
+
+The sign-off command's mutant check (``signoff run CONFIG -j 4 --only
+mutants``) gave the counts below, before the change on commit 5fe2a48 and
+after it on commit 1b7bb91, with the same draw on both. The last count
+is of the control mutants that the design's own testbench catches alone,
+which is what a release counts.
+
+=============================  ========  ===========  =============  ==================  ======
+Configuration                  Commit    All modules  Control logic  Own bench, control  Time
+=============================  ========  ===========  =============  ==================  ======
+``motion_search_1g1.toml``     5fe2a48   30 of 30     20 of 20       19 of 20, 95%       169 s
+``motion_search_1g1.toml``     1b7bb91   30 of 30     20 of 20       20 of 20, 100%      155 s
+``motion_search_x8.toml``      5fe2a48   30 of 30     20 of 20       19 of 20, 95%       223 s
+``motion_search_x8.toml``      1b7bb91   30 of 30     20 of 20       20 of 20, 100%      221 s
+=============================  ========  ===========  =============  ==================  ======
+
+On commit 1b7bb91 the design's own testbench alone catches every mutant
+of both draws, the ``marching`` mutant by ``reset``. One mutant in each
+set of the four-lane draw and one in the control set of the eight-lane
+draw were proved equivalent, as before.
 
 3. Project checks
 =================
@@ -483,9 +517,9 @@ bit 57 taken from ``done``                              ``bist``, ``reset``, ``f
 four-lane unit. The define ``EIGHT_LANES``, set in the bench entry of
 ``designs/motion_search_x8.json``, makes the derivative the device under
 test and selects its port widths, memory map and pass flags. Without the
-define the testbench is release 2.2's, and its twelve runs pass unchanged
-on ``motion_search``. The changes against release 2.2's testbench are
-listed below with their reasons.
+define the testbench is release 2.2's with the case that ends ``reset``
+(section 2), and its twelve runs pass on ``motion_search``. The changes
+against release 2.2's testbench are listed below with their reasons.
 
 =====================================  ======================================================  ==============================================
 Item                                   Change                                                  Reason
@@ -517,6 +551,9 @@ macro accesses                         the macro models record every access, and
                                        behind it, then its result and the status               follows
 ``test_mode``                          pairs chosen for the single strip, the fold of plan     plan section 13.12
                                        section 13.12 in the model
+``reset``                              at both lane counts, a BIST start taken at the edge     interface description, section 3 (a start taken
+                                       of a one-cycle reset, a status request, and two         at R writes no macro), and the ``marching``
+                                       one-pair blocks that read word 0 of each rate table     mutant of section 2, which writes word 0
 =====================================  ======================================================  ==============================================
 
 The macro models (``tb/sram``, with the new model of the 256x256 macro)
@@ -601,20 +638,22 @@ Run                Tile words  Fetch reads  Source beats  Pass-2 words
 ``blocks``         2,376       2,016        384           1,888
 ``ranges``         3,564       1,836        576           2,528
 ``backpressure``   3,168       1,368        512           1,216
-``reset``          1,750       1,034        286           873
+``reset``          2,542       1,106        414           937
 ``bist``           1,188       252          192           224
 ``bist_race``      1,584       216          255           192
 ``range_flag``     2,772       216          448           2,304
 =================  ==========  ===========  ============  ============
 
 The other four runs have no macro checks (``test_mode``) or no pairs.
+The ``reset`` row is that of commit 1b7bb91, with the case of section 2.
 The copy with the pair and macro clock monitors passed its eleven runs at
-eight lanes, and compared 397 pair costs. The reset-edge testbench
-passed its seven runs in both simulators, and ``reset_x_tb``,
-``scan_collar_tb`` (with ``wide_tile_ram``) and the status monitor of the
-gate-level BIST run work at eight lanes with the define. The sign-off
+eight lanes, and compared 399 pair costs on that commit (397 before the
+case). The reset-edge testbench passed its seven runs in both
+simulators, and ``reset_x_tb``, ``scan_collar_tb`` (with
+``wide_tile_ram``) and the status monitor of the gate-level BIST run work
+at eight lanes with the define. The sign-off
 command's design and bench checks passed on the derivative (15 of 15 bench
-items, 32 s for all runs).
+items, 32 s for all runs), and again on commit 1b7bb91 (36 s).
 
 Each new check was seen to fail on a copy of the RTL with one planted
 fault, listed below, and the interval check failed on the four-lane top at
@@ -679,11 +718,14 @@ reached, drop out of the count as well.
 In a second run with ``mutants`` added, the benches caught 30 of 30
 mutants over all modules and 20 of 20 in control logic, where one more
 was proved equivalent (the fetch's ``read_buffer`` loaded in every
-cycle). The reset-edge testbench's ``bist`` run alone catches
+cycle). The reset-edge testbench's ``bist`` run alone caught
 ``marching`` stuck at 1 under reset in the BIST controller, as on
 release 2.2, because a BIST start taken at R with a one-cycle reset then
-clears word 0 of rate table 0. The design's own testbench alone catches
-19 of the 20.
+clears word 0 of the rate tables, so the design's own testbench alone
+caught 19 of the 20. The ``reset`` run of the design's testbench now
+catches that mutant as well, so that testbench alone catches 20 of 20 on
+commit 1b7bb91 (section 2). The coverage check on that commit gave the
+figures of the table above, again by the design's own testbench alone.
 
 6. Not run
 ==========
@@ -699,7 +741,9 @@ pessimistic against the flat netlist. The reset-edge testbench does not
 read the rate tables through a pair's cost, does not check lambda after
 a reset, and its Verilator runs do not evaluate the RTL's assertions.
 ``make gatesim-runs`` is not part of ``make signoff`` and was run once,
-on the routed netlist of r36.
+on the routed netlist of r36. The case that ends ``reset`` (section 2)
+has been run on the RTL only, not yet on a synthesized or routed netlist
+in sign-off's gate simulation or in ``make gatesim-runs``.
 
 On the derivative, ``make lanes`` runs its eight-lane case on the
 derivative's own top, and ``make DESIGN=motion_search_x8 checks`` runs the
