@@ -638,7 +638,7 @@ outputs, scan, the four region registers kept apart by synthesis, and the
 new paths within their budgets (about 306 um from ``open_q`` to
 ``ref_ready`` and 332 um to ``res_valid``).
 
-2. Eight-lane derivative
+6. Eight-lane derivative
 ========================
 
 The derivative's plan (plan, section 13) was reviewed against the
@@ -776,3 +776,72 @@ macros, the floorplan's area, widths, heights and pin counts, and the
 reference bus fan-out. It noted that about 770 of some 1,190 M6 tracks
 over the middle reference banks will be used, which the congestion map at
 global route must show.
+
+7. Release 3.0
+==============
+
+The work that takes the derivative to its release found the faults
+below in the verification record, the clock tree and the hand-off. None
+of them changes the architecture or the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - X-9
+     - The verification record called the BIST controller's ``marching``
+       flag stuck at 1 under reset equivalent at the ports. A BIST start
+       taken at the edge of a one-cycle reset then writes zero to word 0
+       of every macro two edges later, and the rate tables keep it through
+       the reset, so a pair whose rate reads word 0 of rate table 0
+       returns another cost (``850050000000730e`` against
+       ``850050000000eef5``). The design's own testbench caught 19 of 20
+       control mutants at both levels.
+     - medium
+     - The RTL is right and stays frozen. The ``reset`` run gains the
+       case, and the verification record, section 2, is corrected.
+     - Run ``reset`` at four and eight lanes in both simulators, and the
+       sign-off command's mutant check: 20 of 20 control mutants by the
+       design's own testbench at both levels.
+   * - X-10
+     - The macro clock gates are hung on the register tree after the tree
+       builder has balanced it. The feed buffers of the north band's banks
+       stood at the banks, so 190 um of wire hung on a level-three net,
+       whose 2,543 registers came 16 ps after the rest at the tree stage.
+       With a three-buffer trunk, whose buffers took 39 to 40 ps each
+       whatever their wire, the latest sink of the routed layout was
+       340.8 ps, 9.2 ps under the limit, on a tree that moved by about
+       15 ps between placements.
+     - medium
+     - Feed buffers stand at the register tree's own pins, far gates are
+       always buffered, a later latest sink weighs ten times a macro's
+       distance from the median, and the trunk has two buffers on a
+       0.288 um wire (plan, section 13.10).
+     - Run r46: 324.1 ps and 35.4 ps of skew at every sink on the routed
+       layout, setup and hold held, and the record run's clock script.
+   * - X-11
+     - The tree stage's estimate prices clock wires at the minimum width
+       of M5 and does not see the trunk's 0.288 um wire. It read the
+       trunk's first net at 76.5 ps and the tree at 352.7 ps, where the
+       extracted layout reads 55.8 ps and 324.1 ps, so a tree judged at
+       the tree stage alone would have been refused.
+     - low
+     - The tree stage's figure is no bound on the routed one. A tree is
+       judged on the extracted layout, and the plan says so.
+     - Run r46, tree stage against the extracted layout.
+   * - X-12
+     - The hand-off gave timing models at SS and FF only, so an SoC that
+       closes or estimates power at TT had no model of the block, and no
+       check held the corners' models to each other.
+     - low
+     - ``make views`` writes the functional and shift models at TT as
+       well, each corner in a session of its own, and the views check
+       times them and holds each corner's clock arrival later than the
+       next faster one's.
+     - ``make views-check`` on the derivative's views, step ``corners``,
+       which failed on models with the TT arrivals set to SS's.

@@ -703,13 +703,16 @@ The following items do not change, so the SoC's four sites take release
 pair per 32 cycles at 1.0 GHz, so two copies in the SoC take the place of
 the four copies of the four-lane unit (plan, section 13). Its RTL and its
 outline are frozen (commit 046d190, plan section 13.14), and it has no
-release yet. The block is the routed layout of run r42 (commit d6df0b1),
-which the record run r44 of commit f525519 rebuilt byte for byte and the
-sign-off command passed. Sign-off figures come from run r43 on that
-layout. Figures measured on the hand-off views come from the views
-written from r44's rebuild of that layout, and they say so. Every figure
-that depends on a macro rests on the macros' typical-only views and is an
-estimate (section 10).
+release yet. The block is the routed layout of run r46 (commit a0aebe3),
+which keeps the synthesized netlist, floorplan and placement of run r42
+and builds a new clock tree on them (plan, section 13.10). The sign-off
+command's slack and electrical checks passed on it. The clock, layout and
+slack figures come from run r46, and figures measured on the hand-off
+views come from the views of its layout, as the text and tables state.
+The whole sign-off run has not yet been made on this layout, so the port
+skew, power and IR drop figures are still those of run r43 on the layout
+of run r42, and they are marked so. Every figure that depends on a macro
+rests on the macros' typical-only views and is an estimate (section 10).
 
 The candidate and result packets apart from the status flags, the
 readies, the reset's edges, the test pins' levels in each mode, the
@@ -762,26 +765,27 @@ The models hold for the specification's SoC side, a
 output. Each data input's early capacitance is set for that driver on the
 extracted wire, so a weaker driver makes hold of the inputs with long
 wires optimistic (section 2). That effect was not measured on the
-derivative. The layout was built and repaired at SS and FF, and sign-off
-judges those corners. TT is a corner of the views alone, for the SoC's
-typical runs, and carries no sign-off figure.
+derivative. The layout was built and repaired at SS and FF, and the
+specification's limits are judged there. The sign-off command also times
+TT, where the layout of run r46 has +177.5 ps of setup and +30.8 ps of
+hold, and TT's models serve the SoC's typical runs.
 
 Each model states the minimum period of the block's own paths. The views
 check times each functional model in a host netlist against that SoC
 side in the ``func`` mode, with the SoC's registers clocked as in section
 14.7, and compares every port's slack with the flat netlist and SPEF of
-the same corner. Both are listed below for the views written from r44's
-rebuild of the layout of run r42.
+the same corner. Both are listed below for the views of run r46's
+layout.
 
 =========================================  =============================  =============================  =============================
 Figure                                     SS                             TT                             FF
 =========================================  =============================  =============================  =============================
-minimum period, functional model           960.5 ps                       703.4 ps                       611.4 ps
-minimum period, shift model                1,572.7 ps                     1,053.1 ps                     772.3 ps
-worst port setup slack                     +57.4 ps (``res_data[2]``)     +188.6 ps (``res_data[60]``)   +244.5 ps (``ref_ready``)
-worst port hold slack                      +63.8 ps (``ref_word[6]``)     +38.1 ps (``ref_data[70]``)    +22.0 ps (``ref_data[77]``)
-model optimism against the flat netlist    +0.0 ps                        +0.1 ps                        +0.1 ps
-model pessimism against the flat netlist   0.8 ps                         0.8 ps                         0.7 ps
+minimum period, functional model           959.7 ps                       703.7 ps                       621.7 ps
+minimum period, shift model                1,480.0 ps                     1,008.6 ps                     749.3 ps
+worst port setup slack                     +30.0 ps (``res_data[57]``)    +174.4 ps (``res_data[11]``)   +243.2 ps (``ref_ready``)
+worst port hold slack                      +81.8 ps (``cand_valid``)      +48.0 ps (``ref_data[118]``)   +25.8 ps (``ref_data[118]``)
+model optimism against the flat netlist    +0.0 ps                        +0.0 ps                        +0.1 ps
+model pessimism against the flat netlist   0.6 ps                         0.6 ps                         0.4 ps
 =========================================  =============================  =============================  =============================
 
 ``make DESIGN=motion_search_x8 views-check`` reads the TT views back in
@@ -889,7 +893,8 @@ STATUS       ``4'h9``   done [59], running [58], fault seen [57], pass flags [53
 
 Pass flag i, bit 32 + i of the status packet, belongs to the wrapper
 below, whose macro is its ``u_macro``. The places are the lower-left
-corners in the layout of run r42, in um from the die origin.
+corners in the layout of run r46, in um from the die origin, and are
+those of run r42.
 
 ====  ==========  =======================  ===============================================  ====================  ===========
 Flag  Status bit  Wrapper                  Place                                            Lower-left (um)       Orientation
@@ -927,7 +932,7 @@ are those of sections 8.1 and 8.3, over 22 flags.
 ------------------------
 
 ``rst_n`` is registered at its pin as in release 2.2. In the layout of
-run r42 it reaches only the two registers of the first reset stage
+run r46 it reaches only the two registers of the first reset stage
 (``u_reset_stages.pin_q`` and ``u_reset_stages.open_q``), whose data pins
 lie within 3.6 um of it. It must come from a register of the SoC's reset
 synchronizer on the block's clock, within 400 ps outside the block in the
@@ -953,51 +958,53 @@ test pins keep the budgets and the levels by mode of section 6.
 ----------------------------------
 
 The clock enters at ``clk`` at the southwest corner and runs on a trunk of
-three ``BUFx24_ASAP7_75t_SL`` buffers on a 0.16 um wire on M6 and M7 to
-the root of one tree (plan, section 13.10). The port budgets count from
-the clock arrival at the block's registers, taken at the register that
-the SDC views name as reference pin, as section 2.1 describes. The
-registers of the SoC that drive and receive the block's ports must see
-the clock that much later than the block's ``clk`` pin. The clock figures
-are listed below. The insertion delay and skew count every sink, macros
-included, at SS. The reference arrivals include the ``BUFx2_ASAP7_75t_R``
-that drives ``clk``, and the clock tree paths are the models' rise values
-at a 0 ps transition on ``clk``.
+two ``BUFx24_ASAP7_75t_SL`` buffers, at the pin and at the root, on a
+0.288 um wire of M6 and M7 to the root of one tree (plan, section 13.10).
+The port budgets count from the clock arrival at the block's registers,
+taken at the register that the SDC views name as reference pin, as section
+2.1 describes. The registers of the SoC that drive and receive the block's
+ports must see the clock that much later than the block's ``clk`` pin. The
+clock figures are listed below. The insertion delay and skew count every
+sink, macros included, at SS. The reference arrivals include the
+``BUFx2_ASAP7_75t_R`` that drives ``clk``, and the clock tree paths are
+the models' rise values at a 0 ps transition on ``clk``.
 
 ==============================================  ================================  ==========================
 Figure                                          Value                             Source
 ==============================================  ================================  ==========================
-insertion delay, latest sink, SS                340.8 ps (limit 350 ps)           run r42
-skew over all 11,818 sinks, SS                  37.6 ps (limit 80 ps)             run r42
-reference register of the SDC views             ``g_gradient[1].``                views of r44's rebuild
-                                                ``u_gradient_lane.word_1[58]``
-reference arrival, early and late, SS           280.5 ps, 325.3 ps                views of r44's rebuild
-reference arrival, early and late, TT           220.8 ps, 254.8 ps                views of r44's rebuild
-reference arrival, early and late, FF           189.5 ps, 217.8 ps                views of r44's rebuild
-model clock tree path, min and max, SS          249.2 ps, 324.2 ps                views of r44's rebuild
-model clock tree path, min and max, TT          200.9 ps, 254.0 ps                views of r44's rebuild
-model clock tree path, min and max, FF          173.5 ps, 220.0 ps                views of r44's rebuild
+insertion delay, latest sink, SS                324.1 ps (limit 350 ps)           run r46
+skew over all 11,818 sinks, SS                  35.4 ps (limit 80 ps)             run r46
+reference register of the SDC views             ``u_pass_sequencer.g_bank[0].``   views of run r46's layout
+                                                ``g_entry[15].offsets[11]``
+reference arrival, early and late, SS           267.8 ps, 312.8 ps                views of run r46's layout
+reference arrival, early and late, TT           210.1 ps, 243.7 ps                views of run r46's layout
+reference arrival, early and late, FF           179.4 ps, 207.2 ps                views of run r46's layout
+model clock tree path, min and max, SS          237.1 ps, 307.6 ps                views of run r46's layout
+model clock tree path, min and max, TT          186.6 ps, 243.5 ps                views of run r46's layout
+model clock tree path, min and max, FF          160.3 ps, 212.3 ps                views of run r46's layout
 ==============================================  ================================  ==========================
 
 The model must be timed with a propagated clock (section 2.1). The
-limits leave 9.2 ps of insertion delay in hand, and the tree moved by
-about 15 ps between placements (run r42), so a later layout can change
-every figure of the table and the views with it.
+limit leaves 25.9 ps of insertion delay in hand (run r46). The tree moved
+by about 15 ps between placements of run r42, so a later layout can
+change every figure of the table and the views with it.
 
 The port budgets keep the specification's external delays, 500 ps on
 ``ref_``, 400 ps on ``src_`` and ``cand_`` and 450 ps on ``res_``, so at
 1.000 ns the block has 500, 600 and 550 ps of each port cycle before the
-30 ps of setup uncertainty. The sign-off figures at the ports of run r43
-are listed below.
+30 ps of setup uncertainty. The sign-off figures at the ports are listed
+below. The slacks come from the sign-off command's slack check on the
+layout of run r46. The port skew was not checked on that layout, and its
+figure is that of run r43 on the layout of run r42.
 
-===========================================  ==========================
-Figure                                       Run r43
-===========================================  ==========================
-setup slack at SS, ``func`` and ``bist``     +41.9 ps
-setup slack at SS, ``shift``                 +940.2 ps
-hold slack at FF, every mode                 +13.6 ps
-port skew at the port registers              14.3 ps (limit 45 ps)
-===========================================  ==========================
+===========================================  ======================  ==============================
+Figure                                       Value                   Source
+===========================================  ======================  ==============================
+setup slack at SS, ``func`` and ``bist``     +47.2 ps                run r46
+setup slack at SS, ``shift``                 +885.4 ps               run r46
+hold slack at FF, every mode                 +18.5 ps                run r46
+port skew at the port registers              14.3 ps (limit 45 ps)   run r43, layout of run r42
+===========================================  ======================  ==============================
 
 No input reaches an output in the same cycle in any mode, and the
 timing models have no arc from an input to an output at any corner
@@ -1009,8 +1016,10 @@ timing models have no arc from an input to an output at any corner
 
 A copy draws 127.96 mW at SS on the testbench's sustained workload (the
 run ``workload``, one pair per 32 cycles at 1.0 GHz in the ``func``
-mode), about 203 mA at 0.63 V (run r43). The parts are listed below, and
-the macro figures are estimates.
+mode), about 203 mA at 0.63 V (run r43). These figures and those below
+were measured by run r43 on the layout of run r42, and power and IR drop
+have not yet been measured on the layout of run r46. The parts are listed
+below, and the macro figures are estimates.
 
 =====================================================  ==========
 Part                                                   Power
@@ -1043,7 +1052,7 @@ release 2.2.
 Scan works as section 7 describes, with 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, ``test_mode`` = 1 and shift at up to 200 MHz. The 16
 chains hold all 11,796 registers of the design, and the chains of the
-layout of run r42 are listed below.
+layout of run r46, unchanged from run r42, are listed below.
 
 ===================================  ========  ===========
 Chains                               Flops     Inverting
@@ -1055,16 +1064,18 @@ Chains                               Flops     Inverting
 ``motion_search_x8.stil`` has the form, procedures and 5 ns waveform
 tables of section 7.1. The spare cells of section 9 stand in 64 clusters
 of the same 14 cells on a grid of 13 by 6 over the core, every register
-within 21.9 um of one (run r42), and their flops are on no chain.
+within 21.9 um of one (run r46), and their flops are on no chain.
 
 The memory BIST runs March C- over all 22 macros in parallel in 2,564
 cycles, 2.564 us at 1.0 GHz, with the packets and steps of section 8.1.
 After a passing test the status packet shows all 22 flags at 1
 (``22'h3FFFFF`` in bits 53:32) and ``cycles`` at 2,564. The testbench's
-``bist`` run passed on the routed netlist in the simulator, with the flags
-read back by packet (``make DESIGN=motion_search_x8 gatesim-bist``, runs
-r43 and r44), and scan shift passed through all 16 chains of the STIL
-description on the same netlist.
+``bist`` run passed on the routed netlist of run r42's layout in the
+simulator, with the flags read back by packet
+(``make DESIGN=motion_search_x8 gatesim-bist``, runs r43 and r44), and
+scan shift passed through all 16 chains of the STIL description on the
+same netlist. Neither has yet been run on the routed netlist of run r46's
+layout, whose STIL description is the same.
 
 14.10 Changes from release 2.2
 ------------------------------
@@ -1094,12 +1105,12 @@ smallest copy pitch east-west                       293.76 um                   
 macros                                              16                                  22
 timing model corners                                SS, FF                              SS, TT, FF
 clock insertion, skew and reference arrivals        282.7 ps, 24.8 ps, section 2.1      section 14.7
-setup slack at SS                                   +47.5 ps                            +41.9 ps
-hold slack at FF                                    +18.4 ps                            +13.6 ps
-port skew                                           13.7 ps                             14.3 ps
-power at SS, ``workload``, one copy                 75.9 mW                             127.96 mW
-current at 0.63 V, one copy                         about 120 mA                        about 203 mA
-IR drop, worse rail                                 0.42%                               1.49%
+setup slack at SS                                   +47.5 ps                            +47.2 ps
+hold slack at FF                                    +18.4 ps                            +18.5 ps
+port skew                                           13.7 ps                             14.3 ps (run r43)
+power at SS, ``workload``, one copy                 75.9 mW                             127.96 mW (run r43)
+current at 0.63 V, one copy                         about 120 mA                        about 203 mA (run r43)
+IR drop, worse rail                                 0.42%                               1.49% (run r43)
 registers, scan chains                              7,093, 443 to 444 flops             11,796, 737 to 738 flops
 spare cells                                         420 in 30 clusters                  896 in 64 clusters
 BIST                                                2,564 cycles at 1.1 GHz             2,564 cycles at 1.0 GHz

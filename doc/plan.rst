@@ -1380,14 +1380,30 @@ trunk to one root at the centre of the sinks, with the builder's slew aim
 lowered to 45 ps, reached them from 293.5 to 347.0 ps, within the
 specification's limits by 3.0 ps and 26.4 ps.
 
-The derivative is built with that tree. The trunk keeps three
-``BUFx24_ASAP7_75t_SL`` buffers, one at most every 130 um, on a 0.16 um
-wire on M6 and M7, and each macro's clock gate is hung on the register
-tree with its feed chosen once all the gates are in place. On the routed
-layout of run r42 every sink, macros included, is reached within 340.8 ps
-with 37.6 ps of skew. The tree moved by about 15 ps between placements,
-so the margin of 9.2 ps is thin, and taps balanced in delay by the trunk
-script remain the way to the plan's bar of 330 ps.
+The derivative was first built with that tree, a trunk of three
+``BUFx24_ASAP7_75t_SL`` buffers on a 0.16 um wire of M6 and M7, and
+reached every sink of the routed layout of run r42 within 340.8 ps. Each
+of those buffers took 39 to 40 ps whatever the length of wire it drove,
+and the macro clock gates, hung on the register tree after it was built
+with their long wires on its nets, made one level-three branch 16 ps
+later than the rest (run r46). The derivative is now built as follows.
+
+* The trunk has two ``BUFx24_ASAP7_75t_SL`` buffers, at the pin and at
+  the root, with the 236 um between them on a 0.288 um wire of M6 and
+  M7.
+* Each macro's clock gate is fed from the register tree through a buffer
+  of its own placed at the tree's pin nearest to the gate, so that the
+  wire to the macro loads that buffer. Only a gate within 30 um of the
+  tree's pins may join a net directly. Each feed is chosen with all the
+  gates in place, and a picosecond added to the latest sink weighs ten
+  times a picosecond of the macro's distance from the registers' median.
+
+On the routed layout of run r46 every sink, macros included, is reached
+within 324.1 ps with 35.4 ps of skew, 25.9 ps under the limit, and the
+trunk reaches the root's output at 113.7 ps. The tree stage's estimate
+does not see the trunk's width and reads it about 35 ps slow, so the
+routed layout, not the tree stage, shows the margin. Taps balanced in
+delay by the trunk script were not built.
 
 13.11 Power and IR drop
 -----------------------
