@@ -5,7 +5,8 @@
 
 set -euo pipefail
 
-stil=build/motion_search/views/motion_search.stil
+level=${DESIGN:-motion_search}
+stil=build/$level/views/$level.stil
 
 # ScanInversion is flipped with the mark, so the description stays
 # consistent in itself and only the simulation can tell it is wrong.

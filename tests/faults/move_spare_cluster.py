@@ -6,11 +6,13 @@
 # Deliberate test bug. Every cell of the first spare cluster in the final
 # DEF moves 60 um east, which no legal placement would do.
 
+import os
 import re
 import sys
 from pathlib import Path
 
-DEF = Path(sys.argv[1] if len(sys.argv) > 1 else "build/motion_search/eco/motion_search.def")
+level = os.environ.get("DESIGN", "motion_search")
+DEF = Path(sys.argv[1] if len(sys.argv) > 1 else f"build/{level}/eco/{level}.def")
 SHIFT = 60480
 
 lines = DEF.read_text().splitlines(keepends=True)

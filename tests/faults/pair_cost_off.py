@@ -3,11 +3,16 @@
 # pair_cost_off.py   Expected cost of pair 3 one too high
 # ======================================================================
 
+import os
 import re
 import sys
 from pathlib import Path
 
-case = Path(sys.argv[1] if len(sys.argv) > 1 else "tests/cases/workload.hex")
+# The eight-lane testbench reads a run's case from x8/ where one stands
+level = os.environ.get("DESIGN", "motion_search")
+own = Path("tests/cases/x8/workload.hex")
+default = own if level == "motion_search_x8" and own.is_file() else Path("tests/cases/workload.hex")
+case = Path(sys.argv[1] if len(sys.argv) > 1 else default)
 
 # Pair items are stream 5, kind 0. Only the cost monitor reads them, so
 # the ports show nothing of the change.

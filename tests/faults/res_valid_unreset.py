@@ -3,11 +3,13 @@
 # res_valid_unreset.py   res_valid register without its reset
 # ======================================================================
 
+import os
 import re
 import sys
 from pathlib import Path
 
-netlist = Path(sys.argv[1] if len(sys.argv) > 1 else "build/motion_search/eco/motion_search.v")
+level = os.environ.get("DESIGN", "motion_search")
+netlist = Path(sys.argv[1] if len(sys.argv) > 1 else f"build/{level}/eco/{level}.v")
 text = netlist.read_text()
 
 # The register drives res_valid through repair inverters. Its D pin is

@@ -5,7 +5,8 @@
 
 set -euo pipefail
 
-def=${1:-build/motion_search/eco/motion_search.def}
+level=${DESIGN:-motion_search}
+def=${1:-build/$level/eco/$level.def}
 
 # The flavours share footprints and pin names, so the DEF still reads.
 sed -i -E '/^COMPONENTS /,/^END COMPONENTS/ s/^(\s*- \S+ \S+_ASAP7_75t)_R /\1_SL /' $def

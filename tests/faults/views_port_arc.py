@@ -8,11 +8,13 @@
 # of res_valid made combinational, as if the result valid were gated by
 # the ready at the port.
 
+import os
 import re
 import sys
 from pathlib import Path
 
-MODEL = Path("build/motion_search/views/motion_search_slow.lib")
+LEVEL = os.environ.get("DESIGN", "motion_search")
+MODEL = Path(f"build/{LEVEL}/views/{LEVEL}_slow.lib")
 PIN = "res_valid"
 RELATED = "res_ready"
 

@@ -9,11 +9,13 @@
 # release 2.1 the fault cut the rst_n to ref_ready arc, which release 2.2
 # no longer has.
 
+import os
 import re
 import sys
 from pathlib import Path
 
-MODEL = Path("build/motion_search/views/motion_search_slow.lib")
+LEVEL = os.environ.get("DESIGN", "motion_search")
+MODEL = Path(f"build/{LEVEL}/views/{LEVEL}_slow.lib")
 PIN = "ref_ready"
 RELATED = "clk"
 FACTOR = 5 / 6
