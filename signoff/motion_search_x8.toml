@@ -170,3 +170,169 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 module = "wide_pass_sequencer"
 text   = ["if (fetch_pop && fetch_count_q == 2'd2) begin", "if (start_next && fetch_after_pop == 2'd1) begin"]
 reason = "the fetch queue's second entry is never filled, since a pair's last tile read is issued 26 cycles after the pair is taken and pairs are taken at least 32 cycles apart (property proof tb/formal/fetch_queue.sby)"
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+
+# Each own check of make signoff at this level, and each monitor of the
+# pair bench, fails on a planted fault. The fault scripts take the level
+# from DESIGN. As in the four-lane configuration, the faults start no
+# layout stage, but make hashes every stage's inputs on the way to the
+# final DEF, so the copies need those stages' outputs, and a fault in a
+# view writes the views first. make release-equiv compares the four-lane
+# RTL with release 2.2 and does not run at this level, so it has no fault
+# here.
+[[fault]]
+name    = "turned_macro"
+build   = "DESIGN=motion_search_x8 bash tests/faults/turn_macro.sh"
+command = "make DESIGN=motion_search_x8 layout-check CHECK_DEF=build/motion_search_x8/eco/motion_search_x8.def"
+says    = "ref0.0.even pins face west, not east"
+release = true
+needs   = ["build/motion_search_x8/synth/motion_search_x8.v", "build/motion_search_x8/floorplan/2_floorplan.odb",
+           "build/motion_search_x8/place/motion_search_x8.def", "build/motion_search_x8/cts/4_cts.odb",
+           "build/motion_search_x8/grt/5_1_grt.odb", "build/motion_search_x8/route/5_route.odb",
+           "build/motion_search_x8/final/motion_search_x8.def", "build/motion_search_x8/eco/motion_search_x8.def"]
+
+[[fault]]
+name    = "moved_spare_cluster"
+build   = "DESIGN=motion_search_x8 python3 tests/faults/move_spare_cluster.py"
+command = "make DESIGN=motion_search_x8 layout-check CHECK_DEF=build/motion_search_x8/eco/motion_search_x8.def"
+says    = "from its cluster's place"
+release = true
+needs   = ["build/motion_search_x8/synth/motion_search_x8.v", "build/motion_search_x8/floorplan/2_floorplan.odb",
+           "build/motion_search_x8/place/motion_search_x8.def", "build/motion_search_x8/cts/4_cts.odb",
+           "build/motion_search_x8/grt/5_1_grt.odb", "build/motion_search_x8/route/5_route.odb",
+           "build/motion_search_x8/final/motion_search_x8.def", "build/motion_search_x8/eco/motion_search_x8.def"]
+
+[[fault]]
+name    = "slvt_everywhere"
+build   = "DESIGN=motion_search_x8 bash tests/faults/slvt_everywhere.sh"
+command = "make DESIGN=motion_search_x8 layout-targets TARGETS_DEF=build/motion_search_x8/eco/motion_search_x8.def TARGETS_SPEF=build/motion_search_x8/eco/motion_search_x8.spef"
+says    = "MISS slvt_share_pct"
+release = true
+needs   = ["build/motion_search_x8/synth/motion_search_x8.v", "build/motion_search_x8/floorplan/2_floorplan.odb",
+           "build/motion_search_x8/place/motion_search_x8.def", "build/motion_search_x8/cts/4_cts.odb",
+           "build/motion_search_x8/grt/5_1_grt.odb", "build/motion_search_x8/route/5_route.odb",
+           "build/motion_search_x8/final/motion_search_x8.def", "build/motion_search_x8/eco/motion_search_x8.def",
+           "build/motion_search_x8/eco/motion_search_x8.spef"]
+
+[[fault]]
+name    = "dropped_inversion"
+build   = "make DESIGN=motion_search_x8 views && DESIGN=motion_search_x8 bash tests/faults/drop_inversion.sh"
+command = "make DESIGN=motion_search_x8 scan-shift SCAN_NETLIST=build/motion_search_x8/eco/motion_search_x8.v SCAN_STIL=build/motion_search_x8/views/motion_search_x8.stil"
+says    = "cells FAIL"
+release = true
+needs   = ["build/motion_search_x8/synth/motion_search_x8.v", "build/motion_search_x8/floorplan/2_floorplan.odb",
+           "build/motion_search_x8/place/motion_search_x8.def", "build/motion_search_x8/cts/4_cts.odb",
+           "build/motion_search_x8/grt/5_1_grt.odb", "build/motion_search_x8/route/5_route.odb",
+           "build/motion_search_x8/final/motion_search_x8.def", "build/motion_search_x8/eco/motion_search_x8.def",
+           "build/motion_search_x8/eco/6_final.odb", "build/motion_search_x8/eco/6_final.spef",
+           "build/motion_search_x8/eco/motion_search_x8.gds", "build/motion_search_x8/eco/motion_search_x8.v"]
+
+[[fault]]
+name    = "res_valid_unreset"
+build   = "DESIGN=motion_search_x8 python3 tests/faults/res_valid_unreset.py"
+command = "make DESIGN=motion_search_x8 reset-x RESET_X_NETLIST=build/motion_search_x8/eco/motion_search_x8.v"
+says    = "res_valid x"
+release = true
+needs   = ["build/motion_search_x8/eco/motion_search_x8.v"]
+
+[[fault]]
+name    = "collar_raw_compare"
+patch   = "tests/faults/collar_raw_compare.patch"
+command = "make DESIGN=motion_search_x8 scan-collar"
+says    = "comparator unknown"
+release = true
+
+# The two-lane case of make lanes runs the four-lane top, whose fault the
+# four-lane configuration plants, so this one slows the derivative.
+[[fault]]
+name    = "lanes_interval"
+patch   = "tests/faults/pair_interval_33.patch"
+command = "make DESIGN=motion_search_x8 lanes"
+says    = "lanes 8: FAIL, interval 33 against the specified 32"
+release = true
+
+[[fault]]
+name    = "open_read_bit"
+build   = "DESIGN=motion_search_x8 python3 tests/faults/open_read_bit.py"
+command = "make DESIGN=motion_search_x8 gatesim-bist BIST_NETLIST=build/motion_search_x8/eco/motion_search_x8.v"
+says    = "BIST pass flags 3ffXff"
+release = true
+needs   = ["build/motion_search_x8/eco/motion_search_x8.v"]
+
+[[fault]]
+name    = "pair_cost_off"
+build   = "DESIGN=motion_search_x8 python3 tests/faults/pair_cost_off.py"
+command = "make DESIGN=motion_search_x8 bench-pairs"
+says    = "pair cost: tag 1000 pair 3 of 16"
+release = true
+
+[[fault]]
+name    = "macro_gate_always_on"
+patch   = "tests/faults/macro_gate_always_on_x8.patch"
+command = "make DESIGN=motion_search_x8 bench-pairs"
+says    = "clock pin rose with chip enable 0 and scan_en 0"
+release = true
+
+[[fault]]
+name    = "macro_gate_never_on"
+patch   = "tests/faults/macro_gate_never_on.patch"
+command = "make DESIGN=motion_search_x8 bench-pairs"
+says    = "clock pin did not rise with chip enable 1 and scan_en 0"
+release = true
+
+[[fault]]
+name    = "views_short_arc"
+build   = "make DESIGN=motion_search_x8 views && DESIGN=motion_search_x8 python3 tests/faults/views_short_arc.py"
+command = "make DESIGN=motion_search_x8 views-check"
+says    = "optimistic against the flat netlist"
+release = true
+needs   = ["build/motion_search_x8/synth/motion_search_x8.v", "build/motion_search_x8/floorplan/2_floorplan.odb",
+           "build/motion_search_x8/place/motion_search_x8.def", "build/motion_search_x8/cts/4_cts.odb",
+           "build/motion_search_x8/grt/5_1_grt.odb", "build/motion_search_x8/route/5_route.odb",
+           "build/motion_search_x8/final/motion_search_x8.def", "build/motion_search_x8/eco/motion_search_x8.def",
+           "build/motion_search_x8/eco/6_final.odb", "build/motion_search_x8/eco/6_final.spef",
+           "build/motion_search_x8/eco/motion_search_x8.gds", "build/motion_search_x8/eco/motion_search_x8.v",
+           "build/motion_search_x8/views/*"]
+
+[[fault]]
+name    = "reset_port_late"
+patch   = "tests/faults/reset_port_late.patch"
+command = "make DESIGN=motion_search_x8 reset-edges"
+says    = "reset edges: cand_ready high at R+1"
+release = true
+
+[[fault]]
+name    = "views_port_arc"
+build   = "make DESIGN=motion_search_x8 views && DESIGN=motion_search_x8 python3 tests/faults/views_port_arc.py"
+command = "make DESIGN=motion_search_x8 port-paths"
+says    = "res_ready -> res_valid, combinational"
+release = true
+needs   = ["build/motion_search_x8/synth/motion_search_x8.v", "build/motion_search_x8/floorplan/2_floorplan.odb",
+           "build/motion_search_x8/place/motion_search_x8.def", "build/motion_search_x8/cts/4_cts.odb",
+           "build/motion_search_x8/grt/5_1_grt.odb", "build/motion_search_x8/route/5_route.odb",
+           "build/motion_search_x8/final/motion_search_x8.def", "build/motion_search_x8/eco/motion_search_x8.def",
+           "build/motion_search_x8/eco/6_final.odb", "build/motion_search_x8/eco/6_final.spef",
+           "build/motion_search_x8/eco/motion_search_x8.gds", "build/motion_search_x8/eco/motion_search_x8.v",
+           "build/motion_search_x8/views/*"]
+
+[[fault]]
+name    = "pairs_taken_early"
+patch   = "tests/faults/pairs_taken_early.patch"
+command = "make DESIGN=motion_search_x8 fetch-queue-proof"
+says    = "failed assertion fetch_queue_check"
+release = true
+
+# The derivative's power groups hold no logic limit, which is the
+# four-lane product's, so make power-limit has no meaning here. The
+# groups still fail on a macro whose figure the limits lack. The sign-off
+# command does not copy its own run's instance table into a fault's copy,
+# so a small table of tests/cases stands in, as for the four-lane fault.
+[[fault]]
+name    = "unlisted_macro"
+build   = "python3 tests/faults/unlisted_macro.py"
+command = "python3 runs/power_groups.py tests/cases/power_x8/instances.tsv tests/cases/power_x8/gating.tsv signoff/motion_search_x8.limits.toml"
+says    = "no figure in signoff/motion_search_x8.limits.toml for the macros fakeram_256x128"
+release = true
