@@ -422,6 +422,78 @@ The release run r37 refused the reset-edge fault, whose patch did not
 open with a line naming it a deliberate test bug, and the release run
 r38 planted all 15.
 
+The derivative's configuration plants one fault for each own check that
+``make DESIGN=motion_search_x8 signoff`` runs and for each monitor of its
+pair bench, 16 in all. The fault scripts take the level from ``DESIGN``
+and default to the four-lane product, and a fault whose RTL differs at
+eight lanes has a patch of its own. ``make release-equiv`` does not run at
+this level and has no fault. The derivative's power groups hold no logic
+limit, so the four-lane fault of ``make power-limit`` has no counterpart.
+The groups still fail on a macro that the limits give no power figure,
+and the small table of ``tests/cases/power_x8`` stands in for the sign-off
+run's instance table, which the command does not copy. The faults are
+listed below.
+
+=========================  ========================  ================================  =======================================
+Fault                      Check                     Planted                           Printed
+=========================  ========================  ================================  =======================================
+``turned_macro``           ``make layout-check``     ``u_ref0_tile0_even`` turned in   ``ref0.0.even pins face west, not
+                                                     the final DEF                     east``
+``moved_spare_cluster``    ``make layout-check``     the first spare cluster moved     ``from its cluster's place``
+                                                     60 um east
+``slvt_everywhere``        ``make layout-targets``   every RVT cell of the final DEF   ``MISS slvt_share_pct``
+                                                     made SLVT
+``dropped_inversion``      ``make scan-shift``       one inversion mark of chain 9     ``cells FAIL``
+                                                     dropped in the hand-off STIL
+``res_valid_unreset``      ``make reset-x``          ``res_valid``'s register fed      ``res_valid x``
+                                                     from its own output
+``collar_raw_compare``     ``make scan-collar``      the collar comparing the raw      ``comparator unknown``
+                                                     macro data
+``lanes_interval``         ``make lanes``            pairs started 33 cycles apart     ``lanes 8: FAIL, interval 33 against
+                                                                                       the specified 32``
+``open_read_bit``          ``make gatesim-bist``     read-data bit 0 of                ``BIST pass flags 3ffXff``
+                                                     ``u_grad0_low`` left open
+``pair_cost_off``          pair monitor              the expected cost of pair 3       ``pair cost: tag 1000 pair 3 of 16``
+                                                     raised by one
+``macro_gate_always_on``   macro clock monitor       the gate of every 256x256 bank    ``clock pin rose with chip enable 0
+                                                     held open                         and scan_en 0``
+``macro_gate_never_on``    macro clock monitor       the gate of every source macro    ``clock pin did not rise with chip
+                                                     held shut                         enable 1 and scan_en 0``
+``views_short_arc``        ``make views-check``      the clock to ``ref_ready`` arc    ``optimistic against the flat
+                                                     of the slow model cut by a sixth  netlist``
+``views_port_arc``         ``make port-paths``       a combinational ``res_ready`` to  ``res_ready -> res_valid,
+                                                     ``res_valid`` arc in the slow     combinational``
+                                                     model
+``reset_port_late``        ``make reset-edges``      ``cand_ready`` open one edge      ``reset edges: cand_ready high at
+                                                     late after the reset              R+1``
+``pairs_taken_early``      ``make                    pairs taken 24 cycles apart       ``failed assertion
+                           fetch-queue-proof``                                         fetch_queue_check``
+``unlisted_macro``         power groups              the table's reference bank made   ``no figure in
+                                                     the four-lane 256x128 macro       signoff/motion_search_x8.limits.toml
+                                                                                       for the macros fakeram_256x128``
+=========================  ========================  ================================  =======================================
+
+The monitors run in ``make DESIGN=motion_search_x8 bench-pairs``, and the
+power groups' fault runs ``runs/power_groups.py`` on that table with the
+derivative's limits and no logic limit, as ``make power-groups`` does at
+this level. With the configuration of commit f1af8b8, each fault was
+planted by hand in a scratch copy of the project and of the routed layout
+of run r42, with its views written again, and each command exited with 2
+(1 for the power groups) and printed the text listed, while every command
+passed on the copy without a fault. The sign-off command then planted the
+16 faults itself from the build folder, in 7 minutes 16 s at four
+threads, and all 16 failed their checks with the listed text. A release
+run takes no ``--only``, so that run used a copy of the configuration
+without ``release = true``. No release run of the derivative was made.
+
+The four-lane faults whose scripts now take the level were run with
+``DESIGN`` unset on inputs made from the derivative's final DEF, netlist,
+STIL and slow model with the four-lane names, and wrote byte for byte
+what the scripts of commit 5fe2a48 wrote. The pair cost fault failed the
+four-lane ``make bench-pairs`` with its text. The four-lane faults that
+read the four-lane layout were not planted again, because that layout
+was not built.
+
 4. Release 1.2's change
 =======================
 
@@ -711,8 +783,9 @@ macro data, the reset check on a source loader register left out of the
 reset, the scan shift on a dropped inversion mark and on a chain cut to
 717 cells, the gate-level BIST on an open read bit of
 ``u_ref1_tile0_odd``, the reset edges on ``cand_ready`` opening an edge
-late, the proof on an expected last read moved to 25 cycles), but no
-planted fault of the derivative stands in its sign-off configuration yet.
+late, the proof on an expected last read moved to 25 cycles). The
+planted faults of the derivative's configuration are listed in section
+3.1.
 On the routed layout of run r42 these checks, the layout check and
 targets, the paths from inputs to outputs, the views check and the power
 groups passed (run r43), and ``make gatesim-runs`` passed all twelve runs
