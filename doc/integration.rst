@@ -702,16 +702,16 @@ The following items do not change, so the SoC's four sites take release
 ``motion_search_x8`` performs the function of ``motion_search`` at one
 pair per 32 cycles at 1.0 GHz, so two copies in the SoC take the place of
 the four copies of the four-lane unit (plan, section 13). Its RTL and its
-outline are frozen (commit 046d190, plan section 13.14), and it has no
-release yet. The block is the routed layout of run r46 (commit a0aebe3),
+outline are frozen (commit 046d190, plan section 13.14), and it is
+handed off as release 3.0. The block is the routed layout of run r46 (commit a0aebe3),
 which keeps the synthesized netlist, floorplan and placement of run r42
 and builds a new clock tree on them (plan, section 13.10). The sign-off
 command's slack and electrical checks passed on it. The clock, layout and
 slack figures come from run r46, and figures measured on the hand-off
 views come from the views of its layout, as the text and tables state.
-The whole sign-off run has not yet been made on this layout, so the port
-skew, power and IR drop figures are still those of run r43 on the layout
-of run r42, and they are marked so. Every figure that depends on a macro
+The record run r47 rebuilt this layout byte for byte from a clean
+checkout and gave SIGNOFF PASS, and the port skew, power and IR drop
+figures are its own. Every figure that depends on a macro
 rests on the macros' typical-only views and is an estimate (section 10).
 
 The candidate and result packets apart from the status flags, the
@@ -994,8 +994,7 @@ The port budgets keep the specification's external delays, 500 ps on
 1.000 ns the block has 500, 600 and 550 ps of each port cycle before the
 30 ps of setup uncertainty. The sign-off figures at the ports are listed
 below. The slacks come from the sign-off command's slack check on the
-layout of run r46. The port skew was not checked on that layout, and its
-figure is that of run r43 on the layout of run r42.
+layout of run r46, and the record run r47 gave the same figures.
 
 ===========================================  ======================  ==============================
 Figure                                       Value                   Source
@@ -1003,7 +1002,7 @@ Figure                                       Value                   Source
 setup slack at SS, ``func`` and ``bist``     +47.2 ps                run r46
 setup slack at SS, ``shift``                 +885.4 ps               run r46
 hold slack at FF, every mode                 +18.5 ps                run r46
-port skew at the port registers              14.3 ps (limit 45 ps)   run r43, layout of run r42
+port skew at the port registers              12.9 ps (limit 45 ps)   run r47
 ===========================================  ======================  ==============================
 
 No input reaches an output in the same cycle in any mode, and the
@@ -1014,30 +1013,28 @@ timing models have no arc from an input to an output at any corner
 14.8 Power and IR drop
 ----------------------
 
-A copy draws 127.96 mW at SS on the testbench's sustained workload (the
+A copy draws 128.19 mW at SS on the testbench's sustained workload (the
 run ``workload``, one pair per 32 cycles at 1.0 GHz in the ``func``
-mode), about 203 mA at 0.63 V (run r43). These figures and those below
-were measured by run r43 on the layout of run r42, and power and IR drop
-have not yet been measured on the layout of run r46. The parts are listed
-below, and the macro figures are estimates.
+mode), about 203 mA at 0.63 V (record run r47, on the layout of run
+r46). The parts are listed below, and the macro figures are estimates.
 
 =====================================================  ==========
 Part                                                   Power
 =====================================================  ==========
 macros, the specification's figures (plan, 13.11)      73.00 mW
-macros, their views' own Liberty power                 25.51 mW
-logic, the total less the macro group                  29.45 mW
-total                                                  127.96 mW
+macros, their views' own Liberty power                 25.56 mW
+logic, the total less the macro group                  29.63 mW
+total                                                  128.19 mW
 =====================================================  ==========
 
-The logic's share holds 13.85 mW of combinational cells, 10.92 mW of
-registers and 4.58 mW of clock tree. The static drop keeps the shares of
+The logic's share holds 14.04 mW of combinational cells, 10.93 mW of
+registers, 4.55 mW of clock tree and 0.11 mW of clock gates. The static drop keeps the shares of
 section 3.2, which are listed below with the derivative's drop.
 
 ================================  ======  ========  ============================================
 Level                             Share   Drop      Derivative
 ================================  ======  ========  ============================================
-block, M9 pins to cells           2.0%    12.6 mV   1.49% (9.41 mV) on the worse rail, run r43
+block, M9 pins to cells           2.0%    12.6 mV   0.92% (5.80 mV) on the worse rail, run r47
 SoC grid, supply to the M9 pins   1.0%    6.3 mV    left to the SoC
 ================================  ======  ========  ============================================
 
@@ -1070,12 +1067,11 @@ The memory BIST runs March C- over all 22 macros in parallel in 2,564
 cycles, 2.564 us at 1.0 GHz, with the packets and steps of section 8.1.
 After a passing test the status packet shows all 22 flags at 1
 (``22'h3FFFFF`` in bits 53:32) and ``cycles`` at 2,564. The testbench's
-``bist`` run passed on the routed netlist of run r42's layout in the
+``bist`` run passed on the routed netlist of run r46's layout in the
 simulator, with the flags read back by packet
-(``make DESIGN=motion_search_x8 gatesim-bist``, runs r43 and r44), and
+(``make DESIGN=motion_search_x8 gatesim-bist``, record run r47), and
 scan shift passed through all 16 chains of the STIL description on the
-same netlist. Neither has yet been run on the routed netlist of run r46's
-layout, whose STIL description is the same.
+same netlist.
 
 14.10 Changes from release 2.2
 ------------------------------
@@ -1107,10 +1103,10 @@ timing model corners                                SS, FF                      
 clock insertion, skew and reference arrivals        282.7 ps, 24.8 ps, section 2.1      section 14.7
 setup slack at SS                                   +47.5 ps                            +47.2 ps
 hold slack at FF                                    +18.4 ps                            +18.5 ps
-port skew                                           13.7 ps                             14.3 ps (run r43)
-power at SS, ``workload``, one copy                 75.9 mW                             127.96 mW (run r43)
-current at 0.63 V, one copy                         about 120 mA                        about 203 mA (run r43)
-IR drop, worse rail                                 0.42%                               1.49% (run r43)
+port skew                                           13.7 ps                             12.9 ps (run r47)
+power at SS, ``workload``, one copy                 75.9 mW                             128.19 mW (run r47)
+current at 0.63 V, one copy                         about 120 mA                        about 203 mA (run r47)
+IR drop, worse rail                                 0.42%                               0.92% (run r47)
 registers, scan chains                              7,093, 443 to 444 flops             11,796, 737 to 738 flops
 spare cells                                         420 in 30 clusters                  896 in 64 clusters
 BIST                                                2,564 cycles at 1.1 GHz             2,564 cycles at 1.0 GHz

@@ -812,10 +812,13 @@ views check passed with the model at most 0.1 ps optimistic and 0.6 ps
 pessimistic against the flat netlist. The reset-edge testbench does not
 read the rate tables through a pair's cost, does not check lambda after
 a reset, and its Verilator runs do not evaluate the RTL's assertions.
-``make gatesim-runs`` is not part of ``make signoff`` and was run once,
-on the routed netlist of r36. The case that ends ``reset`` (section 2)
-has been run on the RTL only, not yet on a synthesized or routed netlist
-in sign-off's gate simulation or in ``make gatesim-runs``.
+``make gatesim-runs`` is not part of ``make signoff``. It was run on the
+four-lane routed netlist of r36, and on the derivative's routed netlist
+of r46, where all twelve runs passed with the case that ends ``reset``
+(section 2). Sign-off's gate simulation ran that case on the
+derivative's synthesized and routed netlists in the record run r47. On
+the four-lane netlists it runs in the four-lane sign-off run of release
+3.0's commit.
 
 On the derivative, ``make lanes`` runs its eight-lane case on the
 derivative's own top, and ``make DESIGN=motion_search_x8 checks`` runs the

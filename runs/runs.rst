@@ -62,6 +62,8 @@ r42    d6df0b1  hold ECO     39.5      0.0       17.9    220       0      10977.
 r43    d6df0b1  sign-off     41.9      0.0       13.6    0         0      10977.7    r43_x8_first_signoff.rst
 r44    f525519  sign-off     41.9      0.0       13.6    0         0      10977.7    r44_x8_record.rst
 r45    9772dc1  sign-off     47.5      0.0       18.4    0         0      6287.0     r45_four_lane_check.rst
+r46    a0aebe3  hold ECO     40.3      0.0       19.2    206       0      n/a        r46_x8_clock_margin.rst
+r47    8ac76e7  sign-off     47.2      0.0       18.5    0         0      11017.1    r47_x8_record.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -123,4 +125,7 @@ r44 is the derivative's record run from a clean checkout of the commit
 that froze its RTL, which built the same layout and gave SIGNOFF PASS.
 r45 rebuilt the four-lane product from a clean checkout with the flow
 that the derivative had changed, and signed it off with release 2.2's
-figures.
+figures. r46 rebuilt the derivative's clock tree on r42's placement and
+routed it, and its row gives the flow's slacks on the ECO layout and the
+tracks that its global route took from the reserve. r47 is the record
+run of that layout from a clean checkout.
