@@ -592,6 +592,9 @@ test and selects its port widths, memory map and pass flags. Without the
 define the testbench is release 2.2's with the case that ends ``reset``
 (section 2), and its twelve runs pass on ``motion_search``. The changes
 against release 2.2's testbench are listed below with their reasons.
+Each adds checks and none removes one. The testbench and ``tests/cases``
+are locked as of release 3.0's commit, d304cb6, so that later speed,
+power or area work cannot change what they check.
 
 =====================================  ======================================================  ==============================================
 Item                                   Change                                                  Reason
@@ -816,9 +819,8 @@ a reset, and its Verilator runs do not evaluate the RTL's assertions.
 four-lane routed netlist of r36, and on the derivative's routed netlist
 of r46, where all twelve runs passed with the case that ends ``reset``
 (section 2). Sign-off's gate simulation ran that case on the
-derivative's synthesized and routed netlists in the record run r47. On
-the four-lane netlists it runs in the four-lane sign-off run of release
-3.0's commit.
+derivative's synthesized and routed netlists in the record run r47 and
+the release run r48, and on the four-lane product's in run r49.
 
 On the derivative, ``make lanes`` runs its eight-lane case on the
 derivative's own top, and ``make DESIGN=motion_search_x8 checks`` runs the

@@ -64,6 +64,8 @@ r44    f525519  sign-off     41.9      0.0       13.6    0         0      10977.
 r45    9772dc1  sign-off     47.5      0.0       18.4    0         0      6287.0     r45_four_lane_check.rst
 r46    a0aebe3  hold ECO     40.3      0.0       19.2    206       0      n/a        r46_x8_clock_margin.rst
 r47    8ac76e7  sign-off     47.2      0.0       18.5    0         0      11017.1    r47_x8_record.rst
+r48    d304cb6  release      47.2      0.0       18.5    0         0      11017.1    r48_release_3_0.rst
+r49    d304cb6  sign-off     47.5      0.0       18.4    0         0      6287.0     r49_four_lane_3_0.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -128,4 +130,6 @@ that the derivative had changed, and signed it off with release 2.2's
 figures. r46 rebuilt the derivative's clock tree on r42's placement and
 routed it, and its row gives the flow's slacks on the ECO layout and the
 tracks that its global route took from the reserve. r47 is the record
-run of that layout from a clean checkout.
+run of that layout from a clean checkout. r48 is the release run of
+release 3.0, and r49 signed off the four-lane product at the same commit
+with release 2.2's figures.
