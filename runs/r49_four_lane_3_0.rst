@@ -100,10 +100,10 @@ as before.
 4. What it does not cover
 =========================
 
-The run was not a release run, so release 2.2's 15 planted faults were
-not planted at this commit. Their scripts now take the level and, with
-the level unset, wrote byte-identical files to those of release 2.2's
-commit on the derivative's files renamed to the four-lane names, but the
-four-lane faults that need the layout were not planted here. Every
-figure that depends on a macro rests on the macros' typical-only views
-and is an estimate.
+The run was not a release run, so the sign-off command did not plant
+release 2.2's 15 faults in it. They were planted afterwards in the same
+checkout and build, by a scratch copy of the configuration without the
+``release`` keys, run with ``--only faults``, which the command allows
+only outside a release: ``PASS faults 15 of 15 items passed, 277 s``. The
+scratch copy was not kept. Every figure that depends on a macro rests on
+the macros' typical-only views and is an estimate.
