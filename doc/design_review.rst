@@ -781,7 +781,8 @@ global route must show.
 ==============
 
 The work that takes the derivative to its release found the faults
-below in the verification record, the clock tree and the hand-off. None
+below in the verification record, the clock tree, the hand-off and the
+planted faults. None
 of them changes the architecture or the RTL.
 
 .. list-table::
@@ -845,3 +846,18 @@ of them changes the architecture or the RTL.
        next faster one's.
      - ``make views-check`` on the derivative's views, step ``corners``,
        which failed on models with the TT arrivals set to SS's.
+   * - X-13
+     - The derivative's configuration planted no fault, and the fault
+       scripts named four-lane files and instances (``open_read_bit.py``
+       opened a read bit of ``u_grad0``, which the derivative splits into
+       ``u_grad0_low`` and ``u_grad0_high``, and ``drop_inversion.sh``
+       edited ``build/motion_search``), so a release run of the derivative
+       could not show that its own checks and monitors fail when they
+       should.
+     - medium
+     - The scripts take the level from ``DESIGN`` and name the
+       derivative's instances, and its configuration lists a fault for
+       each of its 16 own checks and monitors (verification record,
+       section 3.1).
+     - Release run r48: 16 of 16 faults caught. Release 2.2's 15 faults
+       caught at the same commit (run r49).
