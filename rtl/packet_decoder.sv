@@ -69,8 +69,7 @@ module packet_decoder (
   typedef enum logic [1:0] {
     LOCK_IDLE,
     LOCK_ARMED,
-    LOCK_RUN,
-    LOCK_TAIL
+    LOCK_RUN
   } lock_state_t;
 
   // Magnitude of a vector difference, saturated to the table depth. Both
@@ -300,13 +299,10 @@ module packet_decoder (
             lock_state_q <= LOCK_RUN;
           end
         end
-        LOCK_RUN: begin
-          if (!bist_active) begin
-            lock_state_q <= LOCK_TAIL;
-          end
-        end
         default: begin
-          lock_state_q <= LOCK_IDLE;
+          if (!bist_active) begin
+            lock_state_q <= LOCK_IDLE;
+          end
         end
       endcase
     end
