@@ -180,9 +180,8 @@ reason = "the fetch queue's second entry is never filled, since a pair's last ti
 # from DESIGN. As in the four-lane configuration, the faults start no
 # layout stage, but make hashes every stage's inputs on the way to the
 # final DEF, so the copies need those stages' outputs, and a fault in a
-# view writes the views first. make release-equiv compares the four-lane
-# RTL with release 2.2 and does not run at this level, so it has no fault
-# here.
+# view writes the views first. make release-equiv is not one of the own
+# checks, so it has no fault here.
 [[fault]]
 name    = "turned_macro"
 build   = "DESIGN=motion_search_x8 bash tests/faults/turn_macro.sh"

@@ -243,18 +243,17 @@ gatesim-runs: $(GATESIM_NETLIST) $(CELL_FLAVOURS)
 # Four-lane RTL against release 2.2
 # ----------------------------------------------------------------------
 
-# At LANES = 4 the RTL must stay equal to release 2.2's. The release's
-# sources and synthesis script come from the history into the build
-# folder, and a missing commit fails the check. Each side's netlist, from
-# its own synthesis script, is proved against the other side's RTL.
+# Proves the four-lane RTL equal to release 2.2's, both ways. The
+# release's sources and synthesis script come from the history into the
+# build folder, and a missing commit fails the check. Each side's
+# netlist, from its own synthesis script, is proved against the other
+# side's RTL. The test lock's end and the flow arithmetic of the
+# decoder's process changed the logic after commit 58cdbd8, so the check
+# holds up to that commit and is no longer part of make checks.
 RELEASE_COMMIT := 43e89b6
 RELEASE_EQUIV  := $(CHECK_DIR)/release_equiv
 
-# The derivative has no release of its own to compare with.
 .PHONY: release-equiv
-ifeq ($(TOP),motion_search)
-checks: release-equiv
-endif
 release-equiv: $(SYNTH_NET)
 	@if [ "$(TOP)" != motion_search ]; then \
 	    echo "release-equiv: FAIL, the check compares the four-lane product, not $(TOP)"; exit 1; \
