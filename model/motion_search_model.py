@@ -199,6 +199,10 @@ def pass_order(lanes=4):
 # Pass 1: predictions, gradients, sums, solve
 # ----------------------------------------------------------------------
 
+# Flow offset limit and window rows or columns of each subblock
+OFFSET_LIMIT = 15
+SUBBLOCK_WINDOW = [[clip3(0, 15, 4 * index + step) for step in range(-1, 5)] for index in range(4)]
+
 
 def predictions(windows, vectors, wrap=False):
     """18x18 footprint of each reference, index [y + 1][x + 1]."""
@@ -215,21 +219,42 @@ def predictions(windows, vectors, wrap=False):
 
 
 def gradients(footprint):
+    """Centre samples and the 9-bit gradients gH and gV of one footprint."""
     center = footprint[1:17, 1:17]
-    gx = footprint[1:17, 2:18] - footprint[1:17, 0:16]
-    gy = footprint[2:18, 1:17] - footprint[0:16, 1:17]
+    quarter = footprint >> 2
+    gx = quarter[1:17, 2:18] - quarter[1:17, 0:16]
+    gy = quarter[2:18, 1:17] - quarter[0:16, 1:17]
     return center, gx, gy
 
 
 def subblock_sum(term):
-    """Sums of a 16x16 term per subblock, index [j][i]."""
-    return term.reshape(4, 4, 4, 4).sum(axis=(1, 3))
+    """Sums of a 16x16 term over each subblock's 6x6 window, index [j][i]."""
+    term = np.asarray(term, dtype=np.int64)
+    sums = np.zeros((4, 4), dtype=np.int64)
+    for j in range(4):
+        for i in range(4):
+            sums[j, i] = term[np.ix_(SUBBLOCK_WINDOW[j], SUBBLOCK_WINDOW[i])].sum()
+    return sums
 
 
-def solve(s_uu, s_vv, s_uv, s_uw, s_vw):
-    s_uu, s_vv, s_uv, s_uw, s_vw = (int(s) for s in (s_uu, s_vv, s_uv, s_uw, s_vw))
-    vx = clip3(-31, 31, (s_uw << 5) >> floor_log2(s_uu)) if s_uu > 0 else 0
-    vy = clip3(-31, 31, ((s_vw << 5) - ((vx * s_uv) >> 1)) >> floor_log2(s_vv)) if s_vv > 0 else 0
+def correlation_terms(p0, p1, gx0, gy0, gx1, gy1):
+    """tempH, tempV and diff of every pixel."""
+    return (gx0 + gx1) >> 1, (gy0 + gy1) >> 1, p0 - p1
+
+
+def correlation_sums(temp_h, temp_v, diff):
+    """sGx2, sGy2, sGxGy, sGxdI and sGydI of every subblock, each index [j][i]."""
+    sign_h = np.sign(temp_h)
+    sign_v = np.sign(temp_v)
+    terms = (np.abs(temp_h), np.abs(temp_v), sign_v * temp_h, -sign_h * diff, -sign_v * diff)
+    return [subblock_sum(term) for term in terms]
+
+
+def solve(s_gx2, s_gy2, s_gxgy, s_gxdi, s_gydi):
+    s_gx2, s_gy2, s_gxgy, s_gxdi, s_gydi = (int(s) for s in (s_gx2, s_gy2, s_gxgy, s_gxdi, s_gydi))
+    limit = OFFSET_LIMIT
+    vx = clip3(-limit, limit, (s_gxdi << 2) >> floor_log2(s_gx2)) if s_gx2 > 0 else 0
+    vy = clip3(-limit, limit, ((s_gydi << 2) - ((vx * s_gxgy) >> 1)) >> floor_log2(s_gy2)) if s_gy2 > 0 else 0
     return vx, vy
 
 
@@ -240,11 +265,10 @@ def pair_terms(windows, vectors, wrap=False):
     return flow_terms(p0, p1, gx0, gy0, gx1, gy1)
 
 
-def flow_terms(p0, p1, gx0, gy0, gx1, gy1):
-    u = (gx0 + gx1) >> 1
-    v = (gy0 + gy1) >> 1
-    w = p1 - p0
-    sums = [subblock_sum(term) for term in (u * u, v * v, u * v, u * w, v * w)]
+def flow_terms(p0, p1, gx0, gy0, gx1, gy1, sums=None):
+    """Pass-1 fields, subblock sums and offsets. ``sums`` replaces the sums formed from the fields."""
+    if sums is None:
+        sums = correlation_sums(*correlation_terms(p0, p1, gx0, gy0, gx1, gy1))
     offsets = np.zeros((4, 4, 2), dtype=np.int64)
     for j in range(4):
         for i in range(4):
@@ -256,12 +280,16 @@ def flow_terms(p0, p1, gx0, gy0, gx1, gy1):
 # ----------------------------------------------------------------------
 
 
-def refined_sum(terms):
+def refined_value(p0, p1, gx0, gy0, gx1, gy1, vx, vy):
     """Refined two-sided average before the clip."""
+    return (((p0 + p1) << 4) + 16 + vx * (gx0 - gx1) + vy * (gy0 - gy1)) >> 5
+
+
+def refined_sum(terms):
+    """Refined two-sided average of the block before the clip."""
     vx = np.repeat(np.repeat(terms["offsets"][:, :, 0], 4, axis=0), 4, axis=1)
     vy = np.repeat(np.repeat(terms["offsets"][:, :, 1], 4, axis=0), 4, axis=1)
-    b = vx * (terms["gx0"] - terms["gx1"]) + vy * (terms["gy0"] - terms["gy1"])
-    return (((terms["p0"] + terms["p1"]) << 5) + b + 32) >> 6
+    return refined_value(terms["p0"], terms["p1"], terms["gx0"], terms["gy0"], terms["gx1"], terms["gy1"], vx, vy)
 
 
 def refine(terms):

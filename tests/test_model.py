@@ -19,13 +19,16 @@ import motion_search_model as model  # noqa: E402
 
 
 def test_solve_hand_cases():
-    assert model.solve(1024, 0, 0, 100, 0) == (3, 0)
-    assert model.solve(1024, 0, 0, -100, 0) == (-4, 0)
-    assert model.solve(0, 16, -7, 55, 10) == (0, 20)
-    assert model.solve(1024, 16, -7, 100, 10) == (3, 20)
-    assert model.solve(1, 1, 0, 5000, -5000) == (31, -31)
+    assert model.solve(64, 0, 0, 100, 0) == (6, 0)
+    assert model.solve(64, 0, 0, -100, 0) == (-7, 0)
+    assert model.solve(0, 16, -7, 55, 10) == (0, 2)
+    assert model.solve(64, 16, -7, 100, 10) == (6, 3)
+    assert model.solve(1, 1, 0, 5000, -5000) == (15, -15)
     assert model.solve((1 << 23) + 5, 0, 0, -1, 0) == (-1, 0)
     assert model.solve(0, 0, 123, 456, 789) == (0, 0)
+
+    # vx * sGxGy = -35 shifts to -18, not -17
+    assert model.solve(64, 1, 5, -100, -4) == (-7, 2)
 
 # ----------------------------------------------------------------------
 # Rate index and cost
@@ -62,12 +65,12 @@ def test_flat_window():
 
 
 def test_equal_slopes_give_plain_average():
-    # u = 8, w = 40: vx clips to 31, b = 0 and R = P0 + 20
+    # tempH = 2, diff = -40: vx clips to 15, the offset term is 0 and R = P0 + 20
     windows = ramp_windows(4, 100, 4, 140)
     terms = model.pair_terms(windows, (0, 0, 0, 0))
-    assert int(terms["sums"][0][0, 0]) == 1024
-    assert int(terms["sums"][3][0, 0]) == 5120
-    assert tuple(terms["offsets"][0, 0]) == (31, 0)
+    assert int(terms["sums"][0][0, 0]) == 72
+    assert int(terms["sums"][3][0, 0]) == 1440
+    assert tuple(terms["offsets"][0, 0]) == (15, 0)
     refined = model.refine(terms)
     assert refined[0, 0] == 4 * 28 + 120
     samples = refined.copy()
@@ -78,16 +81,16 @@ def test_equal_slopes_give_plain_average():
 
 
 def test_refinement_term():
-    # gx0 = 8, gx1 = 4: b = 31 * 4 and R = (192 c + 9756) >> 6
+    # gH0 = 2, gH1 = 1: tempH = 1, vx = 15 and R = (96 c + 4831) >> 5
     windows = ramp_windows(4, 0, 2, 300)
     terms = model.pair_terms(windows, (0, 0, 0, 0))
-    assert int(terms["sums"][0][0, 0]) == 576
-    assert int(terms["sums"][3][0, 0]) == 24 * 964
+    assert int(terms["sums"][0][0, 0]) == 36
+    assert int(terms["sums"][3][0, 0]) == 6 * (2 * 244 + 242 + 240 + 238 + 236)
     refined = model.refine(terms)
-    assert refined[0, 0] == 236 and refined[0, 15] == 281
+    assert refined[0, 0] == 234 and refined[0, 15] == 279
     weights = np.zeros((16, 16), dtype=np.int64)
     weights[0, 0] = weights[0, 15] = 1
-    assert model.pair_sad(windows, np.zeros((16, 16)), weights, (0, 0, 0, 0)) == 517
+    assert model.pair_sad(windows, np.zeros((16, 16)), weights, (0, 0, 0, 0)) == 513
 
 
 def test_clipping_of_refined_average():
@@ -108,26 +111,39 @@ def scalar_sad(windows, samples, weights, vectors):
         vx, vy = (x0, y0) if r == 0 else (x1, y1)
         return int(windows[r][25 + vy + y][28 + vx + x])
 
+    def sign(value):
+        return (value > 0) - (value < 0)
+
     pixel = {}
-    sums = {}
     for y in range(16):
         for x in range(16):
-            gx = [p(r, x + 1, y) - p(r, x - 1, y) for r in (0, 1)]
-            gy = [p(r, x, y + 1) - p(r, x, y - 1) for r in (0, 1)]
-            u = (gx[0] + gx[1]) >> 1
-            v = (gy[0] + gy[1]) >> 1
-            w = p(1, x, y) - p(0, x, y)
-            pixel[x, y] = (p(0, x, y), p(1, x, y), gx, gy)
-            s = sums.setdefault((x // 4, y // 4), [0] * 5)
-            for k, term in enumerate((u * u, v * v, u * v, u * w, v * w)):
-                s[k] += term
+            gh = [(p(r, x + 1, y) >> 2) - (p(r, x - 1, y) >> 2) for r in (0, 1)]
+            gv = [(p(r, x, y + 1) >> 2) - (p(r, x, y - 1) >> 2) for r in (0, 1)]
+            pixel[x, y] = (p(0, x, y), p(1, x, y), gh, gv)
+
+    offsets = {}
+    for j in range(4):
+        for i in range(4):
+            s_gx2 = s_gy2 = s_gxgy = s_gxdi = s_gydi = 0
+            for wy in range(4 * j - 1, 4 * j + 5):
+                for wx in range(4 * i - 1, 4 * i + 5):
+                    p0, p1, gh, gv = pixel[min(max(wx, 0), 15), min(max(wy, 0), 15)]
+                    temp_h = (gh[0] + gh[1]) >> 1
+                    temp_v = (gv[0] + gv[1]) >> 1
+                    s_gx2 += abs(temp_h)
+                    s_gy2 += abs(temp_v)
+                    s_gxgy += sign(temp_v) * temp_h
+                    s_gxdi -= sign(temp_h) * (p0 - p1)
+                    s_gydi -= sign(temp_v) * (p0 - p1)
+            vx = max(-15, min(15, (s_gxdi << 2) >> (s_gx2.bit_length() - 1))) if s_gx2 > 0 else 0
+            vy = (max(-15, min(15, ((s_gydi << 2) - ((vx * s_gxgy) >> 1)) >> (s_gy2.bit_length() - 1)))
+                  if s_gy2 > 0 else 0)
+            offsets[i, j] = vx, vy
+
     sad = 0
-    for (x, y), (p0, p1, gx, gy) in pixel.items():
-        s_uu, s_vv, s_uv, s_uw, s_vw = sums[x // 4, y // 4]
-        vx = max(-31, min(31, (s_uw << 5) >> (s_uu.bit_length() - 1))) if s_uu > 0 else 0
-        vy = max(-31, min(31, ((s_vw << 5) - ((vx * s_uv) >> 1)) >> (s_vv.bit_length() - 1))) if s_vv > 0 else 0
-        b = vx * (gx[0] - gx[1]) + vy * (gy[0] - gy[1])
-        refined = max(0, min(1023, (((p0 + p1) << 5) + b + 32) >> 6))
+    for (x, y), (p0, p1, gh, gv) in pixel.items():
+        vx, vy = offsets[x // 4, y // 4]
+        refined = max(0, min(1023, (((p0 + p1) << 4) + 16 + vx * (gh[0] - gh[1]) + vy * (gv[0] - gv[1])) >> 5))
         sad += int(weights[y][x]) * abs(refined - int(samples[y][x]))
     return sad
 
@@ -141,6 +157,54 @@ def test_scalar_agreement():
         weights = np.array([[generator.randrange(64) for _ in range(16)] for _ in range(16)])
         vectors = tuple(generator.randint(-20, 20) for _ in range(4))
         assert model.pair_sad(windows, samples, weights, vectors) == scalar_sad(windows, samples, weights, vectors)
+
+# ----------------------------------------------------------------------
+# Check blocks of ITU-T H.266 clause 8.5.6.5 at full pel
+# ----------------------------------------------------------------------
+
+
+def check_block_a():
+    columns = np.arange(model.WINDOW_COLUMNS)
+    windows = [np.tile(8 * columns, (model.WINDOW_ROWS, 1)), np.tile(4 * columns, (model.WINDOW_ROWS, 1))]
+    return windows, np.zeros((16, 16), dtype=np.int64), np.ones((16, 16), dtype=np.int64), (0, 0, 0, 0)
+
+
+def check_block_b():
+    row, column = np.mgrid[0:model.WINDOW_ROWS, 0:model.WINDOW_COLUMNS]
+    windows = [(37 * row ** 2 + 11 * column ** 2 + 5 * row * column) % 1024,
+               (13 * row ** 2 + 29 * column ** 2 + 3 * row * column + 100) % 1024]
+    y, x = np.mgrid[0:16, 0:16]
+    return windows, (3 * (16 * y + x)) % 1024, (x + y) % 64, (3, -2, -5, 4)
+
+
+def one_pair_cost(windows, samples, weights, vectors, lanes):
+    """Cost of a one-pair block at lambda 0 through the whole unit."""
+    unit = flag_unit(lanes=lanes)
+    unit.cand(model.lambda_packet(0))
+    unit.load_tile(windows)
+    unit.load_source(samples, weights)
+    unit.cand(model.header_packet(0x0A, 1, (0, 0, 0, 0)))
+    unit.cand(model.pair_packet(vectors))
+    return unit.results[-1] & model.MAX_COST
+
+
+def test_check_block_a():
+    windows, samples, weights, vectors = check_block_a()
+    terms = model.pair_terms(windows, vectors)
+    vx, vy = (int(v) for v in terms["offsets"][0, 0])
+    refined = int(model.refine(terms)[0, 0])
+    costs = [one_pair_cost(windows, samples, weights, vectors, lanes) for lanes in (2, 4, 8)]
+    print(f"block A: cost {costs} (28'h{costs[0]:07X}), subblock (0,0) vx {vx} vy {vy}, pixel (0,0) R {refined}")
+    assert costs == [54272] * 3
+    assert (vx, vy) == (-15, 0)
+    assert refined == 167
+
+
+def test_check_block_b():
+    costs = [one_pair_cost(*check_block_b(), lanes) for lanes in (2, 4, 8)]
+    print(f"block B: cost {costs} (28'h{costs[0]:07X})")
+    assert costs == [1036920] * 3
+
 
 # ----------------------------------------------------------------------
 # Packets and blocks
@@ -174,8 +238,8 @@ def test_block_rules():
     assert unit.results == [model.result_packet(0x1234, 1, 3, False, 512 + 125)]
 
 
-def flag_unit(variants=()):
-    unit = model.MotionSearch(variants)
+def flag_unit(variants=(), lanes=4):
+    unit = model.MotionSearch(variants, lanes=lanes)
     for table in range(2):
         for address in range(64):
             unit.cand(model.rate_packet(table, address, 0))
