@@ -338,9 +338,11 @@ def pair_cost(sad, lambda_value, rate):
 READ_CYCLES = [*range(0, 10), *range(11, 34, 2), *range(34, 38), *range(39, 58, 2)]
 STRIP_READS = 18
 
-# Fields of one pixel in a gradient word: low bit, width, signed
-GRADIENT_FIELDS = ((54, 10, False), (44, 10, False), (33, 11, True), (22, 11, True), (11, 11, True),
-                   (0, 11, True))
+# Fields of one pixel in a gradient word: low bit, written width, read width, signed.
+# Gradients are written sign-extended to 11 bits, and pass 2 reads their low 9 bits.
+GRADIENT_FIELDS = ((54, 10, 10, False), (44, 10, 10, False), (33, 11, 9, True), (22, 11, 9, True),
+                   (11, 11, 9, True), (0, 11, 9, True))
+FIELD_NAMES     = ("p0", "p1", "gx0", "gy0", "gx1", "gy1")
 
 
 def fold(data, address, write, enable, address_bits, width):
@@ -357,7 +359,7 @@ def segment(vector, read):
     """First word, offset in it, and even and odd bank addresses of one reference read."""
     x, y = vector
     strip, row = divmod(read, STRIP_READS)
-    column = ANCHOR_COLUMN - 1 + x + 8 * strip
+    column = ANCHOR_COLUMN - 1 + x + 7 * strip
     first, offset = divmod(column, WORD_SAMPLES)
     window_row = ANCHOR_ROW - 1 + y + row
     even = min(first + (first & 1), 4)
@@ -366,7 +368,11 @@ def segment(vector, read):
 
 
 def test_footprints(tile_data, vectors):
-    """The footprints that the lanes of each strip see in test mode, index [strip][reference][y + 1][x + 1]."""
+    """The footprints that the lanes of each strip see in test mode, index [strip][reference][y + 1][x + 1].
+
+    Strip 0 reads block columns -1 to 9 and strip 1 columns 6 to 16, 11
+    samples a read, of which the high word supplies up to ten.
+    """
     samples = unpack_window_word(tile_data)
     footprints = np.zeros((2, 2, 18, 18), dtype=np.int64)
     for reference in range(2):
@@ -380,23 +386,53 @@ def test_footprints(tile_data, vectors):
             _, _, even, odd = segment(vector, following)
             keys = [fold(0, address, 0, enable, 8, 10) for address in (even, odd)]
             low = [sample ^ keys[first & 1] for sample in samples]
-            high = [sample ^ keys[1 - (first & 1)] for sample in samples[:9]]
+            high = [sample ^ keys[1 - (first & 1)] for sample in samples[:10]]
             joined = low + high
-            footprints[strip, reference, row, 8 * strip:8 * strip + 10] = joined[offset:offset + 10]
+            footprints[strip, reference, row, 7 * strip:7 * strip + 11] = joined[offset:offset + 11]
     return footprints
 
 
 def test_pair_terms(tile_data, vectors):
-    """Pass 1 in test mode: each strip takes its columns from its own footprints."""
+    """Pass 1 in test mode: each strip forms its fields and its subblocks' sums from its own footprints.
+
+    Strip s writes the fields of columns 8s to 8s + 7, and the sums of
+    subblock columns 2s and 2s + 1 take the terms of strip s alone.
+    """
     fields = [np.zeros((16, 16), dtype=np.int64) for _ in range(6)]
+    sums = [np.zeros((4, 4), dtype=np.int64) for _ in range(5)]
     footprints = test_footprints(tile_data, vectors)
     for strip in range(2):
         p0, gx0, gy0 = gradients(footprints[strip, 0])
         p1, gx1, gy1 = gradients(footprints[strip, 1])
+        strip_fields = (p0, p1, gx0, gy0, gx1, gy1)
         columns = slice(8 * strip, 8 * strip + 8)
-        for field, value in zip(fields, (p0, p1, gx0, gy0, gx1, gy1)):
+        for field, value in zip(fields, strip_fields):
             field[:, columns] = value[:, columns]
-    return flow_terms(*fields)
+        subblocks = slice(2 * strip, 2 * strip + 2)
+        for total, value in zip(sums, correlation_sums(*correlation_terms(*strip_fields))):
+            total[:, subblocks] = value[:, subblocks]
+    return flow_terms(*fields, sums=sums)
+
+
+def pixel_word(terms, row, x):
+    """The 64-bit slot of pixel (x, row) in a gradient word."""
+    pixel = 0
+    for (low, bits, _, _), name in zip(GRADIENT_FIELDS, FIELD_NAMES):
+        pixel |= (int(terms[name][row, x]) & ((1 << bits) - 1)) << low
+    return pixel
+
+
+def read_pixel(data, lane):
+    """P0, P1, gH0, gV0, gH1 and gV1 as pass 2 reads them from slot ``lane`` of a gradient word."""
+    slot = data >> (64 * lane)
+    return [signed(slot >> low, bits) if is_signed else (slot >> low) & ((1 << bits) - 1)
+            for low, _, bits, is_signed in GRADIENT_FIELDS]
+
+
+def refined_pixel(terms, data, lane, row, x):
+    """Clipped refined average of a pixel read from a gradient word."""
+    vx, vy = (int(v) for v in terms["offsets"][row // 4, x // 4])
+    return clip3(0, 1023, refined_value(*read_pixel(data, lane), vx, vy))
 
 
 def word_pixels(word):
@@ -409,10 +445,7 @@ def gradient_word(terms, word):
     row, columns, _ = word_pixels(word)
     data = 0
     for lane, x in enumerate(columns):
-        pixel = 0
-        for (low, bits, _), name in zip(GRADIENT_FIELDS, ("p0", "p1", "gx0", "gy0", "gx1", "gy1")):
-            pixel |= (int(terms[name][row, x]) & ((1 << bits) - 1)) << low
-        data |= pixel << (64 * lane)
+        data |= pixel_word(terms, row, x) << (64 * lane)
     return data
 
 
@@ -427,11 +460,7 @@ def test_pair_sad(terms, source_data):
         source = fold(source_data, word_pixels(following)[2], 0, enable, 7, 64)
         row, columns, _ = word_pixels(beat)
         for lane, x in enumerate(columns):
-            values = [signed(grad >> (64 * lane + low), bits) if is_signed else (grad >> (64 * lane + low)) & 0x3FF
-                      for low, bits, is_signed in GRADIENT_FIELDS]
-            p0, p1, gx0, gy0, gx1, gy1 = values
-            vx, vy = (int(v) for v in terms["offsets"][row // 4, x // 4])
-            refined = clip3(0, 1023, (((p0 + p1) << 5) + vx * (gx0 - gx1) + vy * (gy0 - gy1) + 32) >> 6)
+            refined = refined_pixel(terms, grad, lane, row, x)
             pixel = (source >> (16 * lane)) & 0xFFFF
             sad += (pixel >> 10) * abs(refined - (pixel & 0x3FF))
     return sad
@@ -491,11 +520,7 @@ def wide_gradient_word(terms, word, half):
     row, h = divmod(word, 2)
     data = 0
     for lane in range(4):
-        x = 8 * h + 4 * half + lane
-        pixel = 0
-        for (low, bits, _), name in zip(GRADIENT_FIELDS, ("p0", "p1", "gx0", "gy0", "gx1", "gy1")):
-            pixel |= (int(terms[name][row, x]) & ((1 << bits) - 1)) << low
-        data |= pixel << (64 * lane)
+        data |= pixel_word(terms, row, 8 * h + 4 * half + lane) << (64 * lane)
     return data
 
 
@@ -511,13 +536,7 @@ def wide_test_pair_sad(terms, source_data):
         for half in range(2):
             grad = fold(last[half], following, 0, enable, 6, 256)
             for lane in range(4):
-                x = 8 * h + 4 * half + lane
-                values = [signed(grad >> (64 * lane + low), bits) if is_signed
-                          else (grad >> (64 * lane + low)) & 0x3FF
-                          for low, bits, is_signed in GRADIENT_FIELDS]
-                p0, p1, gx0, gy0, gx1, gy1 = values
-                vx, vy = (int(v) for v in terms["offsets"][row // 4, x // 4])
-                refined = clip3(0, 1023, (((p0 + p1) << 5) + vx * (gx0 - gx1) + vy * (gy0 - gy1) + 32) >> 6)
+                refined = refined_pixel(terms, grad, lane, row, 8 * h + 4 * half + lane)
                 pixel = (source >> (16 * lane)) & 0xFFFF
                 sad += (pixel >> 10) * abs(refined - (pixel & 0x3FF))
     return sad

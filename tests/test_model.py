@@ -207,6 +207,80 @@ def test_check_block_b():
 
 
 # ----------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------
+
+
+def test_test_mode_segments():
+    # window column 27 + x + 7 s: strip 1 of x = 0 starts at sample 10 of word 2
+    assert model.segment((0, 0), 18)[:2] == (2, 10)
+    assert model.segment((0, 0), 17)[:2] == (2, 3)
+    assert model.segment((-27, 0), 0)[:2] == (0, 0)
+    assert model.segment((27, 0), 35)[:2] == (5, 1)
+    assert model.segment((-20, 3), 18) == (1, 2, 3 * 27 + 1, 3 * 27 + 0)
+
+
+def test_gradient_field_reads():
+    terms = {name: np.zeros((16, 16), dtype=np.int64) for name in model.FIELD_NAMES}
+    terms["p0"][0, 0], terms["p1"][0, 0] = 1023, 5
+    terms["gx0"][0, 0], terms["gy0"][0, 0], terms["gx1"][0, 0], terms["gy1"][0, 0] = -1, 255, -255, 3
+    pixel = model.pixel_word(terms, 0, 0)
+    assert (pixel >> 33) & 0x7FF == 0x7FF and (pixel >> 22) & 0x7FF == 0xFF and pixel & 0x7FF == 3
+    assert model.read_pixel(pixel << 64, 1) == [1023, 5, -1, 255, -255, 3]
+
+    # the top two bits of each gradient field are never read
+    top = sum(3 << (low + 9) for low in (33, 22, 11, 0))
+    assert model.read_pixel(pixel ^ top, 0) == [1023, 5, -1, 255, -255, 3]
+
+
+def scalar_strip_sums(footprints):
+    """Sums and offsets of every subblock from the terms of the strip that owns its window columns."""
+
+    def sign(value):
+        return (value > 0) - (value < 0)
+
+    all_sums = np.zeros((5, 4, 4), dtype=np.int64)
+    offsets = np.zeros((4, 4, 2), dtype=np.int64)
+    for j in range(4):
+        for i in range(4):
+            strip = i // 2
+            sums = [0] * 5
+            for wy in range(4 * j - 1, 4 * j + 5):
+                for wx in range(4 * i - 1, 4 * i + 5):
+                    x, y = min(max(wx, 0), 15) + 1, min(max(wy, 0), 15) + 1
+                    f0, f1 = (footprints[strip][r] for r in (0, 1))
+                    gh = [(int(f[y][x + 1]) >> 2) - (int(f[y][x - 1]) >> 2) for f in (f0, f1)]
+                    gv = [(int(f[y + 1][x]) >> 2) - (int(f[y - 1][x]) >> 2) for f in (f0, f1)]
+                    temp_h = (gh[0] + gh[1]) >> 1
+                    temp_v = (gv[0] + gv[1]) >> 1
+                    diff = int(f0[y][x]) - int(f1[y][x])
+                    for k, term in enumerate((abs(temp_h), abs(temp_v), sign(temp_v) * temp_h,
+                                              -sign(temp_h) * diff, -sign(temp_v) * diff)):
+                        sums[k] += term
+            all_sums[:, j, i] = sums
+            offsets[j, i] = model.solve(*sums)
+    return all_sums, offsets
+
+
+def test_test_mode_strips():
+    generator = random.Random(11)
+    for trial in range(3):
+        tile_data = generator.getrandbits(120)
+        vectors = tuple(generator.randint(-27, 27) if k % 2 == 0 else generator.randint(-24, 24) for k in range(4))
+        footprints = model.test_footprints(tile_data, vectors)
+        assert not footprints[0, :, :, 11:].any() and not footprints[1, :, :, :7].any()
+        terms = model.test_pair_terms(tile_data, vectors)
+        sums, offsets = scalar_strip_sums(footprints)
+        assert (np.array(terms["sums"]) == sums).all()
+        assert (terms["offsets"] == offsets).all()
+        for strip in range(2):
+            p0, gx0, gy0 = model.gradients(footprints[strip, 0])
+            columns = slice(8 * strip, 8 * strip + 8)
+            assert (terms["p0"][:, columns] == p0[:, columns]).all()
+            assert (terms["gx0"][:, columns] == gx0[:, columns]).all()
+
+
+# ----------------------------------------------------------------------
 # Packets and blocks
 # ----------------------------------------------------------------------
 
