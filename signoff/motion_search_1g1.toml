@@ -152,6 +152,20 @@ plusargs = ["+case=ports", "+case=res", "+case=rate", "+case=bist", "+case=pulse
             "+case=traffic"]
 
 # ----------------------------------------------------------------------
+# Check blocks of the flow solve
+# ----------------------------------------------------------------------
+
+# Two one-pair blocks at lambda 0 whose costs were worked out by hand from
+# ITU-T H.266 clause 8.5.6.5 at full pel (blocks A and B). The design's
+# testbench builds every tile from a texture descriptor, which cannot give
+# their windows, so a bench of the project's own sends the window words
+# of tests/cases/flow_clause.
+[[extra_bench]]
+top      = "flow_clause_tb"
+files    = ["tests/flow_clause_tb.sv"]
+plusargs = ["+cases=tests/cases/flow_clause/flow_clause.hex"]
+
+# ----------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------
 

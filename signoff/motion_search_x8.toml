@@ -132,6 +132,18 @@ plusargs = ["+case=ports", "+case=res", "+case=rate", "+case=bist", "+case=pulse
 defines  = { EIGHT_LANES = "1" }
 
 # ----------------------------------------------------------------------
+# Check blocks of the flow solve
+# ----------------------------------------------------------------------
+
+# The four-lane configuration's check blocks, with the window words packed
+# for the 256-bit reference port.
+[[extra_bench]]
+top      = "flow_clause_tb"
+files    = ["tests/flow_clause_tb.sv"]
+plusargs = ["+cases=tests/cases/flow_clause/x8/flow_clause.hex"]
+defines  = { EIGHT_LANES = "1" }
+
+# ----------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------
 

@@ -216,6 +216,37 @@ reset-edges:
 	if [ $$verdict = 0 ]; then echo "reset-edges: pass"; else echo "reset-edges: FAIL, see $(RESET_EDGES_DIR)"; exit 1; fi
 
 # ----------------------------------------------------------------------
+# Check blocks of the flow solve
+# ----------------------------------------------------------------------
+
+# The two check blocks of tests/cases/flow_clause in both simulators. The
+# sign-off configuration also lists this bench, so the coverage check in
+# CI runs it on the RTL.
+FLOW_CLAUSE_DIR   := $(CHECK_DIR)/flow_clause
+FLOW_CLAUSE_BENCH := tests/flow_clause_tb.sv
+
+.PHONY: flow-clause
+flow-clause:
+	@mkdir -p $(FLOW_CLAUSE_DIR)
+	@rm -rf $(FLOW_CLAUSE_DIR)/obj
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD --top-module flow_clause_tb -o bench \
+	    --Mdir $(FLOW_CLAUSE_DIR)/obj -j 4 $(CHECK_DEFINES) $(RTL_MODELS) $(RTL_FILES) $(FLOW_CLAUSE_BENCH) \
+	    > $(FLOW_CLAUSE_DIR)/build.log 2>&1 \
+	    || { grep -m 5 '%Error' $(FLOW_CLAUSE_DIR)/build.log; exit 1; }
+	@verdict=0; \
+	log=$(FLOW_CLAUSE_DIR)/verilator.log; \
+	$(FLOW_CLAUSE_DIR)/obj/bench +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && status=0 || status=$$?; \
+	grep '^block' $$log || true; \
+	( $(call check_verdict,flow-clause,$$log,BENCH PASS) ) || verdict=1; \
+	log=$(FLOW_CLAUSE_DIR)/simulator.log; \
+	$(call sim_run,flow_clause_tb,$(CHECK_DEFINES) $(RTL_MODELS) $(RTL_FILES) $(FLOW_CLAUSE_BENCH), \
+	    +period_ns=$(BENCH_PERIOD)) > $$log 2>&1 && status=0 || status=$$?; \
+	grep '^block' $$log || true; \
+	( $(call check_verdict,flow-clause,$$log,BENCH PASS) ) || verdict=1; \
+	exit $$verdict
+
+# ----------------------------------------------------------------------
 # Every testbench run on a netlist in the simulator
 # ----------------------------------------------------------------------
 
