@@ -241,6 +241,7 @@ ci-function:
 ci-product: ci-function
 	$(MAKE) bench-pairs
 	$(MAKE) reset-edges
+	$(MAKE) flow-clause
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
@@ -251,6 +252,7 @@ ci-product: ci-function
 ci-derivative:
 	status=0; \
 	$(MAKE) DESIGN=motion_search_x8 ci-function || status=1; \
+	$(MAKE) DESIGN=motion_search_x8 flow-clause || status=1; \
 	$(MAKE) DESIGN=motion_search_x8 place || status=1; \
 	$(MAKE) DESIGN=motion_search_x8 equiv || status=1; \
 	$(MAKE) DESIGN=motion_search_x8 early || status=1; \

@@ -226,6 +226,7 @@ FLOW_CLAUSE_DIR   := $(CHECK_DIR)/flow_clause
 FLOW_CLAUSE_BENCH := tests/flow_clause_tb.sv
 
 .PHONY: flow-clause
+checks: flow-clause
 flow-clause:
 	@mkdir -p $(FLOW_CLAUSE_DIR)
 	@rm -rf $(FLOW_CLAUSE_DIR)/obj
