@@ -393,12 +393,17 @@ description (Motion search unit: interface description). Its section 4.3
 gives the rules of the start and of the status requests.
 
 1. Send a BIST packet with operation 0 (start) after the last pair of a
-   block. The start waits at the port until the block is idle. A start
-   during a test, or while a block is open, is accepted and discarded.
+   block. The start waits at the port until the block is idle, and is
+   taken at the earliest two edges after the first edge that samples it.
+   A start taken while a block is open is accepted and discarded, and so
+   is one taken during a test, at the edges S + 1 to S + 2,566 of a test
+   whose start was taken at edge S.
 2. Poll with BIST packets of operation 1 (status request). Each returns one
-   status packet, after any block result already waiting. From the start
-   until two cycles after the end, ``ref_ready`` and ``src_ready`` are low
-   and ``cand_ready`` is high only for BIST packets.
+   status packet, after any block result already waiting. At the edges
+   S + 1 to S + 2,566, ``ref_ready`` and ``src_ready`` are low and
+   ``cand_ready`` is high only for BIST packets. A tile word, source beat
+   or other packet can be taken from S + 2,567, and a new start from
+   S + 2,568.
 3. The test has ended when a status packet shows ``done`` = 1 and
    ``running`` = 0. Pass flag i is then 1 for each macro i that passed,
    and ``cycles`` is 2,564. ``fault seen`` (bit 57) is 1 if this or any

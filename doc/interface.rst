@@ -178,17 +178,23 @@ A further one then waits at the ``cand_`` port.
 
 A start request waits at the port until the block is idle: no open block,
 no pair pending or in either pass, no configuration write in progress, and no
-tile pair or source block partly written. While the start request waits,
-``ref_ready`` and ``src_ready`` are low, except that a tile pair or source
-block already begun may be completed. The request is taken only if the
-loaders are still idle one cycle after those readies were lowered, so a first
-tile word or source beat can never be accepted on the same edge as the start.
-From the start until two cycles after the test ends, ``ref_ready`` and
-``src_ready`` stay low and ``cand_ready`` is high only for BIST packets. A
-start request during a test is accepted and discarded, and so is a start
-request that arrives while a block is open, because the block's remaining
-pairs could never pass it on the port. The host sends a start after a
-block's last pair.
+tile pair or source block partly written. A start request whose valid is
+first sampled at edge F holds ``ref_ready`` and ``src_ready`` low from edge
+F + 1 while it waits, except that a tile pair or source block already begun
+may be completed. It is taken at F + 2 at the earliest, and only if both
+loaders are idle with their readies low at F + 1, so a first tile word or
+source beat is never taken on the edge of the start.
+
+For a start taken at edge S, ``ref_ready`` and ``src_ready`` are low and
+``cand_ready`` is high only for BIST packets at the edges S + 1 to
+S + 2,566. A tile word, source beat or other packet held at its port is
+taken at S + 2,567 at the earliest. A start request taken from edge S + 1 to
+S + 2,566 is accepted and discarded, and one whose valid is first sampled at
+S + 2,566 or later waits as any start does, so it is taken at S + 2,568 at
+the earliest and starts a test of its own. A start request that arrives
+while a block is open is also accepted and discarded, because the block's
+remaining pairs could never pass it on the port. The host sends a start
+after a block's last pair.
 
 The test writes zeros into every macro as its last step, so it empties both
 tile buffers and the source queue, and leaves the rate tables at zero. The host

@@ -204,14 +204,23 @@ Run             Cases
                 each taken exactly at E + 3 and handled normally
 ``traffic``     three resets in mid-traffic on every port with a block in the
                 passes
+``restart``     the end of a test taken at S: a second start first offered at
+                S + 2,566 (taken at S + 2,568, running 40 cycles later, ended
+                2,564 cycles after it) and at S + 2,565 (taken at S + 2,566 and
+                discarded), a tile word, source beat and RATE packet held across
+                the end (taken at S + 2,567), and a start at S + 2,566 ahead of
+                a waiting word and beat
 ==============  ==================================================================
 
-Each run takes under 0.1 s in Verilator and under 0.5 s in the
-simulator. On release 2.1's RTL (commit c2f6433) every run failed in both
-simulators: the readies were low at R, high at E + 1 and E + 2, the ports
-accepted before E + 3, and a RATE packet or BIST start offered at R was
-taken after the reset. A planted fault that keeps ``cand_ready`` open one
-edge late (``tests/faults/reset_port_late.patch``) failed ``ports`` and
+The ``restart`` run checks the interface description, section 4.3, rather
+than section 3, and takes 0.15 s in Verilator and 0.7 s in the simulator.
+Each other run takes under 0.1 s in Verilator and under 0.5 s in the
+simulator. On release 2.1's RTL (commit c2f6433) every run up to
+``traffic`` failed in both simulators: the readies were low at R, high at
+E + 1 and E + 2, the ports accepted before E + 3, and a RATE packet or
+BIST start offered at R was taken after the reset. A planted fault that
+keeps ``cand_ready`` open one edge late
+(``tests/faults/reset_port_late.patch``) failed ``ports`` and
 ``pulse`` (``reset edges: cand_ready high at R+1``). The bench reads the
 rate tables through the macro models, not through a pair's cost, and
 does not check that lambda is 0 after a reset. RTL assertions are not

@@ -142,14 +142,15 @@ defines  = { CASES_DIR = '"tests/cases"' }
 # reset and checks the edges of the interface description, section 3:
 # readies and res_valid from R to E + 3, RATE packets, BIST starts and
 # status requests at R - 3 to R, one-cycle and back-to-back resets, the
-# first accepting edge, and resets in mid-traffic. It reads the rate
+# first accepting edge, and resets in mid-traffic. A further run checks
+# the edges at which a test's lock ends (section 4.3). It reads the rate
 # tables and buffers from copies taken at the macro models' write pins,
 # which stay whole in a flat netlist.
 [[extra_bench]]
 top      = "reset_edges_tb"
 files    = ["tests/macro_words.sv", "tests/reset_edges_tb.sv"]
 plusargs = ["+case=ports", "+case=res", "+case=rate", "+case=bist", "+case=pulse", "+case=first",
-            "+case=traffic"]
+            "+case=traffic", "+case=restart"]
 
 # ----------------------------------------------------------------------
 # Structure

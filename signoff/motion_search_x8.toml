@@ -123,12 +123,13 @@ defines  = { EIGHT_LANES = "1" }
 # ----------------------------------------------------------------------
 
 # The project's reset-edge bench at eight lanes: every port at every edge
-# around a reset, against the interface description, sections 3 and 8.5.
+# around a reset and at the end of a test, against the interface
+# description, sections 3, 4.3 and 8.5.
 [[extra_bench]]
 top      = "reset_edges_tb"
 files    = ["tests/macro_words.sv", "tests/reset_edges_tb.sv"]
 plusargs = ["+case=ports", "+case=res", "+case=rate", "+case=bist", "+case=pulse", "+case=first",
-            "+case=traffic"]
+            "+case=traffic", "+case=restart"]
 defines  = { EIGHT_LANES = "1" }
 
 # ----------------------------------------------------------------------

@@ -182,7 +182,7 @@ gatesim-bist: $(BIST_NETLIST) $(CELL_FLAVOURS)
 # a bench run does in sign-off: it exits with 0, no line says BENCH FAIL,
 # and its last line other than the simulator's own report is BENCH PASS.
 RESET_EDGES_FILES ?= $(RTL_FILES)
-RESET_EDGES_RUNS  ?= ports res rate bist pulse first traffic
+RESET_EDGES_RUNS  ?= ports res rate bist pulse first traffic restart
 RESET_EDGES_DIR   := $(CHECK_DIR)/reset_edges
 RESET_EDGES_BENCH := tests/macro_words.sv tests/reset_edges_tb.sv
 

@@ -1171,6 +1171,224 @@ module reset_edges_tb;
   endtask
 
   // -------------------------------------------------------------------
+  // Case 8: the edges at which a test's lock ends
+  // -------------------------------------------------------------------
+
+  // Offsets from the edge S that takes a start, interface description,
+  // section 4.3
+  localparam int LOCK_LAST   = BIST_LENGTH + 2;
+  localparam int PORTS_OPEN  = BIST_LENGTH + 3;
+  localparam int START_TAKEN = BIST_LENGTH + 4;
+
+  function automatic logic [63:0] status_word(input bit done, input bit running);
+    return {TYPE_STATUS, done, running, 1'b0, (25 - FLAGS)'(0), {FLAGS{1'b1}}, 8'd0, 24'(BIST_LENGTH)};
+  endfunction
+
+  task automatic until_edge(input longint x);
+    while (cycle < x) begin
+      step();
+    end
+  endtask
+
+  // A test from idle loaders, with nothing else at the ports
+  task automatic first_test(input string what, output longint start_edge);
+    clean_reset();
+    port_on[CAND] = 1'b1;
+    cand_queue.push_back(BIST_START);
+    until_transfer(CAND, what, start_edge);
+  endtask
+
+  task automatic status_at(input string what, output longint taken, output logic [63:0] status);
+    status = 'x;
+    port_on[CAND] = 1'b1;
+    plan_res_ready = 1'b1;
+    cand_queue.push_back(BIST_STATUS);
+    until_transfer(CAND, what, taken);
+    for (int i = 0; i < PORT_WAIT; i++) begin
+      step();
+      if (res_fired) begin
+        status = res_data_log[cycle];
+        return;
+      end
+    end
+    fail($sformatf("reset edges: no status packet for a request (%s)", what));
+  endtask
+
+  // One tile word and one source beat held from S + 2,560
+  task automatic hold_loaders();
+    ref_limit = 1;
+    src_limit = 1;
+    port_on[REF] = 1'b1;
+    port_on[SRC] = 1'b1;
+  endtask
+
+  function automatic longint first_transfer(input int port, input longint from, input longint to);
+    for (longint x = from; x <= to; x++) begin
+      if (valid_log[port][x] === 1'b1 && ready_log[port][x] === 1'b1) begin
+        return x;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string offset(input longint x, input longint base);
+    return (x < 0) ? "no edge" : $sformatf("S+%0d", x - base);
+  endfunction
+
+  // A second start first sampled at S + 2,566 starts a test of its own
+  task automatic second_start();
+    string       what;
+    longint      first_edge;
+    longint      second_edge;
+    longint      taken;
+    logic [63:0] status;
+    what = "second BIST start first offered at S+2566";
+    first_test(what, first_edge);
+    until_edge(first_edge + LOCK_LAST - 1);
+    cand_queue.push_back(BIST_START);
+    until_transfer(CAND, what, second_edge);
+    if (valid_log[CAND][first_edge + LOCK_LAST - 1] !== 1'b0 || valid_log[CAND][first_edge + LOCK_LAST] !== 1'b1) begin
+      fail($sformatf("reset edges: the second start was not first offered at S+%0d (%s)", LOCK_LAST, what));
+    end
+
+    // running 40 cycles after the second start
+    until_edge(second_edge + 40);
+    status_at(what, taken, status);
+    if (status !== status_word(1'b1, 1'b1)) begin
+      fail($sformatf("reset edges: status %h 40 cycles after the second start, expected %h, so no second test runs (%s)",
+                     status, status_word(1'b1, 1'b1), what));
+    end
+    if (second_edge != first_edge + START_TAKEN) begin
+      fail($sformatf("reset edges: second start taken at %s, expected S+%0d (%s)", offset(second_edge, first_edge),
+                     START_TAKEN, what));
+    end
+
+    // a request taken at T + 2,563 sees the test ended at T + 2,564
+    until_edge(second_edge + BIST_LENGTH - 3);
+    status_at(what, taken, status);
+    if (taken != second_edge + BIST_LENGTH - 1) begin
+      fail($sformatf("reset edges: status request taken at T+%0d, planned at T+%0d (%s)", taken - second_edge,
+                     BIST_LENGTH - 1, what));
+    end
+    if (status !== status_word(1'b1, 1'b0)) begin
+      fail($sformatf("reset edges: status %h for a request taken at T+%0d, expected %h, so the second test did not end at T+%0d (%s)",
+                     status, taken - second_edge, status_word(1'b1, 1'b0), BIST_LENGTH, what));
+    end
+    $display("%s: first test at S = %0d, second start taken at %s, test ended by T+%0d", what, first_edge,
+             offset(second_edge, first_edge), BIST_LENGTH);
+  endtask
+
+  // A start first offered at S + 2,565 is taken at S + 2,566 and discarded
+  task automatic late_start();
+    string       what;
+    longint      first_edge;
+    longint      second_edge;
+    longint      taken;
+    logic [63:0] status;
+    what = "second BIST start first offered at S+2565";
+    first_test(what, first_edge);
+    until_edge(first_edge + LOCK_LAST - 2);
+    cand_queue.push_back(BIST_START);
+    until_transfer(CAND, what, second_edge);
+    if (second_edge != first_edge + LOCK_LAST) begin
+      fail($sformatf("reset edges: start taken at %s, expected S+%0d (%s)", offset(second_edge, first_edge),
+                     LOCK_LAST, what));
+    end
+    until_edge(second_edge + 40);
+    status_at(what, taken, status);
+    if (status !== status_word(1'b1, 1'b0)) begin
+      fail($sformatf("reset edges: status %h 40 cycles after a start taken at S+%0d, expected %h, so the start was not discarded (%s)",
+                     status, second_edge - first_edge, status_word(1'b1, 1'b0), what));
+    end
+    $display("%s: start taken at %s and discarded", what, offset(second_edge, first_edge));
+  endtask
+
+  // A tile word, a source beat and a RATE packet held across the end
+  task automatic ports_after_test();
+    string       what;
+    longint      start_edge;
+    longint      taken [3];
+    logic [27:0] entry;
+    what = "ports held across the end of a test";
+    first_test(what, start_edge);
+    until_edge(start_edge + BIST_LENGTH - 5);
+    entry = rate_value(1, 33, 11);
+    cand_queue.push_back(rate_packet(1, 33, entry));
+    hold_loaders();
+    until_edge(start_edge + PORTS_OPEN + 8);
+    quiet_ports();
+    for (int p = 0; p < port_count; p++) begin
+      taken[p] = first_transfer(p, start_edge + 1, cycle);
+      if (taken[p] != start_edge + PORTS_OPEN) begin
+        fail($sformatf("reset edges: %s held from S+%0d taken at %s, expected S+%0d (%s)", port_names[p],
+                       BIST_LENGTH - 4, offset(taken[p], start_edge), PORTS_OPEN, what));
+      end
+    end
+    for (longint x = start_edge + 1; x < start_edge + PORTS_OPEN; x++) begin
+      if (ready_log[REF][x] !== 1'b0 || ready_log[SRC][x] !== 1'b0) begin
+        fail($sformatf("reset edges: ref_ready %b, src_ready %b at S+%0d, low to S+%0d (%s)", ready_log[REF][x],
+                       ready_log[SRC][x], x - start_edge, LOCK_LAST, what));
+        break;
+      end
+    end
+
+    // the test leaves zeros, the packet and the words land after it
+    for (int t = 0; t < table_count; t++) begin
+      for (int a = 0; a < table_depth; a++) begin
+        rate_expect[t][a] = 28'd0;
+      end
+    end
+    rate_expect[1][33] = entry;
+    compare_rates(what);
+    if (tile0_word(0, 0) !== ref_payload(0) || source0_word(0) !== src_payload(0)) begin
+      fail($sformatf("reset edges: tile word or source beat taken after the test not in buffer 0 (%s)", what));
+    end
+    $display("%s: tile word, source beat and RATE packet taken at %s, %s and %s", what,
+             offset(taken[REF], start_edge), offset(taken[SRC], start_edge), offset(taken[CAND], start_edge));
+  endtask
+
+  // A second start at S + 2,566 with a tile word and a beat waiting: the
+  // start goes first and the word and beat wait for the second test
+  task automatic start_before_words();
+    string  what;
+    longint first_edge;
+    longint second_edge;
+    longint word_edge;
+    longint beat_edge;
+    what = "second BIST start with a tile word and a beat waiting";
+    first_test(what, first_edge);
+    until_edge(first_edge + BIST_LENGTH - 5);
+    hold_loaders();
+    until_edge(first_edge + LOCK_LAST - 1);
+    cand_queue.push_back(BIST_START);
+    until_transfer(CAND, what, second_edge);
+    until_edge(second_edge + PORTS_OPEN + 8);
+    quiet_ports();
+    word_edge = first_transfer(REF, first_edge + 1, cycle);
+    beat_edge = first_transfer(SRC, first_edge + 1, cycle);
+    if (second_edge != first_edge + START_TAKEN) begin
+      fail($sformatf("reset edges: second start taken at %s, expected S+%0d (%s)", offset(second_edge, first_edge),
+                     START_TAKEN, what));
+    end
+    if (word_edge != second_edge + PORTS_OPEN || beat_edge != second_edge + PORTS_OPEN) begin
+      fail($sformatf("reset edges: tile word taken at T+%0d and beat at T+%0d, expected both at T+%0d (%s)",
+                     word_edge - second_edge, beat_edge - second_edge, PORTS_OPEN, what));
+    end
+    if (tile0_word(0, 0) !== ref_payload(0) || source0_word(0) !== src_payload(0)) begin
+      fail($sformatf("reset edges: tile word or source beat taken after the second test not in buffer 0 (%s)", what));
+    end
+    $display("%s: start taken at %s, word and beat at T+%0d and T+%0d", what, offset(second_edge, first_edge),
+             word_edge - second_edge, beat_edge - second_edge);
+  endtask
+
+  task automatic run_restart();
+    second_start();
+    late_start();
+    ports_after_test();
+    start_before_words();
+  endtask
+
+  // -------------------------------------------------------------------
   // Watchdog
   // -------------------------------------------------------------------
 
@@ -1223,6 +1441,7 @@ module reset_edges_tb;
       "pulse":   run_pulses();
       "first":   run_first();
       "traffic": run_traffic();
+      "restart": run_restart();
       "all": begin
         run_ports();
         run_result_port();
@@ -1231,6 +1450,7 @@ module reset_edges_tb;
         run_first();
         run_traffic();
         run_bist();
+        run_restart();
       end
       default:   fail({"unknown case ", case_name});
     endcase
