@@ -266,21 +266,21 @@ gap of at least 3.9 um.
 5. Timing at the ports
 ======================
 
-The port budgets keep the specification's external delays in ps, which
-are 500 ps on ``ref_``, 400 ps on ``src_`` and ``cand_`` and 450 ps on
-``res_``. At
-0.909 ns the block therefore has 409, 509 and 459 ps of each port cycle,
-91 ps less than at 1.0 GHz. The budgets count from the mean clock arrival
-at the block's registers, which the run r36 measures at
-249.5 ps after the clock pin at SS and
-169.4 ps at FF. The SDC views take them from the
-reference register of section 2.1. The reset and the test pins have
-400 ps outside the block in the ``func`` and ``bist`` modes and 2 ns in
-``shift``. From release 2.2 the reset loads only two registers beside its
-pin, and no input reaches an output in the same cycle, so the timing
-models have no arc from an input to an output. Up to release 2.1 the
-reset also closed the three readies in its own cycle, across the die to
-``ref_ready``, and had 150 ps (200 ps up to release 1.2).
+The port budgets keep the specification's external delays in ps, which are
+500 ps on ``ref_``, 400 ps on ``src_`` and ``cand_`` and 450 ps on
+``res_``. At 0.909 ns the block therefore has 409, 509 and 459 ps of each
+port cycle, 91 ps less than at 1.0 GHz, and its paths have 379, 479 and
+429 ps of them after the 30 ps setup uncertainty. The budgets count from
+the mean clock arrival at the block's registers, which the run r36
+measures at 249.5 ps after the clock pin at SS and 169.4 ps at FF. The SDC
+views take them from the reference register of section 2.1. The reset and
+the test pins have 400 ps outside the block in the ``func`` and ``bist``
+modes and 2 ns in ``shift``. From release 2.2 the reset loads only two
+registers beside its pin, and no input reaches an output in the same
+cycle, so the timing models have no arc from an input to an output. Up to
+release 2.1 the reset also closed the three readies in its own cycle,
+across the die to ``ref_ready``, and had 150 ps (200 ps up to release
+1.2).
 
 6. Reset and test pins
 ======================
@@ -874,7 +874,8 @@ Field                          Contents
 ``ref_data[255:240]``          ignored
 ``ref_word``                   ``3 * row + n``, 0 to 197, where n = 0 to 2 picks columns
                                ``24 n`` to ``24 n + 23`` of the row
-``ref_word`` 198 to 255        accepted and discarded
+``ref_word`` 198 to 255        accepted and discarded, and such a word that carries ``ref_last``
+                               still completes the tile pair
 ``ref_side``                   0 for reference 0, 1 for reference 1
 ``ref_last``                   marks the word that completes the tile pair, in any word order
 =============================  ==================================================================

@@ -150,12 +150,14 @@ arrives while a block is still open, and a PAIR packet with no open block, are
 accepted and discarded. LAMBDA, RATE and BIST status packets may be sent
 between the pairs of a block.
 
-Block k, counted from reset, uses the k-th tile pair loaded on ``ref_`` and
-the k-th source block loaded on ``src_``. A pair is taken from the port only
-when its block's tile pair and source block are complete. The first pair of a
-block is taken only when a result slot is free for the block (two slots), so a
-stalled ``res_`` port holds ``cand_`` and never a pass. ``cand_ready`` is low
-in the cycle after a PAIR packet is accepted.
+Block k, counted from reset or from the last BIST start that began a test,
+uses the k-th tile pair and the k-th source block loaded after it. A pair is
+taken from the port only when its block's tile pair and source block are
+complete. The first pair of a block is taken only when a result slot is free
+for the block (two slots, each held from the block's first pair until its
+RESULT packet is taken on ``res_``), so a stalled ``res_`` port holds
+``cand_`` and never a pass. ``cand_ready`` is low in the cycle after a PAIR
+packet is accepted.
 
 4.2 Lambda and rate tables
 --------------------------
@@ -237,7 +239,8 @@ clock cycles, from the edge that accepts the start request to the edge where
 These three fields are written on the same edge, so the first status packet
 whose pass flags show a failed macro also has ``fault seen`` at 1. Every test
 takes 2,564 cycles, so a test accepted at edge S ends at edge S + 2,564,
-where ``done`` and the flags are written.
+where ``done`` and the flags are written. ``running`` is 1 in the state
+after edges S + 1 to S + 2,563.
 
 A status packet carries the state after the edge before the one that loads
 it onto ``res_``, and a packet held on a stalled port is not updated. With
@@ -282,10 +285,13 @@ the odd bank, at address ``row * 3 + n / 2``.
 
 There are two tile buffers per reference. A tile pair (both references) is
 written into one buffer index, in any word order, and becomes complete with
-the word that carries ``ref_last``. The loader then moves to the other index.
-A buffer is released after the last pass-1 read of the last pair of its
-block. ``ref_ready`` is low while the buffer to be written is still in use.
-Word indices above 395 are accepted and discarded.
+the word that carries ``ref_last``. A word that is not sent keeps the
+buffer's earlier contents, and a word sent twice keeps its later data. The
+loader then moves to the other index. A buffer is released after the last
+pass-1 read of the last pair of its block. ``ref_ready`` is low while the
+buffer to be written is still in use. Word indices above 395 are accepted
+and discarded, and such a word that carries ``ref_last`` still completes the
+tile pair.
 
 6.2 Source blocks
 -----------------
@@ -376,13 +382,15 @@ Row    n     Columns         ``ref_word``  Bank   Address
 =====  ====  ==============  ============  =====  =======
 
 A tile pair is 396 words, 198 for each value of ``ref_side``. Word indices
-198 to 255 are accepted and discarded. The rules of section 6.1 hold
+198 to 255 are accepted and discarded, and such a word that carries
+``ref_last`` still completes the tile pair. The rules of section 6.1 hold
 otherwise: two tile buffers per reference, a tile pair written into one
 buffer index in any word order and complete with the word that carries
-``ref_last``, a buffer released after the last pass-1 read of the last pair
-of its block, and ``ref_ready`` low while the buffer to be written is still
-in use. The block registers each word at its pins and writes it into its
-bank one cycle later, which the port does not show.
+``ref_last``, a word not sent keeping the buffer's earlier contents and a
+word sent twice its later data, a buffer released after the last pass-1 read
+of the last pair of its block, and ``ref_ready`` low while the buffer to be
+written is still in use. The block registers each word at its pins and
+writes it into its bank one cycle later, which the port does not show.
 
 8.3 Source blocks
 -----------------

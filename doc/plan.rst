@@ -290,9 +290,11 @@ pass-2 beat k              word 63                 beat 63
 source buffer,             last beat taken on      source word of beat k + 1,  0      1, 0 after beat 63
 pass-2 beat k              ``src_``                word 0 after beat 63
 rate table r,              entry field of the      vertical magnitude of       0      1
-horizontal rate            last RATE packet        reference r
+horizontal rate            last RATE packet, to    reference r
+                           either table
 rate table r,              entry field of the      horizontal magnitude of     0      0
-vertical rate              last RATE packet        reference r
+vertical rate              last RATE packet, to    reference r
+                           either table
 =========================  ======================  ==========================  =====  ============================
 
 The ten-bit key of a reference bank lines up with the samples, so every
@@ -617,9 +619,9 @@ macro setup with 10% derate                     55 ps     50 ps setup
 setup margin on every macro path                40 ps     specification
 clock insertion delay at SS                     350 ps    specification, all sinks
 clock skew at SS                                80 ps     specification, all sinks
-``ref_`` external delay                         500 ps    specification, block keeps 409 ps
-``src_`` and ``cand_`` external delay           400 ps    specification, block keeps 509 ps
-``res_`` external delay                         450 ps    specification, block keeps 459 ps
+``ref_`` external delay                         500 ps    specification, block keeps 379 ps
+``src_`` and ``cand_`` external delay           400 ps    specification, block keeps 479 ps
+``res_`` external delay                         450 ps    specification, block keeps 429 ps
 reset, ``func`` and ``bist``                    400 ps    as the west inputs, registered at its pin
 reset, ``shift``                                2000 ps   as the test pins
 test pins, ``func`` and ``bist``                400 ps    as the west interfaces
