@@ -27,11 +27,15 @@ netlist. Ports, packets and buffer rules are in the interface description.
 
 All arithmetic is on integers. ``>>`` on a signed value is an arithmetic
 shift (rounding toward minus infinity), ``Clip3(a, b, x)`` limits x to the
-range a to b, and ``Floor(Log2(x))`` is the position of the leading one of a
-positive x. The solve and the refinement use the clamping and rounding of the
+range a to b, ``Floor(Log2(x))`` is the position of the leading one of a
+positive x, and ``Sign(x)`` is 1, 0 or -1 for a positive, zero or negative
+x. The gradients, the sums, the solve and the refinement are those of the
 bi-directional optical flow process of ITU-T H.266, Versatile Video Coding,
-clause 8.5.6.5, applied to full-pel samples of 10 bits. The reference model
-and the RTL agree with this section bit for bit.
+clause 8.5.6.5, applied to full-pel samples of 10 bits. The clause works on
+prediction samples scaled by 16, with shift1 = 6, shift2 = 4 and shift3 = 1
+at that depth, and the forms below give the same values on the samples
+themselves. The reference model and the RTL agree with this section bit for
+bit.
 
 2.1 Predictions and gradients
 -----------------------------
@@ -44,54 +48,64 @@ at pixel (x, y) of the block is the window sample
 for x and y in -1 to 16 (an 18x18 footprint). For the 256 pixels with x and y
 in 0 to 15, the gradients of each reference are
 
-| ``gxr = Pr(x + 1, y) - Pr(x - 1, y)``
-| ``gyr = Pr(x, y + 1) - Pr(x, y - 1)``
+| ``gHr = (Pr(x + 1, y) >> 2) - (Pr(x - 1, y) >> 2)``
+| ``gVr = (Pr(x, y + 1) >> 2) - (Pr(x, y - 1) >> 2)``
 
-each 11 bits signed. The correlation terms are
+each 9 bits signed, from -255 to 255. The terms of the sums are
 
-| ``u = (gx0 + gx1) >> 1``
-| ``v = (gy0 + gy1) >> 1``
-| ``w = P1 - P0``
+| ``tempH = (gH0 + gH1) >> 1``
+| ``tempV = (gV0 + gV1) >> 1``
+| ``diff = P0(x, y) - P1(x, y)``
 
-each within -1023 to 1023.
+where tempH and tempV lie in -255 to 255 (9 bits signed) and diff in -1023
+to 1023 (11 bits signed). Note that diff is reference 0 less reference 1.
 
 2.2 Correlation sums
 --------------------
 
-Each 4x4 subblock (i, j), with i = x / 4 and j = y / 4, sums the five
-products of its 16 pixels.
+Subblock (i, j), with i and j from 0 to 3, covers the pixels x = 4i to
+4i + 3 and y = 4j to 4j + 3. Its sums run over the 36 positions of a 6x6
+window, x = 4i - 1 to 4i + 4 and y = 4j - 1 to 4j + 4, in which a
+coordinate of -1 is replaced by 0 and one of 16 by 15. At the edge of the
+block the edge row or column therefore counts twice, and the windows of
+neighbouring subblocks share two rows or columns. The sums are listed
+below.
 
-==========  ==================  =======================
-Sum         Term                Range
-==========  ==================  =======================
-``sUU``     ``u * u``           unsigned, 24 bits
-``sVV``     ``v * v``           unsigned, 24 bits
-``sUV``     ``u * v``           signed, 25 bits
-``sUW``     ``u * w``           signed, 25 bits
-``sVW``     ``v * w``           signed, 25 bits
-==========  ==================  =======================
+===========  ==========================  ====================  ===========
+Sum          Term                        Range                 Bits
+===========  ==========================  ====================  ===========
+``sGx2``     ``|tempH|``                 0 to 9,180            14 unsigned
+``sGy2``     ``|tempV|``                 0 to 9,180            14 unsigned
+``sGxGy``    ``Sign(tempV) * tempH``     -9,180 to 9,180       15 signed
+``sGxdI``    ``-Sign(tempH) * diff``     -36,828 to 36,828     17 signed
+``sGydI``    ``-Sign(tempV) * diff``     -36,828 to 36,828     17 signed
+===========  ==========================  ====================  ===========
 
 2.3 Flow offset solve
 ---------------------
 
-The flow offset (vx, vy) of a subblock, in units of about 1/32 sample, is
+The flow offset (vx, vy) of a subblock is
 
-| ``vx = sUU > 0 ? Clip3(-31, 31, (sUW << 5) >> Floor(Log2(sUU))) : 0``
-| ``vy = sVV > 0 ? Clip3(-31, 31, ((sVW << 5) - ((vx * sUV) >> 1)) >> Floor(Log2(sVV))) : 0``
+| ``vx = sGx2 > 0 ? Clip3(-15, 15, (sGxdI << 2) >> Floor(Log2(sGx2))) : 0``
+| ``vy = sGy2 > 0 ? Clip3(-15, 15, ((sGydI << 2) - ((vx * sGxGy) >> 1)) >> Floor(Log2(sGy2))) : 0``
 
-``sUW << 5`` needs 30 bits and ``vx * sUV`` 31 bits. The subtraction in vy
-needs 32 bits signed. Both offsets are 6 bits signed.
+``sGxdI << 2`` lies in -147,312 to 147,312 and ``vx * sGxGy`` in -137,700
+to 137,700, 19 bits signed each. The subtraction in vy lies in -216,162 to
+216,162, also 19 bits signed. ``Floor(Log2(x))`` of a sum of absolute
+values is 0 to 13. Both offsets are 5 bits signed.
 
 2.4 Refinement and distortion
 -----------------------------
 
 With (vx, vy) of the pixel's subblock, the refined two-sided average is
 
-| ``b = vx * (gx0 - gx1) + vy * (gy0 - gy1)``
-| ``R = Clip3(0, 1023, (((P0 + P1) << 5) + b + 32) >> 6)``
+| ``b = vx * (gH0 - gH1) + vy * (gV0 - gV1)``
+| ``R = Clip3(0, 1023, (((P0 + P1) << 4) + 16 + b) >> 5)``
 
-where b needs 18 bits signed and the sum before the shift 19 bits signed. With
-the source sample S and its weight m (0 to 63), the block distortion is
+where each gradient difference needs 10 bits signed, b lies in -15,300 to
+15,300 (15 bits signed) and the sum before the shift in -15,284 to 48,052
+(17 bits signed). With the source sample S and its weight m (0 to 63), the
+block distortion is
 
 ``SAD = sum over the 256 pixels of m * |R - S|``
 
@@ -137,29 +151,57 @@ and each copy has about 10% headroom (1,131.8 cycles a block against
 
 Pass 1 walks the block in two 8-pixel-wide strips from row -1 to row 16, so
 each reference is read 36 times a pair. One read returns the two words that
-hold a 10-sample segment (8 pixels and one border sample on each side), one
-from each bank. The fetch keeps a queue of at least six segments per
-reference, and the lanes take four pixels a cycle from the three rows around
-the current one. The fetch has 28 idle read slots a pair, so it stays ahead of
-the lanes, and pass 1 takes exactly 64 cycles. Read k of a pair (0 to 35)
-fetches row (k mod 18) - 1 of strip k / 18. Counted from the first read, the
-reads are issued in cycles 0 to 9, 11 to 33 in steps of two, 34 to 37, and 39
-to 57 in steps of two, whatever pairs come before or after.
+hold an 11-sample segment of one window row, one from each bank. The segment
+of strip s starts at window column ``27 + xr + 7 * s``, so strip 0 holds
+block columns -1 to 9 and strip 1 block columns 6 to 16. The fetch keeps a
+queue of at least six segments per reference, and the lanes take four pixels
+a cycle from the three rows around the current one. The fetch has 28 idle
+read slots a pair, so it stays ahead of the lanes, and pass 1 takes exactly
+64 cycles. Read k of a pair (0 to 35) fetches row (k mod 18) - 1 of strip
+k / 18. Counted from the first read, the reads are issued in cycles 0 to 9,
+11 to 33 in steps of two, 34 to 37, and 39 to 57 in steps of two, whatever
+pairs come before or after.
+
+Each strip forms its terms from its own segments alone. Strip 0 forms the
+terms of columns 0 to 8 and strip 1 those of columns 7 to 15. Beside its
+eight pixels each strip thus forms one neighbour column, column 8 in strip
+0, which is the extra column of the windows of subblocks (1, j), and column
+7 in strip 1, the extra column of subblocks (2, j). Window rows -1 and 16
+are rows 0 and 15 of the same strip. Every subblock therefore takes its
+sums from one strip.
 
 Each pass-1 cycle writes one 256-bit word of the gradient buffer, four pixels
-of ``{P0, P1, gx0, gy0, gx1, gy1}``. Word ``32 * s + 2 * y + g`` holds strip
-s, row y and group g, and its pixel i (column ``8 * s + 4 * g + i``) takes
-bits ``64 * i + 63`` to ``64 * i``, with P0 and P1 in 10 bits and the
-gradients in 11 bits each. Pass 2 reads that buffer and one source
-word each cycle in the same strip order, so the source address is mapped from
+of 64 bits. Word ``32 * s + 2 * y + g`` holds strip s, row y and group g,
+and its pixel i (column ``8 * s + 4 * g + i``) takes bits ``64 * i + 63`` to
+``64 * i``, so the fields of columns 8s to 8s + 7 come from strip s. The
+fields of a pixel are listed below.
+
+=========  ======  ================================================
+Field      Bits    Contents
+=========  ======  ================================================
+``P0``     63:54   prediction sample of reference 0, 10 bits
+``P1``     53:44   prediction sample of reference 1, 10 bits
+``gH0``    43:33   gradient, 9 bits signed, sign-extended to 11
+``gV0``    32:22   gradient, 9 bits signed, sign-extended to 11
+``gH1``    21:11   gradient, 9 bits signed, sign-extended to 11
+``gV1``    10:0    gradient, 9 bits signed, sign-extended to 11
+=========  ======  ================================================
+
+Pass 2 reads the low 9 bits of each gradient field (bits 41:33, 30:22, 19:11
+and 8:0) as a 9-bit signed value. The top two bits of each gradient field
+are written and never read. Pass 2 reads that buffer and one source word
+each cycle in the same strip order, so the source address is mapped from
 the strip order (beat k of strip s, row y and group g reads source word
 ``4 * y + 2 * s + g``). Pass 1 of pair n+1 and pass 2 of pair n run at the
 same time in the two gradient buffers, which alternate by pair.
 
-Subblocks finish in pass 1 two every eight cycles, in the order (0,0), (1,0),
-(0,1), (1,1) and so on down the first strip, then down the second. Pass 2
-first uses subblock (i, j) about 58 cycles after pass 1 finished it, so one
-pipelined solver with a latency of 40 cycles or less serves both strips.
+The sums of subblock (i, j) take the terms of window rows 4j - 1 to 4j + 4,
+so they are complete once pass 1 has formed row 4j + 4 of the subblock's
+strip, or row 15 for j = 3. Subblocks finish two at a time, (0, j) and
+(1, j) together for j = 0 to 3 down the first strip, then (2, j) and (3, j)
+down the second. Pass 2 first uses subblock (i, j) about 55 cycles after pass 1
+finished it, so one pipelined solver that takes a subblock a cycle, with a
+latency of 40 cycles or less, serves both strips.
 
 3.3 Latency
 -----------
@@ -299,10 +341,16 @@ vertical rate              last RATE packet, to    reference r
 
 The ten-bit key of a reference bank lines up with the samples, so every
 sample of a word is the same sample of the last ``ref_`` word XOR that
-bank's key. The lanes of each strip take that strip's segments only. Every
-pass-2 beat sees the same pair's word 63 and the last source beat under a
-key that changes with the beat, so the window reaches the distortion through
-word 63 and the 16 flow offsets.
+bank's key. The lanes of each strip take that strip's segments only, as
+section 3.2 gives. Both strips read block columns 6 to 9, in different
+reads, so in test mode the two strips see different samples there. The
+terms of columns 0 to 8 and the gradient-buffer fields of columns 0 to 7
+follow strip 0's footprint, the terms of columns 7 to 15 and the fields of
+columns 8 to 15 follow strip 1's, and window rows -1 and 16 repeat rows 0
+and 15 of the same strip. Every pass-2 beat sees the same pair's word 63
+and the last source beat under a key that changes with the beat, and takes
+the low 9 bits of each folded gradient field, so the window reaches the
+distortion through word 63 and the 16 flow offsets.
 
 6. Clocking and modes
 =====================
@@ -1027,7 +1075,13 @@ Pass 1 walks the block as one 16-pixel strip from row -1 to row 16, and
 each reference is read 18 times a pair. The eight lanes take eight pixels a
 cycle, and row y of the block takes two cycles, half h = 0 (pixels 0 to 7)
 and half h = 1 (pixels 8 to 15). Lane cycle ``c = 2 * y + h`` of a pair
-therefore covers rows 0 to 15 in 32 cycles.
+therefore covers rows 0 to 15 in 32 cycles. Beat ``2 * y + h`` also forms
+the terms of one neighbour column, column 8 for h = 0 and column 7 for
+h = 1, which are the extra columns of the windows of subblocks (1, j) and
+(2, j) (section 3.2). Each beat thus forms the terms of nine columns from
+11 columns of the footprint, ``7 * h - 1`` to ``7 * h + 9``, of rows y - 1
+to y + 1, and the neighbour column comes from the same footprint as the
+beat's pixels in both modes.
 
 A read of row y of reference r returns one word of each bank, 48 samples in
 all. The segment that the lanes need is 18 samples wide (16 pixels and one
@@ -1067,9 +1121,9 @@ Each slot of the gradient buffer, which alternates by pair as in section
 3.2, is a pair of 64x256 macros, ``u_grad{0,1}_low`` and
 ``u_grad{0,1}_high``. Lane cycle ``2 * y + h`` writes word ``2 * y + h`` of
 both macros of its slot, and a pair fills 32 of the 64 words. Pixel i of a
-macro word takes bits ``64 * i + 63`` to ``64 * i`` with the fields
-``{P0, P1, gx0, gy0, gx1, gy1}`` of section 3.2. The columns that each
-macro holds are given below.
+macro word takes bits ``64 * i + 63`` to ``64 * i`` with the fields of
+section 3.2, and pass 2 reads the low 9 bits of each gradient field. The
+columns that each macro holds are given below.
 
 ==================  ==============================  ==================================
 Macro               Pixels of the half row          Column of pixel i (0 to 3)
@@ -1128,25 +1182,27 @@ reads it in cycle 32 + k, and pass 1 of pair n + 2, which shares the slot,
 writes it in cycle 64 + k.
 
 A subblock (i, j) covers columns ``4 * i`` to ``4 * i + 3`` of rows
-``4 * j`` to ``4 * j + 3``, and its pixels lie in half ``h = i / 2``. Its last
-word is written in cycle ``8 * j + 6 + i / 2``. Subblocks (0, j) and
-(1, j) are therefore finished in one cycle and (2, j) and (3, j) in the
-next, four every eight cycles and 16 in 32 cycles. Pass 2 first uses
-subblock (i, j) in cycle ``32 + 8 * j + i / 2``, 26 cycles after its last
-word is written. The product and accumulate pipeline takes about three of
-them, so the sums are complete about 23 cycles before pass 2 first uses
-the offset. In ``motion_search`` the same figure is about 55 cycles.
+``4 * j`` to ``4 * j + 3``, and its pixels lie in half ``h = i / 2``. Its
+window of section 2.2 takes terms of half h alone, the neighbour column
+included, and of rows up to 4j + 4, so its last terms are formed in cycle
+``8 * j + 8 + i / 2`` for j from 0 to 2 and ``30 + i / 2`` for j = 3.
+Subblocks (0, j) and (1, j) are therefore finished in one cycle and (2, j)
+and (3, j) in the next, four every eight cycles for j from 0 to 2 and the
+last four six cycles after those of j = 2. Pass 2 first uses subblock
+(i, j) in cycle ``32 + 8 * j + i / 2``, 24 cycles after its last terms
+are formed, or 26 for j = 3. The product and accumulate pipeline takes
+about three of them, so the sums are complete about 21 cycles before pass
+2 first uses the offset. In ``motion_search`` the same figure is about 52
+cycles.
 
-The solver takes a subblock every two cycles on average, in bursts of two
-in one cycle. A short queue in front of the one pipelined solver holds a
-burst. With a solver that accepts one subblock every two cycles, the queue
-holds at most three subblocks and the fourth of a subblock row waits five
-cycles. With one that accepts a subblock each cycle, it holds at most two
-and the wait is two cycles. From the cycle in which a subblock's sums are
-complete to the cycle in which its offset is valid, queue wait included,
-the solver's latency is budgeted at 20 cycles or less, which leaves three
-cycles of the 23. The offsets are kept in two tables that alternate by
-pair, as in ``motion_search``.
+The sums arrive in bursts of two in one cycle, and a short queue in front of
+the one pipelined solver holds a burst. The solver accepts a subblock each
+cycle, so the queue holds at most two subblocks and the fourth of a subblock
+row waits two cycles. From the cycle in which a subblock's sums are complete
+to the cycle in which its offset is valid, queue wait included, the solver's
+latency is budgeted at 20 cycles or less, which leaves one cycle of the 21.
+The offsets are kept in two tables that alternate by pair, as in
+``motion_search``.
 
 Pass 2 of pair n is timed by its own pass 1 alone. It reads word k in
 cycle 32 + k, two cycles after its last lane beat, whether or not another
@@ -1155,7 +1211,7 @@ X-1 and X-6). In a sustained stream that is the cycle in which pass 1 of
 pair n + 1 writes its first word. Pairs n and n + 2 share a gradient slot
 and an offset table. The last read of pass 2 of pair n is in cycle 63 and
 the first write of pair n + 2 in cycle 64 at the earliest, and the first
-sums of pair n + 2 are complete about cycle 73, after pass 2 of pair n has
+sums of pair n + 2 are complete about cycle 75, after pass 2 of pair n has
 used and cleared the offset table. A pass 2 that started d cycles late
 would read word ``32 - d`` in cycle 64 while word 0 is written, and a
 single-port macro takes one access a cycle. Its clear of the offsets at
@@ -1489,9 +1545,11 @@ A read of row 17 would use the words three indices above those of read
 so reads 0 to 8 are followed by a read in the next cycle and reads 9 to 17
 are not. The reference banks' chip enable in the capture of read k is
 therefore 1 for k from 0 to 8 and 0 for k from 9 to 17. The lanes take the
-single strip's segments, and every pass-2 beat sees the same pair's word 31
-of each gradient macro and the last source beat under a key that changes
-with the beat.
+single strip's segments, and each beat forms the terms of its neighbour
+column from the same footprint as its pixels (section 13.2). Every pass-2
+beat sees the same pair's word 31 of each gradient macro and the last
+source beat under a key that changes with the beat, and takes the low 9
+bits of each folded gradient field.
 
 13.13 Verification
 ------------------
