@@ -831,6 +831,10 @@ module reset_edges_tb;
 
   task automatic poll_status(input string what, output logic [63:0] status);
     longint taken;
+    status_at(what, taken, status);
+  endtask
+
+  task automatic status_at(input string what, output longint taken, output logic [63:0] status);
     status = 'x;
     port_on[CAND] = 1'b1;
     plan_res_ready = 1'b1;
@@ -1196,22 +1200,6 @@ module reset_edges_tb;
     port_on[CAND] = 1'b1;
     cand_queue.push_back(BIST_START);
     until_transfer(CAND, what, start_edge);
-  endtask
-
-  task automatic status_at(input string what, output longint taken, output logic [63:0] status);
-    status = 'x;
-    port_on[CAND] = 1'b1;
-    plan_res_ready = 1'b1;
-    cand_queue.push_back(BIST_STATUS);
-    until_transfer(CAND, what, taken);
-    for (int i = 0; i < PORT_WAIT; i++) begin
-      step();
-      if (res_fired) begin
-        status = res_data_log[cycle];
-        return;
-      end
-    end
-    fail($sformatf("reset edges: no status packet for a request (%s)", what));
   endtask
 
   // One tile word and one source beat held from S + 2,560
