@@ -295,25 +295,27 @@ module motion_search #(
   logic                       window_valid;
   logic                       window_first;
   logic                       reads_done;
-  logic [1:0][2:0][PIXELS+1:0][9:0] window;
+  logic [1:0][2:0][PIXELS+2:0][9:0] window;
 
-  logic [PIXELS-1:0]          lane_valid;
+  logic [PIXELS:0]            term_valid;
+  logic [PIXELS:0][63:0]      term_grad;
+  logic [PIXELS:0][7:0]       term_abs_x;
+  logic [PIXELS:0][7:0]       term_abs_y;
+  logic [PIXELS:0][8:0]       term_mixed;
+  logic [PIXELS:0][10:0]      term_diff_x;
+  logic [PIXELS:0][10:0]      term_diff_y;
   logic [PIXELS-1:0][63:0]    lane_grad;
-  logic [PIXELS-1:0][19:0]    product_uu;
-  logic [PIXELS-1:0][19:0]    product_vv;
-  logic [PIXELS-1:0][20:0]    product_uv;
-  logic [PIXELS-1:0][20:0]    product_uw;
-  logic [PIXELS-1:0][20:0]    product_vw;
+  logic                       beat_strip;
   logic                       correlation_valid;
   logic                       correlation_first;
 
   logic                       sum_valid;
   logic [3:0]                 sum_index;
-  logic [23:0]                sum_uu;
-  logic [23:0]                sum_vv;
-  logic signed [24:0]         sum_uv;
-  logic signed [24:0]         sum_uw;
-  logic signed [24:0]         sum_vw;
+  logic [13:0]                sum_abs_x;
+  logic [13:0]                sum_abs_y;
+  logic signed [14:0]         sum_mixed;
+  logic signed [16:0]         sum_diff_x;
+  logic signed [16:0]         sum_diff_y;
 
   logic                       offset_valid;
   logic [3:0]                 offset_index;
@@ -364,7 +366,7 @@ module motion_search #(
     .window_valid        (window_valid),
     .window_first        (window_first),
     .reads_done          (reads_done),
-    .lane_valid          (lane_valid[0]),
+    .lane_valid          (term_valid[0]),
     .lane_grad           (lane_grad),
     .correlation_valid   (correlation_valid),
     .correlation_first   (correlation_first),
@@ -428,67 +430,75 @@ module motion_search #(
     .reads_done     (reads_done)
   );
 
-  // Lane l sees window columns l to l + 2 of the three rows
-  for (genvar l = 0; l < PIXELS; l++) begin : g_gradient
+  // Term lane l sees window columns l to l + 2 of the three rows. Lanes 0
+  // to PIXELS - 1 hold the pixels of strip 0 and lanes 1 to PIXELS those
+  // of strip 1. The remaining lane forms the strip's neighbour column.
+  for (genvar l = 0; l <= PIXELS; l++) begin : g_gradient
     gradient_lane u_gradient_lane (
-      .clk       (clk),
-      .in_valid  (window_valid),
-      .p0_left   (window[0][1][l]),
-      .p0_center (window[0][1][l+1]),
-      .p0_right  (window[0][1][l+2]),
-      .p0_up     (window[0][0][l+1]),
-      .p0_down   (window[0][2][l+1]),
-      .p1_left   (window[1][1][l]),
-      .p1_center (window[1][1][l+1]),
-      .p1_right  (window[1][1][l+2]),
-      .p1_up     (window[1][0][l+1]),
-      .p1_down   (window[1][2][l+1]),
-      .out_valid (lane_valid[l]),
-      .grad_word (lane_grad[l]),
-      .prod_uu   (product_uu[l]),
-      .prod_vv   (product_vv[l]),
-      .prod_uv   (product_uv[l]),
-      .prod_uw   (product_uw[l]),
-      .prod_vw   (product_vw[l])
+      .clk         (clk),
+      .in_valid    (window_valid),
+      .p0_left     (window[0][1][l][9:2]),
+      .p0_center   (window[0][1][l+1]),
+      .p0_right    (window[0][1][l+2][9:2]),
+      .p0_up       (window[0][0][l+1][9:2]),
+      .p0_down     (window[0][2][l+1][9:2]),
+      .p1_left     (window[1][1][l][9:2]),
+      .p1_center   (window[1][1][l+1]),
+      .p1_right    (window[1][1][l+2][9:2]),
+      .p1_up       (window[1][0][l+1][9:2]),
+      .p1_down     (window[1][2][l+1][9:2]),
+      .out_valid   (term_valid[l]),
+      .grad_word   (term_grad[l]),
+      .term_abs_x  (term_abs_x[l]),
+      .term_abs_y  (term_abs_y[l]),
+      .term_mixed  (term_mixed[l]),
+      .term_diff_x (term_diff_x[l]),
+      .term_diff_y (term_diff_y[l])
     );
+  end
+
+  for (genvar l = 0; l < PIXELS; l++) begin : g_pixel
+    assign lane_grad[l] = beat_strip ? term_grad[l+1] : term_grad[l];
   end
 
   correlation_accumulator #(
     .LANES (LANES)
   ) u_correlation_accumulator (
-    .clk       (clk),
-    .rst_n     (lanes_rst_n),
-    .in_valid  (correlation_valid),
-    .in_first  (correlation_first),
-    .prod_uu   (product_uu),
-    .prod_vv   (product_vv),
-    .prod_uv   (product_uv),
-    .prod_uw   (product_uw),
-    .prod_vw   (product_vw),
-    .sum_valid (sum_valid),
-    .sum_index (sum_index),
-    .sum_uu    (sum_uu),
-    .sum_vv    (sum_vv),
-    .sum_uv    (sum_uv),
-    .sum_uw    (sum_uw),
-    .sum_vw    (sum_vw)
+    .clk         (clk),
+    .rst_n       (lanes_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (correlation_valid),
+    .in_first    (correlation_first),
+    .term_abs_x  (term_abs_x),
+    .term_abs_y  (term_abs_y),
+    .term_mixed  (term_mixed),
+    .term_diff_x (term_diff_x),
+    .term_diff_y (term_diff_y),
+    .beat_strip  (beat_strip),
+    .sum_valid   (sum_valid),
+    .sum_index   (sum_index),
+    .sum_abs_x   (sum_abs_x),
+    .sum_abs_y   (sum_abs_y),
+    .sum_mixed   (sum_mixed),
+    .sum_diff_x  (sum_diff_x),
+    .sum_diff_y  (sum_diff_y)
   );
 
   flow_solver u_flow_solver (
-    .clk       (clk),
-    .rst_n     (lanes_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (sum_valid),
-    .in_index  (sum_index),
-    .sum_uu    (sum_uu),
-    .sum_vv    (sum_vv),
-    .sum_uv    (sum_uv),
-    .sum_uw    (sum_uw),
-    .sum_vw    (sum_vw),
-    .out_valid (offset_valid),
-    .out_index (offset_index),
-    .offset_x  (offset_x),
-    .offset_y  (offset_y)
+    .clk        (clk),
+    .rst_n      (lanes_rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (sum_valid),
+    .in_index   (sum_index),
+    .sum_abs_x  (sum_abs_x),
+    .sum_abs_y  (sum_abs_y),
+    .sum_mixed  (sum_mixed),
+    .sum_diff_x (sum_diff_x),
+    .sum_diff_y (sum_diff_y),
+    .out_valid  (offset_valid),
+    .out_index  (offset_index),
+    .offset_x   (offset_x),
+    .offset_y   (offset_y)
   );
 
   // ---------------------------------------------------------------------
@@ -500,8 +510,8 @@ module motion_search #(
       .clk                 (clk),
       .in_valid            (refine_valid),
       .grad_word           (refine_grad[l]),
-      .offset_x            (refine_offset_x),
-      .offset_y            (refine_offset_y),
+      .offset_x            (refine_offset_x[4:0]),
+      .offset_y            (refine_offset_y[4:0]),
       .source_pixel        (refine_source[l]),
       .out_valid           (refine_done[l]),
       .weighted_difference (weighted_difference[l])

@@ -6,8 +6,8 @@ module refine_lane (
   input  logic              clk,
   input  logic              in_valid,
   input  logic [63:0]       grad_word,
-  input  logic signed [5:0] offset_x,
-  input  logic signed [5:0] offset_y,
+  input  logic signed [4:0] offset_x,
+  input  logic signed [4:0] offset_y,
   input  logic [15:0]       source_pixel,
   output logic              out_valid,
   output logic [15:0]       weighted_difference
@@ -17,32 +17,34 @@ module refine_lane (
   // Stage 1: gradient differences and sample sum
   // -------------------------------------------------------------------
 
-  logic [9:0]         sample_0;
-  logic [9:0]         sample_1;
-  logic signed [10:0] gradient_x0;
-  logic signed [10:0] gradient_y0;
-  logic signed [10:0] gradient_x1;
-  logic signed [10:0] gradient_y1;
+  // Each gradient field is read as its low nine bits. The two bits above
+  // them are written by pass 1 and never read.
+  logic [9:0]        sample_0;
+  logic [9:0]        sample_1;
+  logic signed [8:0] gradient_x0;
+  logic signed [8:0] gradient_y0;
+  logic signed [8:0] gradient_x1;
+  logic signed [8:0] gradient_y1;
 
   assign sample_0    = grad_word[63:54];
   assign sample_1    = grad_word[53:44];
-  assign gradient_x0 = grad_word[43:33];
-  assign gradient_y0 = grad_word[32:22];
-  assign gradient_x1 = grad_word[21:11];
-  assign gradient_y1 = grad_word[10:0];
+  assign gradient_x0 = grad_word[41:33];
+  assign gradient_y0 = grad_word[30:22];
+  assign gradient_x1 = grad_word[19:11];
+  assign gradient_y1 = grad_word[8:0];
 
-  logic               valid_1;
-  logic signed [11:0] delta_x_1;
-  logic signed [11:0] delta_y_1;
-  logic [10:0]        sample_sum_1;
-  logic signed [5:0]  offset_x_1;
-  logic signed [5:0]  offset_y_1;
-  logic [15:0]        source_1;
+  logic              valid_1;
+  logic signed [9:0] delta_x_1;
+  logic signed [9:0] delta_y_1;
+  logic [10:0]       sample_sum_1;
+  logic signed [4:0] offset_x_1;
+  logic signed [4:0] offset_y_1;
+  logic [15:0]       source_1;
 
   always_ff @(posedge clk) begin
     valid_1      <= in_valid;
-    delta_x_1    <= 12'(gradient_x0) - 12'(gradient_x1);
-    delta_y_1    <= 12'(gradient_y0) - 12'(gradient_y1);
+    delta_x_1    <= 10'(gradient_x0) - 10'(gradient_x1);
+    delta_y_1    <= 10'(gradient_y0) - 10'(gradient_y1);
     sample_sum_1 <= 11'(sample_0) + 11'(sample_1);
     offset_x_1   <= offset_x;
     offset_y_1   <= offset_y;
@@ -53,15 +55,15 @@ module refine_lane (
   // Stage 2: flow products
   // -------------------------------------------------------------------
 
-  logic signed [16:0] product_x;
-  logic signed [16:0] product_y;
+  logic signed [13:0] product_x;
+  logic signed [13:0] product_y;
 
   assign product_x = offset_x_1 * delta_x_1;
   assign product_y = offset_y_1 * delta_y_1;
 
   logic               valid_2;
-  logic signed [16:0] product_x_2;
-  logic signed [16:0] product_y_2;
+  logic signed [13:0] product_x_2;
+  logic signed [13:0] product_y_2;
   logic [10:0]        sample_sum_2;
   logic [15:0]        source_2;
 
@@ -77,17 +79,17 @@ module refine_lane (
   // Stage 3: rounding and clip
   // -------------------------------------------------------------------
 
-  logic signed [18:0] refined_sum;
-  logic signed [12:0] refined_shifted;
+  logic signed [16:0] refined_sum;
+  logic signed [11:0] refined_shifted;
   logic [9:0]         refined;
 
-  assign refined_sum     = $signed({3'b000, sample_sum_2, 5'b00000}) + 19'(product_x_2) + 19'(product_y_2) + 19'sd32;
-  assign refined_shifted = 13'(refined_sum >>> 6);
+  assign refined_sum     = $signed({2'b00, sample_sum_2, 4'b0000}) + 17'(product_x_2) + 17'(product_y_2) + 17'sd16;
+  assign refined_shifted = 12'(refined_sum >>> 5);
 
   always_comb begin
-    if (refined_shifted < 13'sd0) begin
+    if (refined_shifted < 12'sd0) begin
       refined = 10'd0;
-    end else if (refined_shifted > 13'sd1023) begin
+    end else if (refined_shifted > 12'sd1023) begin
       refined = 10'd1023;
     end else begin
       refined = refined_shifted[9:0];

@@ -22,7 +22,7 @@ module tile_fetch #(
   input  logic [1:0][1:0][1:0][127:0]      bypass_data,
   output logic                             window_valid,
   output logic                             window_first,
-  output logic [1:0][2:0][PIXELS+1:0][9:0] window,
+  output logic [1:0][2:0][PIXELS+2:0][9:0] window,
   output logic                             reads_done
 );
 
@@ -36,6 +36,7 @@ module tile_fetch #(
   localparam int BEAT_BITS  = $clog2(BEATS);
   localparam int ROWS       = 18;
   localparam int SEGMENTS   = 2 * ROWS;
+  localparam int SAMPLES    = 11;
   localparam int DEPTH      = 6;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
@@ -51,12 +52,14 @@ module tile_fetch #(
   // Segment geometry
   // -------------------------------------------------------------------
 
-  // A segment starts at window column 27 + x + 8 * strip. Its first word
-  // is found by comparing x itself against the word boundaries, which
-  // keeps the start-cycle path to the first address short.
+  // A segment of 11 samples starts at window column 27 + x + 7 * strip,
+  // so strip 0 holds block columns -1 to 9 and strip 1 columns 6 to 16.
+  // Its first word is found by comparing x itself against the word
+  // boundaries, which keeps the start-cycle path to the first address
+  // short.
   function automatic logic reaches(input logic [6:0] x, input logic strip, input int word);
     logic signed [7:0] boundary;
-    boundary = 8'(12 * word - 27) - (strip ? 8'sd8 : 8'sd0);
+    boundary = 8'(12 * word - 27) - (strip ? 8'sd7 : 8'sd0);
     return $signed({x[6], x}) >= boundary;
   endfunction
 
@@ -184,7 +187,7 @@ module tile_fetch #(
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       issue_word[r]   = word_of(pair_x[r], issue_strip);
-      issue_column[r] = {pair_x[r][6], pair_x[r]} + 8'd27 + (issue_strip ? 8'd8 : 8'd0);
+      issue_column[r] = {pair_x[r][6], pair_x[r]} + 8'd27 + (issue_strip ? 8'd7 : 8'd0);
     end
   end
 
@@ -218,11 +221,11 @@ module tile_fetch #(
   // Capture
   // -------------------------------------------------------------------
 
-  // The high word only ever supplies its first nine samples.
+  // The high word only ever supplies its first ten samples.
   logic [1:0][11:0][9:0] low_next;
-  logic [1:0][8:0][9:0]  high_next;
+  logic [1:0][9:0][9:0]  high_next;
   logic [1:0][11:0][9:0] capture_low;
-  logic [1:0][8:0][9:0]  capture_high;
+  logic [1:0][9:0][9:0]  capture_high;
 
   // Scan can load any value into the select flops, so the macro select is
   // also closed by test_mode itself. The disabled macros return unknowns,
@@ -249,8 +252,8 @@ module tile_fetch #(
         for (int bank = 0; bank < 2; bank++) begin
           low_next[r]  = low_next[r] | ({120{macro_select[r][0][tile][bank]}} & read_data[r][tile][bank][119:0]);
           low_next[r]  = low_next[r] | ({120{capture_select[r][0][tile][bank][1]}} & bypass_data[r][tile][bank][119:0]);
-          high_next[r] = high_next[r] | ({90{macro_select[r][1][tile][bank]}} & read_data[r][tile][bank][89:0]);
-          high_next[r] = high_next[r] | ({90{capture_select[r][1][tile][bank][1]}} & bypass_data[r][tile][bank][89:0]);
+          high_next[r] = high_next[r] | ({100{macro_select[r][1][tile][bank]}} & read_data[r][tile][bank][99:0]);
+          high_next[r] = high_next[r] | ({100{capture_select[r][1][tile][bank][1]}} & bypass_data[r][tile][bank][99:0]);
         end
       end
     end
@@ -276,10 +279,10 @@ module tile_fetch #(
   // Alignment
   // -------------------------------------------------------------------
 
-  logic                  write_align;
-  logic [1:0][11:0]      align_select;
-  logic [1:0][20:0][9:0] joined;
-  logic [1:0][9:0][9:0]  aligned;
+  logic                         write_align;
+  logic [1:0][11:0]             align_select;
+  logic [1:0][21:0][9:0]        joined;
+  logic [1:0][SAMPLES-1:0][9:0] aligned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -302,7 +305,7 @@ module tile_fetch #(
       joined[r]  = {capture_high[r], capture_low[r]};
       aligned[r] = '0;
       for (int offset = 0; offset < 12; offset++) begin
-        for (int i = 0; i < 10; i++) begin
+        for (int i = 0; i < SAMPLES; i++) begin
           aligned[r][i] = aligned[r][i] | ({10{align_select[r][offset]}} & joined[r][offset + i]);
         end
       end
@@ -313,8 +316,8 @@ module tile_fetch #(
   // Row queue
   // -------------------------------------------------------------------
 
-  logic [DEPTH-1:0]     write_slot;
-  logic [1:0][9:0][9:0] queue [DEPTH];
+  logic [DEPTH-1:0]             write_slot;
+  logic [1:0][SAMPLES-1:0][9:0] queue [DEPTH];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -325,8 +328,8 @@ module tile_fetch #(
   end
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-    logic                 slot_clock;
-    logic [1:0][9:0][9:0] segment;
+    logic                         slot_clock;
+    logic [1:0][SAMPLES-1:0][9:0] segment;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -444,10 +447,10 @@ module tile_fetch #(
   // The newest row can still be in the aligner when it is first needed.
   // A slot that is read for the last time in the cycle it is rewritten
   // keeps its old row.
-  logic [DEPTH-1:0]                 slot_released;
-  logic                             forward;
-  logic [2:0][1:0][9:0][9:0]        row_data;
-  logic [1:0][2:0][PIXELS+1:0][9:0] window_next;
+  logic [DEPTH-1:0]                   slot_released;
+  logic                               forward;
+  logic [2:0][1:0][SAMPLES-1:0][9:0]  row_data;
+  logic [1:0][2:0][PIXELS+2:0][9:0]   window_next;
 
   assign forward = write_align && ((write_slot & read_slot[2] & ~slot_released) != '0);
 
@@ -466,7 +469,7 @@ module tile_fetch #(
     for (int row = 0; row < 3; row++) begin
       row_data[row] = '0;
       for (int slot = 0; slot < DEPTH; slot++) begin
-        row_data[row] = row_data[row] | ({200{read_slot[row][slot]}} & queue[slot]);
+        row_data[row] = row_data[row] | ({(2 * SAMPLES * 10){read_slot[row][slot]}} & queue[slot]);
       end
     end
     if (forward) begin
@@ -474,10 +477,12 @@ module tile_fetch #(
     end
   end
 
+  // Group g of a row takes the segment's samples PIXELS * g to
+  // PIXELS * g + PIXELS + 2.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int row = 0; row < 3; row++) begin
-        for (int column = 0; column < PIXELS + 2; column++) begin
+        for (int column = 0; column < PIXELS + 3; column++) begin
           window_next[r][row][column] = '0;
           for (int group = 0; group < GROUPS; group++) begin
             if (load_group == GROUP_BITS'(group)) begin

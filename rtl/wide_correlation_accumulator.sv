@@ -3,36 +3,40 @@
 // =====================================================================
 
 module wide_correlation_accumulator (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       in_valid,
-  input  logic                       in_first,
-  input  logic [7:0][19:0]           prod_uu,
-  input  logic [7:0][19:0]           prod_vv,
-  input  logic signed [7:0][20:0]    prod_uv,
-  input  logic signed [7:0][20:0]    prod_uw,
-  input  logic signed [7:0][20:0]    prod_vw,
-  output logic                       sum_valid,
-  output logic [3:0]                 sum_index,
-  output logic [23:0]                sum_uu,
-  output logic [23:0]                sum_vv,
-  output logic signed [24:0]         sum_uv,
-  output logic signed [24:0]         sum_uw,
-  output logic signed [24:0]         sum_vw
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 in_valid,
+  input  logic                 in_first,
+  input  logic [8:0][7:0]      term_abs_x,
+  input  logic [8:0][7:0]      term_abs_y,
+  input  logic [8:0][8:0]      term_mixed,
+  input  logic [8:0][10:0]     term_diff_x,
+  input  logic [8:0][10:0]     term_diff_y,
+  output logic                 beat_half,
+  output logic                 sum_valid,
+  output logic [3:0]           sum_index,
+  output logic [13:0]          sum_abs_x,
+  output logic [13:0]          sum_abs_y,
+  output logic signed [14:0]   sum_mixed,
+  output logic signed [16:0]   sum_diff_x,
+  output logic signed [16:0]   sum_diff_y
 );
 
   // -------------------------------------------------------------------
   // Beat position
   // -------------------------------------------------------------------
 
-  // Beat 2y + h carries pixels 8h to 8h + 7 of row y. Lanes 0 to 3 are in
-  // subblock column 2h and lanes 4 to 7 in column 2h + 1.
+  // Beat 2y + h carries the terms of row y, columns 0 to 8 for h = 0 and
+  // 7 to 15 for h = 1, one column a lane. Its two row sums belong to
+  // subblock columns 2h and 2h + 1.
   logic [4:0] beat_count;
   logic [4:0] beat;
-  logic [3:0] row;
+  logic       half;
 
-  assign beat = in_first ? '0 : beat_count;
-  assign row  = beat[4:1];
+  assign beat      = in_first ? '0 : beat_count;
+  assign half      = beat[0];
+  assign beat_half = half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -43,38 +47,67 @@ module wide_correlation_accumulator (
   end
 
   // -------------------------------------------------------------------
-  // Stage 1: sums over each group of four lanes
+  // Stage 1: row sums of the two subblock columns
   // -------------------------------------------------------------------
 
   typedef struct packed {
-    logic [21:0]        uu;
-    logic [21:0]        vv;
-    logic signed [22:0] uv;
-    logic signed [22:0] uw;
-    logic signed [22:0] vw;
-  } lanes_t;
+    logic [10:0]        abs_x;
+    logic [10:0]        abs_y;
+    logic signed [11:0] mixed;
+    logic signed [13:0] diff_x;
+    logic signed [13:0] diff_y;
+  } row_t;
 
-  lanes_t [1:0] lanes;
+  function automatic row_t widen(input logic [7:0] abs_x, input logic [7:0] abs_y, input logic [8:0] mixed,
+                                 input logic [10:0] diff_x, input logic [10:0] diff_y);
+    row_t result;
+    result.abs_x  = 11'(abs_x);
+    result.abs_y  = 11'(abs_y);
+    result.mixed  = 12'($signed(mixed));
+    result.diff_x = 14'($signed(diff_x));
+    result.diff_y = 14'($signed(diff_y));
+    return result;
+  endfunction
+
+  function automatic row_t add(input row_t a, input row_t b);
+    row_t result;
+    result.abs_x  = a.abs_x + b.abs_x;
+    result.abs_y  = a.abs_y + b.abs_y;
+    result.mixed  = a.mixed + b.mixed;
+    result.diff_x = a.diff_x + b.diff_x;
+    result.diff_y = a.diff_y + b.diff_y;
+    return result;
+  endfunction
+
+  row_t [8:0] terms;
 
   always_comb begin
-    for (int group = 0; group < 2; group++) begin
-      lanes[group] = '0;
-      for (int lane = 4 * group; lane < 4 * group + 4; lane++) begin
-        lanes[group].uu = lanes[group].uu + 22'(prod_uu[lane]);
-        lanes[group].vv = lanes[group].vv + 22'(prod_vv[lane]);
-        lanes[group].uv = lanes[group].uv + 23'($signed(prod_uv[lane]));
-        lanes[group].uw = lanes[group].uw + 23'($signed(prod_uw[lane]));
-        lanes[group].vw = lanes[group].vw + 23'($signed(prod_vw[lane]));
-      end
+    for (int lane = 0; lane < 9; lane++) begin
+      terms[lane] = widen(term_abs_x[lane], term_abs_y[lane], term_mixed[lane], term_diff_x[lane],
+                          term_diff_y[lane]);
     end
   end
 
-  logic         valid_1;
-  logic         clear_1;
-  logic         last_1;
-  logic         half_1;
-  logic [1:0]   block_row_1;
-  lanes_t [1:0] lanes_1;
+  // Left window: columns 0, 0 to 4 or 7 to 12. Right window: columns 3 to
+  // 8 or 11 to 15, 15. The sixth term of each is chosen by the half.
+  row_t left_sum;
+  row_t right_sum;
+
+  always_comb begin
+    left_sum  = add(terms[0], half ? terms[5] : terms[0]);
+    right_sum = half ? terms[8] : terms[3];
+    for (int lane = 1; lane < 5; lane++) begin
+      left_sum = add(left_sum, terms[lane]);
+    end
+    for (int lane = 4; lane < 9; lane++) begin
+      right_sum = add(right_sum, terms[lane]);
+    end
+  end
+
+  logic          valid_1;
+  logic          half_1;
+  logic [3:0]    row_1;
+  row_t [1:0]    rows_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,91 +118,143 @@ module wide_correlation_accumulator (
   end
 
   always_ff @(posedge clk) begin
-    clear_1     <= (row[1:0] == 2'd0);
-    last_1      <= (row[1:0] == 2'd3);
-    half_1      <= beat[0];
-    block_row_1 <= row[3:2];
-    lanes_1     <= lanes;
+    half_1 <= half;
+    row_1  <= beat[4:1];
+    rows_1 <= {right_sum, left_sum};
   end
 
   // -------------------------------------------------------------------
-  // Stage 2: accumulation
+  // Stage 2: window sums
   // -------------------------------------------------------------------
 
-  // Each group's running sums circulate in a delay line. The halves of a
-  // row alternate, so the previous beat of the same subblock is two
-  // cycles back.
+  // Two running sums per subblock column, one for the even and one for
+  // the odd subblock rows. Window row 4j + 3 starts the sums of subblock
+  // row j + 1 beside those of row j, and row 4j + 4 ends those of row j.
+  // Rows 0 and 15 count twice. The halves of a row take turns on one
+  // adder per side and parity.
   typedef struct packed {
-    logic [23:0]        uu;
-    logic [23:0]        vv;
-    logic signed [24:0] uv;
-    logic signed [24:0] uw;
-    logic signed [24:0] vw;
+    logic [13:0]        abs_x;
+    logic [13:0]        abs_y;
+    logic signed [14:0] mixed;
+    logic signed [16:0] diff_x;
+    logic signed [16:0] diff_y;
   } sums_t;
 
-  sums_t [1:0] previous;
-  sums_t [1:0] current;
-  sums_t [1:0] line_low;
-  sums_t [2:0] line_high;
+  logic [1:0] quarter;
+  logic [1:0] block_row;
+  logic       edge_row;
+  logic       starts_next;
+  logic       ends_previous;
 
-  assign previous[0] = clear_1 ? '0 : line_low[1];
-  assign previous[1] = clear_1 ? '0 : line_high[1];
+  assign quarter       = row_1[1:0];
+  assign block_row     = row_1[3:2];
+  assign edge_row      = (row_1 == 4'd0) || (row_1 == 4'd15);
+  assign starts_next   = (quarter == 2'd3) && (row_1 != 4'd15);
+  assign ends_previous = (quarter == 2'd0) && (row_1 != 4'd0);
 
-  always_comb begin
-    for (int group = 0; group < 2; group++) begin
-      current[group].uu = previous[group].uu + 24'(lanes_1[group].uu);
-      current[group].vv = previous[group].vv + 24'(lanes_1[group].vv);
-      current[group].uv = previous[group].uv + 25'(lanes_1[group].uv);
-      current[group].uw = previous[group].uw + 25'(lanes_1[group].uw);
-      current[group].vw = previous[group].vw + 25'(lanes_1[group].vw);
+  // index [column][parity]
+  sums_t [3:0][1:0] window_sum;
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      logic  own;
+      logic  enable;
+      logic  clear;
+      logic  double;
+      row_t  addend;
+      sums_t current;
+      sums_t next;
+
+      assign own    = (block_row[0] == 1'(parity));
+      assign enable = valid_1 && (own || starts_next || ends_previous);
+      assign clear  = own ? (row_1 == 4'd0) : starts_next;
+      assign double = own && edge_row;
+      assign addend = rows_1[side];
+
+      always_comb begin
+        if (clear) begin
+          current = '0;
+        end else begin
+          current = half_1 ? window_sum[side + 2][parity] : window_sum[side][parity];
+        end
+        next.abs_x  = current.abs_x + (14'(addend.abs_x) << double);
+        next.abs_y  = current.abs_y + (14'(addend.abs_y) << double);
+        next.mixed  = current.mixed + (15'(addend.mixed) <<< double);
+        next.diff_x = current.diff_x + (17'(addend.diff_x) <<< double);
+        next.diff_y = current.diff_y + (17'(addend.diff_y) <<< double);
+      end
+
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        logic  sum_clk;
+        sums_t held;
+
+        clock_gate u_sum_gate (
+          .clk         (clk),
+          .enable      (enable && (half_1 == 1'(h))),
+          .test_enable (scan_en),
+          .gated_clk   (sum_clk)
+        );
+
+        always_ff @(posedge sum_clk) begin
+          held <= next;
+        end
+
+        assign window_sum[2 * h + side][parity] = held;
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    line_low  <= {line_low[0], current[0]};
-    line_high <= {line_high[1:0], current[1]};
   end
 
   // -------------------------------------------------------------------
   // Hand-off to the solver
   // -------------------------------------------------------------------
 
-  // The four subblocks of a subblock row finish two in one cycle and two
-  // in the next. The delay lines hold them long enough to leave one a
-  // cycle in column order, so the solver needs no queue of its own. The
-  // high line's third tap serves only column 3.
+  // The four subblocks of a subblock row finish two with the row's first
+  // half and two with its second. They leave one a cycle in column
+  // order, and none of the four sums changes before the row that
+  // restarts it, three rows on.
+  logic       finish;
   logic [3:0] deliver;
-  logic [1:0] block_row;
-  sums_t      delivered;
+  logic       done_parity;
+  logic [1:0] done_row;
+
+  assign finish = valid_1 && !half_1 && (ends_previous || (row_1 == 4'd15));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deliver <= 4'd0;
     end else begin
-      deliver <= {deliver[2:0], valid_1 && last_1 && !half_1};
+      deliver <= {deliver[2:0], finish};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid_1 && last_1 && !half_1) begin
-      block_row <= block_row_1;
+    if (finish) begin
+      done_parity <= (row_1 == 4'd15) ? 1'b1 : !block_row[0];
+      done_row    <= (row_1 == 4'd15) ? 2'd3 : block_row - 2'd1;
     end
   end
 
+  logic [1:0] done_column;
+  sums_t      delivered;
+
   always_comb begin
-    delivered = ({$bits(sums_t){deliver[0]}} & line_low[0])
-              | ({$bits(sums_t){deliver[1]}} & line_high[1])
-              | ({$bits(sums_t){deliver[2]}} & line_low[1])
-              | ({$bits(sums_t){deliver[3]}} & line_high[2]);
+    done_column = 2'd0;
+    for (int column = 1; column < 4; column++) begin
+      if (deliver[column]) begin
+        done_column = 2'(column);
+      end
+    end
   end
 
-  assign sum_valid = |deliver;
-  assign sum_index = {block_row, deliver[2] | deliver[3], deliver[1] | deliver[3]};
-  assign sum_uu    = delivered.uu;
-  assign sum_vv    = delivered.vv;
-  assign sum_uv    = delivered.uv;
-  assign sum_uw    = delivered.uw;
-  assign sum_vw    = delivered.vw;
+  assign delivered = window_sum[done_column][done_parity];
+
+  assign sum_valid  = |deliver;
+  assign sum_index  = {done_row, done_column};
+  assign sum_abs_x  = delivered.abs_x;
+  assign sum_abs_y  = delivered.abs_y;
+  assign sum_mixed  = delivered.mixed;
+  assign sum_diff_x = delivered.diff_x;
+  assign sum_diff_y = delivered.diff_y;
 
   // -------------------------------------------------------------------
   // Checks

@@ -19,7 +19,7 @@ module wide_tile_fetch (
   input  logic [1:0][1:0][1:0][255:0] bypass_data,
   output logic                        window_valid,
   output logic                        window_first,
-  output logic [1:0][2:0][9:0][9:0]   window,
+  output logic [1:0][2:0][10:0][9:0]  window,
   output logic                        reads_done
 );
 
@@ -433,7 +433,7 @@ module wide_tile_fetch (
   logic [DEPTH-1:0]                   slot_released;
   logic                               forward;
   logic [2:0][1:0][SEGMENT-1:0][9:0]  row_data;
-  logic [1:0][2:0][PIXELS+1:0][9:0]   window_next;
+  logic [1:0][2:0][PIXELS+2:0][9:0]   window_next;
 
   assign forward = write_align && ((write_slot & read_slot[2] & ~slot_released) != '0);
 
@@ -460,12 +460,13 @@ module wide_tile_fetch (
     end
   end
 
-  // Half h of a row takes segment samples 8h to 8h + 9
+  // Half h of a row takes segment samples 7h to 7h + 10, block columns
+  // -1 to 9 or 6 to 16
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int row = 0; row < 3; row++) begin
-        for (int column = 0; column < PIXELS + 2; column++) begin
-          window_next[r][row][column] = load_half ? row_data[row][r][PIXELS + column] : row_data[row][r][column];
+        for (int column = 0; column < PIXELS + 3; column++) begin
+          window_next[r][row][column] = load_half ? row_data[row][r][PIXELS - 1 + column] : row_data[row][r][column];
         end
       end
     end
