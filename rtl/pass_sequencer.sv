@@ -300,11 +300,12 @@ module pass_sequencer #(
   // Two banks of 16 subblock offsets, one per pair in flight. A bank's
   // valid bits are cleared when pass 2 of its pair ends. A clear and a
   // write in the same cycle lose the write on purpose, so that a solve
-  // that runs into the previous pair's pass 2 is caught by the check.
-  logic [3:0]           solve_count_q;
-  logic                 solve_bank_q;
-  logic [1:0][15:0]     offset_known_q;
-  logic [1:0][15:0][11:0] offset_table;
+  // that runs into the previous pair's pass 2 is caught by the check. The
+  // offsets lie in -15 to 15, so an entry keeps five bits of each.
+  logic [3:0]            solve_count_q;
+  logic                  solve_bank_q;
+  logic [1:0][15:0]      offset_known_q;
+  logic [1:0][15:0][9:0] offset_table;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,8 +321,8 @@ module pass_sequencer #(
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar entry = 0; entry < 16; entry++) begin : g_entry
-      logic        entry_clk;
-      logic [11:0] offsets;
+      logic       entry_clk;
+      logic [9:0] offsets;
 
       clock_gate u_entry_gate (
         .clk         (clk),
@@ -331,7 +332,7 @@ module pass_sequencer #(
       );
 
       always_ff @(posedge entry_clk) begin
-        offsets <= {offset_x, offset_y};
+        offsets <= {offset_x[4:0], offset_y[4:0]};
       end
 
       assign offset_table[bank][entry] = offsets;
@@ -449,7 +450,7 @@ module pass_sequencer #(
   logic        stage1_buffer_q;
   logic [1:0]  stage1_source_q;
   logic        stage1_step_q;
-  logic [11:0] stage1_offsets_q;
+  logic [9:0]  stage1_offsets_q;
   logic        refine_valid_q;
   logic        refine_clk;
 
@@ -497,12 +498,18 @@ module pass_sequencer #(
     assign step_source = source_word;
   end
 
+  logic [4:0] refine_x_q;
+  logic [4:0] refine_y_q;
+
   always_ff @(posedge refine_clk) begin
-    refine_grad     <= step_grad;
-    refine_source   <= step_source;
-    refine_offset_x <= stage1_offsets_q[11:6];
-    refine_offset_y <= stage1_offsets_q[5:0];
+    refine_grad   <= step_grad;
+    refine_source <= step_source;
+    refine_x_q    <= stage1_offsets_q[9:5];
+    refine_y_q    <= stage1_offsets_q[4:0];
   end
+
+  assign refine_offset_x = 6'($signed(refine_x_q));
+  assign refine_offset_y = 6'($signed(refine_y_q));
 
   assign refine_valid = refine_valid_q;
 
