@@ -66,23 +66,32 @@ module correlation_accumulator #(
   // first group. The main sum of the owned columns belongs to the subblock
   // column of the beat's pixels. The shared term is the one owned column
   // (3 or 4, 11 or 12) that the window of the strip's other subblock
-  // column also covers. Columns 0 and 15 count twice.
+  // column also covers. Columns 0 and 15 count twice, and so do rows 0
+  // and 15, whose sums are doubled here.
   typedef struct packed {
-    logic [10:0]        abs_x;
-    logic [10:0]        abs_y;
-    logic signed [11:0] mixed;
-    logic signed [13:0] diff_x;
-    logic signed [13:0] diff_y;
+    logic [11:0]        abs_x;
+    logic [11:0]        abs_y;
+    logic signed [12:0] mixed;
+    logic signed [14:0] diff_x;
+    logic signed [14:0] diff_y;
   } beat_t;
+
+  typedef struct packed {
+    logic [8:0]         abs_x;
+    logic [8:0]         abs_y;
+    logic signed [9:0]  mixed;
+    logic signed [11:0] diff_x;
+    logic signed [11:0] diff_y;
+  } share_t;
 
   function automatic beat_t widen(input logic [7:0] abs_x, input logic [7:0] abs_y, input logic [8:0] mixed,
                                   input logic [10:0] diff_x, input logic [10:0] diff_y);
     beat_t result;
-    result.abs_x  = 11'(abs_x);
-    result.abs_y  = 11'(abs_y);
-    result.mixed  = 12'($signed(mixed));
-    result.diff_x = 14'($signed(diff_x));
-    result.diff_y = 14'($signed(diff_y));
+    result.abs_x  = 12'(abs_x);
+    result.abs_y  = 12'(abs_y);
+    result.mixed  = 13'($signed(mixed));
+    result.diff_x = 15'($signed(diff_x));
+    result.diff_y = 15'($signed(diff_y));
     return result;
   endfunction
 
@@ -125,6 +134,7 @@ module correlation_accumulator #(
   logic       last_group;
   logic       before_middle;
   logic       after_middle;
+  logic       edge_row;
   logic [1:0] weight_first;
   logic [1:0] weight_last;
 
@@ -132,17 +142,20 @@ module correlation_accumulator #(
   assign last_group    = (group == GROUP_BITS'(GROUPS - 1));
   assign before_middle = (group == GROUP_BITS'(GROUPS / 2 - 1));
   assign after_middle  = (group == GROUP_BITS'(GROUPS / 2));
+  assign edge_row      = (row == 4'd0) || (row == 4'd15);
   assign weight_first  = 2'(!strip) + 2'(first_group);
   assign weight_last   = 2'(strip) + 2'(last_group);
 
-  beat_t main_sum;
-  beat_t shared_term;
+  beat_t  main_sum;
+  beat_t  shared_term;
+  share_t shared_sum;
 
   always_comb begin
     main_sum = add(weigh(terms[0], weight_first), weigh(terms[TERMS-1], weight_last));
     for (int lane = 1; lane < TERMS - 1; lane++) begin
       main_sum = add(main_sum, terms[lane]);
     end
+    main_sum = weigh(main_sum, edge_row ? 2'd2 : 2'd1);
   end
 
   always_comb begin
@@ -153,7 +166,14 @@ module correlation_accumulator #(
     end else begin
       shared_term = '0;
     end
+    shared_term = weigh(shared_term, edge_row ? 2'd2 : 2'd1);
   end
+
+  assign shared_sum.abs_x  = 9'(shared_term.abs_x);
+  assign shared_sum.abs_y  = 9'(shared_term.abs_y);
+  assign shared_sum.mixed  = 10'(shared_term.mixed);
+  assign shared_sum.diff_x = 12'(shared_term.diff_x);
+  assign shared_sum.diff_y = 12'(shared_term.diff_y);
 
   logic       valid_1;
   logic       right_1;
@@ -162,7 +182,7 @@ module correlation_accumulator #(
   logic       strip_1;
   logic [3:0] row_1;
   beat_t      main_1;
-  beat_t      shared_1;
+  share_t     shared_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,7 +199,7 @@ module correlation_accumulator #(
     strip_1 <= strip;
     row_1   <= row;
     main_1  <= main_sum;
-    shared_1 <= shared_term;
+    shared_1 <= shared_sum;
   end
 
   // -------------------------------------------------------------------
@@ -189,7 +209,6 @@ module correlation_accumulator #(
   // Two running sums per subblock column, one for the even and one for
   // the odd subblock rows. Window row 4j + 3 starts the sums of subblock
   // row j + 1 beside those of row j, and row 4j + 4 ends those of row j.
-  // Rows 0 and 15 count twice.
   typedef struct packed {
     logic [13:0]        abs_x;
     logic [13:0]        abs_y;
@@ -200,28 +219,32 @@ module correlation_accumulator #(
 
   logic [1:0] quarter;
   logic [1:0] block_row;
-  logic       edge_row;
   logic       starts_next;
   logic       ends_previous;
 
   assign quarter       = row_1[1:0];
   assign block_row     = row_1[3:2];
-  assign edge_row      = (row_1 == 4'd0) || (row_1 == 4'd15);
   assign starts_next   = (quarter == 2'd3) && (row_1 != 4'd15);
   assign ends_previous = (quarter == 2'd0) && (row_1 != 4'd0);
 
+  beat_t            shared_wide;
   beat_t [1:0]      contribution;
   sums_t [1:0][1:0] window_sum;
 
-  assign contribution[0] = right_1 ? shared_1 : main_1;
-  assign contribution[1] = right_1 ? main_1 : shared_1;
+  assign shared_wide.abs_x  = 12'(shared_1.abs_x);
+  assign shared_wide.abs_y  = 12'(shared_1.abs_y);
+  assign shared_wide.mixed  = 13'(shared_1.mixed);
+  assign shared_wide.diff_x = 15'(shared_1.diff_x);
+  assign shared_wide.diff_y = 15'(shared_1.diff_y);
+
+  assign contribution[0] = right_1 ? shared_wide : main_1;
+  assign contribution[1] = right_1 ? main_1 : shared_wide;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
       logic  own;
       logic  enable;
       logic  clear;
-      logic  double;
       beat_t addend;
       sums_t current;
       sums_t next;
@@ -231,16 +254,15 @@ module correlation_accumulator #(
       assign own    = (block_row[0] == 1'(parity));
       assign enable = valid_1 && (own || starts_next || ends_previous);
       assign clear  = first_1 && (own ? (row_1 == 4'd0) : starts_next);
-      assign double = own && edge_row;
       assign addend = contribution[side];
 
       always_comb begin
         current     = clear ? '0 : window_sum[side][parity];
-        next.abs_x  = current.abs_x + (14'(addend.abs_x) << double);
-        next.abs_y  = current.abs_y + (14'(addend.abs_y) << double);
-        next.mixed  = current.mixed + (15'(addend.mixed) <<< double);
-        next.diff_x = current.diff_x + (17'(addend.diff_x) <<< double);
-        next.diff_y = current.diff_y + (17'(addend.diff_y) <<< double);
+        next.abs_x  = current.abs_x + 14'(addend.abs_x);
+        next.abs_y  = current.abs_y + 14'(addend.abs_y);
+        next.mixed  = current.mixed + 15'(addend.mixed);
+        next.diff_x = current.diff_x + 17'(addend.diff_x);
+        next.diff_y = current.diff_y + 17'(addend.diff_y);
       end
 
       clock_gate u_sum_gate (

@@ -139,21 +139,23 @@ module flow_solver (
   // Stage 3: vertical numerator
   // -------------------------------------------------------------------
 
-  // ((sum_diff_y << 2) - ((offset_x * sum_mixed) >> 1)) >> k equals
-  // ((sum_diff_y << 3) + 1 - offset_x * sum_mixed) >> (k + 1), which
-  // leaves a single product and sum in this stage.
+  // (sum_diff_y << 2) - ((offset_x * sum_mixed) >> 1) equals
+  // ((sum_diff_y << 3) + 1 - offset_x * sum_mixed) >> 1, a single product
+  // and sum.
   logic signed [19:0] product;
-  logic signed [19:0] numerator;
+  logic signed [19:0] twice_numerator;
+  logic signed [18:0] numerator;
 
-  assign product   = offset_x_2 * sum_mixed_2;
-  assign numerator = (20'(sum_diff_y_2) <<< 3) + 20'sd1 - product;
+  assign product         = offset_x_2 * sum_mixed_2;
+  assign twice_numerator = (20'(sum_diff_y_2) <<< 3) + 20'sd1 - product;
+  assign numerator       = 19'(twice_numerator >>> 1);
 
   logic               valid_3;
   logic [3:0]         index_3;
   logic signed [4:0]  offset_x_3;
   logic [3:0]         shift_y_3;
   logic               zero_y_3;
-  logic signed [19:0] numerator_3;
+  logic signed [18:0] numerator_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,7 +188,7 @@ module flow_solver (
 
   logic signed [19:0] shifted_y;
 
-  assign shifted_y = (numerator_3 >>> 1) >>> shift_y_3;
+  assign shifted_y = 20'(numerator_3) >>> shift_y_3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

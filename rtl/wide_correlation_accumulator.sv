@@ -51,21 +51,21 @@ module wide_correlation_accumulator (
   // -------------------------------------------------------------------
 
   typedef struct packed {
-    logic [10:0]        abs_x;
-    logic [10:0]        abs_y;
-    logic signed [11:0] mixed;
-    logic signed [13:0] diff_x;
-    logic signed [13:0] diff_y;
+    logic [11:0]        abs_x;
+    logic [11:0]        abs_y;
+    logic signed [12:0] mixed;
+    logic signed [14:0] diff_x;
+    logic signed [14:0] diff_y;
   } row_t;
 
   function automatic row_t widen(input logic [7:0] abs_x, input logic [7:0] abs_y, input logic [8:0] mixed,
                                  input logic [10:0] diff_x, input logic [10:0] diff_y);
     row_t result;
-    result.abs_x  = 11'(abs_x);
-    result.abs_y  = 11'(abs_y);
-    result.mixed  = 12'($signed(mixed));
-    result.diff_x = 14'($signed(diff_x));
-    result.diff_y = 14'($signed(diff_y));
+    result.abs_x  = 12'(abs_x);
+    result.abs_y  = 12'(abs_y);
+    result.mixed  = 13'($signed(mixed));
+    result.diff_x = 15'($signed(diff_x));
+    result.diff_y = 15'($signed(diff_y));
     return result;
   endfunction
 
@@ -79,6 +79,16 @@ module wide_correlation_accumulator (
     return result;
   endfunction
 
+  function automatic row_t double(input row_t term);
+    row_t result;
+    result.abs_x  = term.abs_x << 1;
+    result.abs_y  = term.abs_y << 1;
+    result.mixed  = term.mixed <<< 1;
+    result.diff_x = term.diff_x <<< 1;
+    result.diff_y = term.diff_y <<< 1;
+    return result;
+  endfunction
+
   row_t [8:0] terms;
 
   always_comb begin
@@ -89,9 +99,13 @@ module wide_correlation_accumulator (
   end
 
   // Left window: columns 0, 0 to 4 or 7 to 12. Right window: columns 3 to
-  // 8 or 11 to 15, 15. The sixth term of each is chosen by the half.
+  // 8 or 11 to 15, 15. The sixth term of each is chosen by the half. Rows
+  // 0 and 15 count twice, and their sums are doubled here.
+  logic edge_row;
   row_t left_sum;
   row_t right_sum;
+
+  assign edge_row = (beat[4:1] == 4'd0) || (beat[4:1] == 4'd15);
 
   always_comb begin
     left_sum  = add(terms[0], half ? terms[5] : terms[0]);
@@ -101,6 +115,10 @@ module wide_correlation_accumulator (
     end
     for (int lane = 4; lane < 9; lane++) begin
       right_sum = add(right_sum, terms[lane]);
+    end
+    if (edge_row) begin
+      left_sum  = double(left_sum);
+      right_sum = double(right_sum);
     end
   end
 
@@ -130,8 +148,7 @@ module wide_correlation_accumulator (
   // Two running sums per subblock column, one for the even and one for
   // the odd subblock rows. Window row 4j + 3 starts the sums of subblock
   // row j + 1 beside those of row j, and row 4j + 4 ends those of row j.
-  // Rows 0 and 15 count twice. The halves of a row take turns on one
-  // adder per side and parity.
+  // The halves of a row take turns on one adder per side and parity.
   typedef struct packed {
     logic [13:0]        abs_x;
     logic [13:0]        abs_y;
@@ -142,13 +159,11 @@ module wide_correlation_accumulator (
 
   logic [1:0] quarter;
   logic [1:0] block_row;
-  logic       edge_row;
   logic       starts_next;
   logic       ends_previous;
 
   assign quarter       = row_1[1:0];
   assign block_row     = row_1[3:2];
-  assign edge_row      = (row_1 == 4'd0) || (row_1 == 4'd15);
   assign starts_next   = (quarter == 2'd3) && (row_1 != 4'd15);
   assign ends_previous = (quarter == 2'd0) && (row_1 != 4'd0);
 
@@ -160,7 +175,6 @@ module wide_correlation_accumulator (
       logic  own;
       logic  enable;
       logic  clear;
-      logic  double;
       row_t  addend;
       sums_t current;
       sums_t next;
@@ -168,7 +182,6 @@ module wide_correlation_accumulator (
       assign own    = (block_row[0] == 1'(parity));
       assign enable = valid_1 && (own || starts_next || ends_previous);
       assign clear  = own ? (row_1 == 4'd0) : starts_next;
-      assign double = own && edge_row;
       assign addend = rows_1[side];
 
       always_comb begin
@@ -177,11 +190,11 @@ module wide_correlation_accumulator (
         end else begin
           current = half_1 ? window_sum[side + 2][parity] : window_sum[side][parity];
         end
-        next.abs_x  = current.abs_x + (14'(addend.abs_x) << double);
-        next.abs_y  = current.abs_y + (14'(addend.abs_y) << double);
-        next.mixed  = current.mixed + (15'(addend.mixed) <<< double);
-        next.diff_x = current.diff_x + (17'(addend.diff_x) <<< double);
-        next.diff_y = current.diff_y + (17'(addend.diff_y) <<< double);
+        next.abs_x  = current.abs_x + 14'(addend.abs_x);
+        next.abs_y  = current.abs_y + 14'(addend.abs_y);
+        next.mixed  = current.mixed + 15'(addend.mixed);
+        next.diff_x = current.diff_x + 17'(addend.diff_x);
+        next.diff_y = current.diff_y + 17'(addend.diff_y);
       end
 
       for (genvar h = 0; h < 2; h++) begin : g_half
