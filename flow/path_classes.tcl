@@ -8,7 +8,7 @@
 # once the tree is built, and the path's two ends.
 set ::path_class_list {
   {gradient lanes}       to   {g_gradient*}
-  {gradient products}    to   {g_gradient*.prod_*}
+  {gradient terms}       to   {g_gradient*.term_*}
   {correlation sums}     to   {u_correlation_accumulator.*}
   {flow solver}          to   {u_flow_solver.*}
   {refinement}           to   {g_refine*}
