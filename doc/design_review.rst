@@ -861,3 +861,127 @@ of them changes the architecture or the RTL.
        section 3.1).
      - Release run r48: 16 of 16 faults caught. Release 2.2's 15 faults
        caught at the same commit (run r49).
+
+8. Flow arithmetic and test lock
+================================
+
+The two defects below were found in both released levels, and the plan
+that mends them was reviewed again against the requirements, with the
+findings D-3 to D-10. Rows D-1 and D-2 change the RTL of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - D-1
+     - A BIST start taken at S with nothing loaded, and a second start
+       first sampled at S + 2,566, after the documented window. The test
+       lock stayed on through S + 2,566 by a tail state, so the second
+       start was taken as a grant under the lock and discarded. The
+       status 40 cycles later read ``9800FFFF00000A04`` (``983FFFFF...``
+       in the derivative) with no second test, and a boot sequence that
+       times its next start to the window loses that test without a sign.
+     - high
+     - The lock ends on the edge after the controller goes idle, with no
+       tail state. The interface description, section 4.3, and the
+       integration notes, section 8.1, give the edges.
+     - Reset-edge run ``restart`` at four and eight lanes in both
+       simulators: running 1 after the second start
+       (``9C00FFFF00000A04``), which failed on the RTL before the fix.
+   * - D-2
+     - The solve and the refinement took full-precision gradients, the
+       products ``u * u`` to ``v * w`` over the 4x4 subblock,
+       ``Clip3(-31, 31)`` with ``<< 5``, and ``R = ((P0 + P1) << 5 + b +
+       32) >> 6``, which is not the process of ITU-T H.266 clause
+       8.5.6.5 that the specification names. A block with ``W0 = 8 *
+       column`` and ``W1 = 4 * column`` solved vx = -31 in subblock (0,0)
+       and cost 53,504, where the clause gives vx = -15 and 54,272.
+     - high
+     - Plan, section 2: the clause's gradients of ``sample >> 2``, the
+       five sums over the 6x6 window with the block's edges clamped,
+       ``Clip3(-15, 15)`` with ``<< 2``, and ``R = Clip3(0, 1023, ((P0 +
+       P1) << 4 + 16 + b) >> 5)``. Both levels, the reference model and
+       every case that carries results follow it.
+     - ``make flow-clause`` at both levels (54,272 and 1,036,920, which
+       failed on the RTL before the fix), the twelve runs and the pair
+       benches with the regenerated cases.
+   * - D-3
+     - The requirements ask for the decoder's clamping and rounding in an
+       AV2-class encoder. The optical flow refinement of the AV2-class
+       reference decoder is a joint least-squares solve per block, with
+       no offset where its determinant is zero, so with no vertical
+       gradient anywhere it gives zero where the clause gives
+       ``Clip3(-15, 15, (sGxdI << 2) >> Floor(Log2(sGx2)))``.
+     - medium
+     - No change. The specification names clause 8.5.6.5 as the decoder
+       process, whose per-subblock offsets on 4x4 subblocks are the ones
+       the requirements describe. A change of the named process would be
+       a change of the specification, not of the RTL.
+     - None beyond D-2.
+   * - D-4
+     - The pending-pair register was said to open in the last 16 (8)
+       cycles of the running pass 1, which lasts 72 (40) cycles, longer
+       than the interval, so the window could be read as cycles 56 to 71
+       and a third pair would wait past the latency cap.
+     - low
+     - The plan counts the window in the running pair's interval from
+       that pair's start, as the sequencer's counter does (sections 3.3
+       and 13.5).
+     - Runs ``workload``: interval 64 and latency 162, and 32 and 90 in
+       the derivative.
+   * - D-5
+     - Pass 2's first read at four lanes is not given as a cycle, and the
+       last read of pair n's pass 2 and the first write of pair n + 2's
+       pass 1 into the same gradient macro are on adjacent cycles.
+     - low
+     - No change. The sequencer starts pass 2 on a fixed count from its
+       pass 1, and the testbench checks every gradient slot's order.
+     - The testbench's gradient slot checks in every run.
+   * - D-6
+     - For x = 26 or 27 the second strip's segment starts at window column
+       60 or 61, and the plan does not say which word the high read takes
+       beyond the row's last word.
+     - low
+     - No change. A segment that starts in the row's last word lies in
+       that word, so the high word's samples are not used, and the
+       reference model gives the bank addresses that test mode folds.
+     - Runs ``ranges`` and ``test_mode``.
+   * - D-7
+     - The read issue rule (a read whenever the queue has a free segment)
+       and the fixed read cycles of a pair can be read as conflicting.
+     - low
+     - No change. The fetch queue is six segments deep and a pair's first
+       read follows the sequencer's start, which the read cycles count
+       from.
+     - The testbench's read checks, and the derivative's fetch queue
+       proof.
+   * - D-8
+     - At eight lanes a subblock's sums now finish one row later, so pass 2
+       uses subblock (i, j) 24 cycles after its last terms, against a
+       solver and queue budget of 20 cycles.
+     - low
+     - The plan, section 13.4, gives the stages, and an RTL assertion in
+       the pass sequencer holds every offset valid when pass 2 first uses
+       it.
+     - All twelve runs at eight lanes, with the assertion.
+   * - D-9
+     - ``LANES`` = 8 names the four-lane memory set in ``motion_search``
+       and the wider set in ``motion_search_x8``.
+     - low
+     - No change. Each level is its own top, and the plan, section 3.4,
+       gives what ``motion_search`` does at eight lanes.
+     - ``make lanes``.
+   * - D-10
+     - The derivative has 22 macros, a 256-bit ``ref_`` port and 22 pass
+       flags, against the 16 macros, 128 bits and 16 flags of the
+       requirements.
+     - low
+     - No change. The derivative is specified in section 13 with its own
+       locked limits; the four-lane product keeps the requirements'
+       memory set and ports.
+     - The derivative's own sign-off configuration.

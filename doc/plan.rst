@@ -220,7 +220,9 @@ total, against the cap of 168                                   164
 ==============================================================  ======
 
 The pending-pair register opens only in the last 16 cycles of the running
-pass 1. A pair is accepted only when its block's tile pair and source block
+pair's 64-cycle interval, counted from that pair's start, and holds one
+pair.
+A pair is accepted only when its block's tile pair and source block
 are complete, and the first pair of a block only when a result slot is free,
 so once started a pair never stalls.
 
@@ -1226,7 +1228,8 @@ valid and that no gradient macro is read and written in one cycle.
 
 The latency from the cycle a pair is accepted on ``cand_`` to the cycle its
 cost enters the argmin is budgeted below, at eight lanes. The pending-pair
-register opens only in the last eight cycles of the running pass 1.
+register opens only in the last eight cycles of the running pair's
+32-cycle interval, counted from that pair's start, and holds one pair.
 
 ==============================================================  ======
 Step                                                            Cycles
