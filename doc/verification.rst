@@ -13,12 +13,29 @@ The top-level testbench (``tb/motion_search_tb.sv``) is self-checking and
 was written from the specification, apart from the RTL. Its expected
 packets come from the reference model (``model/motion_search_model.py``)
 through the case files that ``tests/cases/generate.py`` writes. The
-generator also computes each run's results with deliberately wrong
-variants of the model (lambda leaking into pairs in flight, a rate write
-reaching the previous pair, a wrapped rate index, a vector range off by
-one, ties to the latest pair, and others) and stops if a run cannot tell
-them apart. Besides the packets, the case files hold the cost, distortion,
-rate and out-of-range flag of every pair as it enters the argmin.
+model's gradients, window sums, offset solve and refinement are those of
+ITU-T H.266, Versatile Video Coding, clause 8.5.6.5, in the form that the
+plan gives in section 2. The generator also computes each run's results
+with deliberately wrong variants of the model (lambda leaking into pairs
+in flight, a rate write reaching the previous pair, a wrapped rate index,
+a vector range off by one, ties to the latest pair, and others) and stops
+if a run cannot tell them apart. Besides the packets, the case files hold
+the cost, distortion, rate and out-of-range flag of every pair as it
+enters the argmin.
+
+The testbench, the case generators, the power tables and the case files
+of the three runs without pairs (``bist_fault``, ``fault_seen`` and
+``status_timing``) are locked as of release 3.0's commit, d304cb6. The
+other case files are not locked, because the locked generators write
+them from the model. The stimulus follows the model too, not only the
+expected values. The generator orders each block's pairs by the model's
+costs, so that the cheapest pair sits at the block's chosen index, and it
+searches with the model for the pair of ``ranges`` block ``3009`` whose
+refined average passes 1023. Against release 3.0's cases, the order of
+the candidate packets therefore differs in ``backpressure``, ``blocks``,
+``ranges``, ``reset``, ``workload`` and the eight-lane ``blocks``, and
+block ``3009`` of ``ranges`` has a tile, a source block and a pair of its
+own.
 
 The testbench has twelve runs, listed below, and it reads their case files
 from ``tests/cases`` (the ``CASES_DIR`` define of ``design.json``). Each
@@ -69,7 +86,9 @@ Run                What it checks
                    the interface description, and every test 2,564 cycles long
 =================  ==================================================================
 
-At the 0.909 ns clock the runs give the figures below, all in cycles.
+At the 0.909 ns clock the runs give the figures below, all in cycles,
+in the function checks on commit b69e972 (sign-off's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` checks).
 
 ===============================  ========  ===============
 Figure                           Value     Limit
@@ -78,6 +97,11 @@ pair interval, ``workload``      64        64
 largest latency, ``workload``    162       168
 BIST length, ``bist``            2,564     40,000
 ===============================  ========  ===============
+
+``make lanes`` on commit 09a161f ran the workload at two lanes with 128
+cycles a pair, as specified, and a largest latency of 290 cycles, which
+has no limit at that lane count. On the derivative it gave 32 and 90
+cycles.
 
 In ``test_mode`` the model replaces every macro read by the fold of the
 inputs in the capture cycle. Pass 2 then reads the same gradient word in
@@ -104,12 +128,12 @@ prints that it has no monitor, and a copy of it with the monitor is the
 extra bench of the sign-off configuration. Sign-off's coverage check runs
 that copy on the RTL and fails on any of its runs failing, and ``make
 bench`` runs it in both simulators with ``BENCH_FILES`` set to its files.
-In the flat
-netlists of the mutant and gate runs ``cost_select`` does not exist, so the
+In the flat netlists of the mutant and gate runs ``cost_select`` does not exist, so the
 bind drops out without an error. The monitor failed as expected on a cost
 one too high for pair 3 of every block, which never wins, on an expected
 distortion one off and on an expected pair that never came. The pairs
-compared in each run are listed below.
+compared in each run of the function checks on commit b69e972 are listed
+below.
 
 =================  ===========================  =================================================
 Run                Pairs compared               Note
@@ -128,8 +152,8 @@ Run                Pairs compared               Note
 ``status_timing``  0                            no pairs
 =================  ===========================  =================================================
 
-Release 2.1 gates every macro's clock on its chip enable (plan, section
-11.2), which no port shows. A second monitor of the same copy of the
+Every macro's clock is gated on its chip enable (plan, section 11.2),
+which no port shows. A second monitor of the same copy of the
 testbench (``tests/macro_clock_monitor.sv``) is bound into the four macro
 models, which stay whole in the flat netlists too. In every cycle after
 reset it checks that each macro's clock pin rises once when the macro is
@@ -137,9 +161,8 @@ accessed, or ``scan_en`` is high, and not at all otherwise, that the pin is
 low in the low phase of ``clk``, and that the chip enable is known. At the
 end of a run it fails if a probe is missing or doubled, if ``clk`` never
 rose or if no cycle was checked, and it prints each macro's share of
-cycles with an access. The workload gives the duties below over 7,326
-cycles from reset, the same on release 2.0's RTL and on 2.1's, in both
-simulators.
+cycles with an access. The ``workload`` run of the function checks on
+commit b69e972 gives the duties below over 7,327 cycles from reset.
 
 =========================  ==========  ======
 Macros                     Accesses    Duty
@@ -147,7 +170,7 @@ Macros                     Accesses    Duty
 each reference bank (8)    2,322       0.317
 ``u_grad0``, ``u_grad1``   6,144       0.839
 ``u_source0``, ``1``       2,176       0.297
-``u_source2``, ``3``       1,088       0.149
+``u_source2``, ``3``       1,088       0.148
 ``u_rate0``, ``u_rate1``   256         0.035
 =========================  ==========  ======
 
@@ -175,7 +198,7 @@ changes) are RTL assertions, which the testbench runs trigger.
 
 The locked testbench counts no transfer while ``rst_n`` is low and holds
 every ready and ``res_valid`` low after the edge that samples it, so it
-does not see the edges of release 2.2's registered reset. A testbench of
+does not see the edges of the registered reset. A testbench of
 the project's own (``tests/reset_edges_tb.sv``, ``make reset-edges``)
 checks them against the interface description, section 3, in both
 simulators. It drives the ports at the falling edge, samples them a
@@ -204,83 +227,141 @@ Run             Cases
                 each taken exactly at E + 3 and handled normally
 ``traffic``     three resets in mid-traffic on every port with a block in the
                 passes
-``restart``     the end of a test taken at S: a second start first offered at
-                S + 2,566 (taken at S + 2,568, running 40 cycles later, ended
-                2,564 cycles after it) and at S + 2,565 (taken at S + 2,566 and
+``restart``     the end of a test whose start is taken at S: a second start first
+                offered at S + 2,566 (taken at S + 2,568, running 40 cycles later,
+                done and not running in a request taken 2,563 cycles after it),
+                one first offered at S + 2,565 (taken at S + 2,566 and
                 discarded), a tile word, source beat and RATE packet held across
-                the end (taken at S + 2,567), and a start at S + 2,566 ahead of
-                a waiting word and beat
+                the end (readies low until all three are taken at S + 2,567),
+                and a start at S + 2,566 ahead of a waiting word and beat (the
+                start taken at S + 2,568, the word and beat 2,567 edges after it)
 ==============  ==================================================================
 
 The ``restart`` run checks the interface description, section 4.3, rather
-than section 3, and takes 0.15 s in Verilator and 0.7 s in the simulator.
-Each other run takes under 0.1 s in Verilator and under 0.5 s in the
-simulator. On release 2.1's RTL (commit c2f6433) every run up to
-``traffic`` failed in both simulators: the readies were low at R, high at
-E + 1 and E + 2, the ports accepted before E + 3, and a RATE packet or
-BIST start offered at R was taken after the reset. A planted fault that
-keeps ``cand_ready`` open one edge late
-(``tests/faults/reset_port_late.patch``) failed ``ports`` and
-``pulse`` (``reset edges: cand_ready high at R+1``). The bench reads the
-rate tables through the macro models, not through a pair's cost, and
-does not check that lambda is 0 after a reset. RTL assertions are not
-evaluated in its Verilator runs, as in the locked testbench's.
+than section 3. All eight runs passed at both levels in both simulators
+on commit 09a161f (``make reset-edges``), each in under 0.1 s in
+Verilator.
+
+On release 2.1's RTL (commit c2f6433) every run up to ``traffic`` failed
+in both simulators. The readies were low at R, high at E + 1 and E + 2,
+the ports accepted before E + 3, and a RATE packet or BIST start offered
+at R was taken after the reset. A planted fault that keeps ``cand_ready``
+open one edge late (``tests/faults/reset_port_late.patch``) failed
+``ports`` and ``pulse`` (``reset edges: cand_ready high at R+1``). With
+the packet decoder of commit 58cdbd8, which holds the test lock one edge
+longer, ``restart`` fails at both levels in both simulators (``reset
+edges: status 9800ffff00000a04 40 cycles after the second start, expected
+9c00ffff00000a04``, and ``983fffff00000a04`` against ``9c3fffff00000a04``
+at eight lanes). The second start is then taken at S + 2,567 and
+discarded, and the held ports are taken at S + 2,568.
+
+1.1 Check blocks of the flow solve
+----------------------------------
+
+Two one-pair blocks at lambda 0 hold the arithmetic of ITU-T H.266,
+clause 8.5.6.5, to values worked out from the clause itself. At lambda 0
+a one-pair block's cost is its weighted SAD. Row and column count within
+the reference window, and x and y within the block. The blocks and their
+costs are listed below.
+
+=====  =================================================  ==================================
+Block  Windows, vectors and source                        Expected
+=====  =================================================  ==================================
+A      ``W0 = 8 * column``, ``W1 = 4 * column``, vectors  cost 54,272 (``28'h000D400``),
+       and predictors 0, every source sample 0 at         vx = -15 in subblock (0, 0),
+       weight 1                                           R = 167 at pixel (0, 0)
+B      ``W0 = (37 row^2 + 11 column^2 + 5 row column)     cost 1,036,920 (``28'h00FD278``)
+       mod 1024``, ``W1 = (13 row^2 + 29 column^2 + 3
+       row column + 100) mod 1024``, vectors (3, -2, -5,
+       4), predictors 0, source sample ``(3 (16 y + x))
+       mod 1024`` at weight ``(x + y) mod 64``
+=====  =================================================  ==================================
+
+``tests/test_model.py`` checks the model against both blocks at two, four
+and eight lanes, against hand cases of the solve and the refinement, and
+against a scalar restatement of the arithmetic. It also checks the
+test-mode segments of 11 samples, the 9-bit reads of the gradient fields
+and the test-mode sums of each strip. All 22 checks passed on commit
+09a161f. The block checks failed on a copy of the model whose solve
+shifts sGxdI by three (block B 1,054,387) and on one that takes diff as
+P1 - P0 (block A 54,784). The strip checks failed on the segment start
+27 + x + 8 * strip, on an 11-bit gradient read and on sums formed from
+the fields of both strips.
+
+``tests/cases/flow_clause/flow_clause.py`` packs the two windows into tile
+words with the model's word layout, for four lanes and for the 256-bit
+words of eight lanes (``x8``), and stops unless the model gives both
+costs. The design's testbench builds every tile from a texture
+descriptor, which cannot give these windows, so a testbench of the
+project's own (``tests/flow_clause_tb.sv``) sends the case file's words,
+beats and packets and compares each result packet. ``make flow-clause``
+runs it in both simulators, at both levels in ``make checks`` and in CI.
+Both sign-off configurations list it as a further bench, so it counts for
+coverage and mutants.
+
+Both blocks gave their costs at both levels in the function checks on
+commit b69e972, and in both simulators with ``make flow-clause`` on
+commit 09a161f. On the RTL of release 3.0 (commit d304cb6), whose
+arithmetic is not the clause's, the bench fails at both levels in both
+simulators (``block 000a: cost 0x000d100, expected 0x000d400`` and
+``block 000b: cost 0x011e774, expected 0x00fd278``). There it passes
+against the results of release 3.0's model (53,504 and 1,173,364), which
+shows that the words and beats reach the unit as the model takes them.
 
 2. Coverage and mutants
 =======================
 
-The runs of the design's own testbench alone reach 99.3% of the RTL's lines
-and 99.4% of its branches, in CI on the RTL with release 1.2's change
-folded in, and 99.3% and 99.3% on release 2.1's RTL with its clock gates
-(881 of 887 lines and 305 of 307 branches with the monitor copy), and on
-release 2.2's RTL with the reset stages (889 of 895 lines and 305 of 307
-branches, run r36). The two branches not reached fill the second entry of the fetch
-queue in ``pass_sequencer``, which pairs started 64 cycles apart never
-fill.
+The function checks on commit b69e972 (``signoff run`` with ``--only
+lock,design,bench,coverage,mutants`` on ``signoff/motion_search_1g1.toml``
+and ``signoff/motion_search_x8.toml``) ran the design's testbench, the copy
+with the pair and macro clock monitors, the reset-edge testbench and the
+check blocks' testbench on the RTL. Their reset-edge testbench was release
+3.0's, which has no ``restart`` run, so that run counts in neither figure.
+The figures are listed below.
 
-In the same CI run all 30 mutants drawn over all modules are caught, and
-19 of the 20 in control logic. The two mutants of the test-mode fold (bit 4 of the fold
-in ``u_source2`` stuck at 1, and bit 83 of the bypass from
-``u_ref0_tile0_even`` inverted at the fetch's capture) are caught by
-``test_mode``, through the result packets alone. The survivor is listed
-below. On release 2.1's RTL the draw gives the same counts, with one
-mutant in each set proved to change no output. Two mutants fell on the
-macro gates. ``bist_fault`` caught both, and the macro clock monitor
-catches them too (a missed rise at an access of ``u_ref1_tile1_odd``, and
-``u_rate1``'s clock pin high in the low phase of ``clk``). Two further
-draws (``--seed 2`` and ``3``) gave 26 and 28 of 30, and 19 and 16 of 20,
-and their one survivor in a clock gate inverts the clock pin of a penalty
-register's gate of release 2.0 in ``cost_select``, which no run tells
-apart.
+==================================  ==================  ==================
+Figure                              Four lanes          Eight lanes
+==================================  ==================  ==================
+lines                               918 of 924, 99.4%   893 of 893, 100%
+branches                            341 of 343, 99.4%   342 of 342, 100%
+points excluded                     none                4 (section 5.4)
+mutants caught, all modules         30 of 30            30 of 30
+mutants caught, control logic       20 of 20            20 of 20
+proved equivalent, all modules      1                   0
+proved equivalent, control logic    1                   1
+time, coverage check                94 s                172 s
+time, mutant check                  198 s               233 s
+==================================  ==================  ==================
 
-On release 2.2's RTL (record run r36) the draw caught 30 of 30 and 20 of
-20, one mutant in each set proved equivalent. Two of the draw fell in
-``reset_stages``, a region register inverted, and ``bist_race`` caught
-both. The ``marching`` mutant below was caught only by the reset-edge
-testbench's ``bist`` run, which the sign-off command counts outside a
-release, so the design's own testbench alone caught 19 of the 20 as
-before, which is what a release counts. Further draws (``--seed 2`` and
-``3``, on the RTL and testbenches of commit 518d43f) gave 26 and 28 of 30 and 19 and
-16 of 20, and passed the bars. A mutant of the new logic in them, the
-result port's ``port_open`` stuck at 1, was caught by ``bist_race``. One
-survivor of both draws touches the reset: the BIST controller's sequence
-gate enable ``launch | active | ~rst_n`` with ``~rst_n`` inverted. The
-gate then opens outside a reset instead of during it, so the sequence
-registers keep their values through a reset, but every one of them is
-loaded at the next launch before a collar uses it, so no output changes.
-It is release 2.1's logic and is left as it is.
+The design's own testbench alone reaches the same coverage and catches
+every mutant at both levels, which is what a release counts. The two
+branches not reached at four lanes fill and pop the second entry of the
+fetch queue in ``pass_sequencer`` (lines 143 and 151, with the four lines
+under them), which pairs started 64 cycles apart never fill. The
+four-lane configuration has no exclusion. The control mutant proved
+equivalent at both levels loads the fetch's ``read_buffer`` in every
+cycle. The other, at four lanes, holds bit 2 of a partial sum of the
+tile fetch's word index (``word_of``) at 1.
+
+Further draws (``--seed 2`` and ``3``) were last run on the RTL and
+testbenches of commit 518d43f, with release 2.2's arithmetic. They gave 26
+and 28 of 30 and 19 and 16 of 20, and passed the bars. One survivor of
+both draws touches the reset, the BIST controller's sequence gate enable
+``launch | active | ~rst_n`` with ``~rst_n`` inverted. The gate then
+opens outside a reset instead of during it, so the sequence registers keep
+their values through a reset, but every one of them is loaded at the next
+launch before a collar uses it, so no output changes.
 
 The ``marching`` mutant loads the chip enable register of the test
 (``step_ce`` in ``bist_controller``) with 1 in place of ``marching``
-outside a reset. It was first recorded as equivalent at the ports, which is
-wrong. A BIST start taken at edge R reaches the controller at R + 1, one
-edge before the logic's reset at R + 2, so the test is active for one
-cycle. With the mutant the chip enable is high in that cycle, with the
-write of element 0 at word 0, and every macro writes zero to word 0 at
-R + 2. The rate tables keep their contents through a reset, so a later pair
-that reads word 0 of either table gets a lower rate. The interface
+outside a reset. A BIST start taken at edge R reaches the controller at
+R + 1, one edge before the logic's reset at R + 2, so the test is active
+for one cycle. With the mutant the chip enable is high in that cycle, with
+the write of element 0 at word 0, and every macro writes zero to word 0
+at R + 2. The rate tables keep their contents through a reset, so a later
+pair that reads word 0 of either table gets a lower rate. The interface
 description, section 3, says that such a start writes no macro. The
-``reset`` run now ends with the case below, at both lane counts.
+``reset`` run ends with the case below, at both lane counts.
 
 =====================  ==============================================================
 Step                   Check
@@ -295,33 +376,14 @@ block ``5006``         one pair that reads word 0 of rate table 1 alone
 
 The case generator stops unless the two results differ from those of a
 model whose start at R clears word 0 of both tables. On a copy of the RTL
-with the mutant, ``reset`` failed in both simulators at four lanes on
-block ``5005`` (``result 3 is 850050000000730e, expected
-850050000000eef5``), and the simulator, which goes on after an error, on
-block ``5006`` as well. At eight lanes the macro access check failed
-first, at word 0 of every macro (``u_ref0_tile0_even written at 0 with no
-word waiting``), and then both results. The other eleven runs pass with
-the mutant.
-
-The sign-off command's mutant check (``signoff run CONFIG -j 4 --only
-mutants``) gave the counts below, before the change on commit 5fe2a48 and
-after it on commit 1b7bb91, with the same draw on both. The last count
-is of the control mutants that the design's own testbench catches alone,
-which is what a release counts.
-
-=============================  ========  ===========  =============  ==================  ======
-Configuration                  Commit    All modules  Control logic  Own bench, control  Time
-=============================  ========  ===========  =============  ==================  ======
-``motion_search_1g1.toml``     5fe2a48   30 of 30     20 of 20       19 of 20, 95%       169 s
-``motion_search_1g1.toml``     1b7bb91   30 of 30     20 of 20       20 of 20, 100%      155 s
-``motion_search_x8.toml``      5fe2a48   30 of 30     20 of 20       19 of 20, 95%       223 s
-``motion_search_x8.toml``      1b7bb91   30 of 30     20 of 20       20 of 20, 100%      221 s
-=============================  ========  ===========  =============  ==================  ======
-
-On commit 1b7bb91 the design's own testbench alone catches every mutant
-of both draws, the ``marching`` mutant by ``reset``. One mutant in each
-set of the four-lane draw and one in the control set of the eight-lane
-draw were proved equivalent, as before.
+with the mutant and with release 3.0's cases, ``reset`` failed in both
+simulators at four lanes on block ``5005`` (``result 3 is
+850050000000730e, expected 850050000000eef5``), and the simulator, which
+goes on after an error, on block ``5006`` as well. At eight lanes the
+macro access check failed first, at word 0 of every macro
+(``u_ref0_tile0_even written at 0 with no word waiting``), and then both
+results. The other eleven runs passed with the mutant. The reset-edge
+testbench's ``bist`` run catches the mutant as well.
 
 3. Project checks
 =================
@@ -339,8 +401,10 @@ Check                     What passes                                 Bad input 
 ``make reset-x``          readies, ``res_valid`` and ``scan_out``     ``res_valid`` without its reset
                           known after reset, four states, through
                           the two reset stages
-``make reset-edges``      port edges around a reset (section 1)       ``cand_ready`` open one edge late; release 2.1's
-                                                                      RTL
+``make reset-edges``      port edges around a reset and at the end    ``cand_ready`` open one edge late; release 2.1's
+                          of a test (section 1)                       RTL; the packet decoder of commit 58cdbd8
+``make flow-clause``      the check blocks of the flow solve          release 3.0's RTL
+                          (section 1.1)
 ``make port-paths``       no path from an input port to an output     release 2.1's layout and views (run r33); a
                           port in the routed block's timing in any    combinational ``res_ready`` to ``res_valid`` arc
                           mode, and no such arc in any hand-off       added to the slow model; an empty SPEF, a
@@ -370,6 +434,11 @@ Check                     What passes                                 Bad input 
                                                                       clock to ``ref_ready`` arc of the slow model cut
                                                                       by a sixth (the ``rst_n`` arc up to 2.1)
 ========================  ==========================================  ==============================================
+
+``make release-equiv`` proves the four-lane RTL equal to release 2.2's in
+both directions. It holds up to commit 58cdbd8 and is not part of ``make
+checks``, because the end of the test lock and the flow arithmetic change
+the four-lane logic after that commit. It has no planted fault.
 
 The scan shift check found two faults that the other checks had passed. A
 scan capture loaded unknowns into the tile fetch's capture registers,
@@ -469,8 +538,7 @@ The derivative's configuration plants one fault for each own check that
 ``make DESIGN=motion_search_x8 signoff`` runs and for each monitor of its
 pair bench, 16 in all. The fault scripts take the level from ``DESIGN``
 and default to the four-lane product, and a fault whose RTL differs at
-eight lanes has a patch of its own. ``make release-equiv`` does not run at
-this level and has no fault. The derivative's power groups hold no logic
+eight lanes has a patch of its own. The derivative's power groups hold no logic
 limit, so the four-lane fault of ``make power-limit`` has no counterpart.
 The groups still fail on a macro that the limits give no power figure,
 and the small table of ``tests/cases/power_x8`` stands in for the sign-off
@@ -537,18 +605,14 @@ four-lane ``make bench-pairs`` with its text. The four-lane faults that
 read the four-lane layout were not planted again, because that layout
 was not built.
 
-4. Release 1.2's change
-=======================
+4. Out-of-range and fault-seen flags
+====================================
 
-Release 1.2 (commit 032d93a) changed the out-of-range flag and added the
-fault-seen flag as a metal-only change on release 1.1, with its RTL,
-model, testbench and case generator as patches applied to copies. The
-three runs ``range_flag``, ``fault_seen`` and ``status_timing`` and the
-check of bit 57 came with it. The present RTL, testbench and case files
-are release 1.2's, so these are ordinary runs now.
-
-The testbench and model of release 1.2 were also run on release 1.1's
-RTL. There, ``workload``, ``backpressure``, ``reset``, ``bist``,
+The out-of-range flag and the fault-seen flag in bit 57 have the form of
+release 1.2 (commit 032d93a). The runs ``range_flag``, ``fault_seen`` and
+``status_timing`` and the check of bit 57 in every run hold them.
+Release 1.1's RTL, whose flags differ, is their bad input. The testbench
+and model of release 1.2 were run on it. There, ``workload``, ``backpressure``, ``reset``, ``bist``,
 ``bist_race`` and ``test_mode`` passed, and the other six failed at the
 changed checks only, as listed below.
 
@@ -568,7 +632,7 @@ Run                Checks that fail on release 1.1's RTL
                    at E - 2 passes, as it must)
 =================  ================================================================
 
-Sign-off's mutant draws did not fall on the changed lines, so eight
+Sign-off's mutant draws did not fall on the flags' lines, so eight
 mutants of them were run by hand in Verilator against release 1.2's
 testbench. Each was caught by the runs listed below.
 
@@ -601,9 +665,9 @@ test and selects its port widths, memory map and pass flags. Without the
 define the testbench is release 2.2's with the case that ends ``reset``
 (section 2), and its twelve runs pass on ``motion_search``. The changes
 against release 2.2's testbench are listed below with their reasons.
-Each adds checks and none removes one. The testbench and ``tests/cases``
-are locked as of release 3.0's commit, d304cb6, so that later speed,
-power or area work cannot change what they check.
+Each adds checks and none removes one. The lock of section 1 holds
+them, so that later speed, power or area work cannot change what they
+check.
 
 =====================================  ======================================================  ==============================================
 Item                                   Change                                                  Reason
@@ -689,21 +753,25 @@ the order of pass 1 and pass 2, the 22 pass flags, and the test-mode
 distortion with the derivative's read cycles (0 to 9 and 11 to 25 in steps
 of two), gradient words 31 and 32 beats a pair. Costs do not depend on the
 lane count, which ``tests/test_model.py`` checks on windows loaded through
-both word layouts (17 checks, all passing).
+both word layouts and on the check blocks of section 1.1.
 
 ``tests/cases/generate.py --lanes 8`` writes the cases whose stimulus or
 results differ at eight lanes (``blocks``, ``bist_race`` and
 ``test_mode``) to ``tests/cases/x8``. It builds the other nine runs through
 the 256-bit word layout as well and stops unless they equal the four-lane
 files, which the eight-lane testbench then reads. The cases of
-``tests/cases/status_queue`` hold at both lane counts.
+``tests/cases/status_queue`` hold at both lane counts, and
+``tests/cases/flow_clause/x8`` holds the check blocks in 256-bit words.
 
 5.3 Results
 -----------
 
-The twelve runs of the derivative were run on its RTL in Verilator and in
-the simulator at 1.000 ns, and all passed. The figures are below, in
-cycles.
+The function checks on commit b69e972 ran the twelve runs of the
+derivative on its RTL at 1.000 ns, and all passed. ``make
+DESIGN=motion_search_x8 bench-pairs`` on commit 09a161f ran them and the
+two of the status queue with the pair and macro clock monitors in
+Verilator and in the simulator, and all passed. The figures of the
+function checks are below, in cycles.
 
 =====================================  ========  ===============
 Figure                                 Value     Limit
@@ -713,7 +781,8 @@ largest latency, ``workload``          90        168
 BIST length over 22 macros, ``bist``   2,564     40,000
 =====================================  ========  ===============
 
-The macro checks covered the accesses listed below in each run.
+In the function checks the macro checks covered the accesses listed
+below in each run.
 
 =================  ==========  ===========  ============  ============
 Run                Tile words  Fetch reads  Source beats  Pass-2 words
@@ -729,15 +798,13 @@ Run                Tile words  Fetch reads  Source beats  Pass-2 words
 =================  ==========  ===========  ============  ============
 
 The other four runs have no macro checks (``test_mode``) or no pairs.
-The ``reset`` row is that of commit 1b7bb91, with the case of section 2.
-The copy with the pair and macro clock monitors passed its eleven runs at
-eight lanes, and compared 399 pair costs on that commit (397 before the
-case). The reset-edge testbench passed its seven runs in both
-simulators, and ``reset_x_tb``, ``scan_collar_tb`` (with
-``wide_tile_ram``) and the status monitor of the gate-level BIST run work
-at eight lanes with the define. The sign-off
-command's design and bench checks passed on the derivative (15 of 15 bench
-items, 32 s for all runs), and again on commit 1b7bb91 (36 s).
+The copy with the monitors compared 399 pair costs at eight lanes, with
+59 in ``blocks``, 6 in ``bist_race`` and 29 in ``reset`` and the other
+runs as at four lanes. The sign-off command's bench check passed with 15
+of 15 items in 89 s. The reset-edge testbench passed its eight runs in
+both simulators on commit 09a161f, and ``make reset-x`` and ``make
+scan-collar`` passed at this level on the same commit. The status monitor
+of the gate-level BIST run also works at eight lanes with the define.
 
 Each new check was seen to fail on a copy of the RTL with one planted
 fault, listed below, and the interval check failed on the four-lane top at
@@ -757,96 +824,81 @@ four-lane top, ``+lanes=8``            ``sustained pairs every 64 cycles, widest
 source write address, reset edges      ``reset edges: source beats from E+3 not at beats 0 and 1 of u_source0``
 =====================================  ==================================================================================
 
-``test_mode`` first failed on the RTL (distortion 2,446,785 against
-2,432,493) while the plan left the read cycles of a lone pair open and
-the model took only the first six reads as back to back. The plan now
-gives the cycles, and all eight pairs agree with them. ``bist_race`` first
-hung at eight lanes because the testbench waited for the third part's
-result before sending it. The results of the cases are now split there,
-and the RTL was not at fault.
-
-5.4 Coverage and mutants
-------------------------
-
-The sign-off command's coverage check (``--only design,bench,coverage``
-on ``signoff/motion_search_x8.toml``, with the RTL and testbenches of
-commit a8c8363) gave the figures below. The design's own testbench alone
-reached the same figures as all benches together. The four-lane
-configuration reaches 99.3% of lines and 99.3% of branches with no
-exclusion.
-
-==========================  ====================  ====================
-Figure                      Before exclusion      After exclusion
-==========================  ====================  ====================
-lines                       866 of 872, 99.3%     866 of 866, 100%
-branches                    317 of 319, 99.4%     315 of 315, 100%
-==========================  ====================  ====================
-
-The two branches not reached are the ones of the four-lane unit. They fill
-and pop the second entry of the fetch queue in ``wide_pass_sequencer``
-(lines 138 and 146, with the four lines under them). The fetch issues a
-pair's last tile read 26 cycles after the sequencer takes the pair, and
-pairs are taken at least 32 cycles apart, so no input fills that entry.
-The property proof ``tb/formal/fetch_queue.sby`` of the sequencer and the
-fetch together, with every input free after a reset, shows that no pair is
-taken while another pair's reads are owed, that no pop comes with two
-pairs owed, and that every last read comes 26 cycles after its take. The
-proof takes under five minutes, and its cover task reaches a last read and
-two takes 32 cycles apart. The three properties failed on a copy of the
-sequencer that takes pairs 26 cycles apart, and the timing property failed
-on a copy of the fetch with a four-slot row queue. Both branches are
-excluded in the sign-off configuration with this reason. The exclusion
-takes the two arms of each branch, so the two else arms, which were
-reached, drop out of the count as well.
-
-In a second run with ``mutants`` added, the benches caught 30 of 30
-mutants over all modules and 20 of 20 in control logic, where one more
-was proved equivalent (the fetch's ``read_buffer`` loaded in every
-cycle). The reset-edge testbench's ``bist`` run alone caught
-``marching`` stuck at 1 under reset in the BIST controller, as on
-release 2.2, because a BIST start taken at R with a one-cycle reset then
-clears word 0 of the rate tables, so the design's own testbench alone
-caught 19 of the 20. The ``reset`` run of the design's testbench now
-catches that mutant as well, so that testbench alone catches 20 of 20 on
-commit 1b7bb91 (section 2). The coverage check on that commit gave the
-figures of the table above, again by the design's own testbench alone.
-
-6. Not run
-==========
-
-Coverage and mutants of the extra benches, the one with the pair and
-macro clock monitors and the reset-edge testbench, are not counted at a
-release, and the monitors drop out of the release's own bench. No run
-checks the scan capture of the macro clock gates themselves (DR-42). The
-figures of the views check's port slack table above rest on the layout of
-release 2.1 and are those of the run r29. On release 2.2 (run r36) the
-views check passed with the model at most 0.1 ps optimistic and 0.6 ps
-pessimistic against the flat netlist. The reset-edge testbench does not
-read the rate tables through a pair's cost, does not check lambda after
-a reset, and its Verilator runs do not evaluate the RTL's assertions.
-``make gatesim-runs`` is not part of ``make signoff``. It was run on the
-four-lane routed netlist of r36, and on the derivative's routed netlist
-of r46, where all twelve runs passed with the case that ends ``reset``
-(section 2). Sign-off's gate simulation ran that case on the
-derivative's synthesized and routed netlists in the record run r47 and
-the release run r48, and on the four-lane product's in run r49.
-
 On the derivative, ``make lanes`` runs its eight-lane case on the
 derivative's own top, and ``make DESIGN=motion_search_x8 checks`` runs the
-collar, four-state reset, scan shift, gate-level BIST, reset-edge and
-lane checks and the fetch queue's property proof (``make
+collar, four-state reset, scan shift, gate-level BIST, reset-edge,
+check-block and lane checks and the fetch queue's property proof (``make
 fetch-queue-proof``). Each of them failed once on a planted fault in a
 scratch copy (the collar check on a 256x256 wrapper returning the raw
 macro data, the reset check on a source loader register left out of the
 reset, the scan shift on a dropped inversion mark and on a chain cut to
 717 cells, the gate-level BIST on an open read bit of
 ``u_ref1_tile0_odd``, the reset edges on ``cand_ready`` opening an edge
-late, the proof on an expected last read moved to 25 cycles). The
-planted faults of the derivative's configuration are listed in section
-3.1.
-On the routed layout of run r42 these checks, the layout check and
-targets, the paths from inputs to outputs, the views check and the power
-groups passed (run r43), and ``make gatesim-runs`` passed all twelve runs
-on its routed netlist in the simulator. The RTL assertions on offsets and gradient accesses are evaluated in
-the simulator only, and the testbench checks their effects at the pins
-and through the costs.
+late, the proof on an expected last read moved to 25 cycles), and the
+check blocks failed on release 3.0's RTL (section 1.1). The planted
+faults of the derivative's configuration are listed in section 3.1. On
+the routed layout of run r42, of release 3.0, these checks except the
+check blocks, the layout check and targets, the paths from inputs to outputs, the views check and
+the power groups passed (run r43), and ``make gatesim-runs`` passed all
+twelve runs on its routed netlist in the simulator.
+
+5.4 Coverage and mutants
+------------------------
+
+The derivative's coverage and mutant figures are those of section 2. Its
+configuration excludes the two branches that fill and pop the second
+entry of the fetch queue in ``wide_pass_sequencer`` (lines 138 and 146,
+with the four lines under them). The fetch issues a pair's last tile read
+26 cycles after the sequencer takes the pair, and pairs are taken at least
+32 cycles apart, so no input fills that entry. The property proof
+``tb/formal/fetch_queue.sby`` of the sequencer and the fetch together,
+with every input free after a reset, shows that no pair is taken while
+another pair's reads are owed, that no pop comes with two pairs owed, and
+that every last read comes 26 cycles after its take. ``make
+fetch-queue-proof`` passed on commit b69e972 in 7 minutes 8 s, and it
+fails a proof that runs past 20 minutes. The cover task of the same file
+reaches a last read and two takes 32 cycles apart. The three properties
+failed on a copy of the sequencer that takes pairs 26 cycles apart, and
+the timing property failed on a copy of the fetch with a four-slot row
+queue. Both branches are excluded in the sign-off configuration with this
+reason. The exclusion takes the two arms of each branch, so the two else
+arms, which were reached, drop out of the count as well.
+
+6. Not run
+==========
+
+No synthesis, layout, gate-level simulation, equivalence proof or release
+run was made from the present RTL (commit b69e972, unchanged on commit
+09a161f), and no fault of section 3.1 was planted on it. The scan shift
+and gate-level BIST checks, ``make gatesim-runs``, sign-off's gate
+simulation, the layout check and targets, the paths from inputs to
+outputs, the views check and the power groups have therefore not run on
+it. Their figures in this record belong to the netlists and layouts of
+release 2.2 (run r36 and earlier) and release 3.0 (runs r42 to r49),
+whose flow arithmetic and test lock are not the present ones.
+
+The function checks on commit b69e972 ran release 3.0's reset-edge
+testbench, so the ``restart`` run counts for neither coverage nor mutants.
+Neither ``restart`` nor the check blocks' testbench has a planted fault
+of its own in the sign-off configurations. Coverage and mutants of the
+extra benches, the one with the pair and macro clock monitors, the
+reset-edge testbench and the check blocks' testbench, are not counted at
+a release, and the monitors drop out of the release's own bench. No run
+checks the scan capture of the macro clock gates themselves (DR-42).
+
+The figures of the views check's port slack table above rest on the
+layout of release 2.1 and are those of the run r29. On release 2.2 (run
+r36) the views check passed with the model at most 0.1 ps optimistic and
+0.6 ps pessimistic against the flat netlist. ``make gatesim-runs`` is not
+part of ``make signoff``. It was run on the four-lane routed netlist of
+r36, and on the derivative's routed netlist of r46, where all twelve runs
+passed with the case that ends ``reset`` (section 2) and release 3.0's
+cases. Sign-off's gate simulation ran that case on the derivative's
+synthesized and routed netlists in the record run r47 and the release run
+r48, and on the four-lane product's in run r49, all of release 3.0.
+
+The reset-edge testbench does not read the rate tables through a pair's
+cost and does not check lambda after a reset. The RTL assertions on
+offsets and gradient accesses are evaluated in the simulator only, not in
+Verilator, and the testbenches check their effects at the pins and
+through the costs.
