@@ -56,11 +56,11 @@ export SKIP_REPORT_METRICS  = 1
 # Floorplan
 # ----------------------------------------------------------------------
 
-# A 2:1 die of 5,300 sites by 530 rows, long side east-west, with a core
-# six rows in from every edge. The frozen netlist's cells and macros
-# (20,946 um2) take 52.9% of the core.
-export DIE_AREA             = 0 0 286.2 143.1
-export CORE_AREA            = 1.62 1.62 284.58 141.48
+# A 2:1 die of 5,240 sites by 524 rows, long side east-west, with a core
+# six rows in from every edge. The synthesized cells (4,484 um2) and the
+# macros (15,968 um2) take 52.9% of the core.
+export DIE_AREA             = 0 0 282.96 141.48
+export CORE_AREA            = 1.62 1.62 281.34 139.86
 export DIE_AREA_LIMIT       = 41224
 
 export REMOVE_ABC_BUFFERS   = 0

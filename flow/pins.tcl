@@ -94,9 +94,12 @@ set cand_region [list [expr {[lindex $rates 3] + $margin / 2}] [expr {[lindex $r
 # Pin places
 # ----------------------------------------------------------------------
 
-# The SoC's four sites route to the pins where releases 1.0 to 1.2 put
-# them, so each group starts at that release's place and its pins follow
-# in the order listed, one M4 or M5 track (0.096 um) apart. A group that
+# Each group starts at a fixed place and its pins follow in the order
+# listed, one M4 or M5 track (0.096 um) apart. The west and south groups
+# keep release 1.0's places. The north and east groups keep theirs
+# relative to the reference banks, which stand against the north-east
+# corner, to the nearest track: 34 tracks west and 17 tracks south of
+# release 1.0's, on the die that is 3.24 um narrower and 1.62 um lower. A group that
 # leaves the region that the macros give it stops the floorplan. Pins are
 # 0.084 um deep from the die edge and 0.024 um wide.
 set ::pin_pitch 0.096
@@ -132,8 +135,8 @@ proc place_group {names side start region} {
   puts [format "pins: %d on the %s edge from %.3f to %.3f um" [llength $names] $side $start $end]
 }
 
-place_group $ref_pins    top    159.660 $ref_region
-place_group $res_pins    right  49.164  $res_region
+place_group $ref_pins    top    156.396 $ref_region
+place_group $res_pins    right  47.532  $res_region
 place_group $corner_pins left   9.324   $corner_region
 place_group $scan_pins   bottom 11.628  $scan_region
 place_group $src_pins    left   21.228  $src_region

@@ -52,11 +52,13 @@ export SKIP_REPORT_METRICS  = 1
 # Floorplan
 # ----------------------------------------------------------------------
 
-# A 2:1 die of 7,320 sites by 732 rows, long side east-west, with a core
-# six rows in from every edge. The first synthesis's cells (8,768.7 um2)
-# and the macros (31,633 um2) take 53.0% of the core.
-export DIE_AREA             = 0 0 395.28 197.64
-export CORE_AREA            = 1.62 1.62 393.66 196.02
+# A 2:1 die of 7,230 sites by 723 rows, long side east-west, with a core
+# six rows in from every edge. The synthesized cells (7,432 um2) and the
+# macros (31,633 um2) take 52.6% of the core. The die two rows lower
+# would take 52.9%, but its west strip would leave only 13.9 um between
+# the rate tables and the first reference bank, under one channel.
+export DIE_AREA             = 0 0 390.42 195.21
+export CORE_AREA            = 1.62 1.62 388.8 193.59
 export DIE_AREA_LIMIT       = 78124
 
 export REMOVE_ABC_BUFFERS   = 0
