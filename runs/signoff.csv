@@ -17,18 +17,18 @@ motion_search,wire_length_um,469769
 motion_search_1g1,bench_bist_cycles,2564
 motion_search_1g1,bench_pair_interval,64
 motion_search_1g1,bench_pair_latency_max,162
-motion_search_1g1,cell_area_um2,6286.97
-motion_search_1g1,core_area_um2,39574.8
-motion_search_1g1,die_area_um2,40955.2
+motion_search_1g1,cell_area_um2,5790.26
+motion_search_1g1,core_area_um2,38668.5
+motion_search_1g1,die_area_um2,40033.2
 motion_search_1g1,excepted_endpoints,0
 motion_search_1g1,exceptions,6
-motion_search_1g1,hold_slack_ns,0.018354
+motion_search_1g1,hold_slack_ns,0.017985
 motion_search_1g1,period_ns,0.909
-motion_search_1g1,power_mw,75.9234
-motion_search_1g1,setup_slack_ns,0.04751
-motion_search_1g1,synth_cells,33281
-motion_search_1g1,timed_endpoints,54098
-motion_search_1g1,wire_length_um,453758
+motion_search_1g1,power_mw,73.9736
+motion_search_1g1,setup_slack_ns,0.048107
+motion_search_1g1,synth_cells,29304
+motion_search_1g1,timed_endpoints,51298
+motion_search_1g1,wire_length_um,443259
 motion_search_eco,bench_bist_cycles,2564
 motion_search_eco,bench_pair_interval,64
 motion_search_eco,bench_pair_latency_max,162
