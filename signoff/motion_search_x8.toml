@@ -282,6 +282,13 @@ says    = "pair cost: tag 1000 pair 3 of 16"
 release = true
 
 [[fault]]
+name    = "flow_clause_cost"
+build   = "DESIGN=motion_search_x8 python3 tests/faults/flow_clause_cost.py"
+command = "make DESIGN=motion_search_x8 flow-clause"
+says    = "block 000a: cost 0x000d400, expected 0x000d401"
+release = true
+
+[[fault]]
 name    = "macro_gate_always_on"
 patch   = "tests/faults/macro_gate_always_on_x8.patch"
 command = "make DESIGN=motion_search_x8 bench-pairs"
