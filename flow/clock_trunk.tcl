@@ -128,13 +128,29 @@ foreach iterm [$clock_net getITerms] {
   lappend sinks_of_clock $iterm
 }
 
+# With CLOCK_TRUNK_CORNER set, the trunk instead has three buffers: at
+# the pin, at the corner of an L that runs east along the pin's row and
+# then north, and at the root. Each trunk net is then one straight wire,
+# which the router cannot fold onto a thin layer. A two-buffer trunk's
+# L-shaped net was routed 48 um up the west edge on M5 at minimum width,
+# which added 40 ps to its first buffer (run r53).
+set stage_points {}
+if {[info exists ::env(CLOCK_TRUNK_CORNER)] && $::env(CLOCK_TRUNK_CORNER)} {
+  set stages 3
+  lappend stage_points [list $start_x $start_y] [list $root_x $start_y] [list $root_x $root_y]
+} else {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {double($stage) / ($stages - 1)}]
+    lappend stage_points [list [expr {round($start_x + $share * ($root_x - $start_x))}] \
+      [expr {round($start_y + $share * ($root_y - $start_y))}]]
+  }
+}
+
 set input_net $clock_net
 set trunk_insts {}
 set trunk_nets {}
 for {set stage 0} {$stage < $stages} {incr stage} {
-  set share [expr {double($stage) / ($stages - 1)}]
-  set x [expr {round($start_x + $share * ($root_x - $start_x))}]
-  set y [expr {round($start_y + $share * ($root_y - $start_y))}]
+  lassign [lindex $stage_points $stage] x y
 
   set inst [odb::dbInst_create $block $trunk_buffer clock_trunk_$stage]
   set output_net [odb::dbNet_create $block clock_trunk_net_$stage]

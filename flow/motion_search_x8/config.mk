@@ -133,6 +133,13 @@ export CLOCK_TRUNK_BUFFER   = BUFx24_ASAP7_75t_SL
 # 250 um leaves the pin's buffer and the root's, and the one net between
 # them takes the layers' next width, 0.288 um, for half the resistance.
 export CLOCK_TRUNK_SPAN     = 250
+
+# In the die of 390.42 x 195.21 um the trunk's one long net was routed
+# up the west edge on M5 at minimum width, and the latest sink came 362.1
+# ps after the pin (run r53). Three buffers at the pin, at the corner of
+# an L along the pin's row and at the root give two straight wide nets,
+# and the latest sink 330.4 ps.
+export CLOCK_TRUNK_CORNER   = 1
 export CLOCK_TRUNK_WIDTH    = 0.288
 export CLOCK_TRUNK_SPACING  = 0.072
 export CLOCK_TRUNK_LAYERS   = M6:M7
