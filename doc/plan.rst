@@ -18,9 +18,10 @@ differences. The encoder SoC carries four copies, one per pipeline. Each copy
 sustains one pair per 64 cycles at 1.1 GHz (a period of 0.909 ns), which is
 16 pairs per block at 4K120 luma with about 10% to spare.
 
-The block is flat on ASAP7, with one clock, 16 SRAM macros and about 50,000
-cells. Memory BIST (March C-) and 16 scan chains are part of it from the first
-netlist. Ports, packets and buffer rules are in the interface description.
+The block is flat on ASAP7, with one clock, 16 SRAM macros and about
+39,000 placed cells (run r52). Memory BIST (March C-) and 16 scan chains
+are part of it from the first netlist. Ports, packets and buffer rules are
+in the interface description.
 
 2. Data path arithmetic
 =======================
@@ -417,12 +418,17 @@ arrived earlier than the branches that the tree builder had balanced
 against it.
 
 The register tree is balanced to 20 ps. Each gradient lane spreads over
-several level-two branches, so its operand and product registers share
-little of the clock, and unbounded the tree spread the registers over
-47 ps and clocked a lane's operand registers after its product registers
-(run r20). Port buffers stand at the core edge beside their pins, so the
-net between a port and its buffer is a stub, and every input meets the
-specification's driver with a few femtofarads (run r22).
+several level-two branches, so the registers of one lane share little of
+the clock, and unbounded the tree spread them over 47 ps (run r20). Port
+buffers stand at the core edge beside their pins, so the net between a
+port and its buffer is a stub, and every input meets the specification's
+driver with a few femtofarads (run r22).
+
+On the routed layout of run r52 the clock reaches its 6,704 sinks, macro
+clock pins and clock gates included, from 236.6 ps (the clock pin of
+``u_ref0_tile0_odd``) to 275.8 ps (a ``tile_loader`` register) at SS.
+The insertion delay is therefore 275.8 ps against 350 ps, and the skew
+39.2 ps against 80 ps.
 
 7. Floorplan
 ============
@@ -434,26 +440,27 @@ The outline is a 2:1 rectangle with the long side east-west, drawn to the
 die, since the SoC floorplan places four copies by their die outlines. Die
 and core edges lie on the kit's placement grid of 0.054 um sites and
 0.27 um rows. Starting utilization counts the synthesized cells and the
-macros' outlines over the core. The frozen netlist has 4,977.7 um2 of
-cells and the macros have 15,968.2 um2, so 53% asks for a core of
-39,521 um2. With the core six rows (1.62 um) in from every edge, a die of
-W x W/2 has a core of (W - 3.24) x (W/2 - 3.24) um, which gives that area
-at W = 286.0 um. The nearest die on the grid, 5,300 sites by 530 rows, has
-the sizes below.
+macros' outlines over the core. The netlist has 4,483.8 um2 of cells
+after synthesis (run r52) and the macros have 15,968.2 um2, so 53% asks
+for a core of 38,589 um2. With the core six rows (1.62 um) in from every
+edge, a die of W x W/2 has a core of (W - 3.24) x (W/2 - 3.24) um, which
+gives that area at W = 282.67 um. A 2:1 die on the grid has ten sites for
+every row, and the smallest one at least that wide, 5,240 sites by 524
+rows, has the sizes below. The die of 523 rows would start at 53.1%.
 
 ==================================  ===========================
 Item                                Value
 ==================================  ===========================
-die                                 286.2 x 143.1 um (2.000:1)
-die area                            40,955 um2
-core                                282.96 x 139.86 um
-core area                           39,575 um2
+die                                 282.96 x 141.48 um (2.000:1)
+die area                            40,033 um2
+core                                279.72 x 138.24 um
+core area                           38,668 um2
 starting utilization                52.9%
 ==================================  ===========================
 
-The outline was frozen with the RTL at a die area of at most 41,224 um2.
-The core height must hold the tallest macro column, a reference bank
-(84.0 um) over a gradient buffer (46.8 um), which is 130.8 um.
+The limits hold the die area to at most 41,224 um2. The core height must
+hold the tallest macro column, a reference bank (84.0 um) over a
+gradient buffer (46.8 um), which is 130.8 um of the 138.24 um.
 
 7.2 Macro placement
 -------------------
@@ -494,11 +501,14 @@ flush with the core edge, or keep at least 14 um from each other and from the
 edge in the row direction, because narrower rows get no taps. Every macro has
 a 2 um halo and a soft blockage at the mouth of its pin channel.
 
-The pins keep the places that release 1.0 gave them, since the SoC's sites
-route to them (integration notes, section 3). The pin script places each
-group itself, from its first pin in the listed order at the 0.096 um track
-pitch, and stops the floorplan when a group leaves the region that the
-macros give its edge. Up to release 1.2 a pin placer chose each group's
+The west and south pin groups keep the places that release 1.0 gave them
+from the die origin. The north and east groups keep theirs against the
+reference banks, which stand in the north-east corner, to the nearest
+track, so on the die of section 7.1 the ``ref_`` group starts at
+x = 156.396 um and the ``res_`` group at y = 47.532 um (integration notes,
+section 3). The pin script places each group itself, from its first pin
+in the listed order at the 0.096 um track pitch, and stops the floorplan
+when a group leaves the region that the macros give its edge. Up to release 1.2 a pin placer chose each group's
 place inside that region, which moved two groups by a netlist change alone
 (run r21).
 
@@ -517,9 +527,9 @@ The 3% holds from the SoC's supply to the block's cells, and the drops of
 the SoC grid and of the block add. The limit is therefore split as below.
 The block's share is held as a goal of the sign-off configuration on the
 drop with ideal supplies at the block's M9 pins. The SoC grid's share must
-carry four copies of about 180 mA each to their M8 and M9
-straps, which needs far more than the few tenths of a percent that a block
-drop near the whole limit would leave it.
+carry four copies of about 120 mA each (73.97 mW at 0.63 V, run r52) to
+their M8 and M9 straps, which needs far more than the few tenths of a
+percent that a block drop near the whole limit would leave it.
 
 ==================================  ==============  =========
 Level                               Share           Drop
@@ -555,10 +565,10 @@ M9          core, supply pins      1.6 um    17.28 um   vertical
 
 A fix after the base layers are made must be metal-only, so the base holds
 spare cells. They are placed in clusters after global placement, on a grid
-of 9 columns by 4 rows over the core (31.4 x 35.0 um cells), so that every
-register has a cluster within 30 um. A grid point on a macro or its halo
-moves to the nearest free point within half a cell, and a cell with no free
-point gets no cluster, since it holds no registers. Each cluster holds the
+of 9 columns by 4 rows over the core (31.08 x 34.56 um cells), so that
+every register has a cluster within 30 um. A grid point on a macro or its
+halo moves to the nearest free point within half a cell, and a cell with
+no free point gets no cluster, since it holds no registers. Each cluster holds the
 cells below, 14 spare cells and one tie cell, with about 1% of the placed
 cells in all clusters.
 The kit has no two-input mux, so an AO22 with a spare inverter serves as
@@ -590,6 +600,8 @@ new register is scanned. The layout check counts the clusters and fails
 on a cluster missing from its place or incomplete, on a spare that is
 used without a change that lists it, and on a register more than 30 um
 from the nearest cluster.
+The layout of run r52 has 33 clusters of 462 spare cells, 1.2% of the
+placed cells, and its farthest register is 24.1 um from a cluster.
 The starting utilization counts the synthesized cells and so leaves the
 spares out. The placed utilization, the layout's cell count and the SLVT
 share count the spare and tie cells.
@@ -638,13 +650,14 @@ same function from the RTL.
 8. Sizes and budgets
 ====================
 
-The first synthesis gave 32,931 cells, against the plan's 38,200 before the
-tree, repair and hold buffers (run r01). The solver is one fully pipelined
-copy and the lane products map to full-adder arrays, which put both far
-under their budgets. The tile fetch is over its budget because its capture
-select takes eight 128-bit sources. Four lanes are needed for the pair
-interval, so the planned size is corrected to about 33,000 cells after
-synthesis and about 45,000 after the scan swap, the tree and the repairs.
+The netlist has 29,304 cells and 4,483.8 um2 after synthesis, before the
+tree, repair and hold buffers, with 6,688 registers (run r52). The pass-1
+lanes form their terms with absolute values, conditional negations and
+adders and need no multiplier, and the solver's one product is 5 by 15
+bits (section 2). The tile fetch is the largest unit, with 7,756 cells,
+because its capture select takes eight 128-bit sources. The routed layout
+holds 38,647 cells, the spare and tie cells included (run r52), against
+the limits' ceiling of 100,000.
 
 The timing budgets for the 1.1 GHz grade are summarised below. The
 external delays of the ports are the specification's, so the block keeps
@@ -695,32 +708,26 @@ and scan targets, and the targets that the command does not measure
 10. RTL freeze
 ==============
 
-The RTL was frozen at commit 308e7a2, after the first whole sign-off runs
-called for no change to it (runs r06 and r07). The outline was frozen
-with it as a die area of at most 41,224 um2, and the die was later drawn
-2:1 inside that area (section 7.1). Release 2.0's RTL is the frozen RTL
-with release 1.2's change of section 7.5 folded in. Release 2.1 adds the
-clock gates of section 11 to it, for the power of the 1.1 GHz grade, and
-release 2.2 the registered reset of section 12. Release 2.2's sizes are
-listed below (run r36). The placed cells include 420 spare cells and
-their 30 tie cells.
+The RTL is frozen as it stands with the flow arithmetic of section 2,
+which follows ITU-T H.266 clause 8.5.6.5, and with the end of a test's
+lock that the interface description gives in section 4.3. The outline is
+frozen with it as the die of section 7.1. The sizes are listed below (run
+r52). The placed cells include 462 spare cells and their 33 tie cells.
 
 ==================================  ===========================
 Item                                Value
 ==================================  ===========================
-cells after synthesis               33,281
-cells placed and routed             42,026
-die                                 286.2 x 143.1 um
-core                                282.96 x 139.86 um
-starting utilization                53.1%
+cells after synthesis               29,304
+cell area after synthesis           4,483.8 um2
+registers                           6,688
+cells placed and routed             38,647
+die                                 282.96 x 141.48 um
+core                                279.72 x 138.24 um
+starting utilization                52.9%
 ==================================  ===========================
 
-At 1.0 GHz the frozen RTL synthesized to 32,730 cells and placed 42,516
-(run r14 of release 1.1), and release 1.2's patched copy synthesized to
-32,763 cells in the same layout. Release 2.0 synthesized to 33,646 cells
-and placed 42,586 (run r24), and release 2.1 synthesized to 34,022 and
-placed 42,870 (run r29). A later change to the RTL needs a reason
-from a report, a review or a failing test.
+A change to the RTL needs a reason from a report, a review or a failing
+test.
 
 11. Power
 =========
@@ -734,20 +741,20 @@ parasitics, in which each macro counts with its Liberty view, plus the
 specification's macro figure scaled by the clock for each macro instance
 (40.7 mW in all, section 7.3). The macro group is both parts together, and
 the logic is everything else: the registers, the combinational cells, the
-clock tree and the clock gates. Release 2.1 must draw at most 90.0 mW, and
-the logic must draw at least 10% less than in release 2.0. The measured
-groups of release 2.0 and the budget of release 2.1 are given below.
+clock tree and the clock gates. The block must draw at most 90.0 mW, and
+the logic at most 17.32 mW, 10% under release 2.0's. The measured groups
+of release 2.0, the budget and the groups of run r52 are given below.
 
 =================================  ===============  ===========  ===============
-Group                              2.0 (run r27)    2.1 budget   2.1 (run r28)
+Group                              2.0 (run r27)    Budget       Run r52
 =================================  ===============  ===========  ===============
 macro figures, specification       40.70 mW         40.70 mW     40.70 mW
-macro views, Liberty               50.85 mW         31.98 mW     18.30 mW
-registers                          7.53 mW                       6.48 mW
-combinational cells                8.28 mW                       7.48 mW
-clock tree and gates               3.42 mW                       2.92 mW
-logic                              19.24 mW         17.32 mW     16.88 mW
-total                              110.80 mW        90.00 mW     75.87 mW
+macro views, Liberty               50.85 mW         31.98 mW     18.22 mW
+registers                          7.53 mW                       5.70 mW
+combinational cells                8.28 mW                       6.44 mW
+clock tree and gates               3.42 mW                       2.91 mW
+logic                              19.24 mW         17.32 mW     15.05 mW
+total                              110.80 mW        90.00 mW     73.97 mW
 =================================  ===============  ===========  ===============
 
 The macro views' share follows from the gates of section 11.2 and the
@@ -759,7 +766,8 @@ The static drop is judged at the workload's power. In BIST the reference
 banks are clocked in every cycle of March C-, the smaller macros in every
 step within their depth, and the controller and the collars switch in
 every cycle, so the drop is also computed with the activity of the
-testbench's BIST run (run r28, 0.70% at 70.1 mW).
+testbench's BIST run (run r28, 0.70% at 70.1 mW). At the workload's
+power the worse rail of run r52 drops 0.59% (3.69 mV).
 
 11.2 Macro clocks
 -----------------
@@ -806,7 +814,8 @@ Instances                  Macro             Duty    2.0 (r27)    2.1 (r28)
 ``u_rate0``, ``u_rate1``   fakeram7_64x28    0.035   3.09         0.23
 =========================  ================  ======  ===========  ===========
 
-The last two columns give each view's Liberty power in mW.
+The last two columns give each view's Liberty power in mW. Run r52 gives
+each view within 0.2 mW of run r28's figure, 18.22 mW for all 16.
 
 The enable path ends at the gate's latch, which closes at the rising edge
 of the gate's clock pin, a gate and a buffer ahead of the macro pin. It
@@ -823,12 +832,12 @@ buffer that drives gates alone is also listed and enlarged over 50 ps.
 11.3 Register clock gates
 -------------------------
 
-Release 2.0 has 59 register clock gates, on the row queue, the pass-2
-operand and offset tables, the loaders, the packet decoder, the result
-queue and the BIST controller. They cover 3,053 of its 7,087 registers
-(43.1%). The registers below were clocked in every cycle in release 2.0
-and hold their value, or carry no valid data, in most cycles of the
-workload. Each group gets a gate on the enable that qualifies its data.
+Register clock gates stand on the row queue, the pass-2 operand and
+offset tables, the correlation sums, the loaders, the packet decoder, the
+result queue, the BIST controller and the groups below. In run r52 the
+74 register gates cover 4,172 of the 6,688 registers (62.4%). The
+registers below were clocked in every cycle in release 2.0 and hold their
+value, or carry no valid data, in most cycles of the workload. Each group gets a gate on the enable that qualifies its data.
 
 ==========================  ============================  ==============================  ======
 Unit                        Registers                     Enable                          Gates
@@ -836,7 +845,7 @@ Unit                        Registers                     Enable                
 cost and argmin             lambda, rate products,        the stage's own load enable     6
                             penalty, cost, decision and
                             best pair
-flow solver                 data of each of five stages   valid of the stage's input      5
+flow solver                 data of each of four stages   valid of the stage's input      4
 tile fetch                  capture and alignment select  read issued the cycle before    1
 ==========================  ============================  ==============================  ======
 
@@ -890,7 +899,8 @@ builder needed 480 buffers for the same slew in place of 400, the
 insertion delay rose 17 ps, and the tree drew 0.07 mW more (run r28).
 The tree of release 2.1 has 400 buffers and draws 2.81 mW against 3.40 mW
 in release 2.0, because the gated groups leave the tree's clusters idle
-in most cycles and the insertion delay fell from about 300 to 265 ps.
+in most cycles and the insertion delay fell from about 300 to 265 ps. In
+run r52 the tree draws 2.80 mW and the clock gates 0.11 mW.
 
 12. Reset
 =========
@@ -1041,12 +1051,11 @@ gives each copy 1.944 million blocks a second, or one block every 514.4 ns
 1.0 GHz, so two copies keep pace with 0.5% to spare where four copies of
 ``motion_search`` are needed.
 
-The derivative is built from the same source tree as release 2.2, with the
-registered reset of section 12, the clock gates of section 11 and the port
-buffers. ``LANES`` = 8 selects the wider memory set of section 13.6. At
-``LANES`` = 4 the RTL stays equivalent to release 2.2's RTL (commit
-43e89b6), which the equivalence checker proves, and ``motion_search`` is
-unchanged. The names of the derivative are listed below.
+The derivative is built from the same source tree as ``motion_search``,
+with the arithmetic of section 2, the registered reset of section 12, the
+clock gates of section 11 and the port buffers. ``LANES`` = 8 selects the
+wider memory set of section 13.6, and at ``LANES`` = 4 the source tree
+builds ``motion_search``. The names of the derivative are listed below.
 
 ==============================  ==============================================================
 Item                            Name
@@ -1272,35 +1281,33 @@ figure that depends on a macro is an estimate.
 13.7 Sizes
 ----------
 
-The cell count was estimated by unit from the count by unit of the first
-synthesis of ``motion_search`` (run r01, 32,931 cells), with the changes up
-to release 2.2 (33,281 cells) in one row. Units that work on every pixel of
-a cycle double, and the BIST collars and bypass scale with the macro data
-bits (3,640 against 1,848). The estimate and the first synthesis of the
-derivative (run r39) are compared below, before the tree, repair and hold
+The derivative's netlist has 49,584 cells and 7,431.5 um2 after
+synthesis, with 10,558 registers and 3.4% SLVT cells (run r53), against
+29,304 cells, 4,483.8 um2 and 6,688 registers of ``motion_search`` (run
+r52). Units that work on every pixel of a cycle double, and the BIST
+collars and bypass scale with the macro data bits (3,640 against 1,848).
+The counts by unit are compared below, before the tree, repair and hold
 buffers. The wrappers' collar logic is merged with the top level by
-synthesis, so the last row of the first synthesis holds the BIST
-controller, the wrappers, the reset stages and the top level.
+synthesis, so the last row holds the BIST controller, the wrappers, the
+reset stages and the top level.
 
-==========================================  ===========  =========================================  ==========  ==========
-Part                                        Basis        Scaling                                    Estimate    Run r39
-==========================================  ===========  =========================================  ==========  ==========
-gradient lanes and correlation sums         7,324        eight lanes, two subblocks a cycle         14,600      14,817
-flow solver                                 1,364        one solver and its queue                   1,800       1,688
-tile fetch and alignment                    7,573        256-bit captures, 18-sample segments       15,100      14,544
-refinement lanes and distortion             3,889        eight lanes                                7,800       7,664
-packet decode, loaders, rate and argmin     3,565        256-bit port and write registers           4,300       3,460
-pass sequencer                              2,296        32-word addresses                          2,300       3,761
-BIST controller, wrappers and collars       6,920        data bits of the macros                    13,600      12,679
-changes since run r01                       350          22 macro clock gates                       400
-total after synthesis                       33,281                                                  59,900      58,613
-==========================================  ===========  =========================================  ==========  ==========
+=====================================================  ===========  ===========  ==========================================
+Part                                                   Run r52      Run r53      Scaling
+=====================================================  ===========  ===========  ==========================================
+gradient lanes and correlation sums                    4,689        6,907        nine term lanes against five, two
+                                                                                 subblocks a cycle
+flow solver                                            895          1,011        one solver and its queue
+tile fetch and alignment                               7,756        14,276       256-bit captures, 18-sample segments
+refinement lanes and distortion                        3,444        6,545        eight lanes
+packet decode, loaders, rate and argmin                3,391        3,532        256-bit port and write registers
+pass sequencer                                         2,205        3,485        32-word addresses, two offsets a beat
+BIST controller, wrappers, reset stages and top level  6,924        13,828       data bits of the macros
+total after synthesis                                  29,304       49,584
+=====================================================  ===========  ===========  ==========================================
 
-The first synthesis gave 58,613 cells and 8,768.7 um2, 2% and 8% under
-the estimate, with 11,796 registers and 6.0% SLVT cells. The pass
-sequencer is over its estimate because it looks up two offsets for each
-pass-2 beat. The first placement (run r40) holds 66,476 cells besides the
-taps and macros, within the limits' ceiling of 100,000 cells.
+The pass sequencer grows by more than its addresses because it looks up
+two offsets for each pass-2 beat. The count stays far within the limits'
+ceiling of 100,000 cells.
 
 13.8 Outline
 ------------
@@ -1309,22 +1316,31 @@ The outline is a 2:1 rectangle with the long side east-west, at 53%
 starting utilization, with the core six rows (1.62 um) in from every edge
 as in section 7.1. A die of W x W/2 has a core of
 (W - 3.24) x (W/2 - 3.24) um, which must be (A + 31,633.2) / 0.53 um2 for
-a cell area A. The first synthesis's 8,768.7 um2 (run r39) give a core of
-76,230 um2 and W = 395.32 um. The die on the kit's grid, 7,320 sites of
-0.054 um by 732 rows of 0.27 um, is listed below.
+a cell area A. The netlist's 7,431.5 um2 (run r53) gives a core of
+73,707 um2 and W = 388.81 um. The smallest 2:1 die on the kit's grid at
+least that wide, 7,210 sites by 721 rows, would start at 52.9%.
+
+That die is not taken because of the west strip. The floorplan of section
+13.9 stands the reference groups against the east edge and the rate
+tables against the west edge, at the same height as the first reference
+bank. On the die of 721 rows that bank would stand 13.4 um east of the
+rate tables, under the 14 um channel of section 7.2. Each row that the
+die gains, with its ten sites, moves the banks 0.54 um east, so the die
+of 722 rows leaves 13.9 um and the die of 723 rows 14.5 um. The die is
+therefore 7,230 sites of 0.054 um by 723 rows of 0.27 um, the smallest
+2:1 die that keeps the channel, listed below.
 
 ==================================  ===========================================
-Item                                Value, from run r39
+Item                                Value
 ==================================  ===========================================
-die                                 395.28 x 197.64 um (7,320 sites by 732 rows)
-die area                            78,123 um2
-core                                392.04 x 194.40 um
-core area                           76,213 um2
-starting utilization                53.0%
+die                                 390.42 x 195.21 um (7,230 sites by 723 rows)
+die area                            76,214 um2
+core                                387.18 x 191.97 um
+core area                           74,327 um2
+starting utilization                52.6%
 ==================================  ===========================================
 
-The die is set from the frozen netlist's cell area with this formula at
-the derivative's RTL freeze, and then joins the limits as a die-area goal.
+The limits hold the die area to at most 78,124 um2.
 
 13.9 Floorplan
 --------------
@@ -1361,34 +1377,35 @@ buffer's two macros are therefore stacked under one bank, whose width they
 share (33.25 um). In reference 0's group the inner middle bank is the third
 from the west, and in reference 1's group the second. Both columns then
 face the lanes between them. The sizes of the north band and the columns,
-in the core of section 13.8 and as the first placement (run r40) has them,
-are checked below.
+as the floorplan script places them in the core of section 13.8, are
+checked below.
 
 ==========================================  ==========================================
 Item                                        Value
 ==========================================  ==========================================
 reference group, 4 x 33.25 + 2 x 14         161.0 um
-two groups and the gap                      358.0 um of the 392.04 um core width
-strip west of reference 0                   33.97 um, more than 14 um
+two groups and the gap                      358.0 um of the 387.18 um core width
+strip west of reference 0                   29.11 um, more than 14 um
 ``ref_`` pins, 268 at 0.096 um              25.7 um, within the 36 um gap
 lanes between the two columns               130.5 um
 column, bank over ``_low`` over ``_high``   from the core's south edge to its north
-                                            edge, 194.40 um, with gaps of 14.6 and
+                                            edge, 191.97 um, with gaps of 12.2 and
                                             2.16 um
 source columns, 4 x 21.6 + 3 x 2.16         92.9 um tall, 33.44 um wide
 ==========================================  ==========================================
 
 The 14 um rule of section 7.2 applies in the row direction, and
-``motion_search`` leaves 9.1 um under its gradient buffers. Every macro has
+``motion_search`` leaves 7.4 um under its gradient buffers. Every macro has
 its lowest pin 48 nm above its lower edge, on its pin edge. The bank above
 each column faces the same way as the column, so the ``_low`` macro stands
 2.16 um under the bank. Abutted, the wire into the bank's ``rd_out[0]``
 broke the M4 spacing rule against the ``_low`` macro's obstruction (run
-r42). A ``_high`` macro 2.16 um under the ``_low`` one would leave 12.4 um
+r42). A ``_high`` macro 2.16 um under the ``_low`` one would leave 10.0 um
 to the core's south edge, less than a channel, so it stands flush with
-that edge, 14.6 um under the ``_low`` macro. The rate tables stand on the west edge one channel above the
-source columns, from 106.9 to 121.1 um above the core's south edge, in the
-strip west of reference 0's banks.
+that edge, 12.2 um under the ``_low`` macro. The rate tables stand on the
+west edge one channel above the source columns, from 106.9 to 121.1 um
+above the core's south edge, in the strip west of reference 0's banks,
+14.5 um west of its first bank.
 
 The macros block M1 to M4, so M6 is the only horizontal signal layer over
 the north band and the gradient columns, and it carries the read and
@@ -1523,9 +1540,8 @@ sees it, with ``scan_en`` on the gate's test enable, as in section 11.2.
 There are 22 macro clock gates.
 
 Scan uses 16 chains, balanced within 2%, stitched by placed location as in
-section 5.2. At about 1.8 times release 2.2's 7,093 registers, a chain
-holds about 800 flops. The register count and the chain lengths are to be
-set from the first synthesis and the first placement.
+section 5.2. The netlist has 10,558 registers (run r53), so a chain holds
+659 or 660 flops.
 
 With ``test_mode`` high at the functional clock, a pair that runs alone, as
 section 5.3 defines it, sees the macro inputs below in each capture cycle.
@@ -1564,32 +1580,26 @@ unchanged on ``motion_search``. The sustained workload prints
 ``FIGURE pair_interval``, exactly 32 at eight lanes, and
 ``FIGURE pair_latency_max``, at most 168. The BIST run prints
 ``FIGURE bist_cycles`` over the 22 macros and reads every flag back by
-packet, and the BIST fault run plants one fault per macro type. The
-equivalence checker proves the RTL at ``LANES`` = 4 equal to release 2.2's.
+packet, and the BIST fault run plants one fault per macro type.
 
 13.14 RTL freeze
 ----------------
 
-The derivative's RTL is frozen as it stands at commit 046d190, whose RTL
-files and list no later commit changes. The first whole sign-off run on
-the routed layout (run r43) passed every check of the sign-off command but
-the record of figures, which had no row for the derivative yet, and the
-project's own checks passed on it, so it called for no change to the RTL.
-Its coverage of lines and branches is 100% with one exclusion, which a
-property proof supports (``make fetch-queue-proof``). A later change to the
-derivative's RTL needs a reason from a report, a review or a failing test.
+The derivative's RTL is frozen with that of ``motion_search`` (section
+10), as of the flow arithmetic of section 2. Its coverage of lines and
+branches is 100% with one exclusion, which a property proof supports
+(``make fetch-queue-proof``, run r53). A change to the derivative's RTL
+needs a reason from a report, a review or a failing test.
 
-The outline is frozen with it. The frozen netlist's 8,768.7 um2 of cells
-and the 31,633.2 um2 of macros at 53% starting utilization give the die of
-section 13.8 on the kit's grid, listed below with the sizes of run r43.
+The outline is frozen with it as the die of section 13.8. Its sizes are
+listed below.
 
 ==================================  ===========================================
 Item                                Value
 ==================================  ===========================================
-die                                 395.28 x 197.64 um (7,320 sites by 732 rows)
-die area, the outline goal          78,123.1 um2
-core                                392.04 x 194.40 um
-starting utilization                53.0%
-cells after synthesis               58,613
-cells placed and routed             74,087
+die                                 390.42 x 195.21 um (7,230 sites by 723 rows)
+die area                            76,214 um2
+core                                387.18 x 191.97 um
+starting utilization                52.6%
+cells after synthesis               49,584 (run r53)
 ==================================  ===========================================
