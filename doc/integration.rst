@@ -10,16 +10,17 @@ Motion search unit: integration notes
 ============
 
 ``motion_search`` is delivered as one hardened block, placed four times in
-the encoder SoC without change. The die is 286.2 x 143.1 um (5,300 sites by
-530 rows) with the long side east-west, and the core lies 1.62 um (six
-rows) in from every edge. The block has one clock, one synchronous reset
-and no asynchronous input, and runs at 1.1 GHz. This is release 2.2,
-release 2.1's function and power at the 1.1 GHz grade with the reset
-registered at its pin, and the outline, pins and macro places of the
-earlier releases (sections 11 to 13). Figures of release 2.2 come
-from the run r36, and figures
-of earlier releases are named by their run. Those that rest on the
-typical-only views of the SRAM macros are estimates, as section 10 lists.
+the encoder SoC without change. The die is 282.96 x 141.48 um (5,240
+sites by 524 rows) with the long side east-west, and the core lies
+1.62 um (six rows) in from every edge. The block has one clock, one
+synchronous reset and no asynchronous input, and runs at 1.1 GHz. This
+is release 2.3, release 2.2 with the flow arithmetic of ITU-T H.266,
+Versatile Video Coding, clause 8.5.6.5 and the end of a test's lock that
+the interface description gives in section 4.3, and its smaller netlist
+is placed on a smaller die (section 15). Figures of release 2.3 come from
+the run r52, and figures of earlier releases are named by their run.
+Those that rest on the typical-only views of the SRAM macros are
+estimates, as section 10 lists.
 
 2. Hand-off views
 =================
@@ -29,29 +30,30 @@ from the routed database after the hold ECO, the one that signs off. The
 ``func`` and ``bist`` views are timed at 0.909 ns, the ``shift`` views at
 5 ns.
 
-==================================  =================================================
-File                                Contents
-==================================  =================================================
-``motion_search.gds``               merged layout, pins on the metal layers
-``motion_search.lef``               abstract with pins and obstructions
-``motion_search.v``                 routed netlist, scan stitched
-``motion_search_slow.lib``          timing model at SS (0.63 V, 100 C), func and bist
-``motion_search_fast.lib``          timing model at FF, func and bist
-``motion_search_shift_slow.lib``    timing model at SS, scan shift and capture
-``motion_search_shift_fast.lib``    timing model at FF, scan shift and capture
-``motion_search_slow.spef``         parasitics of the routed block
-``motion_search_fast.spef``         the same extraction (the kit has one RC set)
-``motion_search_func.sdc``          constraints of the ``func`` mode
-``motion_search_bist.sdc``          constraints of the ``bist`` mode
-``motion_search_shift.sdc``         constraints of the ``shift`` mode
-``motion_search.stil``              scan description, section 7
-==================================  =================================================
+===================================  =================================================
+File                                 Contents
+===================================  =================================================
+``motion_search.gds``                merged layout, pins on the metal layers
+``motion_search.lef``                abstract with pins and obstructions
+``motion_search.v``                  routed netlist, scan stitched
+``motion_search_slow.lib``           timing model at SS (0.63 V, 100 C), func and bist
+``motion_search_typical.lib``        timing model at TT (0.70 V, 25 C), func and bist
+``motion_search_fast.lib``           timing model at FF (0.77 V, 0 C), func and bist
+``motion_search_shift_slow.lib``     timing model at SS, scan shift and capture
+``motion_search_shift_typical.lib``  timing model at TT, scan shift and capture
+``motion_search_shift_fast.lib``     timing model at FF, scan shift and capture
+``motion_search_slow.spef``          parasitics of the routed block
+``motion_search_typical.spef``       the same extraction (the kit has one RC set)
+``motion_search_fast.spef``          the same extraction
+``motion_search_func.sdc``           constraints of the ``func`` mode
+``motion_search_bist.sdc``           constraints of the ``bist`` mode
+``motion_search_shift.sdc``          constraints of the ``shift`` mode
+``motion_search.stil``               scan description, section 7
+===================================  =================================================
 
-Release 2.2 was delivered with the views above. The flow now also writes a
-functional and a shift model at TT (0.70 V, 25 C) and the TT copy of the
-SPEF (``motion_search_typical.lib``, ``motion_search_shift_typical.lib``
-and ``motion_search_typical.spef``) in the same way, as section 14.1
-gives them for the derivative.
+Releases up to 2.2 were delivered without the TT views. The layout is
+built and repaired at SS and FF, where the specification's limits are
+judged, and the TT models serve the SoC's typical runs.
 
 Each timing model is written in a session with its corner alone, from
 constraints without the driving cell of the ports, so that the model does
@@ -82,18 +84,19 @@ SoC that drive and receive the block's ports must therefore see the clock
 that much later than the block's ``clk`` pin, as listed below. Where the
 SoC clocks them earlier, the difference comes out of the SoC's own share
 of the cycle. The constraints take as reference the register whose
-arrival lies nearest the mean, and the views are
-written with the parasitics read first, so in release 2.2 they name
-``u_tile_fetch.g_slot[5].segment[111]``, whose arrival midway between
-early and late is within 0.3 ps of the extracted mean of section 5 at SS
-and 1.2 ps at FF.
-The arrivals include the ``BUFx2_ASAP7_75t_R`` that drives ``clk``.
+arrival lies nearest the mean, and the views are written with the
+parasitics read first, so in release 2.3 they name
+``u_tile_fetch.g_slot[2].segment[78]``, whose arrival midway between
+early and late is within 1.7 ps of the extracted mean of section 5 at SS
+and 3.2 ps at FF (views of run r52). The arrivals include the
+``BUFx2_ASAP7_75t_R`` that drives ``clk``.
 
 ======  ==============================  ==============================
 Corner  Reference arrival, early (ps)   Reference arrival, late (ps)
 ======  ==============================  ==============================
-SS      229.2                           269.3
-FF      155.8                           180.7
+SS      223.8                           263.1
+TT      176.0                           206.0
+FF      151.2                           176.6
 ======  ==============================  ==============================
 
 The model must be timed with a propagated clock. With an ideal clock the
@@ -135,21 +138,25 @@ items below. ``make signoff`` runs it with the project's other checks.
 ====================
 
 The pins lie on the edges listed below, with their spans measured from the
-die origin. Their edges, order and spans have not changed since
-release 1.0. Signal pins are 84 nm stubs at the outline on a 0.096 um
-pitch, on M4 on the west and east edges and on M5 on the north and south
-edges.
+die origin between pin centres in the abstract of run r52. Their edges and
+order have not changed since release 1.0. The west and south groups keep
+release 1.0's spans. The north and east groups keep their places against
+the reference banks, which stand in the north-east corner, so on the
+smaller die of release 2.3 the ``ref_`` group lies 34 tracks (3.264 um)
+west and the ``res_`` group 17 tracks (1.632 um) south of its earlier
+span. Signal pins are 84 nm stubs at the outline on a 0.096 um pitch, on
+M4 on the west and east edges and on M5 on the north and south edges.
 Signals use M1 to M7 inside the block.
 
 ==============================================  ======  =====  ========================
 Pins                                            Edge    Layer  Span (um)
 ==============================================  ======  =====  ========================
-``ref_`` (141)                                  north   M5     x 159.66 to 173.10
+``ref_`` (141)                                  north   M5     x 156.40 to 169.84
 ``src_`` (67)                                   west    M4     y 21.23 to 27.56
 ``cand_`` (66)                                  west    M4     y 76.24 to 82.48
 ``clk``, ``rst_n``, ``test_mode``, ``scan_en``  west    M4     y 9.32 to 9.61
 ``scan_in``, ``scan_out`` (32)                  south   M5     x 11.63 to 14.60
-``res_`` (66)                                   east    M4     y 49.16 to 55.40
+``res_`` (66)                                   east    M4     y 47.53 to 53.77
 ==============================================  ======  =====  ========================
 
 3.1 Supply straps
@@ -158,15 +165,16 @@ Pins                                            Edge    Layer  Span (um)
 ``VDD`` and ``VSS`` are pins on the M8 and M9 straps of the block's grid
 and nowhere else. The straps are 1.6 um wide at a pitch of 17.28 um, with
 1.0 um between the two straps of a pair, and they end at the core edge.
-Their positions, measured from the die origin in the special nets of the
-routed layout of run r14 (release 1.1), are listed below. They are those
-of release 1.0, and release 2.0 builds its grid with the same script.
+Their positions in the abstract of run r52, measured from the die origin,
+are listed below. Every release since 1.0 has the same width, pitch and
+offsets, and the die of release 2.3 holds one ``VSS`` strap fewer on M9
+than the die of releases 1.0 to 2.2.
 
 =====  ==========  ================================  ================================  ==================
 Layer  Direction   ``VSS`` centres (um)              ``VDD`` centres (um)              Extent (um)
 =====  ==========  ================================  ================================  ==================
-M9     vertical    x = 5.62 + 17.28 k, k = 0 to 16   x = 8.22 + 17.28 k, k = 0 to 15   y 1.61 to 141.49
-M8     horizontal  y = 5.62 + 17.28 k, k = 0 to 7    y = 8.22 + 17.28 k, k = 0 to 7    x 1.62 to 284.58
+M9     vertical    x = 5.62 + 17.28 k, k = 0 to 15   x = 8.22 + 17.28 k, k = 0 to 15   y 1.61 to 139.87
+M8     horizontal  y = 5.62 + 17.28 k, k = 0 to 7    y = 8.22 + 17.28 k, k = 0 to 7    x 1.62 to 281.34
 =====  ==========  ================================  ================================  ==================
 
 The SoC grid joins each copy on M8 and M9. Its straps must lie over the
@@ -186,33 +194,36 @@ below (specification, section 7.3). The block's own drop is taken with
 ideal supplies at its M9 pins and the load of section 3.3.
 
 ================================  ======  ========  ============================================
-Level                             Share   Drop      Release 2.2
+Level                             Share   Drop      Release 2.3, run r52
 ================================  ======  ========  ============================================
-block, M9 pins to cells           2.0%    12.6 mV   ``VDD`` 0.40% (2.5 mV),
-                                                    ``VSS`` 0.42% (2.6 mV)
+block, M9 pins to cells           2.0%    12.6 mV   ``VDD`` 0.43% (2.7 mV),
+                                                    ``VSS`` 0.59% (3.7 mV)
 SoC grid, supply to the M9 pins   1.0%    6.3 mV    left to the SoC
 ================================  ======  ========  ============================================
 
 The SoC grid must hold its drop to the M9 pins of each copy within 6.3 mV
-per rail with all four copies drawing the current of section 3.3. The
-block's largest drop is at the rate tables, whose current the sign-off
-command takes as their Liberty power and the specification's power scaled
-by the clock (0.55 mW) together. The figure is therefore pessimistic at
-the small macros, and it is reported as it stands. With the activity of
+per rail with all four copies drawing the current of section 3.3. In run
+r52 the largest ``VSS`` drop lies at the input buffers of the ``cand_``
+pins, just above the rate tables, and the largest ``VDD`` drop at
+``u_grad0``. The sign-off command takes the current of each macro as its
+Liberty power and the specification's power scaled by the clock together
+(0.55 mW for a rate table), so the figure is pessimistic at the small
+macros, and it is reported as it stands. With the activity of
 the testbench's BIST run, in which every macro clock runs through March
 C-, release 2.1 drew 70.1 mW and dropped 0.70% (run r28).
 
 3.3 Power
 ---------
 
-At SS the block draws 75.9 mW in the testbench's sustained workload (the
+At SS the block draws 73.97 mW in the testbench's sustained workload (the
 run ``workload``, one pair per 64 cycles at 1.1 GHz in the ``func`` mode),
-with activity annotated on every pin. The activity comes from a
-simulation without cell delays, so glitch power is not included. The
-macros' share, 59.0 mW, rests on their typical views (18.3 mW, with each
-macro clocked only in the cycles of an access) and on the specification's
-power per macro scaled by the clock (40.7 mW for the 16 macros at 1.1 GHz,
-added whatever the duty). The logic draws 17.0 mW (run r36).
+about 117 mA at 0.63 V, with activity annotated on every pin. The activity
+comes from a simulation without cell delays, so glitch power is not
+included. The macros' share, 58.92 mW, rests on their typical views
+(18.22 mW, with each macro clocked only in the cycles of an access) and on
+the specification's power per macro scaled by the clock (40.70 mW for the
+16 macros at 1.1 GHz, added whatever the duty). The logic draws 15.05 mW
+(run r52).
 
 4. Placement of the copies
 ==========================
@@ -250,11 +261,11 @@ stretch of an edge may meet a neighbour at the SoC's spacing rules.
 
 Copies placed side by side east-west face the 66 result pins of one with
 the 137 west-edge pins of the next. The copy pitch must be a whole number
-of strap pitches, so the gap between copies is 17.28 n - 286.2 um. The
-smallest gap is therefore 7.56 um (n = 17, a copy pitch of 293.76 um). It
-holds 157 M5 and 118 M7 tracks, 275 in all, against the 203 nets of the
+of strap pitches, so the gap between copies is 17.28 n - 282.96 um. The
+smallest gap is therefore 10.80 um (n = 17, a copy pitch of 293.76 um). It
+holds 225 M5 and 168 M7 tracks, 393 in all, against the 203 nets of the
 two facing edges where they leave the gap to the north or south. The next
-step, 24.84 um (n = 18), leaves room in the gap for repeaters and the
+step, 28.08 um (n = 18), leaves more room in the gap for repeaters and the
 SoC's lower grid.
 
 The reference port faces the cache above. Its pins are on M5, which runs
@@ -271,8 +282,8 @@ The port budgets keep the specification's external delays in ps, which are
 ``res_``. At 0.909 ns the block therefore has 409, 509 and 459 ps of each
 port cycle, 91 ps less than at 1.0 GHz, and its paths have 379, 479 and
 429 ps of them after the 30 ps setup uncertainty. The budgets count from
-the mean clock arrival at the block's registers, which the run r36
-measures at 249.5 ps after the clock pin at SS and 169.4 ps at FF. The SDC
+the mean clock arrival at the block's registers, which the run r52
+measures at 245.1 ps after the clock pin at SS and 167.1 ps at FF. The SDC
 views take them from the reference register of section 2.1. The reset and
 the test pins have 400 ps outside the block in the ``func`` and ``bist``
 modes and 2 ns in ``shift``. From release 2.2 the reset loads only two
@@ -335,14 +346,12 @@ The chains of the delivered layout are listed below.
 ===================================  ========  ===========
 Chains                               Flops     Inverting
 ===================================  ========  ===========
-0 to 2, 4, 5, 7, 8, 10, 11, 13, 14   443       yes
-3, 6, 9, 12, 15                      444       no
+0 to 15                              418       no
 ===================================  ========  ===========
 
-The 16 chains hold all 7,093 registers of the design,
+The 16 chains of run r52 hold all 6,688 registers of the design,
 ``u_bist_controller.fault_flag`` and the six reset registers among them.
-The 60 spare flops of
-section 9 are on no chain. The lengths follow from
+The 66 spare flops of section 9 are on no chain. The lengths follow from
 stitching by placed location and change with any new layout, so ``make
 scan-shift`` prints them for each netlist it checks.
 
@@ -357,8 +366,8 @@ every chain in the routed netlist from ``scan_out[i]`` back to
 ``ScanLength`` and ``ScanInversion``, and lists its ``ScanCells`` in shift
 order from the scan input. A ``!`` ahead of a cell marks a cell whose state
 is the inverse of the element before it. Every cell but the first of a
-chain has one in the run r36, because each scan flop drives the next from its
-inverted output. A cell behind an inverter that repair added would have
+chain has one in the run r52, because each scan flop drives the next from
+its inverted output. A cell behind an inverter that repair added would have
 none.
 
 The procedures hold the test pins as listed below. ``test_setup`` sets
@@ -423,25 +432,28 @@ already waiting on ``res_`` is kept.
 Each pass flag, bit 32 + i of the status packet, belongs to one wrapper,
 whose macro is its ``u_macro`` (``u_ref0_tile1_odd.u_macro`` in the
 netlist and DEF). The places of the macros are listed below, with the
-lower-left corner of each in um from the die origin. They are those of
-every release since 1.0.
+lower-left corner of each in um from the die origin, in the layout of run
+r52. The source buffers and rate tables stand where every release since
+1.0 placed them. The reference banks and gradient buffers stand against
+the north-east corner, so on the smaller die of release 2.3 they lie
+3.24 um west and 1.632 um south of their places in releases 1.0 to 2.2.
 
 ====  ==========  =======================  ==============================================  ====================  ===========
 Flag  Status bit  Wrapper                  Place                                           Lower-left (um)       Orientation
 ====  ==========  =======================  ==============================================  ====================  ===========
-0     32          ``u_ref0_tile0_even``    north edge, reference 0, bank 1 from the west   58.752, 57.456        MY
-1     33          ``u_ref0_tile0_odd``     north edge, reference 0, bank 2                 89.472, 57.456        R0
-2     34          ``u_ref0_tile1_even``    north edge, reference 0, bank 3                 106.192, 57.456       MY
-3     35          ``u_ref0_tile1_odd``     north edge, reference 0, bank 4, west of        136.912, 57.456       R0
+0     32          ``u_ref0_tile0_even``    north edge, reference 0, bank 1 from the west   55.512, 55.824        MY
+1     33          ``u_ref0_tile0_odd``     north edge, reference 0, bank 2                 86.232, 55.824        R0
+2     34          ``u_ref0_tile1_even``    north edge, reference 0, bank 3                 102.952, 55.824       MY
+3     35          ``u_ref0_tile1_odd``     north edge, reference 0, bank 4, west of        133.672, 55.824       R0
                                            the ``ref_`` pins
-4     36          ``u_ref1_tile0_even``    north edge, reference 1, bank 1, east of        189.648, 57.456       MY
+4     36          ``u_ref1_tile0_even``    north edge, reference 1, bank 1, east of        186.408, 55.824       MY
                                            the ``ref_`` pins
-5     37          ``u_ref1_tile0_odd``     north edge, reference 1, bank 2                 220.368, 57.456       R0
-6     38          ``u_ref1_tile1_even``    north edge, reference 1, bank 3                 237.088, 57.456       MY
-7     39          ``u_ref1_tile1_odd``     north edge, reference 1, bank 4, at the east    267.808, 57.456       R0
+5     37          ``u_ref1_tile0_odd``     north edge, reference 1, bank 2                 217.128, 55.824       R0
+6     38          ``u_ref1_tile1_even``    north edge, reference 1, bank 3                 233.848, 55.824       MY
+7     39          ``u_ref1_tile1_odd``     north edge, reference 1, bank 4, at the east    264.568, 55.824       R0
                                            edge
-8     40          ``u_grad0``              middle, under banks 2 and 3 of reference 0      89.567, 10.656        MY
-9     41          ``u_grad1``              middle, under banks 2 and 3 of reference 1      220.463, 10.656       R0
+8     40          ``u_grad0``              middle, under banks 2 and 3 of reference 0      86.327, 9.024         MY
+9     41          ``u_grad1``              middle, under banks 2 and 3 of reference 1      217.223, 9.024        R0
 10    42          ``u_source0``            southwest, west column, lower                   15.660, 1.632         R0
 11    43          ``u_source1``            southwest, west column, upper                   15.660, 25.392        R0
 12    44          ``u_source2``            southwest, east column, lower                   32.380, 1.632         MY
@@ -495,17 +507,20 @@ checked ``fault seen`` at 0 in every packet. On release 2.1's netlist,
 with every macro clocked through its gate, the run gave the same three
 status packets (run r29). On release 2.2's netlist the three packets
 left the port one cycle later (cycles 2,099, 2,103 and 4,478), since the
-reset ends two cycles later, with the same contents (run r36). The run
-``bist_fault``, whose planted macro faults must clear their pass flags,
-passed on the same netlist in the sign-off command's netlist runs of r36.
+reset ends two cycles later, with the same contents (run r36). On
+release 2.3's netlist the packets left the port in cycles 2,099, 2,103
+and 4,477, with the same contents (run r52). The run ``bist_fault``,
+whose planted macro faults must clear their pass flags, passed on that
+netlist in the sign-off command's netlist runs of r52.
 
 9. Spare cells
 ==============
 
-The base layers hold 30 clusters of spare cells for metal-only changes,
+The base layers hold 33 clusters of spare cells for metal-only changes,
 one near the centre of each cell of a 9 by 4 grid over the core, moved off
-the macros (specification, section 7.4). Every register has a cluster
-within 30 um. Each cluster holds two ``INVx2``, two ``BUFx2``, two
+the macros, and none in the three cells that the macros fill
+(specification, section 7.4). Every register has a cluster within 30 um,
+the farthest 24.1 um from one (run r52). Each cluster holds two ``INVx2``, two ``BUFx2``, two
 ``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one
 ``XOR2x1``, one ``AO22x1`` and two ``SDFHx1``, all of the RVT flavour, and
 one ``TIELOx1`` that holds every input of the cluster low. The cells are
@@ -519,8 +534,8 @@ pin to that net, its scan enable to a ``scan_en`` net, and it is spliced
 into the nearest scan chain, so that the new register is scanned and the
 STIL description lists it. The change is timed again in every mode before
 it is released. Unused spares are on no chain and are not clock sinks.
-Release 2.0 uses no spare, so all 420 are free. Release 1.2 used 26 of
-them for its metal-only change.
+Release 2.3 uses no spare, so all 462 are free. Release 1.2 used 26 of
+its 420 for its metal-only change.
 
 10. Estimates
 =============
@@ -706,10 +721,13 @@ The following items do not change, so the SoC's four sites take release
 
 ``motion_search_x8`` performs the function of ``motion_search`` at one
 pair per 32 cycles at 1.0 GHz, so two copies in the SoC take the place of
-the four copies of the four-lane unit (plan, section 13). Its RTL and its
-outline are frozen (commit 046d190, plan section 13.14), and it is
-handed off as release 3.0. The block is the routed layout of run r46 (commit a0aebe3),
-which keeps the synthesized netlist, floorplan and placement of run r42
+the four copies of the four-lane unit (plan, section 13). It is handed
+off as release 3.0 (commit d304cb6), whose RTL is that of commit 046d190,
+with release 2.2's flow arithmetic and test lock, on a die of
+395.28 x 197.64 um. The derivative built from the present RTL, with the
+arithmetic of release 2.3 on the die of plan section 13.8, is not handed
+off, and this section gives release 3.0. The block is the routed layout
+of run r46 (commit a0aebe3), which keeps the synthesized netlist, floorplan and placement of run r42
 and builds a new clock tree on them (plan, section 13.10). The sign-off
 command's slack and electrical checks passed on it. The clock, layout and
 slack figures come from run r46, and figures measured on the hand-off
@@ -1131,3 +1149,78 @@ The following items do not change:
   cycles
 * the SoC side that the timing models assume, a ``BUFx2_ASAP7_75t_R`` on
   every input and 10 fF on every output
+
+15. Release 2.3
+===============
+
+Release 2.3 is release 2.2 with the flow arithmetic of ITU-T H.266,
+Versatile Video Coding, clause 8.5.6.5 (plan, section 2) and the end of a
+test's lock that the interface description gives in section 4.3. The
+pass-1 lanes of that arithmetic need no multiplier, so the netlist fell
+from 33,281 to 29,304 cells, and the die was drawn again for the
+specification's 53% starting utilization (plan, section 7.1). Release 2.2
+(commit 43e89b6) and the earlier releases are each rebuilt from their own
+commit.
+
+A pair's cost follows the clause, so it can differ from release 2.2's
+cost for the same pair, and a block can return another pair. The
+interval of 64 cycles and the largest latency of 162 cycles are
+unchanged. For a test whose start was taken at edge S, the ports take a
+tile word, a source beat or another packet from S + 2,567, one edge
+earlier than in release 2.2 (section 8.1).
+
+The items that change for the SoC are listed below, with release 2.2's
+figures from its record run r36 and release 2.3's from r52.
+
+==================================================  ==================================  ==================================
+Item                                                Release 2.3                         Release 2.2
+==================================================  ==================================  ==================================
+first edge after a start at S that takes a tile     S + 2,567                           S + 2,568
+word, source beat or other packet
+outline                                             282.96 x 141.48 um (5,240 sites     286.2 x 143.1 um (5,300 sites by
+                                                    by 524 rows)                        530 rows)
+``ref_`` pins                                       x 156.40 to 169.84                  x 159.66 to 173.10
+``res_`` pins                                       y 47.53 to 53.77                    y 49.16 to 55.40
+supply straps on M9, ``VSS`` and ``VDD``            16 and 16                           17 and 16
+reference banks and gradient buffers                section 8.2                         3.24 um east and 1.632 um north
+                                                                                        of release 2.3's places
+smallest gap between copies east-west               10.80 um                            7.56 um
+timing model corners                                SS, TT, FF                          SS, FF
+cells after synthesis, placed                       29,304, 38,647                      33,281, 42,026
+setup slack at SS                                   +48.1 ps                            +47.5 ps
+hold slack at FF                                    +18.0 ps                            +18.4 ps
+shift setup slack at SS                             +1,306.9 ps                         +1,614.0 ps
+port skew                                           12.1 ps                             13.7 ps
+clock insertion and skew, every sink, SS            275.8 ps, 39.2 ps                   282.7 ps, 24.8 ps
+mean clock arrival, SS and FF                       245.1, 167.1 ps                     249.5, 169.4 ps
+reference register of the SDC views                 ``u_tile_fetch.g_slot[2].``         ``u_tile_fetch.g_slot[5].``
+                                                    ``segment[78]``                     ``segment[111]``
+power at SS, ``workload``                           73.97 mW, 15.05 mW of logic         75.9 mW, 17.0 mW of logic
+IR drop, ``VDD`` and ``VSS``                        0.43%, 0.59%                        0.40%, 0.42%
+registers, scan chains                              6,688, 418 flops                    7,093, 443 to 444 flops
+spare cells                                         462 in 33 clusters                  420 in 30 clusters
+timing model optimism, largest                      +0.1 ps                             +0.1 ps
+timing model pessimism, largest                     0.6 ps                              0.6 ps
+==================================================  ==================================  ==================================
+
+The outline, the spans of the north and east pin groups, the number of
+M9 straps and the places of the reference banks and gradient buffers
+change, so release 2.3 does not drop into release 2.2's sites. The SoC
+takes the new abstract at each of its four sites, joins the ``ref_`` and
+``res_`` nets at their new spans, and keeps its M8 and M9 grid, which
+meets the straps at the same offsets from each copy's origin. The timing
+models, netlist, SPEF, GDS and STIL description are new as well, and the
+SoC must time the block with the new models.
+
+The following items do not change:
+
+* the pins' edges, order, layers and pitch, and the spans of the west and
+  south groups
+* the supply straps' width, pitch and offsets from the copy's origin, the
+  orientation R0, the 17.28 um placement grid and the smallest copy pitch
+  of 293.76 um
+* the ports, packets and readies apart from the costs and the end of a
+  test's lock, and every port's behaviour around a reset
+* the period, the port budgets' external delays, the reset and test pin
+  budgets, and the pin levels of each mode
+* 16 scan chains balanced within 2%, and BIST in 2,564 cycles
