@@ -108,10 +108,11 @@ hold +18.7 and +16.8 ps at FF, 73.96 and 122.93 mW on the workload,
 Both dies were sized again for the specification's 53% (commit
 ff3e618). The four-lane die is 282.96 x 141.48 um (5,240 sites by 524
 rows, 52.9%). The derivative's is 390.42 x 195.21 um (7,230 sites by 723
-rows, 52.6%). The derivative's die two rows lower would start at 52.9%,
-but its west strip left 12.86 um between the rate tables and the first
-reference bank in a trial, under the 14 um channel that the floorplan
-check holds, so the next larger die was taken. The macros stand where
+rows, 52.6%). A trial die three rows lower (388.8 x 194.4 um, 53.0%)
+left 12.86 um between the rate tables and the first reference bank,
+under the 14 um channel that the floorplan check holds, and the die two
+rows lower would leave 13.4 um, so the smallest die that keeps the
+channel was taken. The macros stand where
 the floorplan scripts derive them from the core, the four-lane north and
 east pin groups move by whole tracks with the reference banks, and both
 routed layouts met setup and hold in the flow with no router violation.

@@ -55,7 +55,7 @@ export SKIP_REPORT_METRICS  = 1
 # A 2:1 die of 7,230 sites by 723 rows, long side east-west, with a core
 # six rows in from every edge. The synthesized cells (7,432 um2) and the
 # macros (31,633 um2) take 52.6% of the core. The die two rows lower
-# would take 52.9%, but its west strip would leave only 13.9 um between
+# would take 52.9%, but its west strip would leave only 13.4 um between
 # the rate tables and the first reference bank, under one channel.
 export DIE_AREA             = 0 0 390.42 195.21
 export CORE_AREA            = 1.62 1.62 388.8 193.59
