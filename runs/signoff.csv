@@ -47,15 +47,15 @@ motion_search_eco,wire_length_um,470609
 motion_search_x8,bench_bist_cycles,2564
 motion_search_x8,bench_pair_interval,32
 motion_search_x8,bench_pair_latency_max,90
-motion_search_x8,cell_area_um2,11017.1
-motion_search_x8,core_area_um2,76212.6
-motion_search_x8,die_area_um2,78123.1
+motion_search_x8,cell_area_um2,9584.75
+motion_search_x8,core_area_um2,74326.9
+motion_search_x8,die_area_um2,76213.9
 motion_search_x8,excepted_endpoints,0
 motion_search_x8,exceptions,6
-motion_search_x8,hold_slack_ns,0.018527
+motion_search_x8,hold_slack_ns,0.017653
 motion_search_x8,period_ns,1
-motion_search_x8,power_mw,128.189
-motion_search_x8,setup_slack_ns,0.047174
-motion_search_x8,synth_cells,58613
-motion_search_x8,timed_endpoints,90554
-motion_search_x8,wire_length_um,1.03547e+06
+motion_search_x8,power_mw,122.837
+motion_search_x8,setup_slack_ns,0.049963
+motion_search_x8,synth_cells,49584
+motion_search_x8,timed_endpoints,81964
+motion_search_x8,wire_length_um,980867

@@ -12,7 +12,10 @@ stil=build/$level/views/$level.stil
 # consistent in itself and only the simulation can tell it is wrong.
 awk '
   /ScanChain "chain9"/ { chain = 1 }
-  chain && /ScanInversion 1;/ { sub(/ScanInversion 1;/, "ScanInversion 0;"); flipped = 1 }
+  chain && !flipped && /ScanInversion [01];/ {
+    if (/ScanInversion 1;/) { sub(/ScanInversion 1;/, "ScanInversion 0;") } else { sub(/ScanInversion 0;/, "ScanInversion 1;") }
+    flipped = 1
+  }
   chain && flipped && /^[[:space:]]*! "/ { sub(/! /, "  "); chain = 0; dropped = 1 }
   { print }
   END { exit !dropped }
