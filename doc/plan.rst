@@ -1309,6 +1309,10 @@ The pass sequencer grows by more than its addresses because it looks up
 two offsets for each pass-2 beat. The count stays far within the limits'
 ceiling of 100,000 cells.
 
+The routed layout of run r55 has 65,696 placed cells of 9,584.7 um2,
+with the tree, repair, hold, spare and tie cells, of which 2.2% are SLVT
+cells, and 980,867 um of wire.
+
 13.8 Outline
 ------------
 
@@ -1340,7 +1344,8 @@ core area                           74,327 um2
 starting utilization                52.6%
 ==================================  ===========================================
 
-The limits hold the die area to at most 78,124 um2.
+The limits hold the die area to at most 78,124 um2. The floorplan check
+measures the same die and 52.6% on the layout of run r55.
 
 13.9 Floorplan
 --------------
@@ -1367,7 +1372,7 @@ southwest                    the eight source macros as two columns of four besi
 south, centre to east        refinement lanes, distortion sum, cost and argmin at the
                              ``res_`` pins
 southwest corner             ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-                             ``scan_out``, and the root of the clock trunk
+                             ``scan_out``, and the first buffer of the clock trunk
 ===========================  ==============================================================
 
 A 64x256 macro has all its 523 pins on one 46.8 um edge. Two of them side
@@ -1466,9 +1471,11 @@ and the macro clock gates, hung on the register tree after it was built
 with their long wires on its nets, made one level-three branch 16 ps
 later than the rest (run r46). The derivative is now built as follows.
 
-* The trunk has two ``BUFx24_ASAP7_75t_SL`` buffers, at the pin and at
-  the root, with the 236 um between them on a 0.288 um wire of M6 and
-  M7.
+* The trunk has three ``BUFx24_ASAP7_75t_SL`` buffers, at the pin, at
+  the corner of an L and at the root, on a 0.288 um wire of M6 and M7.
+  The first net runs about 172 um east along the pin's row and the
+  second about 49 um north to the root, each as one straight wire
+  (``CLOCK_TRUNK_CORNER`` = 1).
 * Each macro's clock gate is fed from the register tree through a buffer
   of its own placed at the tree's pin nearest to the gate, so that the
   wire to the macro loads that buffer. Only a gate within 30 um of the
@@ -1476,12 +1483,18 @@ later than the rest (run r46). The derivative is now built as follows.
   gates in place, and a picosecond added to the latest sink weighs ten
   times a picosecond of the macro's distance from the registers' median.
 
-On the routed layout of run r46 every sink, macros included, is reached
-within 324.1 ps with 35.4 ps of skew, 25.9 ps under the limit, and the
-trunk reaches the root's output at 113.7 ps. The tree stage's estimate
-does not see the trunk's width and reads it about 35 ps slow, so the
-routed layout, not the tree stage, shows the margin. Taps balanced in
-delay by the trunk script were not built.
+A trunk of two buffers with one net from the pin to the root was routed
+48 um up the west edge on M5 at minimum width before it reached the wide
+layers, and in the die of section 13.8 its latest sink came at 362.1 ps
+(run r53).
+
+On the routed layout of run r55 every sink, macros included, is reached
+within 330.4 ps (the clock pin of ``u_grad1_low``), 19.6 ps under the
+limit, and the earliest at 287.7 ps (``u_ref1_tile1_odd``), a skew of
+42.6 ps. The trunk reaches the root in 125.9 ps. The tree stage's
+estimate does not see the trunk's width and read it about 35 ps slow on
+the layout of run r46, so the routed layout, not the tree stage, shows
+the margin. Taps balanced in delay by the trunk script were not built.
 
 13.11 Power and IR drop
 -----------------------
@@ -1515,10 +1528,11 @@ clock is about 28 mW. A copy then draws about 131 mW, or about 208 mA at
 static drop keeps the shares of section 7.3. The block's share, from its
 M9 pins to its cells with ideal supplies at the pins, is 2.0% per rail
 (12.6 mV), and the SoC grid's share is 1.0% (6.3 mV), which must now carry
-two copies of about 210 mA. On the first routed layout a copy drew
-127.96 mW on the workload, 25.51 mW of it in the macro views and 29.45 mW
-in the logic, about 203 mA, and the block's drop was 1.49% per rail (run
-r43). The integration notes give the SoC grid that figure.
+two copies of about 210 mA. On the layout of run r55 a copy draws
+122.84 mW on the workload at SS, 98.24 mW of it in the macro group and
+24.60 mW in the logic, 4.14 mW of which is the clock, about 195 mA. The
+block's static drop is 0.94% on the worse rail (run r55). The integration
+notes give the SoC grid these figures.
 
 13.12 Test
 ----------
@@ -1591,8 +1605,9 @@ branches is 100% with one exclusion, which a property proof supports
 (``make fetch-queue-proof``, run r53). A change to the derivative's RTL
 needs a reason from a report, a review or a failing test.
 
-The outline is frozen with it as the die of section 13.8. Its sizes are
-listed below.
+The outline is frozen with it as the die of section 13.8, on which the
+derivative is handed off as release 3.1 (integration notes, section 14).
+Its sizes are listed below.
 
 ==================================  ===========================================
 Item                                Value
@@ -1601,5 +1616,6 @@ die                                 390.42 x 195.21 um (7,230 sites by 723 rows)
 die area                            76,214 um2
 core                                387.18 x 191.97 um
 starting utilization                52.6%
-cells after synthesis               49,584 (run r53)
+cells after synthesis               49,584 (runs r53 and r55)
+placed cells                        65,696, 9,584.7 um2 (run r55)
 ==================================  ===========================================
