@@ -722,26 +722,28 @@ The following items do not change, so the SoC's four sites take release
 ``motion_search_x8`` performs the function of ``motion_search`` at one
 pair per 32 cycles at 1.0 GHz, so two copies in the SoC take the place of
 the four copies of the four-lane unit (plan, section 13). It is handed
-off as release 3.0 (commit d304cb6), whose RTL is that of commit 046d190,
-with release 2.2's flow arithmetic and test lock, on a die of
-395.28 x 197.64 um. The derivative built from the present RTL, with the
-arithmetic of release 2.3 on the die of plan section 13.8, is not handed
-off, and this section gives release 3.0. The block is the routed layout
-of run r46 (commit a0aebe3), which keeps the synthesized netlist, floorplan and placement of run r42
-and builds a new clock tree on them (plan, section 13.10). The sign-off
-command's slack and electrical checks passed on it. The clock, layout and
-slack figures come from run r46, and figures measured on the hand-off
-views come from the views of its layout, as the text and tables state.
-The record run r47 rebuilt this layout byte for byte from a clean
-checkout and gave SIGNOFF PASS, and the port skew, power and IR drop
-figures are its own. Every figure that depends on a macro
-rests on the macros' typical-only views and is an estimate (section 10).
+off as release 3.1, with the flow arithmetic of ITU-T H.266, Versatile
+Video Coding, clause 8.5.6.5 (plan, section 2) and the end of a test's
+lock of the interface description, section 4.3, on the die of
+390.42 x 195.21 um (plan, section 13.8). Release 3.0 (commit d304cb6)
+and the earlier releases are each rebuilt from their own commit.
+
+The layout, slack, clock, power and drop figures of this section come
+from run r55, the sign-off command's figure checks on the release
+layout, and from the project's layout and clock checks on the same
+build. The hand-off views of the release layout were not built in that
+run, so the figures measured on views in sections 14.1 and 14.7 are
+those of release 3.0's layout (run r46), as the tables state. DRC, LVS
+and the gate-level simulations were not part of run r55. Every figure
+that depends on a macro rests on the macros' typical-only views and is
+an estimate (section 10).
 
 The candidate and result packets apart from the status flags, the
 readies, the reset's edges, the test pins' levels in each mode, the
-number of scan chains and the BIST length are those of release 2.2.
-Section 14.10 lists what changes for an SoC that takes the derivative in
-place of release 2.2.
+number of scan chains and the BIST length are those of release 2.3.
+Section 14.10 lists what changes from release 3.0, and section 14.11
+what changes for an SoC that takes the derivative in place of release
+2.2.
 
 14.1 Hand-off views
 -------------------
@@ -790,7 +792,7 @@ extracted wire, so a weaker driver makes hold of the inputs with long
 wires optimistic (section 2). That effect was not measured on the
 derivative. The layout was built and repaired at SS and FF, and the
 specification's limits are judged there. The sign-off command also times
-TT, where the layout of run r46 has +177.5 ps of setup and +30.8 ps of
+TT, where the layout of run r55 has +193.3 ps of setup and +30.8 ps of
 hold, and TT's models serve the SoC's typical runs.
 
 Each model states the minimum period of the block's own paths. The views
@@ -829,23 +831,23 @@ The pins keep the edges and the order of release 2.2 on the larger die.
 Signal pins are 84 nm stubs at the outline on a 0.096 um pitch, on M4 on
 the west and east edges and on M5 on the north and south edges, and
 signals use M1 to M7 inside the block. The spans below are measured
-between pin centres in the abstract.
+between pin centres in the layout of run r55.
 
 ===============================================  ======  =====  ================================
 Pins                                             Edge    Layer  Span (um)
 ===============================================  ======  =====  ================================
-``ref_`` (268)                                   north   M5     x 201.80 to 227.44
+``ref_`` (268)                                   north   M5     x 196.96 to 222.59
 ``cand_`` (66)                                   west    M4     y 123.80 to 130.04
 ``src_`` (67)                                    west    M4     y 49.93 to 56.27
 ``clk``, ``rst_n``, ``test_mode``, ``scan_en``   west    M4     y 1.74 to 2.03
 ``scan_in``, ``scan_out`` (32)                   south   M5     x 6.68 to 9.66
-``res_`` (66)                                    east    M4     y 53.72 to 59.96
+``res_`` (66)                                    east    M4     y 52.52 to 58.76
 ===============================================  ======  =====  ================================
 
 14.3 Abstract, supplies and placement
 -------------------------------------
 
-The abstract is a ``BLOCK`` of 395.28 x 197.64 um with the 503 signal pins
+The abstract is a ``BLOCK`` of 390.42 x 195.21 um with the 503 signal pins
 of section 14.2 and the supply pins ``VDD`` and ``VSS``. It obstructs M1
 to M9 and the threshold-voltage layers over the whole die, apart from the
 pins, so no SoC wire crosses a copy and each pin is reached from outside
@@ -860,8 +862,8 @@ below.
 =====  ==========  ================================  ================================  ==================
 Layer  Direction   ``VSS`` centres (um)              ``VDD`` centres (um)              Extent (um)
 =====  ==========  ================================  ================================  ==================
-M9     vertical    x = 5.62 + 17.28 k, k = 0 to 22   x = 8.22 + 17.28 k, k = 0 to 22   y 1.61 to 196.03
-M8     horizontal  y = 5.62 + 17.28 k, k = 0 to 11   y = 8.22 + 17.28 k, k = 0 to 10   x 1.62 to 393.66
+M9     vertical    x = 5.62 + 17.28 k, k = 0 to 22   x = 8.22 + 17.28 k, k = 0 to 22   y 1.61 to 193.60
+M8     horizontal  y = 5.62 + 17.28 k, k = 0 to 10   y = 8.22 + 17.28 k, k = 0 to 10   x 1.62 to 388.80
 =====  ==========  ================================  ================================  ==================
 
 The straps keep release 2.2's offsets and pitch, so the SoC's M8 and M9
@@ -869,11 +871,11 @@ grid joins each copy as section 3.1 describes. Each copy is placed in R0
 with its origin on the 17.28 um grid of section 4.1, for the same
 reasons. Copies side by side east-west face the 66 result pins of one with
 the 137 west-edge pins of the next, and the gap between them is
-17.28 n - 395.28 um. At n = 23 the gap of 2.16 um holds 45 M5 and 33 M7
-tracks, fewer than the 203 nets, so the copy pitch must be at least
-414.72 um (n = 24), which leaves a gap of 19.44 um. The 268 ``ref_`` pins
-can be joined straight across the gap to the cache's pins above when all
-lie above them in the same order. Otherwise the nets jog on M4 and M6,
+17.28 n - 390.42 um. At n = 22 the copies would overlap, and at n = 23
+the gap of 7.02 um holds 146 M5 and 109 M7 tracks, 255 in all, against
+the 203 nets. The smallest copy pitch is therefore 397.44 um. The 268
+``ref_`` pins can be joined straight across the gap to the cache's pins
+above when all lie above them in the same order. Otherwise the nets jog on M4 and M6,
 which needs 268 horizontal tracks and a gap of at least 7.4 um.
 
 14.4 Reference port
@@ -917,25 +919,24 @@ STATUS       ``4'h9``   done [59], running [58], fault seen [57], pass flags [53
 
 Pass flag i, bit 32 + i of the status packet, belongs to the wrapper
 below, whose macro is its ``u_macro``. The places are the lower-left
-corners in the layout of run r46, in um from the die origin, and are
-those of run r42.
+corners in the layout of run r55, in um from the die origin.
 
 ====  ==========  =======================  ===============================================  ====================  ===========
 Flag  Status bit  Wrapper                  Place                                            Lower-left (um)       Orientation
 ====  ==========  =======================  ===============================================  ====================  ===========
-0     32          ``u_ref0_tile0_even``    north edge, reference 0, bank 1 from the west    35.586, 111.984       MY
-1     33          ``u_ref0_tile0_odd``     north edge, reference 0, bank 2                  82.836, 111.984       R0
-2     34          ``u_ref0_tile1_even``    north edge, reference 0, bank 3                  116.086, 111.984      MY
-3     35          ``u_ref0_tile1_odd``     north edge, reference 0, bank 4                  163.336, 111.984      R0
-4     36          ``u_ref1_tile0_even``    north edge, reference 1, bank 1                  232.632, 111.984      MY
-5     37          ``u_ref1_tile0_odd``     north edge, reference 1, bank 2                  279.882, 111.984      R0
-6     38          ``u_ref1_tile1_even``    north edge, reference 1, bank 3                  313.132, 111.984      MY
-7     39          ``u_ref1_tile1_odd``     north edge, reference 1, bank 4, at the east     360.382, 111.984      R0
+0     32          ``u_ref0_tile0_even``    north edge, reference 0, bank 1 from the west    30.726, 109.584       MY
+1     33          ``u_ref0_tile0_odd``     north edge, reference 0, bank 2                  77.976, 109.584       R0
+2     34          ``u_ref0_tile1_even``    north edge, reference 0, bank 3                  111.226, 109.584      MY
+3     35          ``u_ref0_tile1_odd``     north edge, reference 0, bank 4                  158.476, 109.584      R0
+4     36          ``u_ref1_tile0_even``    north edge, reference 1, bank 1                  227.772, 109.584      MY
+5     37          ``u_ref1_tile0_odd``     north edge, reference 1, bank 2                  275.022, 109.584      R0
+6     38          ``u_ref1_tile1_even``    north edge, reference 1, bank 3                  308.272, 109.584      MY
+7     39          ``u_ref1_tile1_odd``     north edge, reference 1, bank 4, at the east     355.522, 109.584      R0
                                            edge
-8     40          ``u_grad0_low``          under reference 0's bank 3                       116.086, 63.024       MY
-9     41          ``u_grad0_high``         under ``u_grad0_low``, at the south edge         116.086, 1.632        MY
-10    42          ``u_grad1_low``          under reference 1's bank 2                       279.882, 63.024       R0
-11    43          ``u_grad1_high``         under ``u_grad1_low``, at the south edge         279.882, 1.632        R0
+8     40          ``u_grad0_low``          under reference 0's bank 3                       111.226, 60.624       MY
+9     41          ``u_grad0_high``         under ``u_grad0_low``, at the south edge         111.226, 1.632        MY
+10    42          ``u_grad1_low``          under reference 1's bank 2                       275.022, 60.624       R0
+11    43          ``u_grad1_high``         under ``u_grad1_low``, at the south edge         275.022, 1.632        R0
 12    44          ``u_source0_low``        southwest, west column, first from the south     15.660, 1.632         R0
 13    45          ``u_source0_high``       southwest, east column, first                    32.380, 1.632         MY
 14    46          ``u_source1_low``        southwest, west column, second                   15.660, 25.392        R0
@@ -982,8 +983,9 @@ test pins keep the budgets and the levels by mode of section 6.
 ----------------------------------
 
 The clock enters at ``clk`` at the southwest corner and runs on a trunk of
-two ``BUFx24_ASAP7_75t_SL`` buffers, at the pin and at the root, on a
-0.288 um wire of M6 and M7 to the root of one tree (plan, section 13.10).
+three ``BUFx24_ASAP7_75t_SL`` buffers, at the pin, at the corner of an L
+along the pin's row and at the root, on a 0.288 um wire of M6 and M7 to
+the root of one tree (plan, section 13.10).
 The port budgets count from the clock arrival at the block's registers,
 taken at the register that the SDC views name as reference pin, as section
 2.1 describes. The registers of the SoC that drive and receive the block's
@@ -996,8 +998,12 @@ the models' rise values at a 0 ps transition on ``clk``.
 ==============================================  ================================  ==========================
 Figure                                          Value                             Source
 ==============================================  ================================  ==========================
-insertion delay, latest sink, SS                324.1 ps (limit 350 ps)           run r46
-skew over all 11,818 sinks, SS                  35.4 ps (limit 80 ps)             run r46
+insertion delay, latest sink, SS                330.4 ps (limit 350 ps) at        run r55
+                                                ``u_grad1_low``
+earliest sink, SS                               287.7 ps at                       run r55
+                                                ``u_ref1_tile1_odd``
+skew over all 10,580 sinks, SS                  42.6 ps (limit 80 ps)             run r55
+trunk from the pin to the root, SS              125.9 ps                          run r55
 reference register of the SDC views             ``u_pass_sequencer.g_bank[0].``   views of run r46's layout
                                                 ``g_entry[15].offsets[11]``
 reference arrival, early and late, SS           267.8 ps, 312.8 ps                views of run r46's layout
@@ -1009,26 +1015,28 @@ model clock tree path, min and max, FF          160.3 ps, 212.3 ps              
 ==============================================  ================================  ==========================
 
 The model must be timed with a propagated clock (section 2.1). The
-limit leaves 25.9 ps of insertion delay in hand (run r46). The tree moved
-by about 15 ps between placements of run r42, so a later layout can
-change every figure of the table and the views with it.
+limit leaves 19.6 ps of insertion delay in hand (run r55). The reference
+arrivals and model paths above are those of release 3.0's tree, whose
+latest sink was 324.1 ps, and the views of the release layout replace
+them for balancing the SoC's clock.
 
 The port budgets keep the specification's external delays, 500 ps on
 ``ref_``, 400 ps on ``src_`` and ``cand_`` and 450 ps on ``res_``, so at
 1.000 ns the block has 500, 600 and 550 ps of each port cycle before the
 30 ps of setup uncertainty. The sign-off figures at the ports are listed
-below. The slacks come from the sign-off command's slack check on the
-layout of run r46, and the record run r47 gave the same figures.
+below, from the sign-off command's checks on the layout of run r55.
 
 ===========================================  ======================  ==============================
 Figure                                       Value                   Source
 ===========================================  ======================  ==============================
-setup slack at SS, ``func`` and ``bist``     +47.2 ps                run r46
-setup slack at SS, ``shift``                 +885.4 ps               run r46
-hold slack at FF, every mode                 +18.5 ps                run r46
-port skew at the port registers              12.9 ps (limit 45 ps)   run r47
+setup slack at SS, ``func`` and ``bist``     +50.0 ps                run r55
+setup slack at SS, ``shift``                 +1,216.2 ps             run r55
+hold slack at FF, every mode                 +17.7 ps                run r55
+port skew at the port registers              16.8 ps (limit 45 ps)   run r55
 ===========================================  ======================  ==============================
 
+The functional paths into and out of the macros keep 161.1 ps and
+81.8 ps of setup margin against the specification's 40 ps (run r55).
 No input reaches an output in the same cycle in any mode, and the
 timing models have no arc from an input to an output at any corner
 (``make DESIGN=motion_search_x8 port-paths`` on the views of section
@@ -1037,34 +1045,34 @@ timing models have no arc from an input to an output at any corner
 14.8 Power and IR drop
 ----------------------
 
-A copy draws 128.19 mW at SS on the testbench's sustained workload (the
+A copy draws 122.84 mW at SS on the testbench's sustained workload (the
 run ``workload``, one pair per 32 cycles at 1.0 GHz in the ``func``
-mode), about 203 mA at 0.63 V (record run r47, on the layout of run
-r46). The parts are listed below, and the macro figures are estimates.
+mode), about 195 mA at 0.63 V (run r55). The parts are listed below, and
+the macro figures are estimates.
 
 =====================================================  ==========
 Part                                                   Power
 =====================================================  ==========
 macros, the specification's figures (plan, 13.11)      73.00 mW
-macros, their views' own Liberty power                 25.56 mW
-logic, the total less the macro group                  29.63 mW
-total                                                  128.19 mW
+macros, their views' own Liberty power                 25.24 mW
+logic, the total less the macro group                  24.60 mW
+total                                                  122.84 mW
 =====================================================  ==========
 
-The logic's share holds 14.04 mW of combinational cells, 10.93 mW of
-registers, 4.55 mW of clock tree and 0.11 mW of clock gates. The static drop keeps the shares of
+The logic's share holds 11.60 mW of combinational cells, 8.86 mW of
+registers and 4.14 mW of clock. The static drop keeps the shares of
 section 3.2, which are listed below with the derivative's drop.
 
 ================================  ======  ========  ============================================
 Level                             Share   Drop      Derivative
 ================================  ======  ========  ============================================
-block, M9 pins to cells           2.0%    12.6 mV   0.92% (5.80 mV) on the worse rail, run r47
+block, M9 pins to cells           2.0%    12.6 mV   0.94% (5.92 mV) on the worse rail, run r55
 SoC grid, supply to the M9 pins   1.0%    6.3 mV    left to the SoC
 ================================  ======  ========  ============================================
 
 The SoC grid must hold its drop to the M9 pins of each copy within
-6.3 mV per rail with both copies drawing about 203 mA each. The two
-copies draw 255.9 mW together, against 303.7 mW for the four copies of
+6.3 mV per rail with both copies drawing about 195 mA each. The two
+copies draw 245.7 mW together, against 303.7 mW for the four copies of
 release 2.2.
 
 14.9 Scan and BIST
@@ -1072,32 +1080,77 @@ release 2.2.
 
 Scan works as section 7 describes, with 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, ``test_mode`` = 1 and shift at up to 200 MHz. The 16
-chains hold all 11,796 registers of the design, and the chains of the
-layout of run r46, unchanged from run r42, are listed below.
-
-===================================  ========  ===========
-Chains                               Flops     Inverting
-===================================  ========  ===========
-0 to 2, 4 to 6, 8 to 10, 12 to 14    737       yes
-3, 7, 11, 15                         738       no
-===================================  ========  ===========
+chains hold all 10,558 registers of the design, 659 or 660 flops each in
+the layout of run r55. The STIL description gives each chain's length
+and inversion.
 
 ``motion_search_x8.stil`` has the form, procedures and 5 ns waveform
-tables of section 7.1. The spare cells of section 9 stand in 64 clusters
-of the same 14 cells on a grid of 13 by 6 over the core, every register
-within 21.9 um of one (run r46), and their flops are on no chain.
+tables of section 7.1. The spare cells of section 9 stand in 60 clusters
+of the same 14 cells, 840 in all, every register within 22.5 um of one
+(run r55), and their flops are on no chain.
 
 The memory BIST runs March C- over all 22 macros in parallel in 2,564
 cycles, 2.564 us at 1.0 GHz, with the packets and steps of section 8.1.
 After a passing test the status packet shows all 22 flags at 1
-(``22'h3FFFFF`` in bits 53:32) and ``cycles`` at 2,564. The testbench's
-``bist`` run passed on the routed netlist of run r46's layout in the
+(``22'h3FFFFF`` in bits 53:32) and ``cycles`` at 2,564 (run r55). The
+testbench's ``bist`` run passed on the routed netlist of run r46's layout in the
 simulator, with the flags read back by packet
 (``make DESIGN=motion_search_x8 gatesim-bist``, record run r47), and
 scan shift passed through all 16 chains of the STIL description on the
 same netlist.
 
-14.10 Changes from release 2.2
+14.10 Changes from release 3.0
+------------------------------
+
+The items that change for the SoC are listed below, with release 3.0's
+figures from runs r46 and r47 and release 3.1's from run r55.
+
+==================================================  ==================================  ==================================
+Item                                                Release 3.1                         Release 3.0
+==================================================  ==================================  ==================================
+flow arithmetic                                     ITU-T H.266, clause 8.5.6.5         release 2.2's
+first edge after a start at S that takes a tile     S + 2,567                           S + 2,568
+word, source beat or other packet
+outline                                             390.42 x 195.21 um (7,230 sites     395.28 x 197.64 um
+                                                    by 723 rows)
+``ref_`` pins                                       x 196.96 to 222.59                  x 201.80 to 227.44
+``res_`` pins                                       y 52.52 to 58.76                    y 53.72 to 59.96
+supply straps on M8, ``VSS`` and ``VDD``            11 and 11                           12 and 11
+reference banks and gradient buffers                section 14.5                        4.86 um east of release 3.1's
+                                                                                        places, and all but the ``_high``
+                                                                                        macros 2.40 um north
+smallest copy pitch east-west                       397.44 um                           414.72 um
+clock trunk                                         three ``BUFx24_ASAP7_75t_SL``,      two ``BUFx24_ASAP7_75t_SL``,
+                                                    an L                                one net
+cells after synthesis, placed                       49,584, 65,696                      58,613, 74,307
+setup slack at SS                                   +50.0 ps                            +47.2 ps
+hold slack at FF                                    +17.7 ps                            +18.5 ps
+shift setup slack at SS                             +1,216.2 ps                         +885.4 ps
+port skew                                           16.8 ps                             12.9 ps
+clock insertion and skew, every sink, SS            330.4 ps, 42.6 ps                   324.1 ps, 35.4 ps
+power at SS, ``workload``                           122.84 mW, 24.60 mW of logic        128.19 mW, 29.63 mW of logic
+current at 0.63 V                                   about 195 mA                        about 203 mA
+IR drop, worse rail                                 0.94%                               0.92%
+registers, scan chains                              10,558, 659 to 660 flops            11,796, 737 to 738 flops
+spare cells                                         840 in 60 clusters                  896 in 64 clusters
+==================================================  ==================================  ==================================
+
+A pair's cost follows the clause, so a block can return another pair
+than release 3.0 for the same inputs. The interval of 32 cycles and the
+largest latency of 90 cycles are unchanged. The outline, the spans of the
+north and east pin groups and the macro places change, so release 3.1
+does not drop into release 3.0's sites. The SoC takes the new abstract at
+each site, joins the ``ref_`` and ``res_`` nets at their new spans, and
+keeps its M8 and M9 grid, which meets the straps at the same offsets from
+each copy's origin. The timing models, netlist, SPEF, GDS and STIL
+description are new, and the SoC must time the block with the new models.
+
+The pins' edges, order, layers and pitch, the spans of the west and south
+groups, the ports and packets apart from the costs and the end of a
+test's lock, the period, the port budgets and the pin levels of each mode
+do not change, nor do the 16 scan chains and BIST in 2,564 cycles.
+
+14.11 Changes from release 2.2
 ------------------------------
 
 The items that change for the SoC are listed below, with release 2.2's
@@ -1105,7 +1158,7 @@ figures from its record run r36 and the derivative's from the runs and
 views named in the sections given.
 
 ==================================================  ==================================  ==================================
-Item                                                Release 2.2                         Derivative
+Item                                                Release 2.2                         Release 3.1
 ==================================================  ==================================  ==================================
 copies for 4K120                                    four                                two
 pair interval, latency                              64 cycles, 162 cycles               32 cycles, 90 cycles
@@ -1116,23 +1169,23 @@ block's share of the port cycle (``ref_``,          409, 509 and 459 ps         
 ``ref_word``                                        9 bits, 0 to 395                    8 bits, 0 to 197
 words a tile pair                                   792                                 396
 STATUS pass flags                                   16, bits 47:32                      22, bits 53:32 (14.5)
-outline                                             286.2 x 143.1 um                    395.28 x 197.64 um
-``ref_`` pins                                       141, x 159.66 to 173.10             268, x 201.80 to 227.44
+outline                                             286.2 x 143.1 um                    390.42 x 195.21 um
+``ref_`` pins                                       141, x 159.66 to 173.10             268, x 196.96 to 222.59
 other pin spans                                     section 3                           section 14.2
 supply straps on M9, ``VSS`` and ``VDD``            17 and 16                           23 and 23
-supply straps on M8, ``VSS`` and ``VDD``            8 and 8                             12 and 11
-smallest copy pitch east-west                       293.76 um                           414.72 um
+supply straps on M8, ``VSS`` and ``VDD``            8 and 8                             11 and 11
+smallest copy pitch east-west                       293.76 um                           397.44 um
 macros                                              16                                  22
 timing model corners                                SS, FF                              SS, TT, FF
 clock insertion, skew and reference arrivals        282.7 ps, 24.8 ps, section 2.1      section 14.7
-setup slack at SS                                   +47.5 ps                            +47.2 ps
-hold slack at FF                                    +18.4 ps                            +18.5 ps
-port skew                                           13.7 ps                             12.9 ps (run r47)
-power at SS, ``workload``, one copy                 75.9 mW                             128.19 mW (run r47)
-current at 0.63 V, one copy                         about 120 mA                        about 203 mA (run r47)
-IR drop, worse rail                                 0.42%                               0.92% (run r47)
-registers, scan chains                              7,093, 443 to 444 flops             11,796, 737 to 738 flops
-spare cells                                         420 in 30 clusters                  896 in 64 clusters
+setup slack at SS                                   +47.5 ps                            +50.0 ps
+hold slack at FF                                    +18.4 ps                            +17.7 ps
+port skew                                           13.7 ps                             16.8 ps (run r55)
+power at SS, ``workload``, one copy                 75.9 mW                             122.84 mW (run r55)
+current at 0.63 V, one copy                         about 120 mA                        about 195 mA (run r55)
+IR drop, worse rail                                 0.42%                               0.94% (run r55)
+registers, scan chains                              7,093, 443 to 444 flops             10,558, 659 to 660 flops
+spare cells                                         420 in 30 clusters                  840 in 60 clusters
 BIST                                                2,564 cycles at 1.1 GHz             2,564 cycles at 1.0 GHz
 ==================================================  ==================================  ==================================
 
