@@ -867,20 +867,24 @@ arms, which were reached, drop out of the count as well.
 6. Not run
 ==========
 
-No synthesis, layout, gate-level simulation, equivalence proof or release
-run was made from the present RTL (commit b69e972, unchanged on commit
-09a161f), and no fault of section 3.1 was planted on it. The scan shift
-and gate-level BIST checks, ``make gatesim-runs``, sign-off's gate
-simulation, the layout check and targets, the paths from inputs to
-outputs, the views check and the power groups have therefore not run on
-it. Their figures in this record belong to the netlists and layouts of
-release 2.2 (run r36 and earlier) and release 3.0 (runs r42 to r49),
-whose flow arithmetic and test lock are not the present ones.
+The present RTL was laid out and signed off at both levels in the
+release runs r56 and r57 of commit 6a8276c, with the sign-off command's
+gate-level runs, equivalence, coverage and mutants and every own check
+(the scan shift and gate-level BIST checks, the layout check and targets,
+the paths from inputs to outputs, the views check and the power groups
+among them), and with every planted fault of section 3.1 caught. Both
+configurations plant a further fault for the check blocks' testbench:
+block A's expected cost raised by one, which ``make flow-clause`` fails
+with ``block 000a: cost 0x000d400, expected 0x000d401``, and the scan
+fault flips chain 9's ``ScanInversion`` either way, since chain 9 of the
+new four-lane layout has even parity. ``make gatesim-runs`` passed all
+twelve runs on the routed netlist of each level (r56's four-lane
+netlist, and the derivative's of commit 6a1d594). The figures of this record that name runs r29 to r49
+belong to the netlists and layouts of releases 2.1 to 3.0.
 
-The function checks on commit b69e972 ran release 3.0's reset-edge
-testbench, so the ``restart`` run counts for neither coverage nor mutants.
-Neither ``restart`` nor the check blocks' testbench has a planted fault
-of its own in the sign-off configurations. Coverage and mutants of the
+The coverage and mutant figures of the record runs r52 and r53 count
+the ``restart`` run, which the sign-off configurations list in the
+reset-edge testbench. Coverage and mutants of the
 extra benches, the one with the pair and macro clock monitors, the
 reset-edge testbench and the check blocks' testbench, are not counted at
 a release, and the monitors drop out of the release's own bench. No run

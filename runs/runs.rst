@@ -66,6 +66,14 @@ r46    a0aebe3  hold ECO     40.3      0.0       19.2    206       0      n/a   
 r47    8ac76e7  sign-off     47.2      0.0       18.5    0         0      11017.1    r47_x8_record.rst
 r48    d304cb6  release      47.2      0.0       18.5    0         0      11017.1    r48_release_3_0.rst
 r49    d304cb6  sign-off     47.5      0.0       18.4    0         0      6287.0     r49_four_lane_3_0.rst
+r50    09a161f  sign-off     49.8      0.0       18.7    0         0      5760.5     r50_clause_first_layouts.rst
+r51    09a161f  sign-off     50.3      0.0       16.8    0         0      9528.2     r50_clause_first_layouts.rst
+r52    ff3e618  sign-off     48.1      0.0       18.0    0         0      5790.3     r52_clause_records.rst
+r53    ff3e618  sign-off     50.7      0.0       17.4    0         0      9548.3     r52_clause_records.rst
+r54    1aabfcd  release      48.1      0.0       18.0    0         0      5790.3     r54_clause_releases.rst
+r55    6a1d594  sign-off     50.0      0.0       17.7    0         n/a    9584.7     r54_clause_releases.rst
+r56    6a8276c  release      48.1      0.0       18.0    0         0      5790.3     r54_clause_releases.rst
+r57    6a8276c  release      50.0      0.0       17.7    0         0      9584.7     r54_clause_releases.rst
 =====  =======  ===========  ========  ========  ======  ========  =====  =========  ==========================
 
 The overflow of a placement run is the global placer's final density
@@ -133,3 +141,16 @@ tracks that its global route took from the reserve. r47 is the record
 run of that layout from a clean checkout. r48 is the release run of
 release 3.0, and r49 signed off the four-lane product at the same commit
 with release 2.2's figures.
+
+Runs r50 to r57 carry the flow arithmetic of ITU-T H.266 clause 8.5.6.5
+and the test lock's new end, and their slacks are the sign-off
+command's, at SS for setup and FF for hold over every mode. r50 and r51
+are the first layouts of that RTL in the released outlines, which
+started below 53% utilization. r52 and r53 are the record runs of the
+resized dies, and r53's clock missed its insertion delay. r54 is the
+first release run of the four-lane product, which failed on a planted
+fault's build alone. r55 ran the sign-off command's figure checks with
+``--record`` on the derivative's layout with the L trunk, in a working
+copy, and so has no DRC figure. r56 and r57 are the release runs of
+releases 2.3 and 3.1.
+
